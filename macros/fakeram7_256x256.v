@@ -1,0 +1,29 @@
+// Behavioural model of the 256x256 single-port RAM macro.
+module fakeram7_256x256 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    output reg [255:0] rd_out;
+    input      [7:0]   addr_in;
+    input              we_in;
+    input      [255:0] wd_in;
+    input              clk;
+    input              ce_in;
+
+    reg [255:0] mem [0:255];
+
+    // A write replaces the whole row rather than ORing into it, and rd_out shows the old row.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                mem[addr_in] <= wd_in;
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
