@@ -1,0 +1,554 @@
+Specification of l2_slice
+=========================
+
+The slice is one of the four that make up the 256 KB shared L2 of the eight-core ADAS cluster. It holds 64 KB in 4 ways of 256 sets, with 64-byte lines and 40-bit physical addresses. Beside the lines it keeps what the cluster needs to roll back to its last checkpoint after a transient fault, without a reset. We close it as one flat level, ``l2_slice``, of about 50,000 instances and 19 SRAM macros, in ASAP7 at 800 MHz at the slow corner (SS, 0.63 V, 100 C) under the 15-year automotive grade.
+
+The ports, the ordering rules, the ring registers and the reset behaviour seen from outside are specified in the Interface document. This note describes how the slice meets them and how it is built. Figures that rest on the abstract SRAM views are marked as estimates.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Unit
+     - Module, instance
+     - Contents
+   * - Tag pipeline
+     - ``tag_pipe``, ``u_tag_pipe``
+     - Arbitration between new requests, replays, fill installs and scrubs, the four tag macros, the tag SEC-DED check, tag compare, victim choice, the miss table and the miss request channel
+   * - Data banks
+     - ``data_banks``, ``u_data_banks``
+     - Eight data macros and four check macros, the way mux, the corrector, write merge and check-bit encoding, the fill buffer and the victim buffer
+   * - Epoch state
+     - ``epoch_state``, ``u_epoch_state``
+     - V, W and C of the 1,024 lines in 3,072 flops, one read port for the looked-up set with a bypass from the write in progress, close and rollback in one cycle
+   * - Log staging queue
+     - ``log_queue``, ``u_log_queue``
+     - Three log macros holding 64 entries, their pointers and the AXI4 write master
+   * - Write-hazard control
+     - ``hazard_ctrl``, ``u_hazard_ctrl``
+     - Writes and write-backs in flight by set and way, stalls and replays, ordering of the log push against the data write
+   * - Register-ring node
+     - ``ring_node``, ``u_ring_node``
+     - Ring interface on ``ring_clk``, the crossing to ``clk``, the registers and error counters, ECC error injection
+
+The leaf modules are the SEC-DED coders for 64-bit words (``secded64_enc``, ``secded64_dec``) and for the 27-bit tag field (``secded27_enc``, ``secded27_dec``), one wrapper per macro type (``sram_tag``, ``sram_data``, ``sram_check``, ``sram_log``), the clock-gate wrapper ``clock_gate`` and the two-flop synchronizer ``sync_cell``. Each module is in one file under rtl/.
+
+The epoch state stays in flops rather than in a macro because a close or a rollback changes the state of all 1,024 lines in one cycle.
+
+Pipeline
+--------
+
+The pipeline runs on ``clk``. Edges are numbered from the edge E0 on which an operation is loaded into the A register. At each edge the A register takes one operation, chosen in this order:
+
+1. A write-back reserved three edges earlier. The A register holds no lookup at that edge because the arrays are written from the C register.
+2. The re-injection of the operation now in the C stage (see Misses and replays, and Error correction).
+3. A fill install.
+4. A replay from the miss table, oldest eligible entry first.
+5. A new cluster request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - A
+     - E0 to E1
+     - The operation drives the addresses of all 16 lookup macros (4 tag, 8 data, 4 check), which read at E1. An install instead writes the tag macro, both data macros and the check macro of its way from the fill buffer.
+   * - L
+     - E1 to E2
+     - Macro outputs, epoch row of the set from ``epoch_state``, raw tag compare qualified by V, hit way, victim choice, way mux to 576 bits (512 data, 64 check) of the hit way or of the victim way on a miss, the four tag syndromes in parallel (masked by V). L register at E2.
+   * - C
+     - E2 to E3
+     - Forwarding, eight word decoders, the corrected half for the response, strobe merge, new check bytes for the words that change, refusal of a partial write over an uncorrectable word, capture of a log entry (raw) and of a victim (corrected), miss table update, response register. C register at E3.
+   * - W
+     - E3 to E4
+     - Write-back of the merged half into data macro (way, half) and of the full check row into check macro (way) at E4, log push in the same cycle, ``epoch_state`` write. The C register contents stay one more cycle in the W register for forwarding.
+
+``cl_req_ready`` for edge Ek is computed from registered state only, not from the ``cl_req_*`` inputs. It is low when an operation of higher priority takes the slot or when a credit is short.
+
+A read hit accepted at E0 loads the response register at E3 and is taken at E4, which is 4 cycles. The slowest read hit is one whose tag needs a scrub. It is re-injected at E3, loads the response register at E6 and is taken at E7, which meets the limit of 7 with nothing to spare. A stage added between A and C would push that case past the limit. Timing must therefore close in four stages.
+
+Data-array cycles
+-----------------
+
+- A lookup reads the whole line in all four ways, which takes one data-array cycle. Read hits stream at one per cycle.
+- A write takes one more cycle for its write-back. The slot is reserved at acceptance. A write accepted at E0 blocks acceptance at E3, whether it then hits or misses.
+- A logged write takes the old line from its lookup and costs nothing beyond an ordinary write. The requirement would allow one extra cycle.
+- A fill install writes the tag, both data halves and the check row of one way in one cycle.
+- A tag scrub writes the corrected tag in the W stage of its replay, and reserves that slot as a write does.
+
+No macro is read and written on the same edge, and ``rd_out`` is used only in the cycle after a read.
+
+Forwarding and bypasses
+-----------------------
+
+No accepted operation waits inside the pipeline for an array slot or a staging entry. Younger operations see the effect of all older ones through forwarding, reserved slots and credits.
+
+- Data. The merged half-line of a write hit is forwarded in the C stage from the C register (the operation one ahead) and from the W register (two ahead), per half, with the youngest winning. The check row comes from the youngest write to the line.
+- Array timing. An operation three behind a write cannot exist, because the write-back holds that slot. An operation four behind reads the arrays after the write.
+- Line state. A change of V, W or C by a write, an eviction, an install or a tag invalidation is forwarded in the C stage from the C and W registers. The ``epoch_state`` read port also sees a write presented in the same cycle, which lands at the coming edge.
+- Way reservation. A miss in the C stage to the same set reserves its victim way for the lookup one behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Hazard
+     - Resolution
+   * - Lookup of a set with an older write not yet written back
+     - Data forwarding from the C and W registers
+   * - Epoch-state read one cycle behind a state write to the same set
+     - ``epoch_state`` bypass and state forwarding in the C stage
+   * - Request to a line with an outstanding miss
+     - Parked behind the older entry (WAIT_LINE)
+   * - Miss to a set whose four ways are reserved by outstanding fills
+     - Parked until an entry frees (WAIT_SET)
+   * - Miss to a line still in the victim buffer
+     - Parked until the last victim beat is taken (WAIT_VICTIM)
+   * - Full staging queue
+     - Staging credit taken at acceptance
+   * - Tag syndrome in a valid way
+     - Scrub and one replay, or invalidation of the way
+   * - Close or rollback with traffic, misses or victims in flight
+     - Acceptance stops, the slice drains, then the change applies in one cycle
+
+Misses and replays
+------------------
+
+The miss table has 8 entries, and the entry number is ``mu_miss_id``. Acceptance is held back by three credits, and an accepted request always finds the resources it needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Resource
+     - Size
+     - A request is accepted only while
+   * - Miss entries
+     - 8
+     - valid entries plus operations in A, L and C stay below 8
+   * - Log staging entries
+     - 64
+     - staging entries in use plus writes in flight in the pipeline and the table stay below 64
+   * - Response queue
+     - 4
+     - free places cover all operations in flight that will respond
+
+In the C stage an operation, new or replayed, first looks for older valid entries of the same line through an age matrix.
+
+- If an older entry of the line is parked, the operation parks behind it.
+- If an older entry of the line has its replay in flight behind this operation (issued in this or the last cycle), the operation is re-injected at the next edge so that it falls in behind that replay.
+- Otherwise a hit completes and frees its entry if it was a replay. A miss either parks (next table) or takes an entry in state MISS, which reserves the victim way, evicts the victim and sends ``mu_miss``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - State
+     - Meaning
+     - Left when
+   * - WAIT_LINE
+     - An older entry of the same line is parked
+     - No older entry of the line is parked
+   * - WAIT_SET
+     - All four ways of the set are reserved
+     - An entry frees
+   * - WAIT_VICTIM
+     - The line is in the victim buffer, or the victim is dirty and the buffer is full or 15 victims are not done
+     - The buffer empties or ``mu_vict_done`` arrives
+   * - ISSUED
+     - The replay or re-injection is in the pipeline
+     - Its lookup completes or parks again
+   * - MISS
+     - The miss request is sent and the way is reserved
+     - Both fill beats are in
+   * - FILLED
+     - The line is installed and the replay is eligible
+     - The replay has looked up
+
+Fill beats land in a one-line fill buffer, and their check bytes are encoded as they arrive. When both beats are in, the fill asks for an install at priority 3. The line is installed with V=1, W=0, C=0, and the entry's replay is eligible next. The way stays reserved until that replay has looked up. The fetched line thus serves the request that fetched it and cannot be evicted before.
+
+A fill with ``mu_fill_err`` installs nothing. Its request and the WAIT_LINE entries of the same line are answered with ``cl_rsp_err``, and FILL_ERR counts once.
+
+Victims
+-------
+
+The victim way is chosen in the L stage of the missing lookup, among ways that are not reserved by a miss entry or by a miss to the same set in the C stage. It is the lowest-numbered invalid way if there is one, otherwise the first unreserved way at or after a 2-bit pointer that advances at each eviction. The victim line is read in the same lookup through the way mux, corrected in the C stage and removed from the set at the W stage (V=W=C=0), so nothing hits it while the fill is outstanding.
+
+A victim is sent only if it is dirty (C or W). It goes out of the one-line victim buffer as two beats, with ``mu_vict_written`` set to W and not C. Words that cannot be corrected are sent as read and count in DATA_UE. A 4-bit counter holds the victims whose last beat was taken and for which ``mu_vict_done`` has not yet come. A miss with a dirty victim waits while the counter is at 15, and a close or rollback waits for it to reach zero.
+
+Checkpoints
+-----------
+
+``epoch_state`` holds 256 sets by 4 ways by 3 bits. It is read for the looked-up set and written once per operation at the W stage. The effect of each event on a line is listed in the Interface document, section Checkpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Operation at W
+     - ``epoch_state`` write
+   * - Write hit
+     - W=1
+   * - Eviction
+     - V=0, W=0, C=0
+   * - Fill install
+     - V=1, W=0, C=0
+   * - Uncorrectable tag error in a valid way
+     - V=0, W=0, C=0
+
+A write hit to a line with C=1 and W=0 captures the raw old line and its raw check row from its lookup in the C stage. The W stage pushes them into the log at the same edge as the data write-back. The old line is thus in staging no later than the new data reaches the array.
+
+Close and rollback share one sequence.
+
+1. On ``ep_req_valid`` the slice stops accepting requests.
+2. It waits until the pipeline, the miss table, the fill buffer and the victim buffer are empty and the outstanding-victim counter is zero. A rollback also waits until the log is empty, with all AXI4 write responses back.
+3. For one cycle it pulses ``close`` or ``rollback`` into ``epoch_state`` and raises ``ep_req_ready``. A close adds one to ``ep_epoch``.
+4. After a rollback it accepts no request and sends no miss until ``ep_restore_done``.
+
+A write accepted before the close request was seen therefore belongs to the closing epoch. The close and rollback pulses leave a register and are buffered out to the 3,072 flops within the cycle. No state write is presented in the same cycle.
+
+The protocol models are described in the Protocol models document.
+
+Log staging queue
+-----------------
+
+A staging entry is 768 bits across the three log macros. ``u_log_ram_0`` holds old half 0, ``u_log_ram_1`` old half 1, and ``u_log_ram_2`` the third beat with the check bits, the line address and the epoch number. A push writes all three macros at the next edge, and a read for the AXI4 side loses to a push on the same edge.
+
+An entry is reserved for each accepted write and released when the write completes without logging. The queue counts entries from the push until their write response (0 to 64). Bursts leave in push order, and several may be outstanding. The burst format, the beat layout and ``log_awaddr`` are given in the Interface document, section Log.
+
+Error correction
+----------------
+
+Each 64-bit data word has 8 check bits, and each tag row protects its 26-bit tag and state bit with 7 check bits. The tag row is ``{check[6:0], state, tag[25:0]}``, and the state bit is written 1 at a fill install.
+
+- The four tag decoders run in the L stage. Their syndromes count only in ways with V=1, because invalid rows hold power-up contents.
+- A single tag error in a valid way, found in the L stage, re-injects the operation from the C stage (at E3 for an operation loaded at E0). The replay carries the corrected tag of that way, which overrides the raw tag in the L stage of the replay, and writes it back at its W stage. TAG_CE counts once.
+- A double tag error in a valid way clears V, W and C of that way at the W stage, counts in TAG_UE (and LOST_DIRTY if the line was dirty), and answers ``cl_rsp_err``. Nothing else changes.
+- The eight word decoders run in the C stage on the selected way. A read returns its half corrected, or ``cl_rsp_err`` if the half holds an uncorrectable word.
+- A write encodes new check bits only for the words its strobes change. Words it leaves alone keep their raw data and check bits, and the check bytes of the other half are written back as read, so an uncorrectable word stays detectable.
+- A write that covers part of a word with an uncorrectable error is refused with ``cl_rsp_err`` and changes nothing. A write that covers the whole word replaces it.
+
+The ring node can arm an injection of a single or double error into the next tag, data or check write (register INJECT in the Interface document). The data banks XOR the chosen bits into that write and pulse ``inject_used``, which disarms it. All ECC paths can therefore be exercised from the ports.
+
+Register-ring node
+------------------
+
+The ring side runs on ``ring_clk``. It passes packets on with one cycle of delay, decrements the hop count of requests, takes off requests with hop count zero and returns their responses in the first empty slot. Packet format, statuses and the register map are in the Interface document, section Register ring.
+
+The registers and counters live in the ``clk`` domain. An access crosses with a request and acknowledge handshake through ``sync_cell`` wrappers. Apart from the handshake, only data held stable by it crosses. The ring side learns through a synchronizer that the ``clk`` domain is in reset and then answers status 3. An access in flight when the ring side is reset either completes or is dropped with no effect.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 16 30
+
+   * - Instance
+     - Macro
+     - Size (um, estimate)
+     - Contents
+   * - ``u_tag_pipe.u_tag_ram_w0``
+     - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - Tag rows of way 0
+   * - ``u_tag_pipe.u_tag_ram_w1``
+     - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - Tag rows of way 1
+   * - ``u_tag_pipe.u_tag_ram_w2``
+     - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - Tag rows of way 2
+   * - ``u_tag_pipe.u_tag_ram_w3``
+     - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - Tag rows of way 3
+   * - ``u_data_banks.u_data_ram_w0_h0``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - Way 0, half 0
+   * - ``u_data_banks.u_data_ram_w0_h1``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - Way 0, half 1
+   * - ``u_data_banks.u_data_ram_w1_h0``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - Way 1, half 0
+   * - ``u_data_banks.u_data_ram_w1_h1``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - Way 1, half 1
+   * - ``u_data_banks.u_data_ram_w2_h0``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - Way 2, half 0
+   * - ``u_data_banks.u_data_ram_w2_h1``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - Way 2, half 1
+   * - ``u_data_banks.u_data_ram_w3_h0``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - Way 3, half 0
+   * - ``u_data_banks.u_data_ram_w3_h1``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - Way 3, half 1
+   * - ``u_data_banks.u_check_ram_w0``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - Check bytes of the 8 words of way 0
+   * - ``u_data_banks.u_check_ram_w1``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - Check bytes of way 1
+   * - ``u_data_banks.u_check_ram_w2``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - Check bytes of way 2
+   * - ``u_data_banks.u_check_ram_w3``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - Check bytes of way 3
+   * - ``u_log_queue.u_log_ram_0``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - Old half 0 of each staging entry
+   * - ``u_log_queue.u_log_ram_1``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - Old half 1
+   * - ``u_log_queue.u_log_ram_2``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - Check bits, line address and epoch
+
+Each wrapper names its macro ``u_macro``, and a flat name reads ``u_data_banks.u_data_ram_w2_h1.u_macro``. The 19 wrappers are instantiated one by one, and the floorplan finds the macros by these names.
+
+The macros have no bit-write mask, and each write stores a full row. Since dirty is C or W, the tag is written only at a fill install or a scrub. The macro views are abstract, with a typical-only Liberty at 0.7 V and 25 C giving a 218 ps access and a 50 ps setup and hold on every input. The kit ships no usable model of ``fakeram7_64x256``. We therefore keep behavioural models of all four types in macros/.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``clk``
+     - 800 MHz (``func``), 100 MHz (``shift``)
+     - All of the slice except the ring side of the ring node. It is the LPDDR5-6400 command clock, so the memory side crosses synchronously.
+   * - ``ring_clk``
+     - 100 MHz, asynchronous
+     - The ring side of the ring node only
+
+``clk`` enters in the middle of the south edge. A root buffer at the port drives trunks on M6 and M7 only, with a repeater about every 100 um, to the root clock gates. The trunks are balanced to one delay at the gate inputs. Each root gate sits where its domain begins, and the tree builder works below the gates to one latency target for all gate outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Root gate
+     - Domain
+   * - ``u_cg_req``
+     - Request and tag pipeline
+   * - ``u_cg_data``
+     - Data path
+   * - ``u_cg_epoch``
+     - Epoch state
+   * - ``u_cg_log``
+     - Log queue and AXI4 master
+   * - ``u_cg_buf``
+     - Fill and victim buffers
+   * - ``u_cg_macro``
+     - Macro clocks
+   * - ``u_cg_free``
+     - Always enabled, for the free-running handshake flops and synchronizers
+
+Only single-bit handshake flops and synchronizers run free, and they are clocked through ``u_cg_free``, an always-enabled gate of the same cell, so that gated and free branches match in depth and age alike. Wide capture registers are clocked through a gate enabled by the incoming valid. Synthesis adds enable gates below the root gates.
+
+All gates are the kit's ICG (``ICGx1_ASAP7_75t_R``) inside ``clock_gate``, with its test enable on ``scan_en``. The caller ORs the domain's reset into the enable. A synchronous reset then reaches all flops, even behind a gate that would otherwise be closed.
+
+The hold time of the macro inputs (see Memories) costs hold buffers. We will try an early clock branch for the macros and measure it, because it eases that hold and also gives the read path more time. It is the one planned exception to the single latency target, and the 80 ps skew target still holds among the registers.
+
+``ring_clk`` enters on the south edge and drives the ring side of the ring node only. It reaches the ``clk`` domain only through ``sync_cell`` wrappers and the handshake described under Register-ring node.
+
+Resets are synchronous and active low, because ASAP7 has no scan flop with an asynchronous reset. ``rst_n`` resets the ``clk`` domain alone and ``ring_rst_n`` the ring domain alone, and the other domain recovers. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_n``
+     - 40 ``clk`` cycles
+     - One cycle for the gate latch to open, four for the A, L, C and W stages, and three ``ring_clk`` cycles (3 x 10 ns / 1.25 ns = 24 ``clk`` cycles) for the ring side to see the ``clk`` domain in reset through its synchronizer. That is 1 + 4 + 24 = 29 cycles, and 40 leaves 11 in hand.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - One cycle for a gate latch, one for the node's pass and response registers and two for the synchronizer on the acknowledge from the ``clk`` domain.
+
+Test
+----
+
+The slice has full scan. About 16 chains on ``clk`` of at most 700 flops each, and one chain on ``ring_clk`` (chain 16 of ``scan_in`` and ``scan_out``), are stitched by location after global placement. ``scan_en`` has a separate buffer tree and drives the test enable of every clock gate. The 16 chains hold up to 16 x 700 = 11,200 ``clk`` flops, which covers the 3,072 epoch flops with the pipeline, table and buffer registers. In the ``shift`` mode both clocks run at 100 MHz, and a 700-flop chain loads in 7 us. Until the chains are stitched, ``scan_out`` is tied low.
+
+Grade
+-----
+
+The 15-year grade is applied in the SDC by corner role. It only tightens the installed kit, and each derate has a written reason in the SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Corner
+     - Check
+     - Derate
+   * - Slow (SS, 0.63 V, 100 C)
+     - Setup
+     - Late cell derate 1.05 x 1.06 = 1.113 (on-chip variation and end of life), late net derate 1.05
+   * - Fast (FF)
+     - Hold
+     - Capture clock derated 4% late against launch, because gated and free branches age unevenly
+   * - Typical
+     - IR drop, power
+     - None
+
+The SDC limits transitions to 90 ps on data and 60 ps on clock paths at all corners. The tree is built to meet 60 ps at the slow corner, and our clock-slew script reads the slew at every pin of the tree at each corner and mode. Root-to-gate trunks use M6 and M7 only. The hand-off Liberty is the aged SS model.
+
+Floorplan
+---------
+
+The first floorplan follows the data flow from the cluster on the west, through the tag logic and the two data halves, to the miss unit and the AXI4 log on the east. The core is about 339 x 242 um (estimate).
+
+::
+
+   west                                                                          east
+   +----------+---------------------------+--------+---------------------------+---------+
+   | cluster  |          half 0           | check  |          half 1           | log x3  |
+   | ports    |  +-------+     +-------+  | column |  +-------+     +-------+  | (R0,    |
+   |          |  | w0 MY | way | w1 R0 |  |  and   |  | w0 MY | way | w1 R0 |  | pins    |
+   | request, |  +-------+ mux +-------+  | cor-   |  +-------+ mux +-------+  | west)   |
+   | tag x4,  |   east-west bus corridor  | rector |   east-west bus corridor  |         |
+   | compare, |  +-------+ and +-------+  | chan-  |  +-------+ and +-------+  | AXI4,   |
+   | epoch    |  | w2 MY | L   | w3 R0 |  | nel    |  | w2 MY | L   | w3 R0 |  | fill,   |
+   | state    |  +-------+ reg +-------+  |        |  +-------+ reg +-------+  | victim  |
+   +----------+---------------------------+--------+---------------------------+---------+
+   | south band: clk entry, root buffer and root gates, epoch control, ring node         |
+   +-------------------------------------------------------------------------------------+
+
+- Each half's four data macros form a 2x2 block. Ways 0 and 2 are mirrored (MY) and ways 1 and 3 are placed R0, which turns all four pin edges towards the vertical channel between them. That channel holds the half's way mux, L register and write-data registers.
+- The four check macros stand in a column, turned so that their pin edge faces the corrector channel between the halves.
+- The tag macros stand in the west band with their pins towards the tag compare logic, beside the epoch state flops. The way select runs east to both halves.
+- The three log macros are placed R0, with their pins facing west towards the corrector. The AXI4 master and the fill and victim buffers lie between them and the east edge.
+- The south band holds the clock entry, the root buffer and root gates, epoch control and the ring node.
+
+The macros obstruct M1 to M4. Above them M5 and M7 run north to south and only M6 runs east to west, so a bus crossing a macro column east to west has one layer. A data column is 168 um tall and offers 168 / 0.064 = 2,625 M6 tracks, before power vias and clock trunks, against about 1,550 wires that cross it. We therefore budget east-west wires on M6 alone and leave a standard-cell corridor between the two macro rows of each half, or along the top of the south band, for the east-west buses. Tracks are planned for the trunks and the buses together.
+
+Signals use M1 to M7. The power mesh is on M8 and M9 with the standard-cell rails below and via stacks between them. A strap on a lower layer needs a reason from an IR run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 12 30
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Spacing
+   * - West
+     - Cluster request and response
+     - 603
+     - 242 / 603 = 0.40 um
+   * - East
+     - Miss unit (597), AXI4 log (366)
+     - 963
+     - 242 / 963 = 0.25 um
+   * - South
+     - Clocks, resets and scan (39), epoch control (20), register ring (130)
+     - 189
+     - 339 / 189 = 1.8 um
+
+Even the east edge needs only about one pin every five M4 tracks (0.25 / 0.048).
+
+Sizes and margins
+-----------------
+
+Core area (estimate):
+
+- Macros: 4 x 8.93 x 42.0 + 8 x 33.25 x 84.0 + 4 x 16.72 x 42.0 + 3 x 33.25 x 46.8 = 1,500 + 22,344 + 2,809 + 4,668 = 31,321 um2.
+- Standard cells: about 8,000 um2, to be replaced by the first synthesis figure.
+- Core: (8,000 + 31,321) / 0.48 = 81,920 um2, or about 82,000 um2. At 1.4:1 this is sqrt(81,920 / 1.4) = 242 um tall and 1.4 x 242 = 339 um wide.
+- Across the core the macro columns take 2 x 66.5 + 16.72 + 33.25 + 8.93 = 191.9 um of the 339 um, which leaves about 147 um for channels, the west band and the east strip. The 168 um columns leave 74 um of height for the corridor and the south band.
+
+Timing budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 38 26
+
+   * - Path
+     - Arithmetic
+     - Budget
+   * - Period less setup uncertainty
+     - 1,250 - 40
+     - 1,210 ps
+   * - Macro access at the slow corner (estimate)
+     - 218 x 1.10 (typical-only view) x 1.06 (end of life)
+     - about 254 ps
+   * - L stage: access, compare, select fan-out to 576 muxes, mux, setup (estimate)
+     - 254 access + 396 logic
+     - about 650 ps of 1,210
+   * - C stage: 72-bit decode, forwarding, merge, re-encode
+     - 1,210 - 650 = 560 ps margin
+     - about 650 ps of 1,210
+   * - Close or rollback fan-out to 3,072 flops
+     - one cycle from a register
+     - 1,210 ps
+   * - Cluster, miss unit and epoch control ports, from registers at the port
+     - 1,250 - 500 outside - 40
+     - 710 ps inside
+   * - AXI4 log ports, from registers at the port
+     - 1,250 - 680 outside - 40
+     - 530 ps inside
+   * - Ring ports
+     - 10,000 - 4,500 outside - 40
+     - 5,460 ps inside
+   * - Ports in the ``shift`` mode
+     - 10,000 - 4,000 (40%) outside - 40
+     - 5,960 ps inside
+   * - ``rst_n`` to the cluster, miss unit and epoch handshake outputs
+     - 1,250 - 500 - 500 - 40
+     - 210 ps
+   * - ``rst_n`` to ``log_awvalid``, ``log_wvalid`` and ``log_bready``
+     - 1,250 - 500 - 680 - 40
+     - 30 ps, open
+
+The Interface document requires the nine handshake outputs to be low while ``rst_n`` is low, which makes ``rst_n`` a path to each of them. The last ``rst_n`` row cannot be met by a gate. It stays open until the reset rule for the log outputs is settled against the Interface document.
+
+Power:
+
+- Static IR drop is held to 2.5% of 0.7 V = 17.5 mV per rail at the typical corner.
+- The macros draw 8 x 6 + 3 x 3 + 4 x 2 + 4 x 1.5 = 71 mW at full load (estimate), which is 71 / 0.7 = 101 mA on each rail before the standard cells.
+- With the clock running and no traffic, standard-cell power must stay below 15% of the sustained-workload figure. This requirement puts the clock gates near the root and gates the wide capture registers by their valid.
+- SLVT cells are limited to 28% of instances.
+
+Targets that the sign-off command does not measure (skew, clock slew at every tree pin, utilization, SLVT share, idle power ratio, trunk layers and aged timing at all corners) are measured by short scripts in the project.
+
+Sizing
+------
+
+We plan 4 ways. If synthesis runs large, the requirements accept 3 ways with throughput unchanged. The slice would then hold 48 KB in 15 macros (3 tag, 6 data, 3 check, 3 log) of 31,321 - 375 - 2 x 2,793 - 702 = 24,658 um2 (estimate).
+
+The first synthesis count decides. Instance count at the first synthesis: to be recorded at the first synthesis.
