@@ -15,7 +15,9 @@ module l2_slice (
     input  logic         cl_req_valid,
     output logic         cl_req_ready,
     input  logic         cl_req_write,
-    input  logic [39:0]  cl_req_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [39:0]  cl_req_addr,       // bits 4:0 are ignored
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [255:0] cl_req_data,
     input  logic [31:0]  cl_req_strb,
     input  logic [5:0]   cl_req_id,
@@ -169,9 +171,6 @@ module l2_slice (
     logic         array_read;
     logic         array_install;
     logic [1:0]   install_way;
-    logic         array_write_back;
-    logic [1:0]   write_back_way;
-    logic         write_back_half;
     logic [7:0]   array_set;
     logic         l_valid;
     logic [3:0]   l_select;
@@ -239,6 +238,8 @@ module l2_slice (
     logic         tag_ue_pulse;
     logic         data_ce_pulse;
     logic         data_ue_pulse;
+    logic         read_ue_pulse;
+    logic         victim_ue_pulse;
     logic         lost_dirty_pulse;
     logic         log_err_pulse;
     logic         fill_err_pulse;
@@ -256,7 +257,7 @@ module l2_slice (
         .rst_n                    (rst_n),
         .cl_req_valid             (cl_req_valid),
         .cl_req_write             (cl_req_write),
-        .cl_req_addr              (cl_req_addr),
+        .cl_req_addr              (cl_req_addr[39:5]),
         .cl_req_id                (cl_req_id),
         .request_ready            (request_ready),
         .pipe_busy                (pipe_busy),
@@ -271,6 +272,7 @@ module l2_slice (
         .pipeline_empty           (pipeline_empty),
         .staging_release          (staging_release),
         .victims_full             (victims_full),
+        .response_full            (response_used[2]),
         .load_request             (load_request),
         .load_reinject            (load_reinject),
         .load_replay              (load_replay),
@@ -278,9 +280,6 @@ module l2_slice (
         .array_read               (array_read),
         .array_install            (array_install),
         .install_way              (install_way),
-        .array_write_back         (array_write_back),
-        .write_back_way           (write_back_way),
-        .write_back_half          (write_back_half),
         .array_set                (array_set),
         .l_valid                  (l_valid),
         .l_select                 (l_select),
@@ -332,6 +331,7 @@ module l2_slice (
         .fill_last_taken          (fill_last_taken),
         .fill_error               (fill_error),
         .victim_busy              (victim_busy),
+        .victim_line              (mu_vict_addr),
         .victim_last_taken        (victim_last_taken),
         .vict_done                (mu_vict_done),
         .response_pop             (response_pop),
@@ -343,7 +343,9 @@ module l2_slice (
         .tag_ce_pulse             (tag_ce_pulse),
         .tag_ue_pulse             (tag_ue_pulse),
         .lost_dirty_pulse         (lost_dirty_pulse),
-        .fill_err_pulse           (fill_err_pulse)
+        .fill_err_pulse           (fill_err_pulse),
+        .data_ce_pulse            (data_ce_pulse),
+        .read_ue_pulse            (read_ue_pulse)
     );
 
     // DATA PATH
@@ -361,9 +363,6 @@ module l2_slice (
         .array_read         (array_read),
         .array_install      (array_install),
         .install_way        (install_way),
-        .array_write_back   (array_write_back),
-        .write_back_way     (write_back_way),
-        .write_back_half    (write_back_half),
         .array_set          (array_set),
         .l_valid            (l_valid),
         .l_select           (l_select),
@@ -385,6 +384,8 @@ module l2_slice (
         .c_park_entry       (c_park_entry),
         .c_response_data    (c_response_data),
         .w_write_back       (w_write_back),
+        .w_way              (w_way),
+        .w_half             (w_half),
         .log_line           (log_line),
         .log_check          (log_check),
         .buffer_active      (buffer_active),
@@ -413,8 +414,7 @@ module l2_slice (
         .inject_armed       (inject_armed),
         .inject_bit         (inject_bit),
         .inject_used        (inject_used_data),
-        .data_ce_pulse      (data_ce_pulse),
-        .data_ue_pulse      (data_ue_pulse)
+        .victim_ue_pulse    (victim_ue_pulse)
     );
 
     // RESPONSES
@@ -540,6 +540,10 @@ module l2_slice (
     );
 
     // REGISTER RING
+    // A read and a victim capture never come from the same lookup, so one
+    // pulse line carries both uncorrectable data counts.
+    assign data_ue_pulse = read_ue_pulse || victim_ue_pulse;
+
     ring_node u_ring_node (
         .ring_clk         (ring_clk),
         .ring_rst_n       (ring_rst_n),

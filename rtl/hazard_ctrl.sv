@@ -1,0 +1,164 @@
+// Request credits, forwarding selects and close or rollback sequencing.
+module hazard_ctrl (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // ACCEPTANCE
+    input  logic        cl_req_valid,
+    input  logic        cl_req_write,
+    output logic        cl_req_ready,
+    output logic        request_ready,
+    input  logic        slot_blocked,
+    input  logic        reinject_next,
+    input  logic        install_pending,
+    input  logic        replay_pending,
+
+    // CREDITS
+    input  logic [3:0]  table_used,
+    input  logic [1:0]  entryless_in_flight,
+    input  logic [1:0]  responders_in_flight,
+    input  logic [2:0]  response_used,
+    input  logic [6:0]  log_used,
+    input  logic        log_empty,
+    input  logic        staging_release,
+    input  logic        log_push,
+
+    // DRAIN
+    input  logic        pipeline_empty,
+    input  logic        fill_idle,
+    input  logic        victim_busy,
+    input  logic        victim_last_taken,
+    input  logic        vict_done,
+    output logic        victims_full,
+
+    // FORWARDING
+    input  logic        c_valid,
+    input  logic [7:0]  c_set,
+    input  logic [1:0]  c_way,
+    input  logic        w_write_back,
+    input  logic [7:0]  w_set,
+    input  logic [1:0]  w_way,
+    input  logic        w_half,
+    input  logic        retire_write_back,
+    input  logic [7:0]  retire_set,
+    input  logic [1:0]  retire_way,
+    input  logic        retire_half,
+    output logic [1:0]  forward_half0,
+    output logic [1:0]  forward_half1,
+    output logic [1:0]  forward_check,
+
+    // EPOCH CONTROL
+    input  logic        ep_req_valid,
+    input  logic        ep_req_rollback,
+    output logic        ep_req_ready,
+    output logic [15:0] ep_epoch,
+    input  logic        ep_restore_done,
+    output logic        epoch_close,
+    output logic        epoch_rollback,
+    output logic        stop_pending,
+    output logic        restore_wait
+);
+
+    // STAGING RESERVATION
+    // Every accepted write holds a staging entry until it completes without
+    // a log push, or until its push turns the reservation into a used entry.
+    logic [6:0] staging_reserved;
+    logic       write_accepted;
+
+    assign write_accepted = cl_req_valid && cl_req_ready && cl_req_write;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            staging_reserved <= '0;
+        end else begin
+            staging_reserved <= staging_reserved + 7'(write_accepted) - 7'(staging_release) - 7'(log_push);
+        end
+    end
+
+    // OUTSTANDING VICTIMS
+    logic [3:0] victim_count;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            victim_count <= '0;
+        end else begin
+            victim_count <= victim_count + 4'(victim_last_taken) - 4'(vict_done);
+        end
+    end
+
+    assign victims_full = victim_count == 4'd15;
+
+    // CLOSE AND ROLLBACK
+    logic apply_close;
+    logic apply_rollback;
+    logic drained;
+
+    assign drained = pipeline_empty && table_used == 4'd0 && fill_idle && !victim_busy && victim_count == 4'd0
+                  && (!ep_req_rollback || log_empty);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stop_pending <= 1'b0;
+            apply_close <= 1'b0;
+            apply_rollback <= 1'b0;
+            restore_wait <= 1'b0;
+            ep_epoch <= '0;
+        end else begin
+            stop_pending <= ep_req_valid && !apply_close && !apply_rollback;
+            apply_close <= stop_pending && !apply_close && !apply_rollback && drained && !ep_req_rollback;
+            apply_rollback <= stop_pending && !apply_close && !apply_rollback && drained && ep_req_rollback;
+
+            if (apply_rollback) begin
+                restore_wait <= 1'b1;
+            end else if (ep_restore_done) begin
+                restore_wait <= 1'b0;
+            end
+
+            if (apply_close) begin
+                ep_epoch <= ep_epoch + 16'd1;
+            end
+        end
+    end
+
+    assign epoch_close = apply_close;
+    assign epoch_rollback = apply_rollback;
+    assign ep_req_ready = rst_n && (apply_close || apply_rollback);
+
+    // READY
+    // Only registered state feeds the ready, so a request never waits on its
+    // own valid or payload.
+    logic [4:0] miss_demand;
+    logic [3:0] response_demand;
+    logic [7:0] staging_demand;
+    logic       credits_ok;
+
+    assign miss_demand = 5'(table_used) + 5'(entryless_in_flight);
+    assign response_demand = 4'(response_used) + 4'(responders_in_flight);
+    assign staging_demand = 8'(log_used) + 8'(staging_reserved);
+    assign credits_ok = miss_demand < 5'd8 && response_demand <= 4'd4 && staging_demand < 8'd64;
+
+    assign request_ready = rst_n && credits_ok && !slot_blocked && !reinject_next && !install_pending && !replay_pending
+                        && !stop_pending && !apply_close && !apply_rollback && !restore_wait;
+    assign cl_req_ready = request_ready;
+
+    // FORWARDING SELECTS
+    logic write_ahead;
+    logic retire_ahead;
+
+    assign write_ahead = c_valid && w_write_back && w_set == c_set && w_way == c_way;
+    assign retire_ahead = c_valid && retire_write_back && retire_set == c_set && retire_way == c_way;
+
+    assign forward_half0 = {retire_ahead && !retire_half, write_ahead && !w_half};
+    assign forward_half1 = {retire_ahead && retire_half, write_ahead && w_half};
+    assign forward_check = {retire_ahead, write_ahead};
+
+    // ASSERTIONS
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(victim_last_taken && victims_full && !vict_done));
+            assert (!(log_push && log_used == 7'd64));
+            assert (!((apply_close || apply_rollback) && !pipeline_empty));
+        end
+    end
+
+endmodule
