@@ -197,7 +197,7 @@ A write hit to a line with C=1 and W=0 changes nothing until its old line is in 
 Close:
 
 1. ``ep_req_valid`` with ``ep_req_rollback`` low stops acceptance.
-2. The slice drains its pipeline, every miss entry with its replay and response, the fill buffer and the victim buffer, and waits until every victim taken is done.
+2. The slice drains its pipeline and every miss entry (each parked request has been replayed and its response queued), the fill buffer and the victim buffer, and waits until every victim taken is done. Responses still in the response queue may be taken after the close.
 3. In one cycle it applies the close to every line, adds one to ``ep_epoch`` and raises ``ep_req_ready``. A write accepted before the close request was seen belongs to the closing epoch. The staging queue is not drained by a close.
 
 Rollback:
@@ -295,8 +295,8 @@ Reset          Minimum length                    Effect
 ``ring_rst_n`` 4 ``ring_clk`` cycles             The ring node empties. Packets that arrive during the reset are dropped.
 ============== ================================= ===============================================
 
-While ``rst_n`` is low: ``cl_req_ready``, ``cl_rsp_valid``, ``mu_miss_valid``, ``mu_fill_ready``, ``mu_vict_valid``, ``log_awvalid``, ``log_wvalid``, ``log_bready`` and ``ep_req_ready`` are low, and no transfer on those channels takes place. Outstanding misses, victims and log bursts are forgotten, so the miss unit, the memory side and the checkpoint controller are expected to be reset with the slice. A register request that reaches the node while the ``clk`` domain is in reset is answered with status 3.
+Every output is driven by a register, so the reset acts at clock edges. From the first ``clk`` edge that samples ``rst_n`` low until the first edge that samples it high again, ``cl_req_ready``, ``cl_rsp_valid``, ``mu_miss_valid``, ``mu_fill_ready``, ``mu_vict_valid``, ``log_awvalid``, ``log_wvalid``, ``log_bready`` and ``ep_req_ready`` are low, and no transfer on those channels takes place. A handshake on the first edge that samples ``rst_n`` low is void for both sides, because the cluster, the miss unit, the memory side and the checkpoint controller share ``rst_n`` with the slice. Outstanding misses, victims and log bursts are forgotten. A register request that reaches the node while the ``clk`` domain is in reset is answered with status 3.
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ``ring_in`` is ignored. A register access cut short by either reset has no effect, or the effect of one complete write.
 
-The first request may be accepted in the first cycle after ``rst_n`` rises.
+``cl_req_ready`` can be high in the first cycle after the first edge that samples ``rst_n`` high, so a request can be accepted on the next edge.
