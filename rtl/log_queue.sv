@@ -39,6 +39,9 @@ module log_queue (
 
     logic [6:0]   tail;                    // next entry to push, modulo 128
     logic [12:0]  burst_number;            // bursts sent on AW since reset
+    logic [6:0]   tail_next;
+    logic [12:0]  burst_next;
+    logic         address_valid;
     logic [19:0]  address_base;
     logic [6:0]   head;                    // entry whose beats go out on W
     logic [1:0]   beat;
@@ -97,11 +100,13 @@ module log_queue (
         .rdata (read_data[2])
     );
 
+    assign tail_next = push ? tail + 7'd1 : tail;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tail <= 7'd0;
-        end else if (push) begin
-            tail <= tail + 7'd1;
+        end else begin
+            tail <= tail_next;
         end
     end
 
@@ -120,7 +125,7 @@ module log_queue (
     // ADDRESS CHANNEL
     // The base is sampled only while no address waits, so it stays stable
     // under a stalled handshake.
-    assign log_awvalid = burst_number[6:0] != tail;
+    assign log_awvalid = address_valid;
     assign log_awaddr = {address_base, burst_number, 7'd0};
     assign log_awid = 4'd0;
     assign log_awlen = 8'd2;
@@ -130,16 +135,20 @@ module log_queue (
     assign log_awcache = 4'b0010;
     assign log_awprot = 3'b000;
 
+    assign burst_next = (address_valid && log_awready) ? burst_number + 13'd1 : burst_number;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             burst_number <= 13'd0;
-        end else if (log_awvalid && log_awready) begin
-            burst_number <= burst_number + 13'd1;
+            address_valid <= 1'b0;
+        end else begin
+            burst_number <= burst_next;
+            address_valid <= burst_next[6:0] != tail_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!log_awvalid || log_awready) begin
+        if (!address_valid || log_awready) begin
             address_base <= log_base;
         end
     end

@@ -164,7 +164,7 @@ module ring_node (
         end
     end
 
-    assign ring_out_valid = out_valid && ring_rst_n;
+    assign ring_out_valid = out_valid;
     assign ring_out_data = out_data;
 
     // CLK-DOMAIN HANDSHAKE
