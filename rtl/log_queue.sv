@@ -50,7 +50,7 @@ module log_queue (
     logic [2:0]   read_enable;
     logic [2:0][6:0] read_entry;
     logic [2:0][255:0] read_data;
-    logic [5:0]   macro_addr [3];
+    logic [2:0][5:0] macro_addr;
     logic         wvalid;
     logic [255:0] wdata;
     logic         wlast;
