@@ -251,7 +251,8 @@ package l2_slice_model_pkg;
       half_t expected;
 
       if (pending_count(line) == 0 || pending[line][0] != req) begin
-        fail($sformatf("%s answered out of order on its line", req.describe()));
+        fail($sformatf("%s answered out of order on its line, ahead of %s", req.describe(),
+                       pending_count(line) != 0 ? pending[line][0].describe() : "nothing"));
         foreach (pending[line][i])
           if (pending[line][i] == req) pending[line].delete(i);
       end else begin
