@@ -16,6 +16,7 @@ module data_banks (
     // ARRAY ACCESS
     input  logic         array_read,
     input  logic         array_install,
+    input  logic         install_next,
     input  logic [1:0]   install_way,
     input  logic [7:0]   array_set,
 
@@ -163,29 +164,32 @@ module data_banks (
         );
     end
 
-    assign mu_fill_ready = rst_n && (!fill_full || array_install);
     assign fill_taken = mu_fill_valid && mu_fill_ready;
     assign fill_expected = fill_expect[mu_fill_id];
     assign fill_last_taken = fill_taken && mu_fill_last && fill_expected && fill_have_first && mu_fill_id == fill_entry;
     assign fill_error = mu_fill_err;
     assign fill_idle = !fill_have_first && !fill_full;
 
+    // The ready for the next edge follows the buffer state that edge loads.
+    logic next_fill_full;
+
+    assign next_fill_full = (fill_last_taken && !mu_fill_err) || (fill_full && !array_install);
+
     always_ff @(posedge clk_buf) begin
         if (!rst_n) begin
             fill_have_first <= 1'b0;
             fill_full <= 1'b0;
+            mu_fill_ready <= 1'b0;
         end else begin
+            mu_fill_ready <= !next_fill_full || install_next;
+
             if (fill_taken && !mu_fill_last && fill_expected) begin
                 fill_have_first <= 1'b1;
             end else if (fill_last_taken) begin
                 fill_have_first <= 1'b0;
             end
 
-            if (fill_last_taken && !mu_fill_err) begin
-                fill_full <= 1'b1;
-            end else if (array_install) begin
-                fill_full <= 1'b0;
-            end
+            fill_full <= next_fill_full;
         end
     end
 
@@ -506,9 +510,10 @@ module data_banks (
     end
 
     // VICTIM BUFFER
+    // Half 0 goes straight into the output register, and half 1 waits behind it.
     logic         victim_valid;
     logic         victim_second;
-    logic [511:0] victim_line;
+    logic [255:0] victim_upper;
     logic         victim_taken;
 
     assign victim_taken = victim_valid && mu_vict_ready;
@@ -535,14 +540,16 @@ module data_banks (
 
     always_ff @(posedge clk_buf) begin
         if (c_victim_capture) begin
-            victim_line <= corrected_line;
+            mu_vict_data <= corrected_line[255:0];
+            victim_upper <= corrected_line[511:256];
             mu_vict_addr <= c_victim_line;
             mu_vict_written <= c_victim_written;
+        end else if (victim_taken && !victim_second) begin
+            mu_vict_data <= victim_upper;
         end
     end
 
-    assign mu_vict_valid = rst_n && victim_valid;
-    assign mu_vict_data = victim_second ? victim_line[511:256] : victim_line[255:0];
+    assign mu_vict_valid = victim_valid;
     assign mu_vict_last = victim_second;
 
     assign buffer_active = fill_have_first || fill_full || victim_valid || c_victim_capture;

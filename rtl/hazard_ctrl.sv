@@ -7,17 +7,19 @@ module hazard_ctrl (
     input  logic        cl_req_valid,
     input  logic        cl_req_write,
     output logic        cl_req_ready,
-    output logic        request_ready,
-    input  logic        slot_blocked,
-    input  logic        reinject_next,
-    input  logic        install_pending,
-    input  logic        replay_pending,
+    input  logic        next_slot_blocked,
+    input  logic        next_reinject_possible,
+    input  logic        next_install_pending,
+    input  logic        next_replay_pending,
 
     // CREDITS
     input  logic [3:0]  table_used,
-    input  logic [1:0]  entryless_in_flight,
-    input  logic [1:0]  responders_in_flight,
+    input  logic [3:0]  next_table_used,
+    input  logic [1:0]  next_entryless,
+    input  logic [1:0]  next_responders,
     input  logic [2:0]  response_used,
+    input  logic        response_push,
+    input  logic        response_pop,
     input  logic [6:0]  log_used,
     input  logic        log_empty,
     input  logic        staging_release,
@@ -63,15 +65,17 @@ module hazard_ctrl (
     // Every accepted write holds a staging entry until it completes without
     // a log push, or until its push turns the reservation into a used entry.
     logic [6:0] staging_reserved;
+    logic [6:0] next_staging_reserved;
     logic       write_accepted;
 
     assign write_accepted = cl_req_valid && cl_req_ready && cl_req_write;
+    assign next_staging_reserved = staging_reserved + 7'(write_accepted) - 7'(staging_release) - 7'(log_push);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             staging_reserved <= '0;
         end else begin
-            staging_reserved <= staging_reserved + 7'(write_accepted) - 7'(staging_release) - 7'(log_push);
+            staging_reserved <= next_staging_reserved;
         end
     end
 
@@ -89,57 +93,67 @@ module hazard_ctrl (
     assign victims_full = victim_count == 4'd15;
 
     // CLOSE AND ROLLBACK
-    logic apply_close;
     logic apply_rollback;
     logic drained;
+    logic next_stop_pending;
+    logic next_apply;
+    logic next_restore_wait;
 
     assign drained = pipeline_empty && table_used == 4'd0 && fill_idle && !victim_busy && victim_count == 4'd0
                   && (!ep_req_rollback || log_empty);
 
+    assign next_stop_pending = ep_req_valid && !ep_req_ready;
+    assign next_apply = stop_pending && !ep_req_ready && drained;
+    assign next_restore_wait = (restore_wait && !ep_restore_done) || (ep_req_ready && apply_rollback);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stop_pending <= 1'b0;
-            apply_close <= 1'b0;
-            apply_rollback <= 1'b0;
+            ep_req_ready <= 1'b0;
             restore_wait <= 1'b0;
             ep_epoch <= '0;
         end else begin
-            stop_pending <= ep_req_valid && !apply_close && !apply_rollback;
-            apply_close <= stop_pending && !apply_close && !apply_rollback && drained && !ep_req_rollback;
-            apply_rollback <= stop_pending && !apply_close && !apply_rollback && drained && ep_req_rollback;
-
-            if (apply_rollback) begin
-                restore_wait <= 1'b1;
-            end else if (ep_restore_done) begin
-                restore_wait <= 1'b0;
-            end
-
-            if (apply_close) begin
+            stop_pending <= next_stop_pending;
+            ep_req_ready <= next_apply;
+            restore_wait <= next_restore_wait;
+            if (ep_req_ready && !apply_rollback) begin
                 ep_epoch <= ep_epoch + 16'd1;
             end
         end
     end
 
-    assign epoch_close = apply_close;
-    assign epoch_rollback = apply_rollback;
-    assign ep_req_ready = rst_n && (apply_close || apply_rollback);
+    always_ff @(posedge clk) begin
+        if (next_apply) begin
+            apply_rollback <= ep_req_rollback;
+        end
+    end
+
+    assign epoch_close = ep_req_ready && !apply_rollback;
+    assign epoch_rollback = ep_req_ready && apply_rollback;
 
     // READY
-    // Only registered state feeds the ready, so a request never waits on its
-    // own valid or payload.
+    // The ready is a register, loaded from the state that the same edge loads
+    // everywhere else, so a request never waits on its own valid or payload.
     logic [4:0] miss_demand;
     logic [3:0] response_demand;
     logic [7:0] staging_demand;
     logic       credits_ok;
+    logic [2:0] next_response_used;
 
-    assign miss_demand = 5'(table_used) + 5'(entryless_in_flight);
-    assign response_demand = 4'(response_used) + 4'(responders_in_flight);
-    assign staging_demand = 8'(log_used) + 8'(staging_reserved);
+    assign next_response_used = response_used + 3'(response_push) - 3'(response_pop);
+    assign miss_demand = 5'(next_table_used) + 5'(next_entryless);
+    assign response_demand = 4'(next_response_used) + 4'(next_responders);
+    assign staging_demand = 8'(log_used) + 8'(log_push) + 8'(next_staging_reserved);
     assign credits_ok = miss_demand < 5'd8 && response_demand <= 4'd4 && staging_demand < 8'd64;
 
-    assign request_ready = rst_n && credits_ok && !slot_blocked && !reinject_next && !install_pending && !replay_pending
-                        && !stop_pending && !apply_close && !apply_rollback && !restore_wait;
-    assign cl_req_ready = request_ready;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cl_req_ready <= 1'b0;
+        end else begin
+            cl_req_ready <= credits_ok && !next_slot_blocked && !next_reinject_possible && !next_install_pending
+                         && !next_replay_pending && !next_stop_pending && !next_apply && !next_restore_wait;
+        end
+    end
 
     // FORWARDING SELECTS
     logic write_ahead;
@@ -157,7 +171,7 @@ module hazard_ctrl (
         if (rst_n) begin
             assert (!(victim_last_taken && victims_full && !vict_done));
             assert (!(log_push && log_used == 7'd64));
-            assert (!((apply_close || apply_rollback) && !pipeline_empty));
+            assert (!(ep_req_ready && !pipeline_empty));
         end
     end
 

@@ -152,14 +152,14 @@ module l2_slice (
     );
 
     // REQUEST AND TAG PIPELINE
-    logic         request_ready;
-    logic         slot_blocked;
-    logic         reinject_next;
-    logic         install_pending;
-    logic         replay_pending;
+    logic         next_slot_blocked;
+    logic         next_reinject_possible;
+    logic         next_install_pending;
+    logic         next_replay_pending;
     logic [3:0]   table_used;
-    logic [1:0]   entryless_in_flight;
-    logic [1:0]   responders_in_flight;
+    logic [3:0]   next_table_used;
+    logic [1:0]   next_entryless;
+    logic [1:0]   next_responders;
     logic         pipeline_empty;
     logic         staging_release;
     logic         victims_full;
@@ -170,6 +170,7 @@ module l2_slice (
     logic [2:0]   replay_entry;
     logic         array_read;
     logic         array_install;
+    logic         install_next;
     logic [1:0]   install_way;
     logic [7:0]   array_set;
     logic         l_valid;
@@ -259,20 +260,22 @@ module l2_slice (
         .cl_req_write             (cl_req_write),
         .cl_req_addr              (cl_req_addr[39:5]),
         .cl_req_id                (cl_req_id),
-        .request_ready            (request_ready),
+        .request_ready            (cl_req_ready),
         .pipe_busy                (pipe_busy),
         .macro_active             (macro_active),
-        .slot_blocked             (slot_blocked),
-        .reinject_next            (reinject_next),
-        .install_pending          (install_pending),
-        .replay_pending           (replay_pending),
+        .next_slot_blocked        (next_slot_blocked),
+        .next_reinject_possible   (next_reinject_possible),
+        .next_install_pending     (next_install_pending),
+        .next_replay_pending      (next_replay_pending),
         .table_used               (table_used),
-        .entryless_in_flight      (entryless_in_flight),
-        .responders_in_flight     (responders_in_flight),
+        .next_table_used          (next_table_used),
+        .next_entryless           (next_entryless),
+        .next_responders          (next_responders),
         .pipeline_empty           (pipeline_empty),
         .staging_release          (staging_release),
         .victims_full             (victims_full),
         .response_full            (response_used[2]),
+        .install_next             (install_next),
         .load_request             (load_request),
         .load_reinject            (load_reinject),
         .load_replay              (load_replay),
@@ -362,6 +365,7 @@ module l2_slice (
         .replay_entry       (replay_entry),
         .array_read         (array_read),
         .array_install      (array_install),
+        .install_next       (install_next),
         .install_way        (install_way),
         .array_set          (array_set),
         .l_valid            (l_valid),
@@ -442,16 +446,18 @@ module l2_slice (
         .rst_n                (rst_n),
         .cl_req_valid         (cl_req_valid),
         .cl_req_write         (cl_req_write),
-        .cl_req_ready         (cl_req_ready),
-        .request_ready        (request_ready),
-        .slot_blocked         (slot_blocked),
-        .reinject_next        (reinject_next),
-        .install_pending      (install_pending),
-        .replay_pending       (replay_pending),
-        .table_used           (table_used),
-        .entryless_in_flight  (entryless_in_flight),
-        .responders_in_flight (responders_in_flight),
-        .response_used        (response_used),
+        .cl_req_ready           (cl_req_ready),
+        .next_slot_blocked      (next_slot_blocked),
+        .next_reinject_possible (next_reinject_possible),
+        .next_install_pending   (next_install_pending),
+        .next_replay_pending    (next_replay_pending),
+        .table_used             (table_used),
+        .next_table_used        (next_table_used),
+        .next_entryless         (next_entryless),
+        .next_responders        (next_responders),
+        .response_used          (response_used),
+        .response_push          (c_respond),
+        .response_pop           (response_pop),
         .log_used             (log_used),
         .log_empty            (log_empty),
         .staging_release      (staging_release),

@@ -14,19 +14,21 @@ module tag_pipe (
     // STATUS FOR CREDITS AND CLOCK GATES
     output logic        pipe_busy,
     output logic        macro_active,
-    output logic        slot_blocked,
-    output logic        reinject_next,
-    output logic        install_pending,
-    output logic        replay_pending,
+    output logic        next_slot_blocked,
+    output logic        next_reinject_possible,
+    output logic        next_install_pending,
+    output logic        next_replay_pending,
     output logic [3:0]  table_used,
-    output logic [1:0]  entryless_in_flight,
-    output logic [1:0]  responders_in_flight,
+    output logic [3:0]  next_table_used,
+    output logic [1:0]  next_entryless,
+    output logic [1:0]  next_responders,
     output logic        pipeline_empty,
     output logic        staging_release,
     input  logic        victims_full,
     input  logic        response_full,
 
     // DATA PATH CONTROL
+    output logic        install_next,
     output logic        load_request,
     output logic        load_reinject,
     output logic        load_replay,
@@ -158,6 +160,10 @@ module tag_pipe (
         end
         return value[5:0];
     endfunction
+
+    logic slot_blocked;
+    logic install_pending;
+    logic replay_pending;
 
     // MISS TABLE STORAGE
     logic [7:0]            entry_valid;
@@ -662,7 +668,6 @@ module tag_pipe (
         end
     end
 
-    assign reinject_next = decide_reinject;
     assign slot_blocked = c_lookup && (c_write || c_scrub);
 
     assign c_valid = c_lookup;
@@ -686,20 +691,32 @@ module tag_pipe (
     assign read_ue_pulse = decide_read_data && c_half_double;
 
     // ELIGIBILITY AND REPLAY CHOICE
+    function automatic logic [7:0] find_eligible(input logic [7:0]      valid,
+                                                 input logic [7:0][2:0] state,
+                                                 input logic [7:0]      wake,
+                                                 input logic [7:0][7:0] age,
+                                                 input logic [7:0][7:0] same);
+        logic [7:0] parked;
+        logic [7:0] ready;
+        for (int e = 0; e < 8; e++) begin
+            parked[e] = valid[e] && state[e] != STATE_ISSUED;
+        end
+        for (int e = 0; e < 8; e++) begin
+            case (state[e])
+                STATE_FILLED: ready[e] = valid[e];
+                STATE_WAIT:   ready[e] = valid[e] && wake[e];
+                STATE_LINE:   ready[e] = valid[e] && !(|(age[e] & same[e] & parked));
+                default:      ready[e] = 1'b0;
+            endcase
+        end
+        return ready;
+    endfunction
+
     logic [7:0] eligible;
     logic [7:0] oldest_eligible;
     logic [2:0] replay_choice;
 
-    always_comb begin
-        for (int e = 0; e < 8; e++) begin
-            case (entry_state[e])
-                STATE_FILLED: eligible[e] = entry_valid[e];
-                STATE_WAIT:   eligible[e] = entry_valid[e] && entry_wake[e];
-                STATE_LINE:   eligible[e] = entry_valid[e] && !(|(entry_older[e] & entry_same_line[e] & entry_parked));
-                default:      eligible[e] = 1'b0;
-            endcase
-        end
-    end
+    assign eligible = find_eligible(entry_valid, entry_state, entry_wake, entry_older, entry_same_line);
 
     always_comb begin
         for (int e = 0; e < 8; e++) begin
@@ -935,7 +952,7 @@ module tag_pipe (
     end
 
     assign miss_load = !miss_valid && |miss_candidates;
-    assign mu_miss_valid = rst_n && miss_valid;
+    assign mu_miss_valid = miss_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -958,30 +975,75 @@ module tag_pipe (
     logic wake_event;
     logic fill_failed;
 
+    logic [7:0]      next_valid;
+    logic [7:0][2:0] next_state;
+    logic [7:0]      next_wake;
+    logic [7:0][7:0] next_older;
+    logic [7:0][7:0] next_same_line;
+
     assign wake_event = victim_last_taken || vict_done || response_pop || scrub_write || decide_free;
     assign fill_failed = fill_last_taken && fill_error;
     assign fill_err_pulse = fill_failed;
 
-    always_ff @(posedge clk) begin
+    // A failed fill also releases every request parked behind it on the line.
+    always_comb begin
+        next_valid = entry_valid;
+        next_state = entry_state;
+        next_wake = entry_wake;
+        next_older = entry_older;
+        next_same_line = entry_same_line;
+
+        for (int e = 0; e < 8; e++) begin
+            if (wake_event) begin
+                next_wake[e] = 1'b1;
+            end
+            if (fill_failed && entry_valid[e] && entry_same_line[fill_entry][e] && entry_state[e] == STATE_LINE) begin
+                next_state[e] = STATE_FILLED;
+            end
+        end
+
+        if (fill_failed || take_install) begin
+            next_state[fill_entry] = STATE_FILLED;
+        end
+
+        if (take_replay) begin
+            next_state[replay_choice] = STATE_ISSUED;
+        end
+
+        if (decide_free) begin
+            next_valid[c_entry] = 1'b0;
+        end
+
+        if (decide_park || decide_reinject) begin
+            next_valid[own_entry] = 1'b1;
+            next_state[own_entry] = decide_reinject ? STATE_ISSUED : decide_park_state;
+            next_wake[own_entry] = decide_park_wake || wake_event;
+            if (!c_has_entry) begin
+                for (int f = 0; f < 8; f++) begin
+                    next_older[own_entry][f] = entry_valid[f];
+                    next_older[f][own_entry] = 1'b0;
+                    next_same_line[own_entry][f] = same_line[f];
+                    next_same_line[f][own_entry] = same_line[f];
+                end
+            end
+        end
+
         if (!rst_n) begin
-            entry_valid <= '0;
-        end else begin
-            if (decide_free) begin
-                entry_valid[c_entry] <= 1'b0;
-            end
-            if (decide_park || decide_reinject) begin
-                entry_valid[own_entry] <= 1'b1;
-            end
+            next_valid = '0;
         end
     end
 
     always_ff @(posedge clk) begin
+        entry_valid <= next_valid;
+        entry_state <= next_state;
+        entry_wake <= next_wake;
+        entry_older <= next_older;
+        entry_same_line <= next_same_line;
+    end
+
+    always_ff @(posedge clk) begin
         for (int e = 0; e < 8; e++) begin
-            if (wake_event) begin
-                entry_wake[e] <= 1'b1;
-            end
-            if (fill_failed && entry_parked[e] && entry_same_line[fill_entry][e] && entry_state[e] == STATE_LINE) begin
-                entry_state[e] <= STATE_FILLED;
+            if (fill_failed && entry_valid[e] && entry_same_line[fill_entry][e] && entry_state[e] == STATE_LINE) begin
                 entry_error[e] <= 1'b1;
             end
         end
@@ -991,21 +1053,10 @@ module tag_pipe (
         end
 
         if (fill_failed) begin
-            entry_state[fill_entry] <= STATE_FILLED;
             entry_error[fill_entry] <= 1'b1;
         end
 
-        if (take_install) begin
-            entry_state[fill_entry] <= STATE_FILLED;
-        end
-
-        if (take_replay) begin
-            entry_state[replay_choice] <= STATE_ISSUED;
-        end
-
         if (decide_park || decide_reinject) begin
-            entry_state[own_entry] <= decide_reinject ? STATE_ISSUED : decide_park_state;
-            entry_wake[own_entry] <= decide_park_wake || wake_event;
             entry_tag[own_entry] <= c_tag;
             entry_set[own_entry] <= c_set;
             entry_half[own_entry] <= c_half;
@@ -1014,12 +1065,6 @@ module tag_pipe (
             if (!c_has_entry) begin
                 entry_error[own_entry] <= 1'b0;
                 entry_reserved[own_entry] <= 1'b0;
-                for (int f = 0; f < 8; f++) begin
-                    entry_older[own_entry][f] <= entry_valid[f];
-                    entry_older[f][own_entry] <= 1'b0;
-                    entry_same_line[own_entry][f] <= same_line[f];
-                    entry_same_line[f][own_entry] <= same_line[f];
-                end
             end
             if (decide_miss) begin
                 entry_reserved[own_entry] <= 1'b1;
@@ -1029,23 +1074,41 @@ module tag_pipe (
         end
     end
 
-    // TABLE COUNTS
+    // COUNTS AND READY PREDICTION
+    // The ready leaves a register, so everything that can take the slot at the
+    // next edge is worked out here from the state that edge will load.
     logic [3:0] valid_count;
-    logic [1:0] entryless_count;
-    logic [1:0] lookup_count;
+    logic [3:0] next_valid_count;
+    logic       next_a_lookup;
+    logic [7:0] next_eligible;
+    logic [7:0] lookup_same_line;
+    logic       next_fill_full;
 
     always_comb begin
         valid_count = '0;
+        next_valid_count = '0;
         for (int e = 0; e < 8; e++) begin
             valid_count = valid_count + 4'(entry_valid[e]);
+            next_valid_count = next_valid_count + 4'(next_valid[e]);
+            lookup_same_line[e] = entry_valid[e] && entry_tag[e] == l_tag && entry_set[e] == l_set;
         end
-        entryless_count = 2'(a_lookup && !a_has_entry) + 2'(l_lookup && !l_has_entry) + 2'(c_lookup && !c_has_entry);
-        lookup_count = 2'(a_lookup) + 2'(l_lookup) + 2'(c_lookup);
     end
 
+    assign next_eligible = find_eligible(next_valid, next_state, next_wake, next_older, next_same_line);
+    assign next_a_lookup = take_reinject || take_replay || accept;
+    assign next_fill_full = (fill_last_taken && !fill_error) || (fill_full && !a_install);
+
     assign table_used = valid_count;
-    assign entryless_in_flight = entryless_count;
-    assign responders_in_flight = lookup_count;
+    assign next_table_used = next_valid_count;
+    assign next_entryless = 2'(accept) + 2'(a_lookup && !a_has_entry) + 2'(l_lookup && !l_has_entry);
+    assign next_responders = 2'(next_a_lookup) + 2'(a_lookup) + 2'(l_lookup);
+    assign next_slot_blocked = l_lookup && (l_write || l_scrub);
+    assign next_install_pending = next_fill_full && !take_install;
+    assign next_replay_pending = |next_eligible;
+    assign next_reinject_possible = l_lookup && (|(fix_candidates & way_valid) || |lookup_same_line
+                                              || (decide_reinject && l_tag == c_tag && l_set == c_set));
+    assign install_next = take_install;
+
     assign pipeline_empty = !a_lookup && !a_install && !l_lookup && !l_install && !c_lookup && !c_install && !w_valid;
     assign pipe_busy = !pipeline_empty || retire_write_back || |entry_valid || miss_valid || fill_full || track_valid;
 
@@ -1054,7 +1117,7 @@ module tag_pipe (
         if (rst_n) begin
             assert (!(c_lookup && !c_has_entry && (decide_park || decide_reinject) && entry_valid[free_entry]));
             assert (!(take_install && take_replay));
-            assert (!(accept && (take_reinject || take_install || take_replay || slot_blocked)));
+            assert (!(accept && (take_reinject || install_pending || replay_pending || slot_blocked)));
             assert (!(a_install && w_write_back));
         end
     end
