@@ -49,7 +49,7 @@ On top of the properties of the message model it checks these:
 
 The run uses three lines, two ways, two miss entries and two staging entries. Epoch changes are left out; the run starts instead with one checkpointed line, so that the logging path is reached. Close and rollback are covered by the message model.
 
-The pipeline run does not finish yet. Our last run was stopped by the five-minute limit after about 20 million states, with no error found up to then, so ``make model`` fails on it until the model is cut further. The next cuts to try are one staging entry and single tag errors only.
+The pipeline run does not finish yet. Our last run was stopped by the five-minute limit after about 27 million states, with no error found up to then, so ``make model`` fails on it until the model is cut further. The next cuts to try are one staging entry and single tag errors only.
 
 ================= ========================================== ==================
 Run               Size                                       Result
