@@ -108,7 +108,7 @@ Port             Dir   Width Meaning
 ``log_wlast``    out   1     High on the third beat
 ``log_bvalid``   in    1
 ``log_bready``   out   1     Always high out of reset
-``log_bid``      in    4     Not checked
+``log_bid``      in    4     Anything but 0 counts in LOG_ERR
 ``log_bresp``    in    2     Anything but OKAY counts in LOG_ERR
 ================ ===== ===== =========================================================
 

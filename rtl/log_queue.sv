@@ -31,9 +31,7 @@ module log_queue (
     output logic         log_wlast,
     input  logic         log_bvalid,
     output logic         log_bready,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [3:0]   log_bid,          // responses return in order on id 0
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [3:0]   log_bid,          // every burst goes out on id 0
     input  logic [1:0]   log_bresp
 );
 
@@ -199,7 +197,7 @@ module log_queue (
             count <= 7'd0;
         end else begin
             bready <= 1'b1;
-            error_pulse <= response && log_bresp != 2'b00;
+            error_pulse <= response && (log_bresp != 2'b00 || log_bid != 4'd0);
             count <= count + 7'(push) - 7'(response);
         end
     end
