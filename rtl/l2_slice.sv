@@ -101,45 +101,57 @@ module l2_slice (
     logic epoch_rollback;
     logic log_push;
     logic log_empty;
+    logic reset_tail;                       // rst_n was low at the last edge
+    logic gates_forced;
+
+    // The first edge that samples rst_n high loads the non-reset values of
+    // the handshake flops, so every gate stays open for that edge as well.
+    always_ff @(posedge clk_free) begin
+        reset_tail <= !rst_n;
+    end
+
+    assign gates_forced = !rst_n || reset_tail;
 
     clock_gate u_cg_req (
         .clk         (clk),
-        .enable      (!rst_n || cl_req_valid || pipe_busy),
+        .enable      (gates_forced || cl_req_valid || pipe_busy),
         .test_enable (scan_en),
         .gated_clk   (clk_req)
     );
 
     clock_gate u_cg_data (
         .clk         (clk),
-        .enable      (!rst_n || cl_req_valid || pipe_busy),
+        .enable      (gates_forced || cl_req_valid || pipe_busy),
         .test_enable (scan_en),
         .gated_clk   (clk_data)
     );
 
     clock_gate u_cg_epoch (
         .clk         (clk),
-        .enable      (!rst_n || epoch_write || epoch_close || epoch_rollback),
+        .enable      (gates_forced || epoch_write || epoch_close || epoch_rollback),
         .test_enable (scan_en),
         .gated_clk   (clk_epoch)
     );
 
+    // The error pulse of the last write response falls one edge after the
+    // queue empties, so that edge is clocked too.
     clock_gate u_cg_log (
         .clk         (clk),
-        .enable      (!rst_n || log_push || !log_empty),
+        .enable      (gates_forced || log_push || !log_empty || log_err_pulse),
         .test_enable (scan_en),
         .gated_clk   (clk_log)
     );
 
     clock_gate u_cg_buf (
         .clk         (clk),
-        .enable      (!rst_n || mu_fill_valid || buffer_active),
+        .enable      (gates_forced || mu_fill_valid || buffer_active),
         .test_enable (scan_en),
         .gated_clk   (clk_buf)
     );
 
     clock_gate u_cg_macro (
         .clk         (clk),
-        .enable      (!rst_n || macro_active),
+        .enable      (gates_forced || macro_active),
         .test_enable (scan_en),
         .gated_clk   (clk_macro)
     );
