@@ -34,17 +34,17 @@ module hazard_ctrl (
     output logic        victims_full,
 
     // FORWARDING
-    input  logic        c_valid,
+    input  logic        l_valid,
+    input  logic [7:0]  l_set,
+    input  logic [1:0]  l_way_select,
+    input  logic        c_write_back,
     input  logic [7:0]  c_set,
     input  logic [1:0]  c_way,
+    input  logic        c_half,
     input  logic        w_write_back,
     input  logic [7:0]  w_set,
     input  logic [1:0]  w_way,
     input  logic        w_half,
-    input  logic        retire_write_back,
-    input  logic [7:0]  retire_set,
-    input  logic [1:0]  retire_way,
-    input  logic        retire_half,
     output logic [1:0]  forward_half0,
     output logic [1:0]  forward_half1,
     output logic [1:0]  forward_check,
@@ -156,15 +156,20 @@ module hazard_ctrl (
     end
 
     // FORWARDING SELECTS
-    logic write_ahead;
-    logic retire_ahead;
+    // Matched while the younger lookup is still in L, against the ops that
+    // will then stand one and two ahead of it, so that the C stage gets its
+    // mux selects from flops.
+    logic one_ahead;
+    logic two_ahead;
 
-    assign write_ahead = c_valid && w_write_back && w_set == c_set && w_way == c_way;
-    assign retire_ahead = c_valid && retire_write_back && retire_set == c_set && retire_way == c_way;
+    assign one_ahead = l_valid && c_write_back && c_set == l_set && c_way == l_way_select;
+    assign two_ahead = l_valid && w_write_back && w_set == l_set && w_way == l_way_select;
 
-    assign forward_half0 = {retire_ahead && !retire_half, write_ahead && !w_half};
-    assign forward_half1 = {retire_ahead && retire_half, write_ahead && w_half};
-    assign forward_check = {retire_ahead, write_ahead};
+    always_ff @(posedge clk) begin
+        forward_half0 <= {two_ahead && !w_half, one_ahead && !c_half};
+        forward_half1 <= {two_ahead && w_half, one_ahead && c_half};
+        forward_check <= {two_ahead, one_ahead};
+    end
 
     // ASSERTIONS
     always_ff @(posedge clk) begin

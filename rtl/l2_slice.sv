@@ -209,10 +209,8 @@ module l2_slice (
     logic [7:0]   w_set;
     logic [1:0]   w_way;
     logic         w_half;
-    logic         retire_write_back;
-    logic [7:0]   retire_set;
-    logic [1:0]   retire_way;
-    logic         retire_half;
+    logic [7:0]   l_set;
+    logic [1:0]   l_way_select;
     logic [33:0]  log_line_address;
 
     logic [7:0]   epoch_read_set;
@@ -320,10 +318,8 @@ module l2_slice (
         .w_set                    (w_set),
         .w_way                    (w_way),
         .w_half                   (w_half),
-        .retire_write_back        (retire_write_back),
-        .retire_set               (retire_set),
-        .retire_way               (retire_way),
-        .retire_half              (retire_half),
+        .l_set                    (l_set),
+        .l_way_select             (l_way_select),
         .log_push                 (log_push),
         .log_line_address         (log_line_address),
         .epoch_read_set           (epoch_read_set),
@@ -480,17 +476,17 @@ module l2_slice (
         .victim_last_taken    (victim_last_taken),
         .vict_done            (mu_vict_done),
         .victims_full         (victims_full),
-        .c_valid              (c_valid),
-        .c_set                (c_set),
-        .c_way                (c_way),
-        .w_write_back         (w_write_back),
-        .w_set                (w_set),
-        .w_way                (w_way),
-        .w_half               (w_half),
-        .retire_write_back    (retire_write_back),
-        .retire_set           (retire_set),
-        .retire_way           (retire_way),
-        .retire_half          (retire_half),
+        .l_valid                (l_valid),
+        .l_set                  (l_set),
+        .l_way_select           (l_way_select),
+        .c_write_back           (c_write_back),
+        .c_set                  (c_set),
+        .c_way                  (c_way),
+        .c_half                 (c_half),
+        .w_write_back           (w_write_back),
+        .w_set                  (w_set),
+        .w_way                  (w_way),
+        .w_half                 (w_half),
         .forward_half0        (forward_half0),
         .forward_half1        (forward_half1),
         .forward_check        (forward_check),

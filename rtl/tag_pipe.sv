@@ -61,10 +61,8 @@ module tag_pipe (
     output logic [7:0]  w_set,
     output logic [1:0]  w_way,
     output logic        w_half,
-    output logic        retire_write_back,
-    output logic [7:0]  retire_set,
-    output logic [1:0]  retire_way,
-    output logic        retire_half,
+    output logic [7:0]  l_set,
+    output logic [1:0]  l_way_select,
     output logic        log_push,
     output logic [33:0] log_line_address,
 
@@ -147,18 +145,17 @@ module tag_pipe (
         return choice;
     endfunction
 
+    // A table, not a divider: the bit index comes straight from a register
+    // and feeds the tag write data in the same cycle.
     function automatic logic [5:0] modulo_row(input logic [7:0] bit_index);
-        logic [8:0] value;
-        value = {1'b0, bit_index};
-        for (int step = 0; step < 3; step++) begin
-            if (value >= 9'd136 >> step) begin
-                value = value - (9'd136 >> step);
+        logic [5:0] row_bit;
+        row_bit = '0;
+        for (int v = 0; v < 256; v++) begin
+            if (bit_index == 8'(v)) begin
+                row_bit = 6'(v % 34);
             end
         end
-        if (value >= 9'd34) begin
-            value = value - 9'd34;
-        end
-        return value[5:0];
+        return row_bit;
     endfunction
 
     logic slot_blocked;
@@ -219,7 +216,6 @@ module tag_pipe (
     logic        l_has_entry;
     logic [2:0]  l_entry;
     logic [25:0] l_tag;
-    logic [7:0]  l_set;
     logic        l_half;
     logic [5:0]  l_id;
     logic [1:0]  l_way;
@@ -413,6 +409,7 @@ module tag_pipe (
     end
 
     assign select_way = (|way_hit) ? hit_way : victim_guess[1:0];
+    assign l_way_select = select_way;
     assign l_valid = l_lookup;
 
     always_comb begin
@@ -864,14 +861,12 @@ module tag_pipe (
             w_scrub <= 1'b0;
             w_log <= 1'b0;
             w_epoch_write <= 1'b0;
-            retire_write_back <= 1'b0;
         end else begin
             w_valid <= c_lookup || c_install;
             w_write_back <= decide_write_back;
             w_scrub <= c_lookup && c_scrub;
             w_log <= decide_log;
             w_epoch_write <= decide_epoch_write;
-            retire_write_back <= w_write_back;
         end
     end
 
@@ -885,12 +880,6 @@ module tag_pipe (
             w_epoch_valid <= decide_epoch_valid;
             w_epoch_written <= decide_epoch_written;
             w_epoch_checkpointed <= decide_epoch_checkpointed;
-        end
-
-        if (w_write_back) begin
-            retire_set <= w_set;
-            retire_way <= w_way;
-            retire_half <= w_half;
         end
     end
 
@@ -1110,7 +1099,7 @@ module tag_pipe (
     assign install_next = take_install;
 
     assign pipeline_empty = !a_lookup && !a_install && !l_lookup && !l_install && !c_lookup && !c_install && !w_valid;
-    assign pipe_busy = !pipeline_empty || retire_write_back || |entry_valid || miss_valid || fill_full || track_valid;
+    assign pipe_busy = !pipeline_empty || |entry_valid || miss_valid || fill_full || track_valid;
 
     // ASSERTIONS
     always_ff @(posedge clk) begin
