@@ -101,6 +101,7 @@ module l2_slice (
     logic epoch_rollback;
     logic log_push;
     logic log_empty;
+    logic log_err_pulse;
     logic reset_tail;                       // rst_n was low at the last edge
     logic gates_forced;
 
@@ -252,7 +253,6 @@ module l2_slice (
     logic         read_ue_pulse;
     logic         victim_ue_pulse;
     logic         lost_dirty_pulse;
-    logic         log_err_pulse;
     logic         fill_err_pulse;
     logic         stop_pending;
     logic         restore_wait;
