@@ -26,13 +26,12 @@ module data_banks (
     input  logic         c_valid,
     input  logic         c_half,
     input  logic         c_write,
-    input  logic [1:0]   forward_half0,     // [0] from W, [1] from retire
-    input  logic [1:0]   forward_half1,
-    input  logic [1:0]   forward_check,
+    input  logic [2:0]   forward_half0,     // one-hot: array, one ahead, two ahead
+    input  logic [2:0]   forward_half1,
+    input  logic [2:0]   forward_check,
     output logic         c_half_single,
     output logic         c_half_double,
     output logic         c_write_refused,
-    input  logic         c_write_back,
     input  logic         c_log_capture,
     input  logic         c_victim_capture,
     input  logic [33:0]  c_victim_line,
@@ -392,29 +391,12 @@ module data_banks (
     logic [63:0]  line_check;
 
     always_comb begin
-        if (forward_half0[0]) begin
-            line_half0 = w_merged;
-        end else if (forward_half0[1]) begin
-            line_half0 = retire_merged;
-        end else begin
-            line_half0 = c_raw_half0;
-        end
-
-        if (forward_half1[0]) begin
-            line_half1 = w_merged;
-        end else if (forward_half1[1]) begin
-            line_half1 = retire_merged;
-        end else begin
-            line_half1 = c_raw_half1;
-        end
-
-        if (forward_check[0]) begin
-            line_check = w_check;
-        end else if (forward_check[1]) begin
-            line_check = retire_check;
-        end else begin
-            line_check = c_raw_check;
-        end
+        line_half0 = ({256{forward_half0[0]}} & c_raw_half0) | ({256{forward_half0[1]}} & w_merged)
+                   | ({256{forward_half0[2]}} & retire_merged);
+        line_half1 = ({256{forward_half1[0]}} & c_raw_half1) | ({256{forward_half1[1]}} & w_merged)
+                   | ({256{forward_half1[2]}} & retire_merged);
+        line_check = ({64{forward_check[0]}} & c_raw_check) | ({64{forward_check[1]}} & w_check)
+                   | ({64{forward_check[2]}} & retire_check);
     end
 
     // CORRECTION
@@ -494,8 +476,11 @@ module data_banks (
     end
 
     // WRITE-BACK STAGES
+    // Loaded for every write in C rather than only for a write-back, which
+    // keeps the late refusal out of the enable; W uses them only with a
+    // write-back.
     always_ff @(posedge clk) begin
-        if (c_write_back) begin
+        if (c_valid && c_write) begin
             w_merged <= merged_half;
             w_check <= merged_check;
         end
@@ -562,7 +547,7 @@ module data_banks (
         if (rst_n) begin
             assert (!(c_victim_capture && victim_valid));
             assert (!(array_install && w_write_back));
-            assert (!(c_valid && c_park && c_write_back));
+            assert ($countones(forward_half0) == 1 && $countones(forward_half1) == 1 && $countones(forward_check) == 1);
         end
     end
 

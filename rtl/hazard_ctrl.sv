@@ -45,9 +45,9 @@ module hazard_ctrl (
     input  logic [7:0]  w_set,
     input  logic [1:0]  w_way,
     input  logic        w_half,
-    output logic [1:0]  forward_half0,
-    output logic [1:0]  forward_half1,
-    output logic [1:0]  forward_check,
+    output logic [2:0]  forward_half0,
+    output logic [2:0]  forward_half1,
+    output logic [2:0]  forward_check,
 
     // EPOCH CONTROL
     input  logic        ep_req_valid,
@@ -165,10 +165,22 @@ module hazard_ctrl (
     assign one_ahead = l_valid && c_write_back && c_set == l_set && c_way == l_way_select;
     assign two_ahead = l_valid && w_write_back && w_set == l_set && w_way == l_way_select;
 
+    // One-hot selects, the nearer write winning, so the mux is a single
+    // and-or level.
+    logic one_half0;
+    logic one_half1;
+    logic two_half0;
+    logic two_half1;
+
+    assign one_half0 = one_ahead && !c_half;
+    assign one_half1 = one_ahead && c_half;
+    assign two_half0 = two_ahead && !w_half && !one_half0;
+    assign two_half1 = two_ahead && w_half && !one_half1;
+
     always_ff @(posedge clk) begin
-        forward_half0 <= {two_ahead && !w_half, one_ahead && !c_half};
-        forward_half1 <= {two_ahead && w_half, one_ahead && c_half};
-        forward_check <= {two_ahead, one_ahead};
+        forward_half0 <= {two_half0, one_half0, !one_half0 && !two_half0};
+        forward_half1 <= {two_half1, one_half1, !one_half1 && !two_half1};
+        forward_check <= {two_ahead && !one_ahead, one_ahead, !one_ahead && !two_ahead};
     end
 
     // ASSERTIONS

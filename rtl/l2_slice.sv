@@ -235,9 +235,9 @@ module l2_slice (
     logic         response_pop;
     logic [2:0]   response_used;
 
-    logic [1:0]   forward_half0;
-    logic [1:0]   forward_half1;
-    logic [1:0]   forward_check;
+    logic [2:0]   forward_half0;
+    logic [2:0]   forward_half1;
+    logic [2:0]   forward_check;
 
     logic [19:0]  log_base;
     logic [1:0]   inject_target;
@@ -387,7 +387,6 @@ module l2_slice (
         .c_half_single      (c_half_single),
         .c_half_double      (c_half_double),
         .c_write_refused    (c_write_refused),
-        .c_write_back       (c_write_back),
         .c_log_capture      (c_log_capture),
         .c_victim_capture   (c_victim_capture),
         .c_victim_line      (c_victim_line),

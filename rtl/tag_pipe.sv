@@ -961,52 +961,51 @@ module tag_pipe (
     end
 
     // MISS TABLE UPDATE
-    logic wake_event;
+    // Events that come from ports are laid over the rest last, so that the
+    // ready prediction can use the table update without them.
+    logic port_wake;
     logic fill_failed;
 
+    logic [7:0]      inner_valid;
+    logic [7:0][2:0] inner_state;
+    logic [7:0]      inner_wake;
     logic [7:0]      next_valid;
     logic [7:0][2:0] next_state;
     logic [7:0]      next_wake;
     logic [7:0][7:0] next_older;
     logic [7:0][7:0] next_same_line;
 
-    assign wake_event = victim_last_taken || vict_done || response_pop || scrub_write || decide_free;
+    assign port_wake = victim_last_taken || vict_done || response_pop;
     assign fill_failed = fill_last_taken && fill_error;
     assign fill_err_pulse = fill_failed;
 
-    // A failed fill also releases every request parked behind it on the line.
     always_comb begin
-        next_valid = entry_valid;
-        next_state = entry_state;
-        next_wake = entry_wake;
+        inner_valid = entry_valid;
+        inner_state = entry_state;
+        inner_wake = entry_wake;
         next_older = entry_older;
         next_same_line = entry_same_line;
 
-        for (int e = 0; e < 8; e++) begin
-            if (wake_event) begin
-                next_wake[e] = 1'b1;
-            end
-            if (fill_failed && entry_valid[e] && entry_same_line[fill_entry][e] && entry_state[e] == STATE_LINE) begin
-                next_state[e] = STATE_FILLED;
-            end
+        if (scrub_write || decide_free) begin
+            inner_wake = '1;
         end
 
-        if (fill_failed || take_install) begin
-            next_state[fill_entry] = STATE_FILLED;
+        if (take_install) begin
+            inner_state[fill_entry] = STATE_FILLED;
         end
 
         if (take_replay) begin
-            next_state[replay_choice] = STATE_ISSUED;
+            inner_state[replay_choice] = STATE_ISSUED;
         end
 
         if (decide_free) begin
-            next_valid[c_entry] = 1'b0;
+            inner_valid[c_entry] = 1'b0;
         end
 
         if (decide_park || decide_reinject) begin
-            next_valid[own_entry] = 1'b1;
-            next_state[own_entry] = decide_reinject ? STATE_ISSUED : decide_park_state;
-            next_wake[own_entry] = decide_park_wake || wake_event;
+            inner_valid[own_entry] = 1'b1;
+            inner_state[own_entry] = decide_reinject ? STATE_ISSUED : decide_park_state;
+            inner_wake[own_entry] = decide_park_wake || scrub_write || decide_free;
             if (!c_has_entry) begin
                 for (int f = 0; f < 8; f++) begin
                     next_older[own_entry][f] = entry_valid[f];
@@ -1018,7 +1017,26 @@ module tag_pipe (
         end
 
         if (!rst_n) begin
-            next_valid = '0;
+            inner_valid = '0;
+        end
+    end
+
+    // A failed fill also releases every request parked behind it on the line.
+    always_comb begin
+        next_valid = inner_valid;
+        next_state = inner_state;
+        next_wake = inner_wake;
+        if (port_wake) begin
+            next_wake = '1;
+        end
+        for (int e = 0; e < 8; e++) begin
+            if (fill_failed && entry_valid[e] && entry_same_line[fill_entry][e] && entry_state[e] == STATE_LINE
+                && !(take_replay && replay_choice == 3'(e))) begin
+                next_state[e] = STATE_FILLED;
+            end
+        end
+        if (fill_failed) begin
+            next_state[fill_entry] = STATE_FILLED;
         end
     end
 
@@ -1070,6 +1088,7 @@ module tag_pipe (
     logic [3:0] next_valid_count;
     logic       next_a_lookup;
     logic [7:0] next_eligible;
+    logic [7:0] waiting;
     logic [7:0] lookup_same_line;
     logic       next_fill_full;
 
@@ -1080,10 +1099,11 @@ module tag_pipe (
             valid_count = valid_count + 4'(entry_valid[e]);
             next_valid_count = next_valid_count + 4'(next_valid[e]);
             lookup_same_line[e] = entry_valid[e] && entry_tag[e] == l_tag && entry_set[e] == l_set;
+            waiting[e] = inner_valid[e] && inner_state[e] == STATE_WAIT && !inner_wake[e];
         end
     end
 
-    assign next_eligible = find_eligible(next_valid, next_state, next_wake, next_older, next_same_line);
+    assign next_eligible = find_eligible(inner_valid, inner_state, inner_wake, next_older, next_same_line);
     assign next_a_lookup = take_reinject || take_replay || accept;
     assign next_fill_full = (fill_last_taken && !fill_error) || (fill_full && !a_install);
 
@@ -1093,7 +1113,7 @@ module tag_pipe (
     assign next_responders = 2'(next_a_lookup) + 2'(a_lookup) + 2'(l_lookup);
     assign next_slot_blocked = l_lookup && (l_write || l_scrub);
     assign next_install_pending = next_fill_full && !take_install;
-    assign next_replay_pending = |next_eligible;
+    assign next_replay_pending = |next_eligible || fill_failed || (port_wake && |waiting);
     assign next_reinject_possible = l_lookup && (|(fix_candidates & way_valid) || |lookup_same_line
                                               || (decide_reinject && l_tag == c_tag && l_set == c_set));
     assign install_next = take_install;
