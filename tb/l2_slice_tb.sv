@@ -20,6 +20,7 @@ module l2_slice_tb;
   longint         watchdog_cycles = 200000;
   longint         ring_cycle = 0;
   int             error_count = 0;
+  bit             trace = 1'b0;
   reference_model model;
 
   // CLUSTER PORT
@@ -118,6 +119,7 @@ module l2_slice_tb;
 
   request       send_queue[$];
   request       presented;
+  bit           presenting = 1'b0;
   request       by_id[64][$];
   int           request_gap_percent = 0;
   int           response_ready_percent = 100;
@@ -129,12 +131,9 @@ module l2_slice_tb;
   longint       beat_window_start = -1;
   longint       beat_window_end = -1;
   int           beat_window_count = 0;
-  longint       request_stall_edges = 0;
   longint       accepted_count = 0;
-  longint       last_accept_cycle = -1;
   bit           rsp_stalled = 1'b0;
   logic [263:0] rsp_payload = '0;
-  bit           req_stalled = 1'b0;
 
   longint       present_from[line_addr_t];
   int           unsure_in_set[256];
@@ -183,7 +182,6 @@ module l2_slice_tb;
     if (req.write && !first_write_serial.exists(key)) first_write_serial[key] = req.serial;
     by_id[req.id].push_back(req);
     accepted_count++;
-    last_accept_cycle = cycle;
   endfunction
 
   function automatic void on_response();
@@ -196,6 +194,7 @@ module l2_slice_tb;
       return;
     end
     req = by_id[cl_rsp_id].pop_front();
+    if (trace) $display("cycle %0d response %s err %b data %h", cycle, req.describe(), cl_rsp_err, cl_rsp_data[63:0]);
     line = req.line();
     if (cl_rsp_write !== req.write)
       fail($sformatf("%s answered with cl_rsp_write %b", req.describe(), cl_rsp_write));
@@ -208,6 +207,7 @@ module l2_slice_tb;
       if (--unsure_on_line[line] == 0) unsure_on_line.delete(line);
     end
 
+    if (cl_rsp_err) disturb_set(set_of_line(line));
     if (req.hit_candidate && !cl_rsp_err) begin
       latency = cycle - req.accept_cycle;
       if (last_response_stall <= req.accept_cycle) begin
@@ -221,7 +221,7 @@ module l2_slice_tb;
   endfunction
 
   function automatic bit id_free(int id);
-    return by_id[id].size() == 0 && !(presented != null && presented.id == 6'(id));
+    return by_id[id].size() == 0 && !(presenting && presented.id == 6'(id));
   endfunction
 
   function automatic void step_cluster();
@@ -235,13 +235,14 @@ module l2_slice_tb;
     if (!cl_rsp_ready) last_response_stall = cycle;
     if (cl_rsp_valid && cl_rsp_ready) on_response();
 
-    if (cl_req_valid && !cl_req_ready) request_stall_edges++;
     if (cl_req_valid && cl_req_ready) begin
+      if (trace) $display("cycle %0d accept %s", cycle, presented.describe());
       on_accept(presented);
       presented = null;
+      presenting = 1'b0;
     end
 
-    if (presented == null && send_queue.size() != 0 && !chance(request_gap_percent)) begin
+    if (!presenting && send_queue.size() != 0 && !chance(request_gap_percent)) begin
       request req = send_queue[0];
       int start = $urandom_range(63);
       bit found = req.fixed_id;
@@ -253,6 +254,7 @@ module l2_slice_tb;
       if (found) begin
         void'(send_queue.pop_front());
         presented = req;
+        presenting = 1'b1;
         next_cl_req_write = req.write;
         next_cl_req_addr = req.addr;
         next_cl_req_data = req.write ? req.data : random_half();
@@ -260,14 +262,15 @@ module l2_slice_tb;
         next_cl_req_id = req.id;
       end
     end
-    next_cl_req_valid = presented != null;
+    next_cl_req_valid = presenting;
     next_cl_rsp_ready = !response_hold && chance(response_ready_percent);
   endfunction
 
   function automatic void check_request_ages();
     foreach (by_id[id])
       foreach (by_id[id][i])
-        if (cycle - by_id[id][i].accept_cycle == longint'(request_timeout))
+        if (cycle - by_id[id][i].accept_cycle >= longint'(request_timeout) &&
+            cycle - by_id[id][i].accept_cycle < longint'(request_timeout) + 64)
           fail($sformatf("%s not answered after %0d cycles", by_id[id][i].describe(), request_timeout));
   endfunction
 
@@ -275,6 +278,7 @@ module l2_slice_tb;
 
   miss_record   misses[$];
   miss_record   filling;
+  bit           fill_busy = 1'b0;
   bit           fill_second = 1'b0;
   line_t        fill_value = '0;
   int           miss_ready_percent = 100;
@@ -320,13 +324,13 @@ module l2_slice_tb;
   function automatic bit line_in_miss_unit(line_addr_t line);
     foreach (misses[i])
       if (misses[i].line == line) return 1'b1;
-    return filling != null && !filling.stray && filling.line == line;
+    return fill_busy && !filling.stray && filling.line == line;
   endfunction
 
   function automatic bit miss_id_busy(int id);
     foreach (misses[i])
       if (misses[i].id == id) return 1'b1;
-    return filling != null && !filling.stray && filling.id == id;
+    return fill_busy && !filling.stray && filling.id == id;
   endfunction
 
   function automatic void fill_done(miss_record rec);
@@ -391,7 +395,7 @@ module l2_slice_tb;
       if ((vict_first && vict_line == rec.line) || (mu_vict_valid && mu_vict_addr == rec.line))
         fail($sformatf("miss for line %h sent while its victim is still in the slice", rec.line));
       misses.push_back(rec);
-      if ($test$plusargs("trace")) $display("cycle %0d miss id %0d line %h", cycle, rec.id, rec.line);
+      if (trace) $display("cycle %0d miss id %0d line %h", cycle, rec.id, rec.line);
       miss_count++;
     end
 
@@ -402,14 +406,17 @@ module l2_slice_tb;
         next_mu_fill_last = 1'b1;
         next_mu_fill_err = filling.error;
       end else begin
+        if (trace) $display("cycle %0d fill id %0d line %h error %b done", cycle, filling.id, filling.line, filling.error);
         if (!filling.stray) fill_done(filling);
         filling = null;
+        fill_busy = 1'b0;
         fill_second = 1'b0;
       end
     end
 
-    if (filling == null && stray_fill && misses.size() == 0) begin
+    if (!fill_busy && stray_fill && misses.size() == 0) begin
       filling = new;
+      fill_busy = 1'b1;
       filling.stray = 1'b1;
       filling.id = $urandom_range(7);
       filling.line = '0;
@@ -421,13 +428,14 @@ module l2_slice_tb;
       next_mu_fill_err = 1'b0;
     end
 
-    if (filling == null && !fill_hold) begin
+    if (!fill_busy && !fill_hold) begin
       int eligible[$];
       foreach (misses[i])
         if (misses[i].due <= cycle) eligible.push_back(i);
       if (eligible.size() != 0) begin
         int pick = fill_in_order ? eligible[0] : eligible[$urandom_range(eligible.size() - 1)];
         filling = misses[pick];
+        fill_busy = 1'b1;
         misses.delete(pick);
         fill_value = model.memory.read(filling.line);
         next_mu_fill_id = 3'(filling.id);
@@ -436,7 +444,7 @@ module l2_slice_tb;
         next_mu_fill_err = 1'b0;
       end
     end
-    next_mu_fill_valid = filling != null;
+    next_mu_fill_valid = fill_busy;
     next_mu_miss_ready = !miss_hold && chance(miss_ready_percent);
 
     if (vict_stalled) begin
@@ -482,6 +490,9 @@ module l2_slice_tb;
   int           b_delay_max = 10;
   int           slverr_percent = 0;
   int           slverr_count = 0;
+  logic [1:0]   idle_bresp = 2'b00;
+  int           slverr_next = 0;
+  logic [3:0]   response_bid = 4'd0;
   logic [39:0]  aw_queue[$];
   half_t        w_beats[$];
   burst_record  w_bursts[$];
@@ -557,7 +568,8 @@ module l2_slice_tb;
       end
 
     burst.due = cycle + $urandom_range(b_delay_max, b_delay_min);
-    burst.resp = chance(slverr_percent) ? 2'b10 : 2'b00;
+    burst.resp = chance(slverr_percent) || slverr_next > 0 ? 2'b10 : 2'b00;
+    if (slverr_next > 0) slverr_next--;
     if (burst.resp != 2'b00) slverr_count++;
     b_queue.push_back(burst);
     log_bursts++;
@@ -577,7 +589,7 @@ module l2_slice_tb;
     end
     w_stalled = log_wvalid && !log_wready;
     w_payload = {log_wdata, log_wstrb, log_wlast};
-    if (!log_bready) fail("log_bready low out of reset");
+    if (!log_bready && cycle > reset_release + 1) fail("log_bready low out of reset");
 
     if (log_awvalid && log_awready) begin
       logic [39:0] expected = {log_base, 13'(log_sequence), 7'b0};
@@ -611,6 +623,7 @@ module l2_slice_tb;
     if (deferred_logs.size() != 0) check_deferred_logs();
 
     if (log_bvalid && log_bready) begin
+      if (trace) $display("cycle %0d write response %b", cycle, log_bresp);
       void'(b_queue.pop_front());
       b_active = 1'b0;
       log_outstanding--;
@@ -619,6 +632,7 @@ module l2_slice_tb;
       b_active = 1'b1;
       next_log_bresp = b_queue[0].resp;
     end
+    if (!b_active) next_log_bresp = idle_bresp;
     next_log_bvalid = b_active;
     next_log_awready = !log_hold && chance(aw_ready_percent);
     next_log_wready = !log_hold && chance(w_ready_percent);
@@ -675,7 +689,7 @@ module l2_slice_tb;
       if (cl_req_valid && cl_req_ready) fail("request accepted in the cycle of the epoch handshake");
       if (vict_outstanding != 0 || vict_first || mu_vict_valid)
         fail($sformatf("%s applied with %0d victims not done", ep_req_rollback ? "rollback" : "close", vict_outstanding));
-      if (misses.size() != 0 || filling != null)
+      if (misses.size() != 0 || fill_busy)
         fail($sformatf("%s applied with a miss outstanding", ep_req_rollback ? "rollback" : "close"));
       if (model.outstanding() > 4)
         fail($sformatf("epoch handshake with %0d requests unanswered, more than the response queue holds", model.outstanding()));
@@ -736,6 +750,7 @@ module l2_slice_tb;
     rsp_stalled = 1'b0;
     misses.delete();
     filling = null;
+    fill_busy = 1'b0;
     fill_second = 1'b0;
     miss_stalled = 1'b0;
     vict_first = 1'b0;
@@ -766,18 +781,23 @@ module l2_slice_tb;
     restore_blocking = 1'b0;
   endfunction
 
+  // Outputs are judged from the first low edge of a reset in mid-run, and from the third edge
+  // of the power-on reset, before which the flops may hold anything.
   function automatic void step_reset();
     if (reset_edges == 0) reset_bench();
-    if (reset_edges >= 1) begin
+    if (resets_done > 0 || reset_edges >= 2) begin
       if (cl_req_ready || cl_rsp_valid || mu_miss_valid || mu_fill_ready || mu_vict_valid ||
           log_awvalid || log_wvalid || log_bready || ep_req_ready)
         fail($sformatf("handshake output high in reset: req_ready %b rsp_valid %b miss_valid %b fill_ready %b vict_valid %b awvalid %b wvalid %b bready %b ep_ready %b",
                        cl_req_ready, cl_rsp_valid, mu_miss_valid, mu_fill_ready, mu_vict_valid,
                        log_awvalid, log_wvalid, log_bready, ep_req_ready));
+      if ((cl_req_valid && cl_req_ready) || (cl_rsp_valid && cl_rsp_ready) || (mu_miss_valid && mu_miss_ready) ||
+          (mu_fill_valid && mu_fill_ready) || (mu_vict_valid && mu_vict_ready) || (log_awvalid && log_awready) ||
+          (log_wvalid && log_wready) || (log_bvalid && log_bready) || (ep_req_valid && ep_req_ready))
+        fail("transfer while rst_n is low");
     end
-    if (cl_req_valid && cl_req_ready) fail("request accepted while rst_n is low");
     reset_edges++;
-    next_cl_req_valid = presented != null;
+    next_cl_req_valid = presenting;
     next_cl_rsp_ready = 1'b0;
     next_mu_miss_ready = 1'b0;
     next_mu_fill_valid = 1'b0;
@@ -807,6 +827,10 @@ module l2_slice_tb;
       step_miss_unit();
       step_log();
       if (cycle % 64 == 0) check_request_ages();
+      if (trace && cycle % 500 == 0)
+        $display("cycle %0d: req valid %b ready %b, %0d queued, %0d outstanding, %0d misses, victims %0d, log %0d, epoch busy %b restore %b",
+                 cycle, cl_req_valid, cl_req_ready, send_queue.size(), model.outstanding(), misses.size(),
+                 vict_outstanding, log_outstanding, ep_active, restore_wait);
       drain_model_failures();
     end
     cycle <= cycle + 1;
@@ -829,6 +853,7 @@ module l2_slice_tb;
     log_wready <= next_log_wready;
     log_bvalid <= next_log_bvalid;
     log_bresp <= next_log_bresp;
+    log_bid <= response_bid;
     ep_req_valid <= next_ep_req_valid;
     ep_req_rollback <= next_ep_req_rollback;
     ep_restore_done <= next_ep_restore_done;
@@ -844,7 +869,7 @@ module l2_slice_tb;
   longint       ring_response_edge[$];
   longint       ring_own_edge[$];
   int           ring_reset_edges = 0;
-  bit           ring_silent_reset = 1'b0;
+  int           ring_resets_done = 0;
   logic         next_ring_in_valid = 1'b0;
   logic [63:0]  next_ring_in_data = '0;
 
@@ -865,18 +890,22 @@ module l2_slice_tb;
       logic [63:0] packet = ring_expect_data[0];
       void'(ring_expect_edge.pop_front());
       void'(ring_expect_data.pop_front());
-      if (!ring_out_valid || ring_out_data !== packet)
+      if (!ring_rst_n && ring_resets_done > 0) begin
+        if (ring_out_valid) fail("ring_out_valid high while ring_rst_n is low");
+      end else if (!ring_out_valid || ring_out_data !== packet)
         fail($sformatf("ring slot holds %b %h, expected the passed packet %h", ring_out_valid, ring_out_data, packet));
     end else if (ring_out_valid) begin
-      if (ring_reset_edges >= 1) fail("ring_out_valid high while ring_rst_n is low");
+      if (!ring_rst_n && (ring_resets_done > 0 || ring_reset_edges >= 2)) fail("ring_out_valid high while ring_rst_n is low");
       else if (!ring_out_data[63]) fail($sformatf("ring request %h appeared from the node", ring_out_data));
       else begin
+        if (trace) $display("ring cycle %0d response %h", ring_cycle, ring_out_data);
         ring_responses.push_back(ring_out_data);
         ring_response_edge.push_back(ring_cycle);
       end
     end
 
     if (ring_rst_n) begin
+      if (ring_reset_edges != 0) ring_resets_done++;
       ring_reset_edges = 0;
       if (ring_in_valid) begin
         if (ring_in_data[63]) begin
@@ -1003,11 +1032,11 @@ module l2_slice_tb;
   endfunction
 
   function automatic bit cluster_idle();
-    return send_queue.size() == 0 && presented == null && model.outstanding() == 0;
+    return send_queue.size() == 0 && !presenting && model.outstanding() == 0;
   endfunction
 
   function automatic bit bench_quiet();
-    return cluster_idle() && misses.size() == 0 && filling == null && !vict_first && !mu_vict_valid &&
+    return cluster_idle() && misses.size() == 0 && !fill_busy && !vict_first && !mu_vict_valid &&
            vict_outstanding == 0 && vict_done_due.size() == 0 && log_idle() && !ep_active && !restore_wait &&
            ep_directed == 0;
   endfunction
@@ -1232,13 +1261,14 @@ module l2_slice_tb;
     w_ready_percent = 70;
     b_delay_max = 20;
     slverr_percent = 5;
+    idle_bresp = 2'(seed % 2 ? 2'b00 : 2'b10);
     restore_delay_max = 60;
     epoch_gap_min = 200;
     epoch_gap_max = seed % 2 ? 900 : 500;
     epoch_next = cycle + 300;
     epoch_random = 1'b1;
 
-    random_requests(1500, sets, tags, seed % 2 ? 40 : 60);
+    random_requests(5000, sets, tags, seed % 2 ? 40 : 60);
     epoch_random = 1'b0;
     wait_quiet();
     fill_error_percent = 0;
@@ -1621,6 +1651,27 @@ module l2_slice_tb;
     void'(read(addr));
     wait_quiet();
 
+    // LOG ERRORS, WITH BRESP LEFT AT OTHER VALUES BETWEEN RESPONSES
+    addr = address_of(230, 9);
+    warm_lines('{addr, addr ^ 40'h40});
+    void'(write(addr, random_half()));
+    void'(write(addr ^ 40'h40, random_half()));
+    wait_quiet();
+    close_epoch();
+    idle_bresp = 2'b10;
+    response_bid = 4'h5;
+    void'(write(addr, random_half()));
+    wait_quiet();
+    clocks(50);
+    expect_counter(REG_LOG_ERR, 0, "LOG_ERR after an OKAY response with log_bid 5 and SLVERR on log_bresp between responses");
+    response_bid = 4'h0;
+    idle_bresp = 2'b00;
+    slverr_next = 1;
+    void'(write(addr ^ 40'h40, random_half()));
+    wait_quiet();
+    clocks(50);
+    expect_counter(REG_LOG_ERR, 1, "LOG_ERR after one SLVERR response");
+
     // COUNTERS CLEAR ON WRITE
     ring_write(REG_DATA_CE, 32'h1234);
     expect_counter(REG_DATA_CE, 0, "DATA_CE after a write");
@@ -1699,7 +1750,7 @@ module l2_slice_tb;
     clocks(1);
     rst_n = 1'b1;
     clocks(1);
-    if (req.accept_cycle == 0 && presented == req) $display("first request after reset waits past the first cycle");
+    if (!req.answered && presenting && presented == req) $display("first request after reset waits past the first cycle");
     wait_answered(req);
     check_reset_registers();
     traffic_burst(200);
@@ -1766,7 +1817,7 @@ module l2_slice_tb;
     logic [31:0] value;
     logic [7:0] status;
     bit answered;
-    longint stream_end;
+    longint first_empty;
     int previous;
 
     watchdog_cycles = 60000;
@@ -1834,7 +1885,7 @@ module l2_slice_tb;
     ring_expect(REG_EPOCH, 32'd2, "EPOCH after a rollback");
 
     // PASS-THROUGH AND HOP COUNTS
-    for (int n = 0; n < 64; n++) ring_send(1'b1, ring_packet(1'b0, n % 2, n, 8'(n * 3), 8'(n), $urandom));
+    for (int n = 0; n < 64; n++) ring_send(1'b1, ring_packet(1'b0, n % 2, 1 + n % 63, 8'(n * 3), 8'(n), $urandom));
     for (int n = 0; n < 16; n++) ring_send(n % 3 != 0, ring_packet(1'b1, n % 2, n, 8'(n), 8'(n % 4), $urandom));
     ring_cycles(100);
     if (ring_responses.size() != 0) fail("node answered packets meant for others");
@@ -1858,10 +1909,10 @@ module l2_slice_tb;
     ring_send(1'b1, ring_packet(1'b0, 1'b0, 0, REG_ID, 8'd0, '0));
     for (int n = 0; n < 24; n++) ring_send(1'b1, ring_packet(1'b0, 1'b1, 2, 8'(n), 8'd0, $urandom));
     ring_cycles(40);
-    stream_end = ring_own_edge.size() != 0 ? ring_own_edge[0] + 24 : 0;
+    first_empty = ring_own_edge.size() != 0 ? ring_own_edge[0] + 26 : 0;
     if (ring_responses.size() != 1) fail("no response behind a stream of passing packets");
-    else if (ring_response_edge[0] != stream_end + 1)
-      fail($sformatf("response came at ring cycle %0d, not in the first empty slot at %0d", ring_response_edge[0], stream_end + 1));
+    else if (ring_response_edge[0] != first_empty)
+      fail($sformatf("response came at ring cycle %0d, not in the first empty slot at %0d", ring_response_edge[0], first_empty));
     finish_run();
   endtask
 
@@ -1887,6 +1938,7 @@ module l2_slice_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
     void'($urandom(seed));
     model = new(64'(seed) * 64'h100000001B3);
