@@ -32,6 +32,7 @@ module data_banks (
     output logic         c_half_single,
     output logic         c_half_double,
     output logic         c_write_refused,
+    output logic         c_write_empty,
     input  logic         c_log_capture,
     input  logic         c_victim_capture,
     input  logic [33:0]  c_victim_line,
@@ -460,6 +461,7 @@ module data_banks (
     end
 
     assign c_write_refused = c_valid && c_write && |(word_partial & half_double);
+    assign c_write_empty = !(|c_strobe);
 
     always_comb begin
         merged_check = line_check;

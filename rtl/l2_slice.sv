@@ -196,6 +196,7 @@ module l2_slice (
     logic         c_half_single;
     logic         c_half_double;
     logic         c_write_refused;
+    logic         c_write_empty;
     logic         c_write_back;
     logic         c_log_capture;
     logic         c_victim_capture;
@@ -304,6 +305,7 @@ module l2_slice (
         .c_half_single            (c_half_single),
         .c_half_double            (c_half_double),
         .c_write_refused          (c_write_refused),
+        .c_write_empty            (c_write_empty),
         .c_write_back             (c_write_back),
         .c_log_capture            (c_log_capture),
         .c_victim_capture         (c_victim_capture),
@@ -387,6 +389,7 @@ module l2_slice (
         .c_half_single      (c_half_single),
         .c_half_double      (c_half_double),
         .c_write_refused    (c_write_refused),
+        .c_write_empty      (c_write_empty),
         .c_log_capture      (c_log_capture),
         .c_victim_capture   (c_victim_capture),
         .c_victim_line      (c_victim_line),

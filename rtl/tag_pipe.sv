@@ -47,6 +47,7 @@ module tag_pipe (
     input  logic        c_half_single,
     input  logic        c_half_double,
     input  logic        c_write_refused,
+    input  logic        c_write_empty,
     output logic        c_write_back,
     output logic        c_log_capture,
     output logic        c_victim_capture,
@@ -642,7 +643,7 @@ module tag_pipe (
                         decide_error = c_half_double;
                     end else if (c_write_refused) begin
                         decide_error = 1'b1;
-                    end else begin
+                    end else if (!c_write_empty) begin
                         decide_write_back = 1'b1;
                         decide_log = state_checkpointed[c_select] && !state_written[c_select];
                         decide_epoch_write = 1'b1;
