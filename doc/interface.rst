@@ -140,7 +140,7 @@ Port                 Dir   Width Meaning
 Cluster requests
 ----------------
 
-A read returns the addressed half-line. A write stores the bytes whose strobes are set and returns a response with ``cl_rsp_write`` high; a write with no strobe set is legal and changes nothing. Every request gets exactly one response, carrying its ``cl_req_id``. Ids need not be unique.
+A read returns the addressed half-line. A write stores the bytes whose strobes are set and returns a response with ``cl_rsp_write`` high; a write with no strobe set is legal and stores no byte, but is otherwise an ordinary write (it may set W and log the line's old value). Every request gets exactly one response, carrying its ``cl_req_id``. Ids need not be unique.
 
 Order of responses:
 
@@ -237,7 +237,7 @@ Errors
 Each 64-bit data word has 8 check bits, and each tag row protects its tag and state bit with 7 check bits, both as single-error-correcting, double-error-detecting (SEC-DED) codes.
 
 - Tag errors count only in ways with V=1. A correctable tag error is counted in TAG_CE, the tag is rewritten, and the request is replayed once; it is still answered within the read-hit latency limit. An uncorrectable tag error in a valid way invalidates that way, counts in TAG_UE, and answers the request with ``cl_rsp_err``. If the line was dirty it also counts in LOST_DIRTY, and the data is lost.
-- A read of a half-line with a correctable error returns corrected data and counts in DATA_CE. A read whose half-line has an uncorrectable word returns ``cl_rsp_err`` and counts in DATA_UE.
+- A read of a half-line with a correctable error returns corrected data and counts once in DATA_CE, at every such read. A read whose half-line has an uncorrectable word returns ``cl_rsp_err`` and counts once in DATA_UE. A write refused for an uncorrectable word is not counted.
 - A write stores new check bits only for the words that it changes. Words it leaves alone, and the check bytes of the other half, are written back exactly as read, so an uncorrectable word stays detectable. A write that covers part of a word with an uncorrectable error is refused with ``cl_rsp_err`` and changes nothing. A write that covers the whole word replaces it.
 - A victim is sent with its data corrected where possible. An uncorrectable word in a victim is sent as read and counts in DATA_UE.
 
@@ -258,7 +258,7 @@ Bits         Field
 31:0         write data, or read data in a response
 ============ =====================================================================
 
-A request with a hop count above zero is passed on with the count less one. A request with hop count zero is for this node, which takes it off the ring and later puts its response into the first empty slot. Responses are passed on unchanged. While the node is busy with one request, another addressed to it is answered at once with status busy. A register access takes at most 12 ``ring_clk`` cycles.
+A request with a hop count above zero is passed on with the count less one. A request with hop count zero is for this node, which takes it off the ring and later puts its response into the first empty slot. Responses are passed on unchanged. A response of this node carries the request's write bit and register address, hop count 0 and the status. A read returns the register's value, and a write returns the register's value from before the write. While the node is busy with one request, another addressed to it is answered at once with status busy. A register access takes at most 12 ``ring_clk`` cycles.
 
 Registers (all in the ``clk`` domain, 32 bits, unlisted bits read 0):
 
