@@ -240,7 +240,6 @@ module tag_pipe (
     logic [25:0] c_select_tag;
     logic [3:0]  c_single;
     logic [3:0]  c_double;
-    logic        c_fix_found;
     logic [1:0]  c_fix_way;
     logic [26:0] c_fix_row;
 
@@ -353,7 +352,6 @@ module tag_pipe (
     logic [1:0]       hit_way;
     logic [1:0]       select_way;
     logic [3:0]       fix_candidates;
-    logic             fix_found;
     logic [1:0]       fix_way;
 
     for (genvar w = 0; w < 4; w++) begin : g_tag_check
@@ -377,7 +375,7 @@ module tag_pipe (
             if (track_valid && track_set == l_set && track_way == 2'(w)) begin
                 row_override[w] = 1'b1;
                 effective_row[w] = track_row;
-            end else if (c_lookup && c_fix_found && c_set == l_set && c_fix_way == 2'(w)) begin
+            end else if (c_lookup && |c_single && c_set == l_set && c_fix_way == 2'(w)) begin
                 row_override[w] = 1'b1;
                 effective_row[w] = c_fix_row;
             end
@@ -422,7 +420,6 @@ module tag_pipe (
     assign fix_candidates = row_single & ~row_override;
 
     always_comb begin
-        fix_found = |fix_candidates;
         fix_way = 2'd0;
         for (int w = 3; w >= 0; w--) begin
             if (fix_candidates[w]) begin
@@ -848,7 +845,6 @@ module tag_pipe (
             c_select_tag <= effective_row[select_way][25:0];
             c_single <= fix_candidates;
             c_double <= row_double & ~row_override;
-            c_fix_found <= fix_found;
             c_fix_way <= fix_way;
             c_fix_row <= corrected_row[fix_way];
         end
