@@ -196,13 +196,13 @@ A write hit to a line with C=1 and W=0 changes nothing until its old line is in 
 
 Close:
 
-1. ``ep_req_valid`` with ``ep_req_rollback`` low stops acceptance.
+1. ``ep_req_valid`` with ``ep_req_rollback`` low stops acceptance. A request can still be accepted on the edge that first samples ``ep_req_valid`` high, and it belongs to the closing epoch. None is accepted on later edges until the close is applied.
 2. The slice drains its pipeline and every miss entry (each parked request has been replayed and its response queued), the fill buffer and the victim buffer, and waits until every victim taken is done. Responses still in the response queue may be taken after the close.
-3. In one cycle it applies the close to every line, adds one to ``ep_epoch`` and raises ``ep_req_ready``. A write accepted before the close request was seen belongs to the closing epoch. The staging queue is not drained by a close.
+3. In one cycle it applies the close to every line and raises ``ep_req_ready``. ``ep_epoch`` shows the new number from the edge on which the close is taken. A write accepted before the close request was seen belongs to the closing epoch. The staging queue is not drained by a close.
 
 Rollback:
 
-1. ``ep_req_valid`` with ``ep_req_rollback`` high stops acceptance.
+1. ``ep_req_valid`` with ``ep_req_rollback`` high stops acceptance, as for a close.
 2. The slice drains as for a close, and also drains the log staging queue until every AXI4 write response is back.
 3. In one cycle it applies the rollback to every line and raises ``ep_req_ready``. ``ep_epoch`` keeps its value.
 4. It then accepts no request and sends no miss until ``ep_restore_done`` is pulsed. Clean lines are dropped by the rollback because memory may be restored under them.
@@ -295,8 +295,8 @@ Reset          Minimum length                    Effect
 ``ring_rst_n`` 4 ``ring_clk`` cycles             The ring node empties. Packets that arrive during the reset are dropped.
 ============== ================================= ===============================================
 
-Every output is driven by a register, so the reset acts at clock edges. From the first ``clk`` edge that samples ``rst_n`` low until the first edge that samples it high again, ``cl_req_ready``, ``cl_rsp_valid``, ``mu_miss_valid``, ``mu_fill_ready``, ``mu_vict_valid``, ``log_awvalid``, ``log_wvalid``, ``log_bready`` and ``ep_req_ready`` are low, and no transfer on those channels takes place. A handshake on the first edge that samples ``rst_n`` low is void for both sides, because the cluster, the miss unit, the memory side and the checkpoint controller share ``rst_n`` with the slice. Outstanding misses, victims and log bursts are forgotten. A register request that reaches the node while the ``clk`` domain is in reset is answered with status 3.
+Every output is driven by a register, so the reset acts at clock edges. From the first ``clk`` edge that samples ``rst_n`` low until the first edge that samples it high again, ``cl_req_ready``, ``cl_rsp_valid``, ``mu_miss_valid``, ``mu_fill_ready``, ``mu_vict_valid``, ``log_awvalid``, ``log_wvalid``, ``log_bready`` and ``ep_req_ready`` are low, and no transfer on those channels takes place. A handshake on the first edge that samples ``rst_n`` low is void for both sides, because the cluster, the miss unit, the memory side and the checkpoint controller share ``rst_n`` with the slice. Outstanding misses, victims and log bursts are forgotten. A register request that reaches the node while the ``clk`` domain is in reset, or within 4 ``ring_clk`` cycles after ``rst_n`` rises (the synchronizer's delay), is answered with status 3.
 
-While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ``ring_in`` is ignored. A register access cut short by either reset has no effect, or the effect of one complete write.
+From the first ``ring_clk`` edge that samples ``ring_rst_n`` low until the first edge that samples it high, ``ring_out_valid`` is low and ``ring_in`` is ignored. A packet in the outgoing slot at the first such edge is void. A register access cut short by either reset has no effect, or the effect of one complete write.
 
 ``cl_req_ready`` can be high in the first cycle after the first edge that samples ``rst_n`` high, so a request can be accepted on the next edge.
