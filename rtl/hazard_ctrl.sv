@@ -134,6 +134,8 @@ module hazard_ctrl (
     // READY
     // The ready is a register, loaded from the state that the same edge loads
     // everywhere else, so a request never waits on its own valid or payload.
+    // Staging releases are left out of it because they hang on the late write
+    // refusal, which costs at most one entry for one cycle.
     logic [4:0] miss_demand;
     logic [3:0] response_demand;
     logic [7:0] staging_demand;
@@ -143,7 +145,7 @@ module hazard_ctrl (
     assign next_response_used = response_used + 3'(response_push) - 3'(response_pop);
     assign miss_demand = 5'(next_table_used) + 5'(next_entryless);
     assign response_demand = 4'(next_response_used) + 4'(next_responders);
-    assign staging_demand = 8'(log_used) + 8'(log_push) + 8'(next_staging_reserved);
+    assign staging_demand = 8'(log_used) + 8'(log_push) + 8'(staging_reserved) + 8'(write_accepted);
     assign credits_ok = miss_demand < 5'd8 && response_demand <= 4'd4 && staging_demand < 8'd64;
 
     always_ff @(posedge clk) begin

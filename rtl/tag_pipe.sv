@@ -364,7 +364,36 @@ module tag_pipe (
         );
     end
 
-    assign epoch_read_set = l_set;
+    // The line state is read in the tag-read cycle. The state write one op
+    // behind that read lands during L, so it is laid over here, and the one
+    // after it is laid over in C.
+    logic [3:0] l_state_valid;
+    logic [3:0] l_state_written;
+    logic [3:0] l_state_checkpointed;
+    logic [3:0] lookup_valid;
+    logic [3:0] lookup_written;
+    logic [3:0] lookup_checkpointed;
+
+    assign epoch_read_set = a_set;
+
+    always_ff @(posedge clk) begin
+        if (a_lookup) begin
+            l_state_valid <= epoch_read_valid;
+            l_state_written <= epoch_read_written;
+            l_state_checkpointed <= epoch_read_checkpointed;
+        end
+    end
+
+    always_comb begin
+        lookup_valid = l_state_valid;
+        lookup_written = l_state_written;
+        lookup_checkpointed = l_state_checkpointed;
+        if (w_epoch_write && w_set == l_set) begin
+            lookup_valid[w_epoch_way] = w_epoch_valid;
+            lookup_written[w_epoch_way] = w_epoch_written;
+            lookup_checkpointed[w_epoch_way] = w_epoch_checkpointed;
+        end
+    end
 
     // The op one ahead may hold a corrected row of this set that is not yet
     // tracked, and an install one ahead is not yet in the line state.
@@ -380,7 +409,7 @@ module tag_pipe (
                 effective_row[w] = c_fix_row;
             end
             way_match[w] = effective_row[w][25:0] == l_tag;
-            way_valid[w] = epoch_read_valid[w] || (c_install && c_set == l_set && c_install_way == 2'(w));
+            way_valid[w] = lookup_valid[w] || (c_install && c_set == l_set && c_install_way == 2'(w));
             way_hit[w] = way_match[w] && way_valid[w];
         end
     end
@@ -671,7 +700,9 @@ module tag_pipe (
     assign c_respond_error = decide_error;
     assign c_respond_id = c_id;
     assign c_write_back = decide_write_back;
-    assign c_log_capture = decide_log;
+    // The capture does not wait for the refusal, which comes late; only the
+    // push in W does.
+    assign c_log_capture = c_lookup && c_write && hit && state_checkpointed[c_select] && !state_written[c_select];
     assign c_victim_capture = decide_victim;
     assign c_victim_line = {c_select_tag, c_set};
     assign c_victim_written = state_written[c_select] && !state_checkpointed[c_select];
@@ -836,8 +867,8 @@ module tag_pipe (
             c_id <= l_id;
             c_match <= way_match;
             c_state_valid <= way_valid;
-            c_state_written <= epoch_read_written;
-            c_state_checkpointed <= epoch_read_checkpointed;
+            c_state_written <= lookup_written;
+            c_state_checkpointed <= lookup_checkpointed;
             c_hit_lookup <= |way_hit;
             c_select <= select_way;
             c_victim_found <= victim_guess[2];
