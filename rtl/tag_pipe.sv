@@ -446,7 +446,9 @@ module tag_pipe (
         end
     end
 
-    assign fix_candidates = row_single & ~row_override;
+    // Rows of invalid ways hold whatever the array powered up with, so their
+    // syndromes are dropped before a way is picked for the scrub.
+    assign fix_candidates = row_single & ~row_override & way_valid;
 
     always_comb begin
         fix_way = 2'd0;
@@ -875,7 +877,7 @@ module tag_pipe (
             c_victim_was_valid <= way_valid[victim_guess[1:0]];
             c_select_tag <= effective_row[select_way][25:0];
             c_single <= fix_candidates;
-            c_double <= row_double & ~row_override;
+            c_double <= row_double & ~row_override & way_valid;
             c_fix_way <= fix_way;
             c_fix_row <= corrected_row[fix_way];
         end
@@ -1142,7 +1144,7 @@ module tag_pipe (
     assign next_slot_blocked = l_lookup && (l_write || l_scrub);
     assign next_install_pending = next_fill_full && !take_install;
     assign next_replay_pending = |next_eligible || fill_failed || (port_wake && |waiting);
-    assign next_reinject_possible = l_lookup && (|(fix_candidates & way_valid) || |lookup_same_line
+    assign next_reinject_possible = l_lookup && (|fix_candidates || |lookup_same_line
                                               || (decide_reinject && l_tag == c_tag && l_set == c_set));
     assign install_next = take_install;
 
