@@ -1,0 +1,136 @@
+# PATHS
+FLOW_HOME    ?= /opt/orfs/flow
+L2_BUILD     := build/l2_slice
+SYNTH_DIR    := $(L2_BUILD)/synth
+ORFS_DIR     := $(L2_BUILD)/flow
+ORFS_RESULTS := $(ORFS_DIR)/results/asap7/l2_slice/base
+DEF_DIR      := $(L2_BUILD)/def
+REPORT_DIR   := $(L2_BUILD)/reports
+LOG_DIR      := $(L2_BUILD)/logs
+HASH_DIR     := $(L2_BUILD)/hash
+EQUIV_DIR    := $(L2_BUILD)/equivalence
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC  ?= constraints/func.sdc
+
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.py flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+FLOORPLAN_STEPS  = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STEPS      = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+hash = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
+
+.PHONY: synth floorplan place place-timing pictures ci-flow test-floorplan-check FORCE
+
+synth: $(SYNTH_DIR)/l2_slice.v
+floorplan: $(DEF_DIR)/2_floorplan.def
+place: $(DEF_DIR)/3_place.def $(REPORT_DIR)/place/wns.txt
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its file changes, so a stage runs again for new content and never
+# for a new date alone.
+$(HASH_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+$(call hash,$(SYNTH_DIR)/l2_slice.v $(SYNTH_DIR)/l2_slice.sdc): $(SYNTH_DIR)/l2_slice.v
+$(call hash,$(DEF_DIR)/2_floorplan.def): $(DEF_DIR)/2_floorplan.def
+$(call hash,$(DEF_DIR)/3_place.def): $(DEF_DIR)/3_place.def
+
+# RUNNING A STAGE
+# $(call run-steps,steps) runs each step of the flow, times it and writes its DEF.
+define run-steps
+	@mkdir -p $(LOG_DIR) $(DEF_DIR)
+	@for step in $(1); do \
+	    start=$$(date +%s); \
+	    echo "$$step"; \
+	    $(call run-layout-step,$$step) > $(LOG_DIR)/$$step.log 2>&1 || { tail -40 $(LOG_DIR)/$$step.log; exit 1; }; \
+	    echo "$$step $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/stages.txt; \
+	    $(call write-def,$(ORFS_RESULTS)/$$step.odb,$(DEF_DIR)/$$step.def) > $(LOG_DIR)/$$step.def.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/$$step.def.log; exit 1; }; \
+	done
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/l2_slice.v: $(call hash,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	@echo "synthesis"
+	@start=$$(date +%s); \
+	$(call run-synthesis,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES)) > $(LOG_DIR)/synth.log 2>&1 \
+	    || { tail -40 $(LOG_DIR)/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/stages.txt
+	cp $(FLOW_SDC) $(SYNTH_DIR)/l2_slice.sdc
+	@cat $(SYNTH_DIR)/vt.txt
+	@grep -h "^cells\|^area\|^registers" $(SYNTH_DIR)/results.txt
+
+# FLOORPLAN
+$(DEF_DIR)/2_floorplan.def: $(call hash,$(SYNTH_DIR)/l2_slice.v $(SYNTH_DIR)/l2_slice.sdc $(FLOORPLAN_INPUTS))
+	@mkdir -p $(L2_BUILD)/floorplan $(ORFS_RESULTS)
+	python3 flow/outline.py $(SYNTH_DIR)/cells.txt $(L2_BUILD)/floorplan/outline.mk
+	cp $(SYNTH_DIR)/l2_slice.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_DIR)/l2_slice.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(call run-steps,1_synth $(FLOORPLAN_STEPS))
+	@$(call run-layout-step,2_floorplan) > /dev/null
+	@$(call run-layout-step,2_floorplan.sdc) > /dev/null
+	cp $(DEF_DIR)/2_4_floorplan_pdn.def $@
+
+# PLACEMENT
+$(DEF_DIR)/3_place.def: $(call hash,$(DEF_DIR)/2_floorplan.def $(PLACE_INPUTS))
+	$(call run-steps,$(PLACE_STEPS))
+	@$(call run-layout-step,3_place) > /dev/null
+	@$(call run-layout-step,3_place.sdc) > /dev/null
+	cp $(DEF_DIR)/3_5_place_dp.def $@
+
+# PLACED TIMING
+# The slow corner with the committed constraints, whose derates and uncertainty it takes in full.
+$(REPORT_DIR)/place/wns.txt: $(call hash,$(DEF_DIR)/3_place.def $(FLOW_SDC) flow/timing.tcl)
+	@mkdir -p $(REPORT_DIR)/place
+	FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/place PLACED_ODB=$(ORFS_RESULTS)/3_place.odb TIMING_SDC=$(FLOW_SDC) \
+	    $(call run-layout-script,flow/timing.tcl) > $(LOG_DIR)/place_timing.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/place_timing.log; exit 1; }
+	@cat $(REPORT_DIR)/place/wns.txt $(REPORT_DIR)/place/tns.txt $(REPORT_DIR)/place/vt.txt
+
+# PICTURES
+# A picture of the placed layout for the documents, drawn from the DEF.
+pictures: $(DEF_DIR)/3_place.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DEF_DIR)/3_place.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=900 \
+	    FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# CI CHECKS
+# Constraints that match nothing, unconstrained ends, an illegal placement and open supplies fail the layout checks.
+$(REPORT_DIR)/checks/pass: $(call hash,$(DEF_DIR)/3_place.def $(FLOW_SDC) flow/checks.tcl)
+	@mkdir -p $(REPORT_DIR)/checks
+	FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/checks PLACED_ODB=$(ORFS_RESULTS)/3_place.odb TIMING_SDC=$(FLOW_SDC) \
+	    $(call run-layout-script,flow/checks.tcl) > $(LOG_DIR)/checks.log 2>&1 \
+	    || { grep -h "^FAIL" $(LOG_DIR)/checks.log; tail -5 $(LOG_DIR)/checks.log; exit 1; }
+	touch $@
+
+# The placed netlist against the RTL, with scan_en held low and the scan outputs left out of both.
+$(EQUIV_DIR)/pass: $(call hash,$(DEF_DIR)/3_place.def $(RTL_FILES) $(EQUIVALENCE_JOB))
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	PLACED_ODB=$(ORFS_RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/in/net.v \
+	    $(call run-layout-script,flow/netlist.tcl) > $(LOG_DIR)/netlist.log 2>&1
+	$(call check-equivalence,$(EQUIV_DIR),$(RTL_FILES),$(SYNTH_DIR)/hints) > $(LOG_DIR)/equivalence.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/equivalence.log; exit 1; }
+	touch $@
+
+ci-flow: place $(REPORT_DIR)/checks/pass $(EQUIV_DIR)/pass
+	@if [ -f signoff/l2_slice.toml ] && [ -f design.json ]; then \
+	    signoff run signoff/l2_slice.toml --early $(DEF_DIR)/3_place.def --out build/signoff/early; \
+	else \
+	    echo "early sign-off skipped: signoff/l2_slice.toml or design.json is missing"; \
+	fi
+	python3 scripts/check_floorplan.py --floorplan $(DEF_DIR)/2_floorplan.def --placed $(DEF_DIR)/3_place.def
+
+# TESTS
+# The floorplan check must fail on a DEF with a cluster port on the east edge.
+test-floorplan-check:
+	@mkdir -p $(LOG_DIR)
+	@python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_pin_side.def \
+	    --placed tests/cases/floorplan_pin_side.def > $(LOG_DIR)/floorplan_pin_side.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "cl_req_valid on the east (wanted west)" $(LOG_DIR)/floorplan_pin_side.log; then \
+	    echo "floorplan check fails on the east cluster port, as it must"; \
+	else \
+	    cat $(LOG_DIR)/floorplan_pin_side.log; echo "floorplan check did not fail as expected (exit $$status)"; exit 1; \
+	fi

@@ -1,0 +1,53 @@
+# DESIGN
+export PLATFORM      = asap7
+export DESIGN_NAME   = l2_slice
+export BUILD_DIR    ?= $(PROJECT_DIR)/build/l2_slice
+export FLOW_DIR      = $(PROJECT_DIR)/flow
+
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/l2_slice.v
+export SDC_FILE            = $(BUILD_DIR)/synth/l2_slice.sdc
+
+# LIBRARIES
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACROS = fakeram7_256x34 fakeram7_256x256 fakeram_256x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The macros have a typical view only, so both corners read it.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets this list with a plain assignment after the design's, so override it. DFFHQx4 and the other flops
+# without a scan twin stay barred for every repair.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFHQNx3_* DFFL* DFFASRHQNx1_* DHL* DLL*
+
+# FLOORPLAN
+include $(BUILD_DIR)/floorplan/outline.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 1
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M1
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY                 = 0.55
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
+
+# TIMING REPAIR
+# The stock floorplan step sizes cells against a netlist without wires, which placement repairs again anyway. Removing
+# the synthesis buffers instead keeps the floorplan at the planned utilization.
+export REMOVE_ABC_BUFFERS  = 1
+export HOLD_SLACK_MARGIN   = 10
+export SKIP_REPORT_METRICS = 1

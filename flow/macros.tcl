@@ -1,0 +1,107 @@
+# CORE
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# SIZES
+# A channel beside a macro keeps rows of 14 um after the halos, so that it gets taps.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set channel [expr {14.0 + 2 * $halo_x}]
+set request_band [expr {14.0 + $halo_x}]
+set data_width 33.25
+set data_height 84.0
+set check_width 16.72
+set check_height 42.0
+set tag_width 8.93
+set tag_height 42.0
+set log_width 33.25
+set log_height 46.8
+
+# Over a macro only M6 runs east-west, so the two macro rows leave a corridor of standard cells for the east-west buses.
+# Both rows are flush with the north edge of the core, and the south band below them holds the clock root, epoch
+# control and ring node.
+set corridor 20.0
+
+set fixed [expr {$request_band + $tag_width + 4 * $data_width + 3 * $channel + 2 * $check_width + $channel \
+    + $log_width}]
+set spare [expr {$core_right - $core_left - $fixed}]
+if {$spare < 2 * $channel} {
+    utl::error FLW 901 "core is [expr {$core_right - $core_left}] um wide; the macro plan needs [expr {$fixed + 2 * $channel}]"
+}
+
+# The band behind the tags holds the tag compare and the epoch state flops, so it takes three fifths of the spare width
+# and the AXI4 master and line buffers on the east side the rest.
+set tag_logic [expr {0.6 * $spare}]
+set east_band [expr {$spare - $tag_logic}]
+
+set top_row [expr {$core_top - $data_height}]
+set bottom_row [expr {$top_row - $corridor - $data_height}]
+if {$bottom_row - $core_bottom < 30.0} {
+    utl::error FLW 902 "the south band is only [expr {$bottom_row - $core_bottom}] um tall"
+}
+
+proc place {pattern master x y orientation} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp -- $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 903 "[llength $found] instances of $master match $pattern"
+    }
+    place_macro -macro_name [[lindex $found 0] getName] -location [list $x $y] -orientation $orientation
+}
+
+# TAG COLUMN
+# Pins face east, to the tag compare logic.
+set x [expr {$core_left + $request_band}]
+place {^u_tag_pipe\.u_tag_ram_w0\.u_macro$} fakeram7_256x34 $x $bottom_row MY
+place {^u_tag_pipe\.u_tag_ram_w1\.u_macro$} fakeram7_256x34 $x [expr {$bottom_row + $tag_height}] MY
+place {^u_tag_pipe\.u_tag_ram_w2\.u_macro$} fakeram7_256x34 $x $top_row MY
+place {^u_tag_pipe\.u_tag_ram_w3\.u_macro$} fakeram7_256x34 $x [expr {$top_row + $tag_height}] MY
+
+# DATA HALF 0
+# Ways 0 and 2 are mirrored and ways 1 and 3 are not, so that all pins face the channel of the way mux.
+set x [expr {$x + $tag_width + $tag_logic}]
+place {^u_data_banks\.u_data_ram_w0_h0\.u_macro$} fakeram7_256x256 $x $bottom_row MY
+place {^u_data_banks\.u_data_ram_w2_h0\.u_macro$} fakeram7_256x256 $x $top_row MY
+set x [expr {$x + $data_width + $channel}]
+place {^u_data_banks\.u_data_ram_w1_h0\.u_macro$} fakeram7_256x256 $x $bottom_row R0
+place {^u_data_banks\.u_data_ram_w3_h0\.u_macro$} fakeram7_256x256 $x $top_row R0
+
+# CHECK COLUMN
+# Each half abuts the data macros beside it on their pinless edges, and the check macros sit next to the corridor.
+set x [expr {$x + $data_width}]
+set lower [expr {$bottom_row + $data_height - $check_height}]
+place {^u_data_banks\.u_check_ram_w0\.u_macro$} fakeram_256x64 $x $lower MY
+place {^u_data_banks\.u_check_ram_w2\.u_macro$} fakeram_256x64 $x $top_row MY
+set x [expr {$x + $check_width + $channel}]
+place {^u_data_banks\.u_check_ram_w1\.u_macro$} fakeram_256x64 $x $lower R0
+place {^u_data_banks\.u_check_ram_w3\.u_macro$} fakeram_256x64 $x $top_row R0
+
+# DATA HALF 1
+set x [expr {$x + $check_width}]
+place {^u_data_banks\.u_data_ram_w0_h1\.u_macro$} fakeram7_256x256 $x $bottom_row MY
+place {^u_data_banks\.u_data_ram_w2_h1\.u_macro$} fakeram7_256x256 $x $top_row MY
+set x [expr {$x + $data_width + $channel}]
+place {^u_data_banks\.u_data_ram_w1_h1\.u_macro$} fakeram7_256x256 $x $bottom_row R0
+place {^u_data_banks\.u_data_ram_w3_h1\.u_macro$} fakeram7_256x256 $x $top_row R0
+
+# LOG COLUMN
+# Pins face west, towards the corrector that fills the staging entries.
+set x [expr {$x + $data_width + $channel}]
+place {^u_log_queue\.u_log_ram_0\.u_macro$} fakeram7_64x256 $x [expr {$core_top - $log_height}] R0
+place {^u_log_queue\.u_log_ram_1\.u_macro$} fakeram7_64x256 $x [expr {$core_top - 2 * $log_height}] R0
+place {^u_log_queue\.u_log_ram_2\.u_macro$} fakeram7_64x256 $x [expr {$core_top - 3 * $log_height}] R0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}

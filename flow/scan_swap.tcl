@@ -1,0 +1,51 @@
+# SCAN SWAP
+# Each flop becomes the SDFH twin of its drive and threshold under the same name. SI stays open until the chains are
+# stitched after global placement.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+    utl::error FLW 910 "no net scan_en"
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([12])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+        continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} {
+        utl::error FLW 911 "no scan twin for $master_name"
+    }
+
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set dont_touch [$inst isDoNotTouch]
+
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$scan_inst findITerm $pin] connect $net
+        }
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    $scan_inst setDoNotTouch $dont_touch
+    incr swapped
+}
+
+set left {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+        dict incr left $master_name
+    }
+}
+if {[dict size $left] > 0} {
+    utl::error FLW 912 "flops or latches without a scan twin: $left"
+}
+utl::info FLW 913 "scan swap: $swapped flops to SDFH"

@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+UTILIZATION = (46.0, 50.0)
+ASPECT = 1.4
+ASPECT_TOLERANCE = 0.01
+SCAN_CHAINS = 17
+SCAN_MAX_LENGTH = 700
+SIGNAL_LAYERS = ("M1", "M7")
+SUPPLY_STRAP_LAYERS = {"M1", "M2", "M8", "M9"}
+VIA_PAD_LENGTH = 2.0  # supply shapes up to this long are pads of a via stack
+
+SIDES = [("cl_", "west"), ("mu_", "east"), ("log_", "east")]
+DEFAULT_SIDE = "south"
+
+# Orientation of each macro, by instance name (DEF: N is R0, FN is MY).
+ORIENTATIONS = [
+    (r"^u_tag_pipe\.u_tag_ram_w[0-3]\.u_macro$", "FN"),
+    (r"^u_data_banks\.u_data_ram_w[02]_h[01]\.u_macro$", "FN"),
+    (r"^u_data_banks\.u_data_ram_w[13]_h[01]\.u_macro$", "N"),
+    (r"^u_data_banks\.u_check_ram_w[02]\.u_macro$", "FN"),
+    (r"^u_data_banks\.u_check_ram_w[13]\.u_macro$", "N"),
+    (r"^u_log_queue\.u_log_ram_[0-2]\.u_macro$", "N"),
+]
+
+
+class Failure(Exception):
+    pass
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_lef_sizes(paths):
+    sizes, classes = {}, {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                    name = words[1]
+                elif name and words[:1] == ["SIZE"]:
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words[:1] == ["CLASS"]:
+                    classes[name] = words[1]
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    if not sizes:
+        raise Failure("no cell sizes in the LEF files")
+    return sizes, classes
+
+
+def read_config(path):
+    values = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"^\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2)
+    return values
+
+
+def statements(path):
+    section = None
+    words = []
+    with open(path) as text:
+        for line in text:
+            line = line.split("#", 1)[0]
+            for word in line.split():
+                if section is None and not words and word in (
+                        "COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "GROUPS", "REGIONS",
+                        "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "SCANCHAINS", "FILLS", "STYLES"):
+                    section = word
+                    words = [word]
+                    continue
+                if not words and word == "END":
+                    words = ["END"]
+                    continue
+                if words == ["END"]:
+                    if section is None and word == "DESIGN":
+                        return
+                    if word != section:
+                        raise Failure(f"{path}: END {word} inside {section}")
+                    section = None
+                    words = []
+                    continue
+                if word == ";":
+                    yield section, words
+                    words = []
+                elif word.endswith(";") and section is None:
+                    words.append(word[:-1])
+                    yield section, words
+                    words = []
+                else:
+                    words.append(word)
+    raise Failure(f"{path}: no END DESIGN")
+
+
+def point(words, index):
+    if words[index] != "(" or words[index + 3] != ")":
+        raise Failure(f"bad point in: {' '.join(words[:12])}")
+    return float(words[index + 1]), float(words[index + 2])
+
+
+def read_def(path):
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "supply": [], "units": None, "die": None}
+    for section, words in statements(path):
+        if not words:
+            continue
+        if section is None:
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                design["units"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                design["die"] = (point(words, 1), point(words, 5))
+            elif words[0] == "ROW":
+                origin = (float(words[3]), float(words[4]))
+                count = (int(words[7]), int(words[9]))
+                step = (float(words[11]), float(words[12]))
+                design["rows"].append((origin, count, step, words[5]))
+        elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            continue
+        elif section == "COMPONENTS":
+            if words[0] != "-":
+                raise Failure(f"{path}: bad component: {' '.join(words[:8])}")
+            name, master = unescape(words[1]), words[2]
+            location = orient = None
+            for keyword in ("PLACED", "FIXED", "FIRM", "COVER"):
+                if keyword in words:
+                    index = words.index(keyword)
+                    location = point(words, index + 1)
+                    orient = words[index + 5]
+            design["components"][name] = (master, location, orient)
+        elif section == "PINS":
+            name = unescape(words[1])
+            location = None
+            for keyword in ("PLACED", "FIXED", "FIRM", "COVER"):
+                if keyword in words:
+                    location = point(words, words.index(keyword) + 1)
+            net = unescape(words[words.index("NET") + 1]) if "NET" in words else None
+            design["pins"][name] = (location, net)
+        elif section == "NETS":
+            name = unescape(words[1])
+            members = []
+            index = 2
+            while index < len(words) and words[index] == "(":
+                members.append((unescape(words[index + 1]), words[index + 2]))
+                index += 4
+            design["nets"][name] = members
+        elif section == "SPECIALNETS":
+            net = words[1]
+            layer = None
+            index = 2
+            while index < len(words):
+                word = words[index]
+                if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                    layer = words[index + 1]
+                    index += 2
+                    continue
+                if word == "(" and layer is not None:
+                    start = point(words, index)
+                    index += 4
+                    if index < len(words) and words[index] == "(":
+                        end = (start[0] if words[index + 1] == "*" else float(words[index + 1]),
+                               start[1] if words[index + 2] == "*" else float(words[index + 2]))
+                        design["supply"].append((net, layer, start, end))
+                        index += 4
+                    layer = None
+                    continue
+                index += 1
+    if design["units"] is None or design["die"] is None or not design["rows"]:
+        raise Failure(f"{path}: no units, die area or rows")
+    return design
+
+
+class Report:
+    def __init__(self):
+        self.misses = []
+
+    def check(self, ok, text):
+        print(("pass " if ok else "MISS ") + text)
+        if not ok:
+            self.misses.append(text)
+
+
+def check_floorplan(design, sizes, classes, report):
+    units = design["units"]
+    (die_x0, die_y0), (die_x1, die_y1) = design["die"]
+    site_width, site_height = sizes["asap7sc7p5t"]
+    xs0, ys0, xs1, ys1 = [], [], [], []
+    for (x, y), (count_x, count_y), (step_x, step_y), site in design["rows"]:
+        xs0.append(x)
+        ys0.append(y)
+        xs1.append(x + count_x * (step_x or site_width * units))
+        ys1.append(y + site_height * units)
+    core = (min(xs0), min(ys0), max(xs1), max(ys1))
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
+
+    cell_area = 0.0
+    for name, (master, location, orient) in design["components"].items():
+        if master not in sizes:
+            raise Failure(f"no LEF size for {master} ({name})")
+        width, height = sizes[master]
+        cell_area += width * height
+    utilization = 100.0 * cell_area / core_area
+    report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+                 f"utilization {utilization:.2f}% of the core at the floorplan (limits {UTILIZATION[0]} to {UTILIZATION[1]})")
+
+    for label, (x0, y0, x1, y1) in (("core", core), ("die", (die_x0, die_y0, die_x1, die_y1))):
+        aspect = (x1 - x0) / (y1 - y0)
+        report.check(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE, f"{label} aspect {aspect:.3f} (target {ASPECT})")
+    return core
+
+
+def macro_boxes(design, sizes, classes):
+    units = design["units"]
+    boxes = {}
+    for name, (master, location, orient) in design["components"].items():
+        if classes.get(master) != "BLOCK":
+            continue
+        if location is None:
+            raise Failure(f"macro {name} is not placed")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (location[0] / units, location[1] / units, location[0] / units + width, location[1] / units + height)
+    return boxes
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_macros(design, sizes, classes, config, core, report):
+    units = design["units"]
+    halo_x = float(config["MACRO_ROWS_HALO_X"])
+    halo_y = float(config["MACRO_ROWS_HALO_Y"])
+    boxes = macro_boxes(design, sizes, classes)
+    report.check(len(boxes) == 19, f"{len(boxes)} macros placed (19 expected)")
+
+    core_um = tuple(value / units for value in core)
+    outside = [name for name, box in boxes.items()
+               if box[0] < core_um[0] - 1e-3 or box[1] < core_um[1] - 1e-3
+               or box[2] > core_um[2] + 1e-3 or box[3] > core_um[3] + 1e-3]
+    report.check(not outside, f"macros inside the core{': ' + ', '.join(outside) if outside else ''}")
+    names = sorted(boxes)
+    clashes = [f"{a} {b}" for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
+    report.check(not clashes, f"no macros overlap{': ' + ', '.join(clashes) if clashes else ''}")
+
+    halos = {name: (b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for name, b in boxes.items()}
+    intruders = []
+    for name, (master, location, orient) in design["components"].items():
+        if name in boxes or location is None:
+            continue
+        width, height = sizes[master]
+        box = (location[0] / units, location[1] / units, location[0] / units + width, location[1] / units + height)
+        for macro, halo in halos.items():
+            if overlaps(box, halo):
+                intruders.append(f"{name} in the halo of {macro}")
+    report.check(not intruders, f"no cell within the macro halos ({halo_x} x {halo_y} um)"
+                 f"{': ' + '; '.join(intruders[:5]) if intruders else ''}")
+
+    site_width, site_height = sizes["asap7sc7p5t"]
+    rows_in_halo = 0
+    for (x, y), (count_x, count_y), (step_x, step_y), site in design["rows"]:
+        row = (x / units, y / units, x / units + count_x * site_width, y / units + site_height)
+        rows_in_halo += any(overlaps(row, halo) for halo in halos.values())
+    report.check(rows_in_halo == 0, f"{rows_in_halo} rows run into a macro halo")
+
+    wrong = []
+    for name, (master, location, orient) in design["components"].items():
+        if name not in boxes:
+            continue
+        expected = [want for pattern, want in ORIENTATIONS if re.match(pattern, name)]
+        if len(expected) != 1 or orient != expected[0]:
+            wrong.append(f"{name} {orient} (plan {expected[0] if expected else 'none'})")
+    report.check(not wrong, f"macro orientations as planned{': ' + '; '.join(wrong) if wrong else ''}")
+
+
+def check_pins(design, report):
+    units = design["units"]
+    (die_x0, die_y0), (die_x1, die_y1) = design["die"]
+    wrong = []
+    for name, (location, net) in design["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        if location is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        x, y = location
+        if x <= die_x0 + 0.5 * units:
+            side = "west"
+        elif x >= die_x1 - 0.5 * units:
+            side = "east"
+        elif y <= die_y0 + 0.5 * units:
+            side = "south"
+        elif y >= die_y1 - 0.5 * units:
+            side = "north"
+        else:
+            side = "inside"
+        wanted = next((want for prefix, want in SIDES if name.startswith(prefix)), DEFAULT_SIDE)
+        if side != wanted:
+            wrong.append(f"{name} on the {side} (wanted {wanted})")
+    report.check(not wrong, f"{len(design['pins'])} pins on their edges{': ' + '; '.join(wrong[:8]) if wrong else ''}")
+
+
+def check_scan(design, report):
+    pin_net = {name: net for name, (location, net) in design["pins"].items()}
+    masters = {name: master for name, (master, location, orient) in design["components"].items()}
+    members = design["nets"]
+    output = {}
+    for net, pins in members.items():
+        for inst, pin in pins:
+            if pin in ("QN", "Y"):
+                output[(inst, pin)] = net
+
+    def next_stops(net, end_pin):
+        # Flops (by SI) and the end port reached from a net, through the buffers and inverters of repair.
+        stops, nets, seen = [], [net], set()
+        while nets:
+            current = nets.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in members.get(current, []):
+                if inst == "PIN" and pin == end_pin:
+                    stops.append(("PIN", pin))
+                elif pin == "SI":
+                    stops.append((inst, pin))
+                elif pin == "A" and re.match(r"^(BUF|HB|INV)", masters.get(inst, "")) and (inst, "Y") in output:
+                    nets.append(output[(inst, "Y")])
+        return stops
+
+    lengths = []
+    for chain in range(SCAN_CHAINS):
+        end_pin = f"scan_out[{chain}]"
+        net = pin_net.get(f"scan_in[{chain}]")
+        length, seen = 0, set()
+        while True:
+            stops = next_stops(net, end_pin) if net else []
+            if len(stops) != 1 or stops[0][0] in seen:
+                length = -1
+                break
+            inst = stops[0][0]
+            if inst == "PIN":
+                break
+            seen.add(inst)
+            length += 1
+            net = output.get((inst, "QN"))
+        lengths.append(length if length > 0 else -1)
+    broken = [str(chain) for chain, length in enumerate(lengths) if length < 0]
+    report.check(not broken, f"{SCAN_CHAINS - len(broken)} of {SCAN_CHAINS} scan chains run from scan_in to scan_out"
+                 f"{' (broken: ' + ', '.join(broken) + ')' if broken else ''}")
+    longest = max(lengths) if lengths else 0
+    report.check(0 < longest <= SCAN_MAX_LENGTH, f"longest scan chain {longest} flops (limit {SCAN_MAX_LENGTH})")
+
+
+def check_layers(design, config, report):
+    layers = (config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER"))
+    report.check(layers == SIGNAL_LAYERS, f"signal layers {layers[0]} to {layers[1]} (plan {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]})")
+    units = design["units"]
+    straps = {}
+    for net, layer, start, end in design["supply"]:
+        length = max(abs(end[0] - start[0]), abs(end[1] - start[1])) / units
+        if length > VIA_PAD_LENGTH:
+            straps.setdefault(layer, 0)
+            straps[layer] += 1
+    extra = sorted(set(straps) - SUPPLY_STRAP_LAYERS)
+    report.check(bool(straps) and not extra and {"M8", "M9"} <= set(straps),
+                 f"supply wires on {', '.join(sorted(straps)) or 'no layer'} (rails M1 and M2, mesh M8 and M9)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True, help="DEF after the power grid")
+    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--lef", nargs="*", help="LEF files (default: the platform's)")
+    args = parser.parse_args()
+
+    try:
+        lefs = args.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                         "platforms/asap7/lef/*.lef")))
+        sizes, classes = read_lef_sizes(lefs)
+        config = read_config(args.config)
+        for key in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+            if key not in config:
+                raise Failure(f"{args.config} sets no {key}")
+        report = Report()
+        floorplan = read_def(args.floorplan)
+        core = check_floorplan(floorplan, sizes, classes, report)
+        placed = read_def(args.placed)
+        check_macros(placed, sizes, classes, config, core, report)
+        check_pins(placed, report)
+        check_scan(placed, report)
+        check_layers(placed, config, report)
+    except (Failure, OSError, ValueError, IndexError, KeyError) as error:
+        print(f"ERROR {error}")
+        return 2
+    if report.misses:
+        print(f"{len(report.misses)} misses")
+        return 1
+    print("floorplan and scan targets met")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
