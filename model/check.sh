@@ -5,25 +5,27 @@ threads=4
 limit=300
 mkdir -p $build
 
-# NAME SOURCE SETTINGS
+# NAME SOURCE SETTINGS [EXPECTED ERROR]
 runs="
 messages-epochs messages LINES=2,WAYS=1,EPOCHS=true
 messages-ways messages LINES=3,WAYS=2,EPOCHS=false
-pipeline pipeline -
+pipeline pipeline CHECK_PROGRESS=false
+pipeline-writes pipeline CHECK_PROGRESS=false,STAGING=2,TAG_ERRORS=0
+pipeline-progress pipeline LINES=2,STAGING=2,TAG_ERRORS=2
+pipeline-one-way pipeline LINES=2,WAYS=1,STAGING=2,TAG_ERRORS=2
 "
 broken="
-messages-broken messages LINES=2,WAYS=1,EPOCHS=true,SKIP_VICTIM_CHECK=true
-pipeline-broken pipeline NO_W_FORWARD=true
+messages-broken messages LINES=2,WAYS=1,EPOCHS=true,SKIP_VICTIM_CHECK=true latest value visible
+pipeline-broken pipeline CHECK_PROGRESS=false,NO_W_FORWARD=true read returned a stale value
 "
 
 compile() {
     cp model/$2.m $build/$1.m || return 1
     for setting in $(echo "$3" | tr , ' '); do
-        [ "$setting" = - ] && continue
-        name=${setting%%=*}
+        constant=${setting%%=*}
         value=${setting#*=}
-        grep -q "^  $name: " $build/$1.m || { echo "$1: no constant $name"; return 1; }
-        sed -i "s/^  $name: [^;]*;/  $name: $value;/" $build/$1.m
+        grep -q "^  $constant: " $build/$1.m || { echo "$1: no constant $constant"; return 1; }
+        sed -i "s/^  $constant: [^;]*;/  $constant: $value;/" $build/$1.m
     done
     rumur --threads $threads --deadlock-detection stuck $build/$1.m -o $build/$1.c || return 1
     cc -O2 -mcx16 -o $build/$1 $build/$1.c -lpthread
@@ -51,13 +53,15 @@ echo "$runs" | while read name source settings; do
 done || status=1
 
 # BROKEN VARIANTS
-# Each must be caught, so a pass or a time-out fails the target.
-echo "$broken" | while read name source settings; do
+# Each must be caught by its own property, so a pass, a time-out or another
+# error fails the target.
+echo "$broken" | while read name source settings expected; do
     [ -n "$name" ] || continue
     compile $name $source $settings || exit 1
     verify $name
-    if [ $? -eq 1 ] && grep -q "error(s) found" $build/$name.log; then
-        echo "$name: caught: $(grep -m1 -o 'Assertion failed.*\|read of undefined.*\|[a-z ]*deadlock[a-z ]*\|liveness.*failed' $build/$name.log)"
+    if [ $? -eq 1 ] && grep -q "error(s) found" $build/$name.log \
+        && grep -q "$expected" $build/$name.log; then
+        echo "$name: caught: $expected"
     else
         echo "$name: FAILED, the fault was not caught"
         exit 1

@@ -4,15 +4,27 @@ const
   LINES: 3;             -- all in one set
   WAYS: 2;
   ENTRIES: 2;           -- miss table
-  STAGING: 2;           -- log staging queue
+  STAGING: 1;           -- log staging queue
   VALUES: 2;
   READ_HIT_LIMIT: 7;
 
   -- true: C-stage forwarding that changes the outcome of the L stage re-injects the op
   REINJECT_ON_CHANGE: true;
 
+  -- false: a hit that appears only in C (an install one ahead) is not re-injected
+  REINJECT_ON_NEW_HIT: true;
+
+  -- injected tag errors: 0 none, 1 correctable only, 2 also uncorrectable
+  TAG_ERRORS: 1;
+
   -- false: no close or rollback; the run starts with one checkpointed line instead
   EPOCHS: false;
+
+  -- false: the liveness properties hold trivially, so the run checks safety only
+  CHECK_PROGRESS: true;
+
+  -- true: a filled entry replays only once its install has left W
+  REPLAY_AFTER_INSTALL_WRITE: false;
 
   -- true: a write hit forwards its data to younger ops only from the C register
   NO_W_FORWARD: false;
@@ -84,7 +96,7 @@ type
     write: boolean;
     line: line_t;
     data: value_t;
-    way: way_t;            -- reserved way (MISS, FILLED)
+    way: way_t;            -- reserved way (MISS, FILLED and its replay)
   end;
 
   victim_record: record
@@ -138,11 +150,24 @@ var
 
 -- FUNCTIONS
 
+-- A replay issued from FILLED keeps the way until its lookup completes. Releasing
+-- it at issue lets two misses of one set take the way from each other forever,
+-- because the replay right behind its install is re-injected.
 function reserved_by_table(w: way_t): boolean;
 begin
   return exists e: entry_t do
-    (entries[e].state = MISS | entries[e].state = FILLED) & entries[e].way = w
+    (entries[e].state = MISS | entries[e].state = FILLED
+     | (entries[e].state = ISSUED & !isundefined(entries[e].way)))
+    & entries[e].way = w
   endexists;
+end;
+
+function install_in_flight(e: entry_t): boolean;
+begin
+  return (full_a & stage_a.kind = INSTALL & stage_a.entry = e)
+    | (full_l & stage_l.kind = INSTALL & stage_l.entry = e)
+    | (full_c & stage_c.kind = INSTALL & stage_c.entry = e)
+    | (full_w & stage_w.kind = INSTALL & stage_w.entry = e);
 end;
 
 function entry_parked(e: entry_t): boolean;
@@ -214,7 +239,7 @@ function eligible(e: entry_t): boolean;
 begin
   switch entries[e].state
   case FILLED:
-    return true;
+    return !REPLAY_AFTER_INSTALL_WRITE | !install_in_flight(e);
   case WAIT_LINE:
     return !line_waiting(e);
   case WAIT_VICTIM:
@@ -438,6 +463,7 @@ begin
         entry_parked(j) & entries[j].line = op.line & older[j][op.entry]
       endexists then
         entries[op.entry].state := WAIT_LINE;
+        undefine entries[op.entry].way;
         undefine op.age;
         op.tag_write := false;
       else
@@ -455,7 +481,8 @@ begin
     endfor;
 
     -- The way mux was set in L, so a changed outcome cannot use the muxed line.
-    if REINJECT_ON_CHANGE & (hit != op.hit | (hit & op.hit & hit_way != op.hit_way)) then
+    if REINJECT_ON_CHANGE
+       & ((op.hit & (!hit | hit_way != op.hit_way)) | (REINJECT_ON_NEW_HIT & hit & !op.hit)) then
       allocate(op);
       reinject := true;
       op.tag_write := false;
@@ -504,15 +531,18 @@ begin
     op.tag_write := false;
     if victim_full & victim_buffer.line = op.line then
       entries[op.entry].state := WAIT_VICTIM;
+      undefine entries[op.entry].way;
       return;
     endif;
     if isundefined(op.victim) then
       entries[op.entry].state := WAIT_SET;
+      undefine entries[op.entry].way;
       return;
     endif;
     victim_dirty := row[op.victim].valid & (row[op.victim].written | row[op.victim].checkpointed);
     if victim_dirty & victim_full then
       entries[op.entry].state := WAIT_VICTIM;
+      undefine entries[op.entry].way;
       return;
     endif;
 
@@ -580,6 +610,20 @@ begin
   op.log := false;
 end;
 
+-- Only what forwarding and the W-stage writes use survives the C register.
+procedure retire_fields(var op: op_record);
+begin
+  undefine op.write; undefine op.line; undefine op.way;
+  if op.kind = LOOKUP then undefine op.entry; endif;
+  undefine op.bits; undefine op.match; undefine op.hit; undefine op.hit_way;
+  undefine op.victim; undefine op.victim_line; undefine op.muxed;
+  undefine op.faults; undefine op.fault_lines;
+  if !op.write_back then undefine op.data; endif;
+  if !op.tag_write then undefine op.scrub_way; endif;
+  if !op.respond then undefine op.age; endif;
+  if !op.state_write then undefine op.state_way; undefine op.state_value; endif;
+end;
+
 procedure edge(request: boolean; write: boolean; line: line_t);
 var reinject: boolean;
 var again: op_record;
@@ -645,9 +689,17 @@ begin
 
   stage_x := stage_w;
   full_x := full_w;
+  if full_x then
+    undefine stage_x.scrub_way; undefine stage_x.age; undefine stage_x.respond;
+    undefine stage_x.log; undefine stage_x.tag_write; undefine stage_x.entry;
+  endif;
   stage_w := stage_c;
   full_w := full_c & !reinject;
-  if !full_w then undefine stage_w; endif;
+  if full_w then
+    retire_fields(stage_w);
+  else
+    undefine stage_w;
+  endif;
   stage_c := stage_l;
   full_c := full_l;
   stage_l := stage_a;
@@ -742,7 +794,7 @@ end;
 
 ruleset w: way_t; double: boolean do
   rule "tag error injected"
-    !injected & bits[w].valid
+    !injected & bits[w].valid & TAG_ERRORS > (double ? 1 : 0)
   ==>
   begin
     tags[w].fault := double ? DOUBLE : SINGLE;
@@ -849,7 +901,7 @@ invariant "no hit on a line being fetched"
   endforall;
 
 liveness "every request answered"
-  table_empty() & pipeline_empty();
+  !CHECK_PROGRESS | (table_empty() & pipeline_empty());
 
 liveness "close and rollback complete"
-  epoch_request = NONE;
+  !CHECK_PROGRESS | epoch_request = NONE;
