@@ -139,6 +139,7 @@ module l2_slice_tb;
   int           unsure_in_set[256];
   int           unsure_on_line[line_addr_t];
   int unsigned  first_write_serial[bit [49:0]];
+  int unsigned  empty_write_serial[bit [49:0]];
 
   logic         next_cl_req_valid = 1'b0;
   logic         next_cl_req_write = 1'b0;
@@ -179,7 +180,9 @@ module l2_slice_tb;
       unsure_on_line[line] = (unsure_on_line.exists(line) ? unsure_on_line[line] : 0) + 1;
       disturb_set(set);
     end
-    if (req.write && !first_write_serial.exists(key)) first_write_serial[key] = req.serial;
+    if (req.write && req.strb == 0) begin
+      if (!first_write_serial.exists(key) && !empty_write_serial.exists(key)) empty_write_serial[key] = req.serial;
+    end else if (req.write && !first_write_serial.exists(key)) first_write_serial[key] = req.serial;
     by_id[req.id].push_back(req);
     accepted_count++;
   endfunction
@@ -236,8 +239,8 @@ module l2_slice_tb;
     if (cl_rsp_valid && cl_rsp_ready) on_response();
 
     if (cl_req_valid && cl_req_ready) begin
-      if (trace) $display("cycle %0d accept %s", cycle, presented.describe());
       on_accept(presented);
+      if (trace) $display("cycle %0d accept %s strb %h epoch %0d", cycle, presented.describe(), presented.strb, presented.epoch);
       presented = null;
       presenting = 1'b0;
     end
@@ -483,6 +486,7 @@ module l2_slice_tb;
   // LOG SLAVE
 
   logic [19:0]  log_base = '0;
+  logic [31:0]  inject_value = '0;
   int           aw_ready_percent = 100;
   int           w_ready_percent = 100;
   bit           log_hold = 1'b0;
@@ -493,6 +497,7 @@ module l2_slice_tb;
   logic [1:0]   idle_bresp = 2'b00;
   int           slverr_next = 0;
   logic [3:0]   response_bid = 4'd0;
+  logic [3:0]   idle_bid = 4'd0;
   logic [39:0]  aw_queue[$];
   half_t        w_beats[$];
   burst_record  w_bursts[$];
@@ -538,18 +543,26 @@ module l2_slice_tb;
     bit [49:0] key = {16'(epoch), line};
     log_entry entry = new;
 
+    if (trace) $display("cycle %0d log entry line %h epoch %0d, first write %0d, empty write %0d", cycle, line, epoch,
+                        first_write_serial.exists(key) ? longint'(first_write_serial[key]) : -1,
+                        empty_write_serial.exists(key) ? longint'(empty_write_serial[key]) : -1);
     if (last[255:114] !== '0) fail("log beat 2 has nonzero bits above 113");
     if (epoch > model.epoch) fail($sformatf("log entry for epoch %0d while epoch %0d is open", epoch, model.epoch));
     if (epoch < last_log_epoch) fail($sformatf("log entry for epoch %0d after one for epoch %0d", epoch, last_log_epoch));
     last_log_epoch = epoch;
     if (logged.exists(key)) fail($sformatf("line %h logged twice in epoch %0d", line, epoch));
     logged[key] = 1'b1;
-    if (!first_write_serial.exists(key))
+    // A write with no strobe set may or may not log, so its line can take either write's place.
+    if (!first_write_serial.exists(key) && !empty_write_serial.exists(key))
       fail($sformatf("log entry for line %h, which was not written in epoch %0d", line, epoch));
     else begin
-      if (longint'(first_write_serial[key]) <= last_log_serial)
-        fail($sformatf("log entry for line %h leaves out of write order", line));
-      last_log_serial = first_write_serial[key];
+      longint serial = -1;
+      if (empty_write_serial.exists(key) && longint'(empty_write_serial[key]) > last_log_serial)
+        serial = empty_write_serial[key];
+      else if (first_write_serial.exists(key) && longint'(first_write_serial[key]) > last_log_serial)
+        serial = first_write_serial[key];
+      if (serial < 0) fail($sformatf("log entry for line %h leaves out of write order", line));
+      else last_log_serial = serial;
     end
 
     entry.line = line;
@@ -668,24 +681,22 @@ module l2_slice_tb;
   logic         next_ep_restore_done = 1'b0;
 
   function automatic void step_epoch();
-    // At the close handshake itself ep_epoch may already show the new number.
-    if (ep_epoch !== 16'(model.epoch) &&
-        !(ep_req_valid && ep_req_ready && !ep_req_rollback && ep_epoch === 16'(model.epoch + 1)))
-      fail($sformatf("ep_epoch %0d, expected %0d", ep_epoch, model.epoch));
+    if (ep_epoch !== 16'(model.epoch)) fail($sformatf("ep_epoch %0d, expected %0d", ep_epoch, model.epoch));
     if (ep_req_ready && !ep_req_valid) fail("ep_req_ready without ep_req_valid");
 
+    // A request may still be taken on the first edge that samples ep_req_valid high.
     if (ep_req_valid && ep_valid_since < 0) ep_valid_since = cycle;
-    if (ep_req_valid && ep_valid_since >= 0 && cycle >= ep_valid_since + 2) begin
-      if (cl_req_ready) fail("cl_req_ready high while a close or rollback is pending");
-    end
+    if (ep_req_valid && cycle > ep_valid_since && cl_req_ready)
+      fail("cl_req_ready high while a close or rollback is pending");
 
-    if (ep_restore_done) restore_blocking = 1'b0;
     if (restore_blocking) begin
       if (cl_req_ready) fail("cl_req_ready high before ep_restore_done");
       if (mu_miss_valid) fail("miss sent before ep_restore_done");
     end
+    if (ep_restore_done) restore_blocking = 1'b0;
 
     if (ep_req_valid && ep_req_ready) begin
+      if (trace) $display("cycle %0d %s applied", cycle, ep_req_rollback ? "rollback" : "close");
       if (cl_req_valid && cl_req_ready) fail("request accepted in the cycle of the epoch handshake");
       if (vict_outstanding != 0 || vict_first || mu_vict_valid)
         fail($sformatf("%s applied with %0d victims not done", ep_req_rollback ? "rollback" : "close", vict_outstanding));
@@ -736,6 +747,7 @@ module l2_slice_tb;
   // RESET OF THE CLOCK DOMAIN
 
   bit           in_reset = 1'b1;
+  realtime      reset_rise_ns = 0.0;
   int           reset_edges = 0;
   longint       reset_release = -1;
   int           resets_done = 0;
@@ -747,6 +759,7 @@ module l2_slice_tb;
     unsure_on_line.delete();
     foreach (unsure_in_set[s]) unsure_in_set[s] = 0;
     first_write_serial.delete();
+    empty_write_serial.delete();
     rsp_stalled = 1'b0;
     misses.delete();
     filling = null;
@@ -772,6 +785,7 @@ module l2_slice_tb;
     aw_stalled = 1'b0;
     w_stalled = 1'b0;
     log_base = '0;
+    inject_value = '0;
     slverr_count = 0;
     fill_error_count = 0;
     ep_active = 1'b0;
@@ -781,21 +795,19 @@ module l2_slice_tb;
     restore_blocking = 1'b0;
   endfunction
 
-  // Outputs are judged from the first low edge of a reset in mid-run, and from the third edge
-  // of the power-on reset, before which the flops may hold anything.
+  function automatic void check_reset_outputs(string when);
+    if (cl_req_ready || cl_rsp_valid || mu_miss_valid || mu_fill_ready || mu_vict_valid ||
+        log_awvalid || log_wvalid || log_bready || ep_req_ready)
+      fail($sformatf("handshake output high %s: req_ready %b rsp_valid %b miss_valid %b fill_ready %b vict_valid %b awvalid %b wvalid %b bready %b ep_ready %b",
+                     when, cl_req_ready, cl_rsp_valid, mu_miss_valid, mu_fill_ready, mu_vict_valid,
+                     log_awvalid, log_wvalid, log_bready, ep_req_ready));
+  endfunction
+
+  // The first edge that samples rst_n low may still see the outputs high, and its handshakes
+  // are void. The power-on reset is judged from its third edge, before which flops hold anything.
   function automatic void step_reset();
     if (reset_edges == 0) reset_bench();
-    if (resets_done > 0 || reset_edges >= 2) begin
-      if (cl_req_ready || cl_rsp_valid || mu_miss_valid || mu_fill_ready || mu_vict_valid ||
-          log_awvalid || log_wvalid || log_bready || ep_req_ready)
-        fail($sformatf("handshake output high in reset: req_ready %b rsp_valid %b miss_valid %b fill_ready %b vict_valid %b awvalid %b wvalid %b bready %b ep_ready %b",
-                       cl_req_ready, cl_rsp_valid, mu_miss_valid, mu_fill_ready, mu_vict_valid,
-                       log_awvalid, log_wvalid, log_bready, ep_req_ready));
-      if ((cl_req_valid && cl_req_ready) || (cl_rsp_valid && cl_rsp_ready) || (mu_miss_valid && mu_miss_ready) ||
-          (mu_fill_valid && mu_fill_ready) || (mu_vict_valid && mu_vict_ready) || (log_awvalid && log_awready) ||
-          (log_wvalid && log_wready) || (log_bvalid && log_bready) || (ep_req_valid && ep_req_ready))
-        fail("transfer while rst_n is low");
-    end
+    if (reset_edges >= (resets_done > 0 ? 1 : 2)) check_reset_outputs("in reset");
     reset_edges++;
     next_cl_req_valid = presenting;
     next_cl_rsp_ready = 1'b0;
@@ -817,7 +829,9 @@ module l2_slice_tb;
       step_reset();
     end else begin
       if (in_reset) begin
+        if (reset_edges >= 2) check_reset_outputs("at the edge that leaves reset");
         in_reset = 1'b0;
+        reset_rise_ns = $realtime;
         reset_edges = 0;
         reset_release = cycle;
         resets_done++;
@@ -853,7 +867,7 @@ module l2_slice_tb;
     log_wready <= next_log_wready;
     log_bvalid <= next_log_bvalid;
     log_bresp <= next_log_bresp;
-    log_bid <= response_bid;
+    log_bid <= next_log_bvalid ? response_bid : idle_bid;
     ep_req_valid <= next_ep_req_valid;
     ep_req_rollback <= next_ep_req_rollback;
     ep_restore_done <= next_ep_restore_done;
@@ -883,20 +897,27 @@ module l2_slice_tb;
     return {response, write, 6'(hops), address, status, 8'd0, data};
   endfunction
 
+  // The slot seen at the first edge that samples ring_rst_n low is void. From the next edge up
+  // to and including the first edge that samples it high the slot must be empty.
   function automatic void step_ring();
     bit expected = ring_expect_edge.size() != 0 && ring_expect_edge[0] == ring_cycle;
+    bit reset_edge = !ring_rst_n || ring_reset_edges != 0;
+    bit first_low = !ring_rst_n && ring_reset_edges == 0;
+    bit judged = ring_resets_done > 0 || ring_reset_edges >= 2;
+    logic [63:0] packet = '0;
 
     if (expected) begin
-      logic [63:0] packet = ring_expect_data[0];
+      packet = ring_expect_data[0];
       void'(ring_expect_edge.pop_front());
       void'(ring_expect_data.pop_front());
-      if (!ring_rst_n && ring_resets_done > 0) begin
-        if (ring_out_valid) fail("ring_out_valid high while ring_rst_n is low");
-      end else if (!ring_out_valid || ring_out_data !== packet)
+    end
+    if (reset_edge) begin
+      if (ring_out_valid && judged && !first_low) fail("ring_out_valid high while the ring node is in reset");
+    end else if (expected) begin
+      if (!ring_out_valid || ring_out_data !== packet)
         fail($sformatf("ring slot holds %b %h, expected the passed packet %h", ring_out_valid, ring_out_data, packet));
     end else if (ring_out_valid) begin
-      if (!ring_rst_n && (ring_resets_done > 0 || ring_reset_edges >= 2)) fail("ring_out_valid high while ring_rst_n is low");
-      else if (!ring_out_data[63]) fail($sformatf("ring request %h appeared from the node", ring_out_data));
+      if (!ring_out_data[63]) fail($sformatf("ring request %h appeared from the node", ring_out_data));
       else begin
         if (trace) $display("ring cycle %0d response %h", ring_cycle, ring_out_data);
         ring_responses.push_back(ring_out_data);
@@ -966,6 +987,9 @@ module l2_slice_tb;
         read_data = ring_responses[0][31:0];
         answered = 1'b1;
         if (ring_responses[0][39:32] !== 8'd0) fail("ring response with nonzero bits 39:32");
+        if (ring_responses[0][62] !== write || ring_responses[0][61:56] !== 6'd0 || ring_responses[0][55:48] !== address)
+          fail($sformatf("response %h to a %s of register %h does not carry its write bit, hop count 0 and address",
+                         ring_responses[0], write ? "write" : "read", address));
         if (check_time && ring_own_edge.size() != 0 && ring_response_edge[0] - ring_own_edge[0] > 13)
           fail($sformatf("register access took %0d ring cycles", ring_response_edge[0] - ring_own_edge[0] - 1));
         void'(ring_responses.pop_front());
@@ -974,22 +998,41 @@ module l2_slice_tb;
     end
   endtask
 
+  // Requests within 4 ring cycles of leaving rst_n may still be answered with status 3.
+  task automatic wait_reset_window();
+    while (!rst_n || in_reset || $realtime < reset_rise_ns + 50.0) ring_cycles(1);
+  endtask
+
   task automatic ring_read(logic [7:0] address, output logic [31:0] data);
     logic [7:0] status;
     bit answered;
+    wait_reset_window();
     ring_access(1'b0, address, '0, status, data, answered);
     if (!answered) fail($sformatf("no ring response to a read of register %h", address));
-    else if (status != 8'd0) fail($sformatf("read of register %h answered with status %0d", address, status));
+    else if (status != 8'd0)
+      fail($sformatf("read of register %h answered with status %0d, %0.1f ns after rst_n rose", address, status, $realtime - reset_rise_ns));
+    else if (address == REG_INJECT) inject_value = data;
   endtask
 
-  task automatic ring_write(logic [7:0] address, logic [31:0] data);
+  // A write answers with the value from before it. The bench knows that value for the
+  // read-only registers, LOG_BASE, an unarmed INJECT, and a counter whose value it names.
+  task automatic ring_write(logic [7:0] address, logic [31:0] data, input bit old_known = 1'b0,
+                            input logic [31:0] old_value = '0);
     logic [7:0] status;
-    logic [31:0] ignored;
+    logic [31:0] previous;
     bit answered;
-    ring_access(1'b1, address, data, status, ignored, answered);
+    wait_reset_window();
+    if (address == REG_ID) {old_known, old_value} = {1'b1, 32'h4C325401};
+    if (address == REG_EPOCH && !ep_active) {old_known, old_value} = {1'b1, 32'(model.epoch)};
+    if (address == REG_LOG_BASE) {old_known, old_value} = {1'b1, 12'd0, log_base};
+    if (address == REG_INJECT && !inject_value[3]) {old_known, old_value} = {1'b1, inject_value};
+    ring_access(1'b1, address, data, status, previous, answered);
     if (!answered) fail($sformatf("no ring response to a write of register %h", address));
     else if (status != 8'd0) fail($sformatf("write of register %h answered with status %0d", address, status));
+    else if (old_known && previous !== old_value)
+      fail($sformatf("write of register %h answered %h, expected the old value %h", address, previous, old_value));
     if (answered && address == REG_LOG_BASE) log_base = data[19:0];
+    if (answered && address == REG_INJECT) inject_value = data & 32'h0000_FF0F;
   endtask
 
   task automatic ring_expect(logic [7:0] address, logic [31:0] expected, string name);
@@ -1578,9 +1621,8 @@ module l2_slice_tb;
     void'(write(addr, random_half(), 32'h00FF_0000));
     void'(read(addr));
     wait_quiet();
-    ring_read(REG_DATA_UE, value);
-    if (value < 32'(data_ue + 1)) fail($sformatf("DATA_UE reads %0d after two failed reads", value));
-    data_ue = int'(value);
+    data_ue++;
+    expect_counter(REG_DATA_UE, data_ue, "DATA_UE after a refused partial write and a failed read");
 
     // CHECK-BIT ERRORS
     addr = address_of(202, 3);
@@ -1651,26 +1693,33 @@ module l2_slice_tb;
     void'(read(addr));
     wait_quiet();
 
-    // LOG ERRORS, WITH BRESP LEFT AT OTHER VALUES BETWEEN RESPONSES
+    // LOG ERRORS, WITH OTHER BRESP AND BID VALUES BETWEEN RESPONSES
     addr = address_of(230, 9);
-    warm_lines('{addr, addr ^ 40'h40});
+    warm_lines('{addr, addr ^ 40'h40, addr ^ 40'h80});
     void'(write(addr, random_half()));
     void'(write(addr ^ 40'h40, random_half()));
+    void'(write(addr ^ 40'h80, random_half()));
     wait_quiet();
     close_epoch();
     idle_bresp = 2'b10;
-    response_bid = 4'h5;
+    idle_bid = 4'hA;
     void'(write(addr, random_half()));
     wait_quiet();
     clocks(50);
-    expect_counter(REG_LOG_ERR, 0, "LOG_ERR after an OKAY response with log_bid 5 and SLVERR on log_bresp between responses");
-    response_bid = 4'h0;
-    idle_bresp = 2'b00;
-    slverr_next = 1;
+    expect_counter(REG_LOG_ERR, 0, "LOG_ERR after an OKAY response with SLVERR and log_bid A between responses");
+    response_bid = 4'h5;
     void'(write(addr ^ 40'h40, random_half()));
     wait_quiet();
     clocks(50);
-    expect_counter(REG_LOG_ERR, 1, "LOG_ERR after one SLVERR response");
+    expect_counter(REG_LOG_ERR, 1, "LOG_ERR after an OKAY response with log_bid 5");
+    response_bid = 4'h0;
+    idle_bresp = 2'b00;
+    idle_bid = 4'h0;
+    slverr_next = 1;
+    void'(write(addr ^ 40'h80, random_half()));
+    wait_quiet();
+    clocks(50);
+    expect_counter(REG_LOG_ERR, 2, "LOG_ERR after one SLVERR response");
 
     // COUNTERS CLEAR ON WRITE
     ring_write(REG_DATA_CE, 32'h1234);
@@ -1803,7 +1852,12 @@ module l2_slice_tb;
     ring_access(1'b0, REG_ID, '0, status, value, answered, 40);
     if (!answered || status != 8'd3) fail($sformatf("register read during rst_n answered %b with status %0d, expected 3", answered, status));
     clocks(40);
+    ring_cycles(1);
+    clocks(1);
     rst_n = 1'b1;
+    ring_access(1'b0, REG_ID, '0, status, value, answered, 40);
+    if (!answered || status != 8'd3)
+      fail($sformatf("register read two ring cycles after rst_n rose answered %b with status %0d, expected 3", answered, status));
     ring_expect(REG_ID, 32'h4C325401, "ID after reset");
     traffic_burst(100);
     wait_quiet();
