@@ -176,6 +176,7 @@ module tag_pipe (
     logic [7:0]            entry_sent;
     logic [7:0]            entry_error;
     logic [7:0]            entry_wake;
+    logic [7:0]            entry_for_response;  // waits for a response slot, not a victim or a way
     logic [7:0][7:0]       entry_older;         // [e][f]: entry f is older than entry e
     logic [7:0][7:0]       entry_same_line;
 
@@ -571,6 +572,7 @@ module tag_pipe (
     logic decide_park;
     logic [2:0] decide_park_state;
     logic decide_park_wake;
+    logic decide_park_response;
     logic decide_reinject;
     logic decide_scrub;
     logic decide_miss;
@@ -592,6 +594,7 @@ module tag_pipe (
         decide_park = 1'b0;
         decide_park_state = STATE_WAIT;
         decide_park_wake = 1'b0;
+        decide_park_response = 1'b0;
         decide_reinject = 1'b0;
         decide_scrub = 1'b0;
         decide_miss = 1'b0;
@@ -636,6 +639,7 @@ module tag_pipe (
             end else if (|double_now) begin
                 if (response_full) begin
                     decide_park = 1'b1;
+                    decide_park_response = 1'b1;
                 end else begin
                     decide_respond = 1'b1;
                     decide_error = 1'b1;
@@ -663,6 +667,7 @@ module tag_pipe (
             end else if (hit) begin
                 if (response_full) begin
                     decide_park = 1'b1;
+                    decide_park_response = 1'b1;
                 end else begin
                     decide_respond = 1'b1;
                     decide_free = c_has_entry;
@@ -993,7 +998,8 @@ module tag_pipe (
     // MISS TABLE UPDATE
     // Events that come from ports are laid over the rest last, so that the
     // ready prediction can use the table update without them.
-    logic port_wake;
+    logic buffer_wake;
+    logic [7:0] for_response;
     logic fill_failed;
 
     logic [7:0]      inner_valid;
@@ -1005,7 +1011,15 @@ module tag_pipe (
     logic [7:0][7:0] next_older;
     logic [7:0][7:0] next_same_line;
 
-    assign port_wake = victim_last_taken || vict_done || response_pop;
+    assign buffer_wake = victim_last_taken || vict_done;
+
+    // An entry parked at this edge already waits for what it parked on.
+    always_comb begin
+        for_response = entry_for_response;
+        if (decide_park || decide_reinject) begin
+            for_response[own_entry] = decide_park_response;
+        end
+    end
     assign fill_failed = fill_last_taken && fill_error;
     assign fill_err_pulse = fill_failed;
 
@@ -1056,10 +1070,10 @@ module tag_pipe (
         next_valid = inner_valid;
         next_state = inner_state;
         next_wake = inner_wake;
-        if (port_wake) begin
-            next_wake = '1;
-        end
         for (int e = 0; e < 8; e++) begin
+            if (for_response[e] ? response_pop : buffer_wake) begin
+                next_wake[e] = 1'b1;
+            end
             if (fill_failed && entry_valid[e] && entry_same_line[fill_entry][e] && entry_state[e] == STATE_LINE
                 && !(take_replay && replay_choice == 3'(e))) begin
                 next_state[e] = STATE_FILLED;
@@ -1094,6 +1108,7 @@ module tag_pipe (
         end
 
         if (decide_park || decide_reinject) begin
+            entry_for_response[own_entry] <= decide_park_response;
             entry_tag[own_entry] <= c_tag;
             entry_set[own_entry] <= c_set;
             entry_half[own_entry] <= c_half;
@@ -1129,7 +1144,8 @@ module tag_pipe (
             valid_count = valid_count + 4'(entry_valid[e]);
             next_valid_count = next_valid_count + 4'(next_valid[e]);
             lookup_same_line[e] = entry_valid[e] && entry_tag[e] == l_tag && entry_set[e] == l_set;
-            waiting[e] = inner_valid[e] && inner_state[e] == STATE_WAIT && !inner_wake[e];
+            waiting[e] = inner_valid[e] && inner_state[e] == STATE_WAIT && !inner_wake[e]
+                      && (for_response[e] ? response_pop : buffer_wake);
         end
     end
 
@@ -1143,7 +1159,7 @@ module tag_pipe (
     assign next_responders = 2'(next_a_lookup) + 2'(a_lookup) + 2'(l_lookup);
     assign next_slot_blocked = l_lookup && (l_write || l_scrub);
     assign next_install_pending = next_fill_full && !take_install;
-    assign next_replay_pending = |next_eligible || fill_failed || (port_wake && |waiting);
+    assign next_replay_pending = |next_eligible || fill_failed || |waiting;
     assign next_reinject_possible = l_lookup && (|fix_candidates || |lookup_same_line
                                               || (decide_reinject && l_tag == c_tag && l_set == c_set));
     assign install_next = take_install;
