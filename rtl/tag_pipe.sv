@@ -177,6 +177,7 @@ module tag_pipe (
     logic [7:0]            entry_error;
     logic [7:0]            entry_wake;
     logic [7:0]            entry_for_response;  // waits for a response slot, not a victim or a way
+    logic [7:0]            entry_logger;        // a write hit that will push a log entry
     logic [7:0][7:0]       entry_older;         // [e][f]: entry f is older than entry e
     logic [7:0][7:0]       entry_same_line;
 
@@ -494,6 +495,8 @@ module tag_pipe (
     logic        older_parked;
     logic        older_issued;
     logic        entry_failed;
+    logic        would_log;
+    logic        older_logger;
     logic        can_reinject;
     logic [7:0]  free_entries;
     logic [2:0]  free_entry;
@@ -548,6 +551,11 @@ module tag_pipe (
     assign older_parked = |(older & same_line & entry_parked);
     assign older_issued = |(older & same_line & entry_issued);
     assign entry_failed = c_has_entry && entry_error[c_entry];
+
+    // Log entries leave in the order of their writes, so a write that would
+    // log waits behind every older one that has not logged yet.
+    assign would_log = c_write && !c_write_empty && |(hit_now & state_checkpointed & ~state_written);
+    assign older_logger = |(older & entry_logger & entry_valid);
     assign can_reinject = !c_scrub;
 
     assign free_entries = ~entry_valid;
@@ -668,6 +676,9 @@ module tag_pipe (
                 if (response_full) begin
                     decide_park = 1'b1;
                     decide_park_response = 1'b1;
+                end else if (would_log && older_logger) begin
+                    decide_park = 1'b1;
+                    decide_park_state = STATE_LINE;
                 end else begin
                     decide_respond = 1'b1;
                     decide_free = c_has_entry;
@@ -728,7 +739,8 @@ module tag_pipe (
                                                  input logic [7:0][2:0] state,
                                                  input logic [7:0]      wake,
                                                  input logic [7:0][7:0] age,
-                                                 input logic [7:0][7:0] same);
+                                                 input logic [7:0][7:0] same,
+                                                 input logic [7:0]      logger);
         logic [7:0] parked;
         logic [7:0] ready;
         for (int e = 0; e < 8; e++) begin
@@ -738,7 +750,8 @@ module tag_pipe (
             case (state[e])
                 STATE_FILLED: ready[e] = valid[e];
                 STATE_WAIT:   ready[e] = valid[e] && wake[e];
-                STATE_LINE:   ready[e] = valid[e] && !(|(age[e] & same[e] & parked));
+                STATE_LINE:   ready[e] = valid[e] && !(|(age[e] & same[e] & parked))
+                                             && !(logger[e] && |(age[e] & logger & valid));
                 default:      ready[e] = 1'b0;
             endcase
         end
@@ -749,7 +762,7 @@ module tag_pipe (
     logic [7:0] oldest_eligible;
     logic [2:0] replay_choice;
 
-    assign eligible = find_eligible(entry_valid, entry_state, entry_wake, entry_older, entry_same_line);
+    assign eligible = find_eligible(entry_valid, entry_state, entry_wake, entry_older, entry_same_line, entry_logger);
 
     always_comb begin
         for (int e = 0; e < 8; e++) begin
@@ -1005,6 +1018,7 @@ module tag_pipe (
     logic [7:0]      inner_valid;
     logic [7:0][2:0] inner_state;
     logic [7:0]      inner_wake;
+    logic [7:0]      next_logger;
     logic [7:0]      next_valid;
     logic [7:0][2:0] next_state;
     logic [7:0]      next_wake;
@@ -1027,6 +1041,7 @@ module tag_pipe (
         inner_valid = entry_valid;
         inner_state = entry_state;
         inner_wake = entry_wake;
+        next_logger = entry_logger;
         next_older = entry_older;
         next_same_line = entry_same_line;
 
@@ -1049,6 +1064,7 @@ module tag_pipe (
         if (decide_park || decide_reinject) begin
             inner_valid[own_entry] = 1'b1;
             inner_state[own_entry] = decide_reinject ? STATE_ISSUED : decide_park_state;
+            next_logger[own_entry] = would_log;
             inner_wake[own_entry] = decide_park_wake || scrub_write || decide_free;
             if (!c_has_entry) begin
                 for (int f = 0; f < 8; f++) begin
@@ -1090,6 +1106,7 @@ module tag_pipe (
         entry_wake <= next_wake;
         entry_older <= next_older;
         entry_same_line <= next_same_line;
+        entry_logger <= next_logger;
     end
 
     always_ff @(posedge clk) begin
@@ -1149,7 +1166,7 @@ module tag_pipe (
         end
     end
 
-    assign next_eligible = find_eligible(inner_valid, inner_state, inner_wake, next_older, next_same_line);
+    assign next_eligible = find_eligible(inner_valid, inner_state, inner_wake, next_older, next_same_line, next_logger);
     assign next_a_lookup = take_reinject || take_replay || accept;
     assign next_fill_full = (fill_last_taken && !fill_error) || (fill_full && !a_install);
 
