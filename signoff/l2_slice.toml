@@ -33,6 +33,12 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cl_req_addr[0]", "cl_req_addr[1]", "cl_req_addr[2]", "cl_req_addr[3]", "cl_req_addr[4]"]
+reason = "a request moves one 32-byte half-line, so the byte offset within it is not used"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
