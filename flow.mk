@@ -18,13 +18,17 @@ PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 FLOORPLAN_STEPS  = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STEPS      = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
+# The routing layers of the flow's settings, for the scripts that run outside the flow.
+ROUTING_LAYERS := $(shell sed -n 's/^export \(M[A-Z_]*ROUTING_LAYER\) *= *\(M[0-9]\).*/\1=\2/p' flow/config.mk)
+
 hash = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
 
-.PHONY: synth floorplan place place-timing pictures ci-flow test-floorplan-check FORCE
+.PHONY: synth floorplan place congestion pictures ci-flow test-floorplan-check FORCE
 
 synth: $(SYNTH_DIR)/l2_slice.v
 floorplan: $(DEF_DIR)/2_floorplan.def
 place: $(DEF_DIR)/3_place.def $(REPORT_DIR)/place/wns.txt
+congestion: $(REPORT_DIR)/place/congestion.rpt
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its file changes, so a stage runs again for new content and never
@@ -89,6 +93,13 @@ $(REPORT_DIR)/place/wns.txt: $(call hash,$(DEF_DIR)/3_place.def $(FLOW_SDC) flow
 	    $(call run-layout-script,flow/timing.tcl) > $(LOG_DIR)/place_timing.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/place_timing.log; exit 1; }
 	@cat $(REPORT_DIR)/place/wns.txt $(REPORT_DIR)/place/tns.txt $(REPORT_DIR)/place/vt.txt
+
+# CONGESTION
+$(REPORT_DIR)/place/congestion.rpt: $(call hash,$(DEF_DIR)/3_place.def flow/congestion.tcl)
+	@mkdir -p $(REPORT_DIR)/place
+	$(ROUTING_LAYERS) FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/place PLACED_ODB=$(ORFS_RESULTS)/3_place.odb \
+	    $(call run-layout-script,flow/congestion.tcl) > $(LOG_DIR)/congestion.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/congestion.log; exit 1; }
 
 # PICTURES
 # A picture of the placed layout for the documents, drawn from the DEF.

@@ -29,6 +29,10 @@ include $(BUILD_DIR)/floorplan/outline.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 1
+
+# The stock macro step lays soft blockages of this size around every macro, which would close the corridor between
+# the macro rows to the placer.
+export MACRO_PLACE_HALO    = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl

@@ -38,8 +38,10 @@ if {$spare < 2 * $channel} {
 set tag_logic [expr {0.6 * $spare}]
 set east_band [expr {$spare - $tag_logic}]
 
-set top_row [expr {$core_top - $data_height}]
-set bottom_row [expr {$top_row - $corridor - $data_height}]
+# place_macro rounds an origin up to the grid that puts the M4 pins on track, so the rows are rounded down to it first.
+set pin_grid 0.048
+set top_row [expr {floor(($core_top - $data_height) / $pin_grid + 1e-6) * $pin_grid}]
+set bottom_row [expr {floor(($top_row - $corridor - $data_height) / $pin_grid + 1e-6) * $pin_grid}]
 if {$bottom_row - $core_bottom < 30.0} {
     utl::error FLW 902 "the south band is only [expr {$bottom_row - $core_bottom}] um tall"
 }
@@ -55,7 +57,14 @@ proc place {pattern master x y orientation} {
     if {[llength $found] != 1} {
         utl::error FLW 903 "[llength $found] instances of $master match $pattern"
     }
-    place_macro -macro_name [[lindex $found 0] getName] -location [list $x $y] -orientation $orientation
+    set inst [lindex $found 0]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+    set box [$inst getBBox]
+    set core [$block getCoreArea]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        utl::error FLW 904 "[$inst getName] lies outside the core"
+    }
 }
 
 # TAG COLUMN
@@ -96,9 +105,10 @@ place {^u_data_banks\.u_data_ram_w3_h1\.u_macro$} fakeram7_256x256 $x $top_row R
 # LOG COLUMN
 # Pins face west, towards the corrector that fills the staging entries.
 set x [expr {$x + $data_width + $channel}]
-place {^u_log_queue\.u_log_ram_0\.u_macro$} fakeram7_64x256 $x [expr {$core_top - $log_height}] R0
-place {^u_log_queue\.u_log_ram_1\.u_macro$} fakeram7_64x256 $x [expr {$core_top - 2 * $log_height}] R0
-place {^u_log_queue\.u_log_ram_2\.u_macro$} fakeram7_64x256 $x [expr {$core_top - 3 * $log_height}] R0
+set y [expr {floor(($core_top - $log_height) / $pin_grid + 1e-6) * $pin_grid}]
+place {^u_log_queue\.u_log_ram_0\.u_macro$} fakeram7_64x256 $x $y R0
+place {^u_log_queue\.u_log_ram_1\.u_macro$} fakeram7_64x256 $x [expr {$y - $log_height}] R0
+place {^u_log_queue\.u_log_ram_2\.u_macro$} fakeram7_64x256 $x [expr {$y - 2 * $log_height}] R0
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

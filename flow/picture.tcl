@@ -9,9 +9,7 @@ foreach macro {fakeram7_256x34 fakeram7_256x256 fakeram_256x64 fakeram7_64x256} 
 }
 read_def $::env(PICTURE_DEF)
 
-# Supply wires and rails hide the cells at this scale, so only the top straps are drawn.
-set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend options -display_option [list Layers/$layer false]
-}
-save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
+# The rails and straps would cover the whole core at this scale, so the supply nets are left out: the picture shows
+# the macros, their halos and the pins.
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)

@@ -332,7 +332,7 @@ def check_scan(design, report):
                     stops.append(("PIN", pin))
                 elif pin == "SI":
                     stops.append((inst, pin))
-                elif pin == "A" and re.match(r"^(BUF|HB|INV)", masters.get(inst, "")) and (inst, "Y") in output:
+                elif pin == "A" and re.match(r"^(BUF|HB|INV|CKINV)", masters.get(inst, "")) and (inst, "Y") in output:
                     nets.append(output[(inst, "Y")])
         return stops
 
