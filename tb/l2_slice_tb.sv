@@ -1488,6 +1488,9 @@ module l2_slice_tb;
     wait_quiet();
 
     // NO ACCEPTANCE BEFORE EP_RESTORE_DONE
+    void'(write(hot[0], random_half(), random_strobes()));
+    void'(write(hot[1] | 40'd32, random_half()));
+    wait_quiet();
     restore_hold = 1'b1;
     previous = rollbacks_done;
     ep_directed = 2;
@@ -1557,8 +1560,87 @@ module l2_slice_tb;
     for (int k = 0; k < 12; k++) void'(read(address_of(140 + k, 80 + k)));
     void'(read(hot[5]));
     wait_quiet();
+
+    // EVERY WAY REQUESTED RIGHT BEHIND A MISS THAT EVICTS ONE
     fill_delay_min = 2;
     fill_delay_max = 12;
+    for (int s = 0; s < 4; s++) begin
+      logic [39:0] ways[$];
+      for (int k = 0; k < 4; k++) ways.push_back(address_of(150 + k, 90 + s));
+      warm_lines(ways);
+      if (s >= 2) begin
+        foreach (ways[i]) void'(write(ways[i], random_half()));
+        wait_quiet();
+      end
+      void'(read(address_of(160 + s, 90 + s)));
+      foreach (ways[i])
+        if (s % 2) void'(write(ways[i] | 40'(i % 2) << 5, random_half(), random_strobes()));
+        else void'(read(ways[i] | 40'(i % 2) << 5));
+      foreach (ways[i]) void'(read(ways[i]));
+      wait_quiet();
+    end
+
+    // REQUESTS AROUND THE INSTALL OF THEIR LINE
+    fill_delay_min = 10;
+    fill_delay_max = 10;
+    for (int k = 0; k < 12; k++) begin
+      addr = address_of(170 + k, 100 + k);
+      if (k % 3 == 2) void'(write(addr, random_half(), random_strobes()));
+      else void'(read(addr));
+      clocks(6 + k);
+      void'(read(addr | 40'd32));
+      if (k % 2) void'(write(addr | 40'd32, random_half(), random_strobes()));
+      void'(read(addr));
+      wait_quiet();
+    end
+    fill_delay_min = 2;
+    fill_delay_max = 12;
+
+    // STAGING CREDIT FOR TWO LOGGED WRITES BACK TO BACK
+    reqs.delete();
+    for (int s = 0; s < 65; s++) reqs.push_back(read(address_of(190, 110 + s)));
+    wait_quiet();
+    for (int s = 0; s < 65; s++) void'(write(address_of(190, 110 + s), random_half()));
+    wait_quiet();
+    close_epoch();
+    previous = log_bursts;
+    log_hold = 1'b1;
+    for (int s = 0; s < 63; s++) void'(write(address_of(190, 110 + s, 1), random_half(), random_strobes()));
+    wait_cluster();
+    clocks(40);
+    ring_read(REG_STATUS, value);
+    if (value[8:2] != 7'd63) fail($sformatf("STATUS shows %0d staging entries in use, expected 63", value[8:2]));
+    reqs.delete();
+    reqs.push_back(write(address_of(190, 173), random_half(), random_strobes()));
+    reqs.push_back(write(address_of(190, 174), random_half(), random_strobes()));
+    for (int n = 0; n < 8; n++) void'(read(hot[n % hot.size()]));
+    clocks(400);
+    if (!reqs[0].answered) fail("write with one staging entry free not answered while the log is held");
+    if (reqs[1].accept_cycle != 0) fail("second logged write accepted with no staging entry free");
+    log_hold = 1'b0;
+    wait_quiet();
+    if (log_bursts - previous != 65) fail($sformatf("%0d log bursts for 65 logged writes", log_bursts - previous));
+
+    // LOGGED WRITES BEHIND READS OF THEIR LINES WITH RESPONSES HELD BACK
+    for (int round = 0; round < 2; round++) begin
+      logic [39:0] logged_lines[$];
+      for (int k = 0; k < 16; k++) logged_lines.push_back(address_of(200 + round, 176 + k));
+      warm_lines(logged_lines);
+      for (int pass = 0; pass < 4; pass++) begin
+        wait_quiet();
+        close_epoch();
+        logged_lines.shuffle();
+        response_ready_percent = 30 + 20 * round;
+        for (int i = 0; i < 16; i += 2) begin
+          while (send_queue.size() >= 2) clocks(1);
+          void'(read(logged_lines[i] | 40'd32));
+          void'(write(logged_lines[i], random_half(), random_strobes()));
+          void'(write(logged_lines[i + 1] | 40'($urandom_range(1)) << 5, random_half(), random_strobes()));
+        end
+        wait_quiet();
+        response_ready_percent = 100;
+      end
+    end
 
     sweep_lines();
     finish_run();
@@ -1672,6 +1754,57 @@ module l2_slice_tb;
     expect_counter(REG_LOST_DIRTY, 0, "LOST_DIRTY for a clean line");
     void'(read(addr));
     wait_quiet();
+
+    // DOUBLE TAG ERROR UNDER A WRITE MISS WITH A READ BEHIND IT
+    // The error can only enter at the install, so the write meets it before it can dirty the line.
+    inject(1, 1'b1, 3);
+    addr = address_of(208, 10);
+    req = write(addr, random_half(), random_strobes());
+    req.expect_error = ERROR_MUST;
+    void'(read(addr));
+    void'(read(addr | 40'd32));
+    wait_quiet();
+    tag_ue++;
+    expect_counter(REG_TAG_UE, tag_ue, "TAG_UE after a write miss met a double tag error");
+    expect_counter(REG_LOST_DIRTY, 0, "LOST_DIRTY after a double tag error under a write miss");
+    void'(write(addr, random_half(), random_strobes()));
+    void'(read(addr));
+    wait_quiet();
+
+    // TAG ERRORS WITH THE RESPONSE QUEUE FULL
+    fill_delay_min = 40;
+    fill_delay_max = 40;
+    for (int k = 0; k < 2; k++) begin
+      addr = address_of(209 + k, 11 + k);
+      warm_lines('{address_of(220, 11 + k), address_of(221, 11 + k)});
+      inject(1, k == 0, 20 + k);
+      response_hold = 1'b1;
+      req = read(addr);
+      if (k == 0) req.expect_error = ERROR_MUST;
+      for (int n = 0; n < 6; n++) void'(read(address_of(220 + n % 2, 11 + k, n % 2)));
+      clocks(120);
+      response_hold = 1'b0;
+      wait_quiet();
+      if (k == 0) tag_ue++;
+      else tag_ce++;
+      expect_counter(REG_TAG_UE, tag_ue, "TAG_UE after an error met with the response queue full");
+      expect_counter(REG_TAG_CE, tag_ce, "TAG_CE after an error met with the response queue full");
+    end
+
+    // SINGLE TAG ERROR UNDER SEVERAL REQUESTS OF ITS SET
+    inject(1, 1'b0, 30);
+    addr = address_of(211, 13);
+    void'(read(addr));
+    void'(write(addr | 40'd32, random_half(), random_strobes()));
+    void'(read(addr | 40'd32));
+    void'(read(address_of(212, 13)));
+    void'(write(address_of(213, 13), random_half(), random_strobes()));
+    void'(read(addr));
+    wait_quiet();
+    tag_ce++;
+    expect_counter(REG_TAG_CE, tag_ce, "TAG_CE after one single tag error under several requests");
+    fill_delay_min = 2;
+    fill_delay_max = 12;
 
     // VICTIM WITH CORRECTED AND UNCORRECTABLE WORDS
     addr = address_of(200, 1);
