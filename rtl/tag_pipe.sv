@@ -496,6 +496,7 @@ module tag_pipe (
     logic        older_issued;
     logic        entry_failed;
     logic        would_log;
+    logic        may_log;
     logic        older_logger;
     logic        can_reinject;
     logic [7:0]  free_entries;
@@ -555,6 +556,10 @@ module tag_pipe (
     // Log entries leave in the order of their writes, so a write that would
     // log waits behind every older one that has not logged yet.
     assign would_log = c_write && !c_write_empty && |(hit_now & state_checkpointed & ~state_written);
+
+    // A single tag error can hide the hit of a write that will log on its
+    // replay, so a write held back while one is seen counts as a logger.
+    assign may_log = would_log || (c_write && !c_write_empty && |single_now);
     assign older_logger = |(older & entry_logger & entry_valid);
     assign can_reinject = !c_scrub;
 
@@ -1064,7 +1069,7 @@ module tag_pipe (
         if (decide_park || decide_reinject) begin
             inner_valid[own_entry] = 1'b1;
             inner_state[own_entry] = decide_reinject ? STATE_ISSUED : decide_park_state;
-            next_logger[own_entry] = would_log;
+            next_logger[own_entry] = may_log;
             inner_wake[own_entry] = decide_park_wake || scrub_write || decide_free;
             if (!c_has_entry) begin
                 for (int f = 0; f < 8; f++) begin
@@ -1184,9 +1189,71 @@ module tag_pipe (
     assign pipeline_empty = !a_lookup && !a_install && !l_lookup && !l_install && !c_lookup && !c_install && !w_valid;
     assign pipe_busy = !pipeline_empty || |entry_valid || miss_valid || fill_full || track_valid;
 
+    // LOG ORDER CHECK
+    // Every request takes a number at acceptance and carries it through the
+    // stages and the table. Only the assertion reads these registers.
+    logic [15:0]      request_number;
+    logic [15:0]      a_number;
+    logic [15:0]      l_number;
+    logic [15:0]      c_number;
+    logic [15:0]      w_number;
+    logic [7:0][15:0] entry_number;
+    logic [15:0]      logged_number;
+    logic             logged_any;
+    logic [15:0]      number_step;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            request_number <= '0;
+            logged_any <= 1'b0;
+        end else begin
+            if (accept) begin
+                request_number <= request_number + 16'd1;
+            end
+            if (w_log) begin
+                logged_any <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take_reinject) begin
+            a_number <= c_number;
+        end else if (take_replay) begin
+            a_number <= entry_number[replay_choice];
+        end else if (accept) begin
+            a_number <= request_number;
+        end
+
+        if (a_lookup) begin
+            l_number <= a_number;
+        end
+
+        if (l_lookup) begin
+            c_number <= l_number;
+        end
+
+        if (c_lookup) begin
+            w_number <= c_number;
+        end
+
+        if (decide_park || decide_reinject) begin
+            entry_number[own_entry] <= c_number;
+        end
+
+        if (w_log) begin
+            logged_number <= w_number;
+        end
+    end
+
+    // The numbers wrap, so a push counts as in order when it lies less than
+    // 32,768 requests after the one before.
+    assign number_step = w_number - logged_number;
+
     // ASSERTIONS
     always_ff @(posedge clk) begin
         if (rst_n) begin
+            assert (!(w_log && logged_any && (number_step == 16'd0 || number_step[15])));
             assert (!(c_lookup && !c_has_entry && (decide_park || decide_reinject) && entry_valid[free_entry]));
             assert (!(take_install && take_replay));
             assert (!(accept && (take_reinject || install_pending || replay_pending || slot_blocked)));
