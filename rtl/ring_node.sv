@@ -36,6 +36,7 @@ module ring_node (
     localparam logic [31:0] ID_VALUE = 32'h4C32_5401;
 
     // RING DOMAIN
+    logic        ring_running;             // ring_rst_n at the last ring_clk edge
     logic        out_valid;
     logic [63:0] out_data;
     logic        starting;                 // taken, waiting for the last acknowledge to fall
@@ -70,6 +71,13 @@ module ring_node (
     logic [6:0][15:0] counters;
 
     // CROSSINGS
+    // The ring-side synchronizers are reset from a flop rather than from the
+    // port, so their first stages see flops only. The port arrives late in
+    // the ring_clk cycle and cannot meet the crossing's max delay.
+    always_ff @(posedge ring_clk) begin
+        ring_running <= ring_rst_n;
+    end
+
     sync_cell u_sync_request (
         .clk   (clk),
         .rst_n (rst_n),
@@ -79,14 +87,14 @@ module ring_node (
 
     sync_cell u_sync_acknowledge (
         .clk   (ring_clk),
-        .rst_n (ring_rst_n),
+        .rst_n (ring_running),
         .d     (acknowledge),
         .q     (acknowledge_seen)
     );
 
     sync_cell u_sync_clk_reset (
         .clk   (ring_clk),
-        .rst_n (ring_rst_n),
+        .rst_n (ring_running),
         .d     (clk_reset),
         .q     (clk_reset_seen)
     );
