@@ -23,12 +23,13 @@ ROUTING_LAYERS := $(shell sed -n 's/^export \(M[A-Z_]*ROUTING_LAYER\) *= *\(M[0-
 
 hash = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
 
-.PHONY: synth floorplan place congestion pictures ci-flow test-floorplan-check FORCE
+.PHONY: synth floorplan place congestion ir pictures ci-flow test-floorplan-check FORCE
 
 synth: $(SYNTH_DIR)/l2_slice.v
 floorplan: $(DEF_DIR)/2_floorplan.def
 place: $(DEF_DIR)/3_place.def $(REPORT_DIR)/place/wns.txt
 congestion: $(REPORT_DIR)/place/congestion.rpt
+ir: $(REPORT_DIR)/place/ir_VDD.csv
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its file changes, so a stage runs again for new content and never
@@ -100,6 +101,14 @@ $(REPORT_DIR)/place/congestion.rpt: $(call hash,$(DEF_DIR)/3_place.def flow/cong
 	$(ROUTING_LAYERS) FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/place PLACED_ODB=$(ORFS_RESULTS)/3_place.odb \
 	    $(call run-layout-script,flow/congestion.tcl) > $(LOG_DIR)/congestion.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/congestion.log; exit 1; }
+
+# STATIC DROP
+$(REPORT_DIR)/place/ir_VDD.csv: $(call hash,$(DEF_DIR)/3_place.def $(FLOW_SDC) flow/ir.tcl signoff/l2_slice.limits.toml)
+	@mkdir -p $(REPORT_DIR)/place
+	FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/place PLACED_ODB=$(ORFS_RESULTS)/3_place.odb TIMING_SDC=$(FLOW_SDC) \
+	    LIMITS_TOML=signoff/l2_slice.limits.toml $(call run-layout-script,flow/ir.tcl) > $(LOG_DIR)/ir.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/ir.log; exit 1; }
+	@grep -h "^Net  \|Percentage drop" $(LOG_DIR)/ir.log
 
 # PICTURES
 # A picture of the placed layout for the documents, drawn from the DEF.
