@@ -117,6 +117,10 @@ module tag_pipe (
 
     localparam logic [1:0] TARGET_TAG = 2'd1;
 
+    // Three back-to-back requests are accepted before the first one's tag
+    // syndrome can lower the ready, so each of them may need its own scrub.
+    localparam int TRACKS = 3;
+
     // VICTIM CHOICE
     // Lowest invalid free way, else the first free way at or after the pointer.
     function automatic logic [2:0] choose_victim(input logic [3:0] valid,
@@ -194,10 +198,35 @@ module tag_pipe (
     // SCRUB TRACKING
     // A corrected tag row stays here until its rewrite lands, and every lookup
     // of that set in between compares against it instead of the raw row.
-    logic        track_valid;
-    logic [7:0]  track_set;
-    logic [1:0]  track_way;
-    logic [26:0] track_row;
+    logic [TRACKS-1:0]        track_valid;
+    logic [TRACKS-1:0][7:0]   track_set;
+    logic [TRACKS-1:0][1:0]   track_way;
+    logic [TRACKS-1:0][26:0]  track_row;
+    logic [TRACKS-1:0]        free_track;            // one-hot, lowest free tracker
+    logic [TRACKS-1:0]        a_track;               // one-hot, the tracker of a scrub replay
+    logic [TRACKS-1:0]        l_track;
+    logic [TRACKS-1:0]        c_track;
+    logic [TRACKS-1:0]        w_track;
+    logic [26:0]              scrub_row;
+    logic [1:0]               scrub_way;
+
+    always_comb begin
+        free_track = '0;
+        for (int t = TRACKS - 1; t >= 0; t--) begin
+            if (!track_valid[t]) begin
+                free_track = TRACKS'(1) << t;
+            end
+        end
+    end
+
+    always_comb begin
+        scrub_row = '0;
+        scrub_way = '0;
+        for (int t = 0; t < TRACKS; t++) begin
+            scrub_row = scrub_row | ({27{w_track[t]}} & track_row[t]);
+            scrub_way = scrub_way | ({2{w_track[t]}} & track_way[t]);
+        end
+    end
 
     // PIPELINE REGISTERS
     logic        a_lookup;
@@ -268,9 +297,9 @@ module tag_pipe (
     logic [33:0]       tag_flip;
     logic              inject_tag;
 
-    assign scrub_write = w_scrub && track_valid;
+    assign scrub_write = w_scrub && |(w_track & track_valid);
     assign inject_tag = inject_armed && inject_target == TARGET_TAG;
-    assign tag_row = a_install ? {1'b1, a_tag} : track_row;
+    assign tag_row = a_install ? {1'b1, a_tag} : scrub_row;
 
     secded27_enc u_tag_encoder (
         .data  (tag_row),
@@ -290,7 +319,7 @@ module tag_pipe (
 
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            tag_write[w] = (a_install && a_way == 2'(w)) || (scrub_write && track_way == 2'(w));
+            tag_write[w] = (a_install && a_way == 2'(w)) || (scrub_write && scrub_way == 2'(w));
             tag_enable[w] = a_lookup || tag_write[w];
         end
     end
@@ -399,17 +428,21 @@ module tag_pipe (
 
     // The op one ahead may hold a corrected row of this set that is not yet
     // tracked, and an install one ahead is not yet in the line state.
+    logic [3:0][26:0] override_row;
+
+    // The override is chosen from flops only, so the late macro output passes
+    // a single mux on its way to the compare.
     always_comb begin
         for (int w = 0; w < 4; w++) begin
-            row_override[w] = 1'b0;
-            effective_row[w] = tag_rdata[w][26:0];
-            if (track_valid && track_set == l_set && track_way == 2'(w)) begin
-                row_override[w] = 1'b1;
-                effective_row[w] = track_row;
-            end else if (c_lookup && |c_single && c_set == l_set && c_fix_way == 2'(w)) begin
-                row_override[w] = 1'b1;
-                effective_row[w] = c_fix_row;
+            row_override[w] = c_lookup && |c_single && c_set == l_set && c_fix_way == 2'(w);
+            override_row[w] = c_fix_row;
+            for (int t = 0; t < TRACKS; t++) begin
+                if (track_valid[t] && track_set[t] == l_set && track_way[t] == 2'(w)) begin
+                    row_override[w] = 1'b1;
+                    override_row[w] = track_row[t];
+                end
             end
+            effective_row[w] = row_override[w] ? override_row[w] : tag_rdata[w][26:0];
             way_match[w] = effective_row[w][25:0] == l_tag;
             way_valid[w] = lookup_valid[w] || (c_install && c_set == l_set && c_install_way == 2'(w));
             way_hit[w] = way_match[w] && way_valid[w];
@@ -664,7 +697,7 @@ module tag_pipe (
 
             // correctable tag
             end else if (|single_now) begin
-                if (can_reinject && !track_valid) begin
+                if (can_reinject && !(&track_valid)) begin
                     decide_reinject = 1'b1;
                     decide_scrub = 1'b1;
                 end else begin
@@ -814,6 +847,7 @@ module tag_pipe (
         if (take_reinject) begin
             a_write <= c_write;
             a_scrub <= decide_scrub;
+            a_track <= free_track;
             a_has_entry <= 1'b1;
             a_entry <= own_entry;
             a_tag <= c_tag;
@@ -867,6 +901,7 @@ module tag_pipe (
         if (a_lookup || a_install) begin
             l_write <= a_write;
             l_scrub <= a_scrub;
+            l_track <= a_track;
             l_has_entry <= a_has_entry;
             l_entry <= a_entry;
             l_tag <= a_tag;
@@ -884,6 +919,7 @@ module tag_pipe (
         if (l_lookup) begin
             c_write <= l_write;
             c_scrub <= l_scrub;
+            c_track <= l_track;
             c_has_entry <= l_has_entry;
             c_entry <= l_entry;
             c_tag <= l_tag;
@@ -928,6 +964,7 @@ module tag_pipe (
             w_set <= c_set;
             w_way <= c_select;
             w_half <= c_half;
+            w_track <= c_track;
             w_line <= c_line;
             w_epoch_way <= decide_epoch_way;
             w_epoch_valid <= decide_epoch_valid;
@@ -949,15 +986,17 @@ module tag_pipe (
     // SCRUB TRACKING AND VICTIM POINTER
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            track_valid <= 1'b0;
+            track_valid <= '0;
             victim_pointer <= 2'd0;
         end else begin
-            if (decide_scrub) begin
-                track_valid <= 1'b1;
-            end else if (scrub_write) begin
-                track_valid <= 1'b0;
-            end else if (a_install && track_set == a_set && track_way == a_way) begin
-                track_valid <= 1'b0;
+            for (int t = 0; t < TRACKS; t++) begin
+                if (decide_scrub && free_track[t]) begin
+                    track_valid[t] <= 1'b1;
+                end else if (w_scrub && w_track[t]) begin
+                    track_valid[t] <= 1'b0;
+                end else if (a_install && track_set[t] == a_set && track_way[t] == a_way) begin
+                    track_valid[t] <= 1'b0;
+                end
             end
 
             if (decide_miss && state_valid[c_select]) begin
@@ -967,10 +1006,12 @@ module tag_pipe (
     end
 
     always_ff @(posedge clk) begin
-        if (decide_scrub) begin
-            track_set <= c_set;
-            track_way <= c_fix_way;
-            track_row <= c_fix_row;
+        for (int t = 0; t < TRACKS; t++) begin
+            if (decide_scrub && free_track[t]) begin
+                track_set[t] <= c_set;
+                track_way[t] <= c_fix_way;
+                track_row[t] <= c_fix_row;
+            end
         end
     end
 
@@ -1187,7 +1228,7 @@ module tag_pipe (
     assign install_next = take_install;
 
     assign pipeline_empty = !a_lookup && !a_install && !l_lookup && !l_install && !c_lookup && !c_install && !w_valid;
-    assign pipe_busy = !pipeline_empty || |entry_valid || miss_valid || fill_full || track_valid;
+    assign pipe_busy = !pipeline_empty || |entry_valid || miss_valid || fill_full || |track_valid;
 
     // LOG ORDER CHECK
     // Every request takes a number at acceptance and carries it through the
