@@ -130,8 +130,9 @@ $(EQUIV_DIR)/pass: $(call hash,$(DEF_DIR)/3_place.def $(RTL_FILES) $(EQUIVALENCE
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	PLACED_ODB=$(ORFS_RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/in/net.v \
 	    $(call run-layout-script,flow/netlist.tcl) > $(LOG_DIR)/netlist.log 2>&1
-	$(call check-equivalence,$(EQUIV_DIR),$(RTL_FILES),$(SYNTH_DIR)/hints) > $(LOG_DIR)/equivalence.log 2>&1 \
+	( $(call check-equivalence,$(EQUIV_DIR),$(RTL_FILES),$(SYNTH_DIR)/hints) ) > $(LOG_DIR)/equivalence.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/equivalence.log; exit 1; }
+	@grep -h "Verdict" $(LOG_DIR)/equivalence.log
 	touch $@
 
 ci-flow: place $(REPORT_DIR)/checks/pass $(EQUIV_DIR)/pass
