@@ -1,0 +1,85 @@
+-include tools/checks.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# INPUTS
+# The final netlist and parasitics are the ones the sign-off command writes. CHECK_PARASITICS = estimated times a
+# placed database with wire estimates instead.
+SIGNOFF_OUT      ?= build/signoff/l2_slice
+CHECK_NETLIST    ?= $(SIGNOFF_OUT)/layout/final.v
+CHECK_DEF        ?= build/l2_slice/final/l2_slice.def
+CHECK_CHAINS     ?= build/l2_slice/flow/reports/asap7/l2_slice/base/scan_chains.txt
+CHECK_PARASITICS ?= extracted
+CHECK_SPEF_slow    ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+CHECK_SPEF_typical ?= $(SIGNOFF_OUT)/parasitics/TT.spef
+CHECK_SPEF_fast    ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+CHECK_CORNERS    ?= slow typical fast
+CHECK_MODES      ?= func shift
+CHECK_JOBS       ?= 4
+CHECK_OUT        ?= build/checks
+CHECK_SDC_EXTRA  ?=
+CHECK_XPROP_ARGS ?=
+CHECK_IDLE_ARGS  ?=
+
+CHECK_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x34.lef fakeram7_256x256.lef \
+	fakeram_256x64.lef fakeram7_64x256.lef)
+
+export CHECK_DEF CHECK_PARASITICS CHECK_SPEF_slow CHECK_SPEF_typical CHECK_SPEF_fast CHECK_CORNERS CHECK_MODES \
+	CHECK_JOBS CHECK_SDC_EXTRA
+
+.PHONY: own-checks own-checks-selftest check-scan check-xprop check-skew check-clock-slew check-grade \
+	check-layout check-idle-power
+
+own-checks: check-scan check-xprop check-skew check-clock-slew check-grade check-layout check-idle-power
+
+# CHECKS
+check-scan:
+	python3 scripts/scan_shift.py --chains $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) \
+	    --simulator $(CHECK_SIMULATOR) --out $(CHECK_OUT)/scan
+
+check-xprop:
+	python3 scripts/xprop.py --simulator $(CHECK_SIMULATOR) --out $(CHECK_OUT)/xprop \
+	    $(if $(CHECK_XPROP_ARGS),--plusargs $(CHECK_XPROP_ARGS))
+
+check-skew:
+	scripts/timing_sessions.sh scripts/clock_skew.tcl $(CHECK_OUT)/skew
+
+check-clock-slew:
+	scripts/timing_sessions.sh scripts/clock_slew.tcl $(CHECK_OUT)/clock_slew
+
+check-grade:
+	scripts/timing_sessions.sh scripts/grade_timing.tcl $(CHECK_OUT)/grade
+
+check-layout:
+	python3 scripts/layout_figures.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
+
+check-idle-power:
+	python3 scripts/idle_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --simulator $(CHECK_SIMULATOR) \
+	    $(if $(filter extracted,$(CHECK_PARASITICS)),--spef $(CHECK_SPEF_typical)) \
+	    $(if $(CHECK_IDLE_ARGS),--idle-args $(CHECK_IDLE_ARGS)) --out $(CHECK_OUT)/power
+
+# SELF-TESTS
+# Each check runs once on a bad input and must fail with the symptom given.
+# $(call expect-failure,target and variables,symptom)
+define expect-failure
+	@mkdir -p $(CHECK_OUT)/selftest
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) > $(CHECK_OUT)/selftest/last.log 2>&1; then \
+	    echo "SELFTEST FAIL: $(1) passed"; exit 1; \
+	elif ! grep -q "$(2)" $(CHECK_OUT)/selftest/last.log; then \
+	    echo "SELFTEST FAIL: $(1) failed without '$(2)'"; tail -5 $(CHECK_OUT)/selftest/last.log; exit 1; \
+	else \
+	    echo "selftest: $(1) fails with '$(2)'"; \
+	fi
+endef
+
+own-checks-selftest:
+	$(call expect-failure,check-scan CHECK_CHAINS=tests/cases/scan_chains_missing.txt,FAIL no chain report)
+	$(call expect-failure,check-scan CHECK_CHAINS=tests/cases/scan_chains_swapped.txt CHECK_OUT=$(CHECK_OUT)/selftest,FAIL scan shift\|FAIL the netlist has)
+	$(call expect-failure,check-xprop CHECK_XPROP_ARGS=tests/cases/xprop_no_reset.args CHECK_OUT=$(CHECK_OUT)/selftest,unknown after reset: cl_req_ready)
+	$(call expect-failure,check-skew CHECK_SDC_EXTRA=tests/cases/late_root_gate.sdc CHECK_CORNERS=typical CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest,FAIL clock skew over 80 ps on clk)
+	$(call expect-failure,check-clock-slew CHECK_SDC_EXTRA=tests/cases/slow_clock_edge.sdc CHECK_CORNERS=typical CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest,FAIL .* clock pins over 60 ps)
+	$(call expect-failure,check-grade CHECK_SDC_EXTRA=tests/cases/short_period.sdc CHECK_CORNERS=slow CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest,FAIL setup)
+	$(call expect-failure,check-grade CHECK_SPEF_typical=tests/cases/truncated.spef CHECK_PARASITICS=extracted CHECK_CORNERS=typical CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest,FAIL typical func: .*syntax error)
+	$(call expect-failure,check-layout CHECK_DEF=tests/cases/slvt_heavy.def,SLVT share)
+	$(call expect-failure,check-idle-power CHECK_IDLE_ARGS=tests/cases/idle_runs_workload.args CHECK_OUT=$(CHECK_OUT)/selftest,prints no FIGURE idle_start_ns)
