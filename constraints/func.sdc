@@ -69,11 +69,11 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 680 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# scan chains 0 to 15
-set_input_delay {*}$outside -max 500 [get_ports {scan_in[15:0]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[15:0]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[15:0]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[15:0]}]
+# scan chains 0 to 17
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[17:0]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[17:0]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[17:0]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[17:0]}]
 
 # RING_CLK PORTS
 set ring_outside [at_mean_arrival ring_clk]
@@ -86,11 +86,11 @@ set_input_delay {*}$ring_outside -min 0 $inputs
 set_output_delay {*}$ring_outside -max 4500 $outputs
 set_output_delay {*}$ring_outside -min 0 $outputs
 
-# scan chain 16
-set_input_delay {*}$ring_outside -max 500 [get_ports {scan_in[16]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$ring_outside -max 500 [get_ports {scan_out[16]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
+# scan chain 18
+set_input_delay {*}$ring_outside -max 500 [get_ports {scan_in[18]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[18]}]
+set_output_delay {*}$ring_outside -max 500 [get_ports {scan_out[18]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[18]}]
 
 # CLK AND RING_CLK CROSSINGS
 # Bound every path between the two clocks to one clk period and drop its hold check. The clocks are asynchronous,

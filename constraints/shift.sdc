@@ -54,8 +54,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Give every clk port 40% of the shift period, as the tester reaches them through the test wrapper.
-set inputs [get_ports -filter "direction == input" {cl_* mu_* ep_* log_* rst_n scan_in[15:0]}]
-set outputs [get_ports -filter "direction == output" {cl_* mu_* ep_* log_* scan_out[15:0]}]
+set inputs [get_ports -filter "direction == input" {cl_* mu_* ep_* log_* rst_n scan_in[17:0]}]
+set outputs [get_ports -filter "direction == output" {cl_* mu_* ep_* log_* scan_out[17:0]}]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
@@ -72,11 +72,11 @@ set_input_delay {*}$ring_outside -min 0 $inputs
 set_output_delay {*}$ring_outside -max 4500 $outputs
 set_output_delay {*}$ring_outside -min 0 $outputs
 
-# scan chain 16, through the test wrapper
-set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[16]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[16]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
+# scan chain 18, through the test wrapper
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[18]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[18]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[18]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[18]}]
 
 # CLK AND RING_CLK CROSSINGS
 # Bound every path between the two clocks to one functional clk period (1250 ps) and drop its hold check. The clocks

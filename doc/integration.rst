@@ -20,7 +20,7 @@ Clocks
      - South edge, beside the ring pins
      - 100 MHz, asynchronous to ``clk``, also 100 MHz in scan shift
 
-``scan_en`` is held low in the functional mode. The slice has 17 scan chains, and chain 16 is clocked by ``ring_clk``.
+``scan_en`` is held low in the functional mode. The slice has 19 scan chains, and chain 18 is clocked by ``ring_clk``.
 
 Resets
 ------

@@ -33,8 +33,8 @@ Port             Dir   Width Meaning
 ``ring_clk``     in    1     Register-ring clock, 100 MHz, asynchronous to ``clk``
 ``ring_rst_n``   in    1     Reset of the ring domain, synchronous to ``ring_clk``
 ``scan_en``      in    1     Scan shift enable; held low in the functional mode
-``scan_in``      in    17    Scan chain inputs; chain 16 is the ``ring_clk`` chain
-``scan_out``     out   17    Scan chain outputs (low until the chains are stitched)
+``scan_in``      in    19    Scan chain inputs; chain 18 is the ``ring_clk`` chain
+``scan_out``     out   19    Scan chain outputs (low until the chains are stitched)
 ================ ===== ===== =====================================================
 
 Cluster (west edge)

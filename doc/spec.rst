@@ -402,7 +402,7 @@ Resets are synchronous and active low, because ASAP7 has no scan flop with an as
 Test
 ----
 
-The slice has full scan. About 16 chains on ``clk`` of at most 700 flops each, and one chain on ``ring_clk`` (chain 16 of ``scan_in`` and ``scan_out``), are stitched by location after global placement. ``scan_en`` has a separate buffer tree and drives the test enable of every clock gate. The 16 chains hold up to 16 x 700 = 11,200 ``clk`` flops, which covers the 3,072 epoch flops with the pipeline, table and buffer registers. In the ``shift`` mode both clocks run at 100 MHz, and a 700-flop chain loads in 7 us. Until the chains are stitched, ``scan_out`` is tied low.
+The slice has full scan. The first synthesis gave 11,796 ``clk`` flops, more than 16 chains of at most 700 can hold (11,200), so we use 18 chains on ``clk`` (chains 0 to 17, about 655 flops each) and one chain on ``ring_clk`` (chain 18 of ``scan_in`` and ``scan_out``). They are stitched by location after global placement. ``scan_en`` has a separate buffer tree and drives the test enable of every clock gate. In the ``shift`` mode both clocks run at 100 MHz, and a 700-flop chain loads in 7 us. Until the chains are stitched, ``scan_out`` is tied low.
 
 Grade
 -----

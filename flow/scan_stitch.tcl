@@ -1,8 +1,8 @@
 # CHAINS
-# Chains 0 to 15 take the clk flops and chain 16 the ring_clk flops. SDFH has only QN, so a chain inverts at every
+# Chains 0 to 17 take the clk flops and chain 18 the ring_clk flops. SDFH has only QN, so a chain inverts at every
 # stage.
 set block [ord::get_db_block]
-set clock_chains 16
+set clock_chains 18
 set max_length 700
 
 # CLOCK DOMAINS

@@ -7,9 +7,9 @@ module l2_slice (
     input  logic         ring_rst_n,
     input  logic         scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [16:0]  scan_in,           // read once the chains are stitched
+    input  logic [18:0]  scan_in,           // read once the chains are stitched
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [16:0]  scan_out,
+    output logic [18:0]  scan_out,
 
     // CLUSTER
     input  logic         cl_req_valid,
