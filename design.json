@@ -64,7 +64,8 @@
       "+test=hazards",
       "+test=ecc",
       "+test=reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=sweep"
     ]
   },
   "spec": "doc/spec.rst",

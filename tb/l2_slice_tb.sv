@@ -395,6 +395,7 @@ module l2_slice_tb;
       end
       if (miss_id_busy(rec.id)) fail($sformatf("miss id %0d reused before its fill", rec.id));
       if (line_in_miss_unit(rec.line)) fail($sformatf("second miss for line %h", rec.line));
+      if (known_present(rec.line)) fail($sformatf("miss for line %h, which the slice holds", rec.line));
       if ((vict_first && vict_line == rec.line) || (mu_vict_valid && mu_vict_addr == rec.line))
         fail($sformatf("miss for line %h sent while its victim is still in the slice", rec.line));
       misses.push_back(rec);
@@ -602,7 +603,7 @@ module l2_slice_tb;
     end
     w_stalled = log_wvalid && !log_wready;
     w_payload = {log_wdata, log_wstrb, log_wlast};
-    if (!log_bready && cycle > reset_release + 1) fail("log_bready low out of reset");
+    if (!log_bready && cycle > reset_release) fail("log_bready low out of reset");
 
     if (log_awvalid && log_awready) begin
       logic [39:0] expected = {log_base, 13'(log_sequence), 7'b0};
@@ -2033,10 +2034,11 @@ module l2_slice_tb;
 
     // STATUS AND EPOCH UNDER TRAFFIC
     fill_hold = 1'b1;
-    for (int k = 0; k < 3; k++) void'(read(address_of(300 + k, 40 + k)));
+    for (int k = 0; k < 12; k++) void'(read(address_of(300 + k, 40 + k)));
     clocks(60);
+    if (misses.size() != 8) fail($sformatf("%0d misses sent for 12 requests with fills held, expected 8", misses.size()));
     ring_read(REG_STATUS, value);
-    if (value[12:9] != 4'd3) fail($sformatf("STATUS shows %0d miss entries, expected 3", value[12:9]));
+    if (value[12:9] != 4'd8) fail($sformatf("STATUS shows %0d miss entries, expected 8", value[12:9]));
     fill_hold = 1'b0;
     wait_quiet();
     for (int k = 0; k < 5; k++) void'(write(address_of(300 + k, 40 + k), random_half()));
@@ -2103,6 +2105,113 @@ module l2_slice_tb;
     finish_run();
   endtask
 
+  // ARRAY SWEEPS
+
+  task automatic pace();
+    while (send_queue.size() >= 4) clocks(1);
+  endtask
+
+  task automatic test_sweep();
+    logic [39:0] lines[$];
+    logic [39:0] addr;
+    request req;
+    int previous;
+    int data_ce = 0;
+    int tag_ce = 0;
+    int tag_ue = 0;
+
+    watchdog_cycles = 150000;
+    start_bench();
+    ring_write(REG_LOG_BASE, 32'h00ABC);
+
+    // STATE BITS OF EVERY WAY
+    for (int t = 0; t < 4; t++)
+      for (int s = 0; s < 256; s++) lines.push_back(address_of(400 + t, s, t[0]));
+    foreach (lines[i]) begin
+      void'(read(lines[i]));
+      pace();
+    end
+    wait_quiet();
+    foreach (lines[i]) begin
+      void'(write(lines[i], random_half()));
+      pace();
+    end
+    wait_quiet();
+    close_epoch();
+    previous = log_bursts;
+    foreach (lines[i]) begin
+      void'(write(lines[i] ^ 40'd32, random_half(), random_strobes()));
+      pace();
+    end
+    foreach (lines[i]) begin
+      void'(write(lines[i], random_half(), random_strobes()));
+      pace();
+    end
+    wait_quiet();
+    if (log_bursts - previous != lines.size())
+      fail($sformatf("%0d log bursts for %0d writes to checkpointed lines", log_bursts - previous, lines.size()));
+    rollback_epoch();
+    foreach (lines[i]) begin
+      void'(read(lines[i] ^ 40'd32));
+      pace();
+    end
+    wait_quiet();
+    ring_expect(REG_EPOCH, 32'd1, "EPOCH after the state sweep");
+
+    // EVERY DATA AND CHECK BIT
+    check_code_consistency = 1'b0;
+    addr = address_of(410, 7);
+    warm_lines('{addr});
+    for (int b = 0; b < 576; b++) begin
+      bit half = b < 512 ? b[8] : b[5];
+      inject(b < 512 ? 2 : 3, 1'b0, b < 512 ? b % 256 : b - 512);
+      req = write(addr | 40'(half) << 5, random_half());
+      wait_answered(req);
+      clocks(4);
+      void'(read(addr | 40'(half) << 5));
+      data_ce++;
+    end
+    wait_quiet();
+    expect_counter(REG_DATA_CE, data_ce, "DATA_CE after a single error in every data and check bit");
+    void'(write(addr, random_half()));
+    wait_quiet();
+
+    // WHOLE-WORD WRITES OVER EACH UNCORRECTABLE WORD
+    for (int k = 0; k < 8; k++) begin
+      logic [39:0] word_addr = addr | 40'(k / 4) << 5;
+      inject(2, 1'b1, 64 * (k % 4) + 2 * k + 6);
+      req = write(word_addr, random_half());
+      wait_answered(req);
+      clocks(4);
+      req = write(word_addr, random_half(), 32'h1 << (8 * (k % 4) + k));
+      req.expect_error = ERROR_MUST;
+      void'(write(word_addr, random_half(), 32'hFF << (8 * (k % 4))));
+      void'(read(word_addr));
+      wait_quiet();
+    end
+    expect_counter(REG_DATA_UE, 0, "DATA_UE after refused writes only");
+
+    // EVERY TAG ROW BIT
+    for (int b = 0; b < 68; b++) begin
+      bit double = b >= 34;
+      addr = {26'($urandom) ^ 26'(b), 8'(120 + b % 32), 6'd0};
+      inject(1, double, b % 34);
+      req = read(addr);
+      if (double) req.expect_error = ERROR_MUST;
+      wait_answered(req);
+      clocks(16);
+      void'(read(addr));
+      void'(read(addr | 40'd32));
+      wait_quiet();
+      if (double) tag_ue++;
+      else tag_ce++;
+    end
+    expect_counter(REG_TAG_CE, tag_ce, "TAG_CE after a single error in every tag row bit");
+    expect_counter(REG_TAG_UE, tag_ue, "TAG_UE after a double error at every tag row bit");
+    expect_counter(REG_LOST_DIRTY, 0, "LOST_DIRTY");
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2112,6 +2221,7 @@ module l2_slice_tb;
       "ecc":      test_ecc();
       "reset":    test_reset();
       "ring":     test_ring();
+      "sweep":    test_sweep();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
