@@ -530,9 +530,16 @@ module data_banks (
             mu_vict_data <= corrected_line[255:0];
             victim_upper <= corrected_line[511:256];
             mu_vict_addr <= c_victim_line;
-            mu_vict_written <= c_victim_written;
         end else if (victim_taken && !victim_second) begin
             mu_vict_data <= victim_upper;
+        end
+    end
+
+    always_ff @(posedge clk_buf) begin
+        if (!rst_n) begin
+            mu_vict_written <= 1'b0;
+        end else if (c_victim_capture) begin
+            mu_vict_written <= c_victim_written;
         end
     end
 

@@ -178,6 +178,13 @@ module log_queue (
     always_ff @(posedge clk) begin
         if (load_beat) begin
             wdata <= read_data[beat];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            wlast <= 1'b0;
+        end else if (load_beat) begin
             wlast <= beat == 2'd2;
         end
     end

@@ -57,13 +57,27 @@ module response_queue (
             if (load_push[k]) begin
                 entry_data[k] <= push_data;
                 entry_id[k] <= push_id;
-                entry_write[k] <= push_write;
-                entry_error[k] <= push_error;
             end else if (load_shift[k]) begin
                 entry_data[k] <= entry_data[(k + 1) % 4];
                 entry_id[k] <= entry_id[(k + 1) % 4];
-                entry_write[k] <= entry_write[(k + 1) % 4];
-                entry_error[k] <= entry_error[(k + 1) % 4];
+            end
+        end
+    end
+
+    // The response kind bits are reset so that cl_rsp_write and cl_rsp_err are never unknown beside a low valid.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            entry_write <= '0;
+            entry_error <= '0;
+        end else begin
+            for (int k = 0; k < 4; k++) begin
+                if (load_push[k]) begin
+                    entry_write[k] <= push_write;
+                    entry_error[k] <= push_error;
+                end else if (load_shift[k]) begin
+                    entry_write[k] <= entry_write[(k + 1) % 4];
+                    entry_error[k] <= entry_error[(k + 1) % 4];
+                end
             end
         end
     end
