@@ -38,6 +38,23 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates it infers low. Every gate must pass the clock in shift, so each
+# one takes scan_en.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $scan_enable} {
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr gates
+    }
+}
+utl::info FLW 914 "scan swap: $gates clock gates take scan_en"
+
 set left {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
