@@ -47,10 +47,17 @@ foreach inst [$block getInsts] {
         continue
     }
     set test_enable [$inst findITerm SE]
-    if {[$test_enable getNet] ne $scan_enable} {
-        $test_enable disconnect
-        $test_enable connect $scan_enable
-        incr gates
+    set old_net [$test_enable getNet]
+    if {$old_net eq $scan_enable} {
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        set tie [[lindex [$old_net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
     }
 }
 utl::info FLW 914 "scan swap: $gates clock gates take scan_en"
