@@ -204,6 +204,7 @@ module l2_slice_tb;
     if (req.write && cl_rsp_data !== '0)
       fail($sformatf("%s answered with nonzero data", req.describe()));
     model.respond(req, cl_rsp_data, cl_rsp_err, cycle);
+    fetched_unanswered.delete(line);
 
     if (req.unsure) begin
       unsure_in_set[set_of_line(line)]--;
@@ -292,6 +293,7 @@ module l2_slice_tb;
   bit           fill_hold = 1'b0;
   int           fill_error_percent = 0;
   bit           fill_error_next[line_addr_t];
+  bit           fetched_unanswered[line_addr_t];
   bit           stray_fill = 1'b0;
   int           fill_error_count = 0;
   longint       miss_count = 0;
@@ -347,6 +349,7 @@ module l2_slice_tb;
       return;
     end
     model.fill_installed(line);
+    fetched_unanswered[line] = 1'b1;
     others = unsure_in_set[set] - (unsure_on_line.exists(line) ? unsure_on_line[line] : 0);
     if (others == 0) present_from[line] = cycle + 12;
   endfunction
@@ -396,6 +399,8 @@ module l2_slice_tb;
       if (miss_id_busy(rec.id)) fail($sformatf("miss id %0d reused before its fill", rec.id));
       if (line_in_miss_unit(rec.line)) fail($sformatf("second miss for line %h", rec.line));
       if (known_present(rec.line)) fail($sformatf("miss for line %h, which the slice holds", rec.line));
+      if (fetched_unanswered.exists(rec.line))
+        fail($sformatf("miss for line %h before the request that fetched it was answered", rec.line));
       if ((vict_first && vict_line == rec.line) || (mu_vict_valid && mu_vict_addr == rec.line))
         fail($sformatf("miss for line %h sent while its victim is still in the slice", rec.line));
       misses.push_back(rec);
@@ -552,6 +557,8 @@ module l2_slice_tb;
     if (epoch < last_log_epoch) fail($sformatf("log entry for epoch %0d after one for epoch %0d", epoch, last_log_epoch));
     last_log_epoch = epoch;
     if (logged.exists(key)) fail($sformatf("line %h logged twice in epoch %0d", line, epoch));
+    if (model.shadow_known.exists(line) && model.shadow_known[line] && !model.shadow_checkpointed[line])
+      fail($sformatf("log entry for line %h, which has C=0", line));
     logged[key] = 1'b1;
     // A write with no strobe set may or may not log, so its line can take either write's place.
     if (!first_write_serial.exists(key) && !empty_write_serial.exists(key))
@@ -763,6 +770,7 @@ module l2_slice_tb;
     empty_write_serial.delete();
     rsp_stalled = 1'b0;
     misses.delete();
+    fetched_unanswered.delete();
     filling = null;
     fill_busy = 1'b0;
     fill_second = 1'b0;
@@ -2034,7 +2042,9 @@ module l2_slice_tb;
 
     // STATUS AND EPOCH UNDER TRAFFIC
     fill_hold = 1'b1;
-    for (int k = 0; k < 12; k++) void'(read(address_of(300 + k, 40 + k)));
+    for (int k = 0; k < 7; k++) void'(read(address_of(300 + k, 40 + k)));
+    clocks(60);
+    for (int k = 7; k < 12; k++) void'(read(address_of(300 + k, 40 + k)));
     clocks(60);
     if (misses.size() != 8) fail($sformatf("%0d misses sent for 12 requests with fills held, expected 8", misses.size()));
     ring_read(REG_STATUS, value);
@@ -2132,11 +2142,14 @@ module l2_slice_tb;
       pace();
     end
     wait_quiet();
+    close_epoch();
+    previous = log_bursts;
     foreach (lines[i]) begin
       void'(write(lines[i], random_half()));
       pace();
     end
     wait_quiet();
+    if (log_bursts != previous) fail($sformatf("%0d log bursts for writes to lines clean at the close", log_bursts - previous));
     close_epoch();
     previous = log_bursts;
     foreach (lines[i]) begin
@@ -2156,7 +2169,7 @@ module l2_slice_tb;
       pace();
     end
     wait_quiet();
-    ring_expect(REG_EPOCH, 32'd1, "EPOCH after the state sweep");
+    ring_expect(REG_EPOCH, 32'd2, "EPOCH after the state sweep");
 
     // EVERY DATA AND CHECK BIT
     check_code_consistency = 1'b0;
