@@ -5,7 +5,7 @@ import re
 
 from netlist_sim import fail, kit_models, rvt_netlist, simulate, MACRO_MODELS
 
-CHAINS = 17
+CHAINS = 19
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--chains", required=True, help="chain report of the flow")

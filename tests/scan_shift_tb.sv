@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 module scan_shift_tb;
 
-    localparam int CHAINS = 17;
+    localparam int CHAINS = 19;
     localparam real PERIOD_NS = 10.0;   // shift mode, 100 MHz
 
     logic              clk = 1'b0;

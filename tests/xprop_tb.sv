@@ -9,8 +9,8 @@ module xprop_tb;
     logic         ring_clk = 1'b0;
     logic         ring_rst_n = 1'b0;
     logic         scan_en = 1'b0;
-    logic [16:0]  scan_in = 'x;
-    wire  [16:0]  scan_out;
+    logic [18:0]  scan_in = 'x;
+    wire  [18:0]  scan_out;
 
     logic         cl_req_valid = 1'b0;
     wire          cl_req_ready;
