@@ -488,7 +488,7 @@ Sizes and margins
 Core area (estimate):
 
 - Macros: 4 x 8.93 x 42.0 + 8 x 33.25 x 84.0 + 4 x 16.72 x 42.0 + 3 x 33.25 x 46.8 = 1,500 + 22,344 + 2,809 + 4,668 = 31,321 um2.
-- Standard cells: about 8,000 um2, to be replaced by the first synthesis figure.
+- Standard cells: about 8,000 um2 planned. The first synthesis gave 8,300 um2, and 9,085 um2 with the scan flops, which the outline script uses.
 - Core: (8,000 + 31,321) / 0.48 = 81,920 um2, or about 82,000 um2. At 1.4:1 this is sqrt(81,920 / 1.4) = 242 um tall and 1.4 x 242 = 339 um wide.
 - Across the core the macro columns take 2 x 66.5 + 16.72 + 33.25 + 8.93 = 191.9 um of the 339 um, which leaves about 147 um for channels, the west band and the east strip. The 168 um columns leave 74 um of height for the corridor and the south band.
 
@@ -551,4 +551,4 @@ Sizing
 
 We plan 4 ways. If synthesis runs large, the requirements accept 3 ways with throughput unchanged. The slice would then hold 48 KB in 15 macros (3 tag, 6 data, 3 check, 3 log) of 31,321 - 375 - 2 x 2,793 - 702 = 24,658 um2 (estimate).
 
-The first synthesis count decides. Instance count at the first synthesis: to be recorded at the first synthesis.
+The first synthesis decided. It gave 57,156 cells with 11,818 flops and 8,300 um2 of standard cells, and the current RTL gives 56,262 cells with 11,932 flops (synthesis at the slow corner, ideal clocks, before the scan swap). That is about 12% over the planned 50,000 and far below the 100,000 ceiling of the limits, and the placed design meets the clock, so we keep 4 ways. About 3,100 of the flops are the epoch state and about 3,000 the miss table, neither of which a 3-way slice would shrink by a quarter.
