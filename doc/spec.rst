@@ -551,4 +551,4 @@ Sizing
 
 We plan 4 ways. If synthesis runs large, the requirements accept 3 ways with throughput unchanged. The slice would then hold 48 KB in 15 macros (3 tag, 6 data, 3 check, 3 log) of 31,321 - 375 - 2 x 2,793 - 702 = 24,658 um2 (estimate).
 
-The first synthesis decided. It gave 57,156 cells with 11,818 flops and 8,300 um2 of standard cells, and the current RTL gives 56,262 cells with 11,932 flops (synthesis at the slow corner, ideal clocks, before the scan swap). That is about 12% over the planned 50,000 and far below the 100,000 ceiling of the limits, and the placed design meets the clock, so we keep 4 ways. About 3,100 of the flops are the epoch state and about 3,000 the miss table, neither of which a 3-way slice would shrink by a quarter.
+The first synthesis decided. It gave 57,156 cells with 11,818 flops and 8,300 um2 of standard cells, and the current RTL gives 56,262 cells with 11,932 flops (synthesis at the slow corner, ideal clocks, before the scan swap). That is about 12% over the planned 50,000 and far below the 100,000 ceiling of the limits, and the placed design meets the clock, so we keep 4 ways. Of the flops, 3,072 are the epoch state and about 2,900 hold the miss table's parked write data, strobes and tags (8 entries, independent of the ways), so a 3-way slice would not shrink the logic by a quarter.
