@@ -15,19 +15,38 @@ FLOW_SDC  ?= constraints/func.sdc
 
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.py flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS       = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_SDC)
+ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl
+FINAL_INPUTS     = flow/config.mk flow/final_report.tcl
+ECO_INPUTS       = flow/config.mk flow/eco.tcl $(FLOW_SDC)
 FLOORPLAN_STEPS  = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STEPS      = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+CTS_STEPS        = 4_1_cts
+GRT_STEPS        = 5_1_grt
+ROUTE_STEPS      = 5_2_route 5_3_fillcell
+FINAL_STEPS      = 6_1_fill
+FINAL_DIR        := $(L2_BUILD)/final
+HANDOFF_DIR      := $(L2_BUILD)/handoff
 
-# The routing layers of the flow's settings, for the scripts that run outside the flow.
+# The routing layers and barred cells of the flow's settings, for the scripts that run outside the flow.
 ROUTING_LAYERS := $(shell sed -n 's/^export \(M[A-Z_]*ROUTING_LAYER\) *= *\(M[0-9]\).*/\1=\2/p' flow/config.mk)
+LAYOUT_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS *= *//p' flow/config.mk)
 
 hash = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
 
-.PHONY: synth floorplan place congestion ir pictures ci-flow test-floorplan-check FORCE
+.PHONY: synth floorplan place cts grt route final eco handoff layout congestion ir pictures ci-flow \
+	test-floorplan-check FORCE
 
 synth: $(SYNTH_DIR)/l2_slice.v
 floorplan: $(DEF_DIR)/2_floorplan.def
 place: $(DEF_DIR)/3_place.def $(REPORT_DIR)/place/wns.txt
+cts: $(DEF_DIR)/4_cts.def
+grt: $(DEF_DIR)/5_1_grt.def
+route: $(DEF_DIR)/5_route.def
+final: $(DEF_DIR)/6_final.def
+eco: $(FINAL_DIR)/l2_slice.def
+handoff: $(HANDOFF_DIR)/manifest.txt
+layout: eco handoff
 congestion: $(REPORT_DIR)/place/congestion.rpt
 ir: $(REPORT_DIR)/place/ir_VDD.csv
 
@@ -41,6 +60,11 @@ $(HASH_DIR)/%.sha256: FORCE
 $(call hash,$(SYNTH_DIR)/l2_slice.v $(SYNTH_DIR)/l2_slice.sdc): $(SYNTH_DIR)/l2_slice.v
 $(call hash,$(DEF_DIR)/2_floorplan.def): $(DEF_DIR)/2_floorplan.def
 $(call hash,$(DEF_DIR)/3_place.def): $(DEF_DIR)/3_place.def
+$(call hash,$(DEF_DIR)/4_cts.def): $(DEF_DIR)/4_cts.def
+$(call hash,$(DEF_DIR)/5_1_grt.def): $(DEF_DIR)/5_1_grt.def
+$(call hash,$(DEF_DIR)/5_route.def): $(DEF_DIR)/5_route.def
+$(call hash,$(DEF_DIR)/6_final.def): $(DEF_DIR)/6_final.def
+$(call hash,$(FINAL_DIR)/l2_slice.def): $(FINAL_DIR)/l2_slice.def
 
 # RUNNING A STAGE
 # $(call run-steps,steps) runs each step of the flow, times it and writes its DEF.
@@ -85,6 +109,75 @@ $(DEF_DIR)/3_place.def: $(call hash,$(DEF_DIR)/2_floorplan.def $(PLACE_INPUTS))
 	@$(call run-layout-step,3_place) > /dev/null
 	@$(call run-layout-step,3_place.sdc) > /dev/null
 	cp $(DEF_DIR)/3_5_place_dp.def $@
+
+# CLOCK TREE
+# The tree, timing repair at both corners and detailed placement.
+$(DEF_DIR)/4_cts.def: $(call hash,$(DEF_DIR)/3_place.def $(CTS_INPUTS))
+	$(call run-steps,$(CTS_STEPS))
+	@$(call run-layout-step,4_cts) > /dev/null
+	cp $(DEF_DIR)/4_1_cts.def $@
+	@cat $(ORFS_DIR)/reports/asap7/l2_slice/base/4_after_repair.txt
+
+# ROUTING
+# Global route with its repairs, then detailed route and the filler cells.
+$(DEF_DIR)/5_1_grt.def: $(call hash,$(DEF_DIR)/4_cts.def $(ROUTE_INPUTS))
+	$(call run-steps,$(GRT_STEPS))
+	@grep -h "Total overflow\|Final number of vias\|^ *Total " $(LOG_DIR)/5_1_grt.log | tail -4
+
+$(DEF_DIR)/5_route.def: $(call hash,$(DEF_DIR)/5_1_grt.def $(ROUTE_INPUTS))
+	$(call run-steps,$(ROUTE_STEPS))
+	@$(call run-layout-step,5_route) > /dev/null
+	@$(call run-layout-step,5_route.sdc) > /dev/null
+	cp $(DEF_DIR)/5_3_fillcell.def $@
+
+# FINAL
+# The final report, with parasitics from the extraction rules, and the GDS merged from the flow's DEF.
+$(DEF_DIR)/6_final.def: $(call hash,$(DEF_DIR)/5_route.def $(FINAL_INPUTS))
+	$(call run-steps,$(FINAL_STEPS))
+	@for step in 6_1_fill.sdc 6_final.sdc 6_report gds; do \
+	    $(call run-layout-step,$$step) > $(LOG_DIR)/$$step.log 2>&1 || { tail -30 $(LOG_DIR)/$$step.log; exit 1; }; \
+	done
+	cp $(ORFS_RESULTS)/6_final.def $@
+
+# ECO
+# The last timing and slew misses, mended on the routed database and written as the filled database of a variant of
+# its own, whose final report and GDS merge the flow then redoes. The result is the final database, DEF, netlist and
+# GDS.
+ECO_RESULTS := $(ORFS_DIR)/results/asap7/l2_slice/eco
+$(FINAL_DIR)/l2_slice.def: $(call hash,$(DEF_DIR)/6_final.def $(ECO_INPUTS))
+	@mkdir -p $(FINAL_DIR) $(REPORT_DIR)/eco $(ECO_RESULTS)
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ROUTING_LAYERS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/eco \
+	    ROUTED_ODB=$(ORFS_RESULTS)/6_final.odb TIMING_SDC=$(FLOW_SDC) ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	    $(call run-layout-script,flow/eco.tcl) > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	@for step in 6_final.sdc 6_report gds; do \
+	    FLOW_VARIANT=eco $(call run-layout-step,$$step) > $(LOG_DIR)/eco_$$step.log 2>&1 \
+	        || { tail -30 $(LOG_DIR)/eco_$$step.log; exit 1; }; \
+	done
+	cp $(ECO_RESULTS)/6_final.odb $(FINAL_DIR)/l2_slice.odb
+	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/l2_slice.gds
+	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/l2_slice.v
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/l2_slice.def
+	@cat $(REPORT_DIR)/eco/summary.txt
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, from the SDC without its driving cells.
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_INPUTS  = flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
+$(HANDOFF_DIR)/manifest.txt: $(call hash,$(FINAL_DIR)/l2_slice.def $(HANDOFF_INPUTS))
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	grep -v "^set_driving_cell" constraints/func.sdc > $(HANDOFF_DIR)/view.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	    FLOW_HOME=$(FLOW_HOME) FINAL_ODB=$(FINAL_DIR)/l2_slice.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
+	        VIEW_SDC=$(HANDOFF_DIR)/view.sdc $(call run-layout-script,flow/handoff.tcl) \
+	        > $(LOG_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/l2_slice.gds $(FINAL_DIR)/l2_slice.v $(HANDOFF_DIR)/
+	cp constraints/func.sdc $(HANDOFF_DIR)/l2_slice_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/l2_slice_shift.sdc
+	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
+	@cat $(HANDOFF_DIR)/manifest.txt
 
 # PLACED TIMING
 # The slow corner with the committed constraints, whose derates and uncertainty it takes in full.

@@ -42,8 +42,14 @@ export MIN_ROUTING_LAYER     = M1
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# The platform holds back a quarter of every layer for the detailed router. Above M4 no cell pin needs access, so
+# M5 to M7 keep more of their tracks, which the buses out of the data channels need.
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
 # PLACEMENT
-export PLACE_DENSITY                 = 0.55
+# The logic packs against the data macros' pin edges. At 0.55 the way-mux channel of the second half overflowed in
+# global routing where it meets the corridor, so the cells are spread further.
+export PLACE_DENSITY                 = 0.40
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -53,5 +59,20 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 # The stock floorplan step sizes cells against a netlist without wires, which placement repairs again anyway. Removing
 # the synthesis buffers instead keeps the floorplan at the planned utilization.
 export REMOVE_ABC_BUFFERS  = 1
-export HOLD_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN   = 15
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The tree is built in the hook, and the stock step only keeps it (CTS_ARGS from the tool layer). Timing repair waits
+# for the hook after the tree, which reads the SDC again under a name of its own, since SDC_FILE is unset by then.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export TIMING_SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
+
+# FINAL
+# The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# The kit ships no layout of the fakeram macros, which stay black boxes in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -11,6 +11,10 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 # A channel beside a macro keeps rows of 14 um after the halos, so that it gets taps.
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set channel [expr {14.0 + 2 * $halo_x}]
+
+# The way-mux channel of the second half also carries the buses to the log column and the east side. At the common
+# width its mouth at the corridor needed 1,481 nets across against 1,433 tracks in global routing.
+set east_channel [expr {$channel + 6.0}]
 set request_band [expr {14.0 + $halo_x}]
 set data_width 33.25
 set data_height 84.0
@@ -26,8 +30,8 @@ set log_height 46.8
 # control and ring node.
 set corridor 20.0
 
-set fixed [expr {$request_band + $tag_width + 4 * $data_width + 3 * $channel + 2 * $check_width + $channel \
-    + $log_width}]
+set fixed [expr {$request_band + $tag_width + 4 * $data_width + 2 * $channel + $east_channel + 2 * $check_width \
+    + $channel + $log_width}]
 set spare [expr {$core_right - $core_left - $fixed}]
 if {$spare < 2 * $channel} {
     utl::error FLW 901 "core is [expr {$core_right - $core_left}] um wide; the macro plan needs [expr {$fixed + 2 * $channel}]"
@@ -98,7 +102,7 @@ place {^u_data_banks\.u_check_ram_w3\.u_macro$} fakeram_256x64 $x $top_row R0
 set x [expr {$x + $check_width}]
 place {^u_data_banks\.u_data_ram_w0_h1\.u_macro$} fakeram7_256x256 $x $bottom_row MY
 place {^u_data_banks\.u_data_ram_w2_h1\.u_macro$} fakeram7_256x256 $x $top_row MY
-set x [expr {$x + $data_width + $channel}]
+set x [expr {$x + $data_width + $east_channel}]
 place {^u_data_banks\.u_data_ram_w1_h1\.u_macro$} fakeram7_256x256 $x $bottom_row R0
 place {^u_data_banks\.u_data_ram_w3_h1\.u_macro$} fakeram7_256x256 $x $top_row R0
 

@@ -1,0 +1,126 @@
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+set reports $::env(REPORT_DIR)
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+        foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    foreach macro {fakeram7_256x34 fakeram7_256x256 fakeram_256x64 fakeram7_64x256} {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+read_db $::env(ROUTED_ODB)
+set block [ord::get_db_block]
+
+# CONSTRAINTS AND PARASITICS
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+proc misses {} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    dict create setup $setup hold $hold slew $slew capacitance $capacitance
+}
+
+proc report_state {name} {
+    set reports $::env(REPORT_DIR)
+    report_worst_slack -max > $reports/${name}_slack.txt
+    report_worst_slack -min >> $reports/${name}_slack.txt
+    report_tns >> $reports/${name}_slack.txt
+    report_check_types -max_slew -max_capacitance -violators > $reports/${name}_electrical.txt
+    report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $reports/${name}_setup_ends.txt
+    report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $reports/${name}_hold_ends.txt
+}
+
+set before [misses]
+report_state before
+set summary [open $reports/summary.txt w]
+puts $summary [format "before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    [dict get $before setup] [dict get $before hold] [dict get $before slew] [dict get $before capacitance]]
+
+set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0
+    && [dict get $before capacitance] == 0}]
+
+# REPAIR
+# Only new and resized cells may move. The wires of every net whose pins changed or moved are removed, so that the
+# router lays them again in the incremental pass.
+if {!$clean} {
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+
+    set fillers {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(FILLER|DECAP)} $master] && $master ni $fillers} {
+            lappend fillers $master
+        }
+    }
+    remove_fillers
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -hold -hold_margin 5 -verbose
+    foreach inst [$block getInsts] {
+        if {[dict exists $places [$inst getName]]
+            && [lindex [dict get $places [$inst getName]] 1] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts $summary "changed: [expr {[llength [$block getInsts]] - [dict size $places]}] cells added, [dict size $touched] nets rerouted"
+
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set after [misses]
+    report_state after
+    puts $summary [format "after: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+        [dict get $after setup] [dict get $after hold] [dict get $after slew] [dict get $after capacitance]]
+} else {
+    puts $summary "no miss: the routed database is taken as it stands"
+}
+close $summary
+
+write_db $::env(ECO_ODB)

@@ -1,0 +1,4 @@
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.25
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.10
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
