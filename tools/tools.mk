@@ -11,8 +11,15 @@ run-synthesis = SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_RTL="$(3)" FLOW_HOME=$(FLOW_
 
 # LAYOUT
 # The flow takes the synthesized netlist as it stands: the -o options keep it from synthesizing again.
+# The tree is built in the flow's hook, so the stock step only keeps it. The layout tool bounds the tree's slew and
+# skew by options of its own, and holds the trunk's layers by its own command.
+LAYOUT_TREE_OPTIONS = -max_slew 50 -max_skew 40 -no_gate_clones
+LAYOUT_CTS_ARGS     = -keep_tree -apply_ndr root_only
+LAYOUT_NET_LAYERS   = $(CURDIR)/tools/net_layers.tcl
+
 # $(call run-layout-step,flow step)
-run-layout-step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+run-layout-step = TREE_OPTIONS="$(LAYOUT_TREE_OPTIONS)" CTS_ARGS="$(LAYOUT_CTS_ARGS)" NET_LAYERS_TCL=$(LAYOUT_NET_LAYERS) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) WORK_HOME=$(CURDIR)/$(ORFS_DIR) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS) \
 	-o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.sdc do-$(1)
