@@ -43,6 +43,7 @@ package l2_slice_model_pkg;
     bit            hit_candidate;
     bit            unsure;
     error_expect_t expect_error;
+    bit            loses_line;    // an error answer means the line's dirty data was dropped
     bit            answered;
     bit            got_error;
     half_t         response_data;
@@ -268,6 +269,7 @@ package l2_slice_model_pkg;
       if (error) begin
         if (req.expect_error == ERROR_NONE)
           fail($sformatf("%s answered with cl_rsp_err", req.describe()));
+        if (req.loses_line) line_lost(line);
         if (owed_errors.exists(line) && owed_errors[line] > 0) owed_errors[line]--;
         return;
       end
@@ -314,6 +316,12 @@ package l2_slice_model_pkg;
     endfunction
 
     function void evicted(line_addr_t line);
+      shadow_known[line] = 0;
+    endfunction
+
+    // An uncorrectable tag error in a dirty line drops its data, so the line is memory's again.
+    function void line_lost(line_addr_t line);
+      value[line] = memory.read(line);
       shadow_known[line] = 0;
     endfunction
 

@@ -1669,6 +1669,8 @@ module l2_slice_tb;
     int data_ue = 0;
     int tag_ce = 0;
     int tag_ue = 0;
+    int lost_dirty_reached = 0;
+    int hit_scrub_reached = 0;
     logic [31:0] value;
 
     watchdog_cycles = 60000;
@@ -1814,6 +1816,80 @@ module l2_slice_tb;
     expect_counter(REG_TAG_CE, tag_ce, "TAG_CE after one single tag error under several requests");
     fill_delay_min = 2;
     fill_delay_max = 12;
+
+    // SECOND INJECTION BETWEEN AN INSTALL AND ITS SCRUB
+    // The fill is released just after the node takes a second INJECT write, so the install can
+    // store the first error and the scrub of it the second. Which write takes the second arm
+    // depends on the synchronizer, so each delay is judged by the outcome the counters show.
+    ring_write(REG_TAG_CE, 32'h0, 1'b1, 32'(tag_ce));
+    ring_write(REG_TAG_UE, 32'h0, 1'b1, 32'(tag_ue));
+    for (int k = 0; k < 16; k++) begin
+      bit double = k < 10;
+      int delay = double ? k : k - 10;
+      request first;
+      request reads[$];
+      bit read_failed = 1'b0;
+      logic [31:0] armed;
+      logic [31:0] corrected;
+      logic [31:0] uncorrectable;
+      logic [31:0] lost;
+
+      addr = address_of(240 + k, 16 + k);
+      inject(1, 1'b0, 9);
+      fill_hold = 1'b1;
+      first = write(addr, random_half());
+      first.expect_error = ERROR_MAY;
+      if (double) begin
+        reads.push_back(read(addr));
+        reads[0].expect_error = ERROR_MAY;
+        reads[0].loses_line = 1'b1;
+      end
+      while (!line_in_miss_unit(line_of(addr))) clocks(1);
+      ring_own_edge.delete();
+      ring_send(1'b1, ring_packet(1'b0, 1'b1, 0, REG_INJECT, 8'd0, inject_word(1, double, 9)));
+      while (ring_own_edge.size() == 0) clocks(1);
+      clocks(delay);
+      fill_hold = 1'b0;
+      wait_quiet();
+      ring_cycles(20);
+      ring_read(REG_INJECT, armed);
+      if (armed[3]) ring_write(REG_INJECT, 32'h0);
+      reads.push_back(read(addr));
+      reads[$].expect_error = ERROR_MAY;
+      reads[$].loses_line = 1'b1;
+      wait_quiet();
+      foreach (reads[i]) read_failed |= reads[i].got_error;
+      ring_read(REG_TAG_CE, corrected);
+      ring_read(REG_TAG_UE, uncorrectable);
+      ring_read(REG_LOST_DIRTY, lost);
+
+      if (first.got_error) begin
+        if (corrected != 0 || uncorrectable != 1 || lost != 0 || read_failed)
+          fail($sformatf("double tag error at the install: TAG_CE %0d TAG_UE %0d LOST_DIRTY %0d read error %b",
+                         corrected, uncorrectable, lost, read_failed));
+      end else if (read_failed) begin
+        if (!double || corrected != 1 || uncorrectable != 1 || lost != 1)
+          fail($sformatf("double tag error stored by a scrub under a write: TAG_CE %0d TAG_UE %0d LOST_DIRTY %0d",
+                         corrected, uncorrectable, lost));
+        lost_dirty_reached++;
+      end else if (corrected == 2) begin
+        if (double || uncorrectable != 0 || lost != 0 || armed[3])
+          fail($sformatf("single tag error stored by a scrub: TAG_UE %0d LOST_DIRTY %0d armed %b", uncorrectable, lost, armed[3]));
+        hit_scrub_reached++;
+      end else if (corrected != 1 || uncorrectable != 0 || lost != 0 || (double && !armed[3])) begin
+        fail($sformatf("second injection unused or at the install: TAG_CE %0d TAG_UE %0d LOST_DIRTY %0d armed %b",
+                       corrected, uncorrectable, lost, armed[3]));
+      end
+
+      ring_write(REG_TAG_CE, 32'h0, 1'b1, corrected);
+      ring_write(REG_TAG_UE, 32'h0, 1'b1, uncorrectable);
+      ring_write(REG_LOST_DIRTY, 32'h0, 1'b1, lost);
+    end
+    $display("second injection: LOST_DIRTY reached at %0d of 10 delays, a read hit met a scrubbed error at %0d of 6",
+             lost_dirty_reached, hit_scrub_reached);
+    tag_ce = 0;
+    tag_ue = 0;
+    expect_counter(REG_TAG_CE, 0, "TAG_CE");
 
     // VICTIM WITH CORRECTED AND UNCORRECTABLE WORDS
     addr = address_of(200, 1);
