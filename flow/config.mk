@@ -48,8 +48,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # PLACEMENT
 # The logic packs against the data macros' pin edges. At 0.55 the way-mux channel of the second half overflowed in
-# global routing where it meets the corridor, so the cells are spread further.
-export PLACE_DENSITY                 = 0.40
+# global routing where it meets the corridor, so the cells are spread further. At 0.40 the overflow grew again.
+export PLACE_DENSITY                 = 0.45
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
