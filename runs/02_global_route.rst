@@ -49,7 +49,8 @@ Runs
      - 1,713
      - 14,935
 
-Run 6 lowers the density to 0.40. Timing after the tree stayed at +3.5 ps of setup and +14.8 ps of hold in runs 1, 2
+Run 6 lowered the density to 0.40 and the total rose to 33,931 (3,384 nets against 3,197 tracks at the same mouth),
+so the density is back at 0.45, the setting of run 4. Timing after the tree stayed at +3.5 ps of setup and +14.8 ps of hold in runs 1, 2
 and 4. In run 3 it fell to -24.3 ps (TNS -510 ps), before the channel was widened.
 
 Open

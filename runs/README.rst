@@ -80,6 +80,16 @@ described in ``tools/``.
      - n/r
      - 58ac81f
      - 02_global_route
+   * - 6
+     - global route, failed
+     - n/r
+     - n/r
+     - n/r
+     - 33,931
+     - n/a
+     - n/r
+     - 23db62c
+     - 02_global_route
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
