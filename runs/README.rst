@@ -82,9 +82,9 @@ described in ``tools/``.
      - 02_global_route
    * - 6
      - global route, failed
-     - n/r
-     - n/r
-     - n/r
+     - +1.0
+     - 0
+     - +0.4
      - 33,931
      - n/a
      - n/r
