@@ -11,8 +11,8 @@ module l2_slice_tb;
   logic        rst_n = 1'b0;
   logic        ring_rst_n = 1'b0;
   logic        scan_en = 1'b0;
-  logic [16:0] scan_in = '0;
-  wire  [16:0] scan_out;
+  logic [18:0] scan_in = '0;
+  wire  [18:0] scan_out;
 
   string          test_name = "random";
   int unsigned    seed = 1;
