@@ -61,6 +61,10 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 export REMOVE_ABC_BUFFERS  = 1
 export HOLD_SLACK_MARGIN   = 15
 export SKIP_REPORT_METRICS = 1
+# The repair after global routing buffered the long buses that run to the corrector and the east band, and the
+# incremental route then overflowed at the log column (total congestion from 1,942 to 20,268). Timing is repaired after
+# the tree and, on the routed database, by the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # CLOCK TREE
 # The tree is built in the hook, and the stock step only keeps it (CTS_ARGS from the tool layer). Timing repair waits

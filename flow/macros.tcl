@@ -119,3 +119,41 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+
+# REGIONS
+# Left free, the placer drew the C register's merged half, its copy one stage later, the fill buffer and the upper
+# victim half into the way-mux channel of the second half (1,280 flops with their fan-in and fan-out), whose mouth then
+# overflowed in global routing. Each is held to where its data flow meets: the merged halves beside the corrector
+# between the check columns, the fill and victim halves in the east band by the miss unit's ports.
+proc register_region {name x_min x_max patterns} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x_min [$core yMin] $x_max [$core yMax]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if {$members == 0} {
+        utl::error FLW 905 "no instance matches $patterns for region $name"
+    }
+    utl::info FLW 906 "region $name: $members instances"
+}
+
+set halo_dbu [expr {int($halo_x * $dbu)}]
+set corrector_left [expr {[[[$block findInst u_data_banks.u_check_ram_w2.u_macro] getBBox] xMax] + $halo_dbu}]
+set corrector_right [expr {[[[$block findInst u_data_banks.u_check_ram_w3.u_macro] getBBox] xMin] - $halo_dbu}]
+register_region corrector $corrector_left $corrector_right \
+    {u_data_banks.w_merged* u_data_banks.retire_merged* u_data_banks.w_check* u_data_banks.retire_check*}
+
+set east_left [expr {[[[$block findInst u_log_queue.u_log_ram_0.u_macro] getBBox] xMax] + $halo_dbu}]
+register_region east_band $east_left [[$block getCoreArea] xMax] \
+    {u_data_banks.fill_half* u_data_banks.fill_check* u_data_banks.victim_upper*}
