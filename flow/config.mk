@@ -65,6 +65,7 @@ export SKIP_REPORT_METRICS = 1
 # incremental route then overflowed at the log column (total congestion from 1,942 to 20,268). Timing is repaired after
 # the tree and, on the routed database, by the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_repair.tcl
 
 # CLOCK TREE
 # The tree is built in the hook, and the stock step only keeps it (CTS_ARGS from the tool layer). Timing repair waits
