@@ -74,8 +74,9 @@ proc place {pattern master x y orientation} {
 # TAG COLUMN
 # Pins face east, to the tag compare logic.
 set x [expr {$core_left + $request_band}]
-# Stacked macros keep a gap: abutted, the router reached the pin on the seam of one and shorted it to the supply of the
-# other (four shorts on the tag and log columns).
+# Stacked tag macros keep a gap: abutted, the router reached the pin on the seam of one and shorted it to the supply of
+# the other (four shorts). The log column stays abutted, since its gaps moved the crowding of the east band below it
+# past what global routing could finish; its two seam violations were spacing only.
 set stack_gap [expr {21 * $pin_grid}]
 place {^u_tag_pipe\.u_tag_ram_w0\.u_macro$} fakeram7_256x34 $x [expr {$bottom_row - $stack_gap}] MY
 place {^u_tag_pipe\.u_tag_ram_w1\.u_macro$} fakeram7_256x34 $x [expr {$bottom_row + $tag_height}] MY
@@ -114,8 +115,8 @@ place {^u_data_banks\.u_data_ram_w3_h1\.u_macro$} fakeram7_256x256 $x $top_row R
 set x [expr {$x + $data_width + $channel}]
 set y [expr {floor(($core_top - $log_height) / $pin_grid + 1e-6) * $pin_grid}]
 place {^u_log_queue\.u_log_ram_0\.u_macro$} fakeram7_64x256 $x $y R0
-place {^u_log_queue\.u_log_ram_1\.u_macro$} fakeram7_64x256 $x [expr {$y - $log_height - $stack_gap}] R0
-place {^u_log_queue\.u_log_ram_2\.u_macro$} fakeram7_64x256 $x [expr {$y - 2 * ($log_height + $stack_gap)}] R0
+place {^u_log_queue\.u_log_ram_1\.u_macro$} fakeram7_64x256 $x [expr {$y - $log_height}] R0
+place {^u_log_queue\.u_log_ram_2\.u_macro$} fakeram7_64x256 $x [expr {$y - 2 * $log_height}] R0
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
