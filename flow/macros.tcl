@@ -74,13 +74,9 @@ proc place {pattern master x y orientation} {
 # TAG COLUMN
 # Pins face east, to the tag compare logic.
 set x [expr {$core_left + $request_band}]
-# Stacked tag macros keep a gap: abutted, the router reached the pin on the seam of one and shorted it to the supply of
-# the other (four shorts). The log column stays abutted, since its gaps moved the crowding of the east band below it
-# past what global routing could finish; its two seam violations were spacing only.
-set stack_gap [expr {21 * $pin_grid}]
-place {^u_tag_pipe\.u_tag_ram_w0\.u_macro$} fakeram7_256x34 $x [expr {$bottom_row - $stack_gap}] MY
+place {^u_tag_pipe\.u_tag_ram_w0\.u_macro$} fakeram7_256x34 $x $bottom_row MY
 place {^u_tag_pipe\.u_tag_ram_w1\.u_macro$} fakeram7_256x34 $x [expr {$bottom_row + $tag_height}] MY
-place {^u_tag_pipe\.u_tag_ram_w2\.u_macro$} fakeram7_256x34 $x [expr {$top_row - $stack_gap}] MY
+place {^u_tag_pipe\.u_tag_ram_w2\.u_macro$} fakeram7_256x34 $x $top_row MY
 place {^u_tag_pipe\.u_tag_ram_w3\.u_macro$} fakeram7_256x34 $x [expr {$top_row + $tag_height}] MY
 
 # DATA HALF 0
