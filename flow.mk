@@ -131,11 +131,14 @@ $(DEF_DIR)/5_route.def: $(call hash,$(DEF_DIR)/5_1_grt.def $(ROUTE_INPUTS))
 	cp $(DEF_DIR)/5_3_fillcell.def $@
 
 # FINAL
-# The final report, with parasitics from the extraction rules, and the GDS merged from the flow's DEF.
+# The final database, netlist and DEF, and the GDS merged from the flow's DEF. The final report runs without its own
+# extraction (RCX_RULES empty), which refuses a layout with any router violation: the ECO stage and the sign-off
+# command extract the routed layout themselves, and the router's violations stand in their reports.
 $(DEF_DIR)/6_final.def: $(call hash,$(DEF_DIR)/5_route.def $(FINAL_INPUTS))
 	$(call run-steps,$(FINAL_STEPS))
 	@for step in 6_1_fill.sdc 6_final.sdc 6_report gds; do \
-	    $(call run-layout-step,$$step) > $(LOG_DIR)/$$step.log 2>&1 || { tail -30 $(LOG_DIR)/$$step.log; exit 1; }; \
+	    $(call run-layout-step,$$step) RCX_RULES= > $(LOG_DIR)/$$step.log 2>&1 \
+	        || { tail -30 $(LOG_DIR)/$$step.log; exit 1; }; \
 	done
 	cp $(ORFS_RESULTS)/6_final.def $@
 
@@ -152,7 +155,7 @@ $(FINAL_DIR)/l2_slice.def: $(call hash,$(DEF_DIR)/6_final.def $(ECO_INPUTS))
 	    $(call run-layout-script,flow/eco.tcl) > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	@for step in 6_final.sdc 6_report gds; do \
-	    FLOW_VARIANT=eco $(call run-layout-step,$$step) > $(LOG_DIR)/eco_$$step.log 2>&1 \
+	    FLOW_VARIANT=eco $(call run-layout-step,$$step) RCX_RULES= > $(LOG_DIR)/eco_$$step.log 2>&1 \
 	        || { tail -30 $(LOG_DIR)/eco_$$step.log; exit 1; }; \
 	done
 	cp $(ECO_RESULTS)/6_final.odb $(FINAL_DIR)/l2_slice.odb

@@ -21,7 +21,17 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# The extraction refuses a layout with router violations. The repair then works on placement estimates, and the
+# summary says so, since those violations are the sign-off's to list.
+proc parasitics {platform} {
+    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+        estimate_parasitics -placement
+        return "placement estimates (extraction refused: $message)"
+    }
+    return "extracted"
+}
+set parasitics_before [parasitics $platform]
 
 proc misses {} {
     set setup [sta::worst_slack_cmd max]
@@ -44,7 +54,7 @@ proc report_state {name} {
 set before [misses]
 report_state before
 set summary [open $reports/summary.txt w]
-puts $summary [format "before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+puts $summary [format "before (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $parasitics_before \
     [dict get $before setup] [dict get $before hold] [dict get $before slew] [dict get $before capacitance]]
 
 set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0
@@ -113,10 +123,10 @@ if {!$clean} {
     global_connect
     check_placement -verbose
 
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set parasitics_after [parasitics $platform]
     set after [misses]
     report_state after
-    puts $summary [format "after: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    puts $summary [format "after (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $parasitics_after \
         [dict get $after setup] [dict get $after hold] [dict get $after slew] [dict get $after capacitance]]
 } else {
     puts $summary "no miss: the routed database is taken as it stands"
