@@ -1,14 +1,10 @@
 # ROUTER VIOLATIONS
-# Nets that detailed routing leaves in a violation are ripped up with the nets of the cells within 3 um of it and routed
-# again, up to four rounds, because the final extraction keeps no parasitics while any short remains. Ripping up the
-# neighbours too gives the router room where a short only moved between the same few nets.
+# Nets that detailed routing leaves in a violation are ripped up and routed again, up to three rounds, because the
+# final extraction keeps no parasitics while any short remains.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {3 * $dbu}]
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     set names {}
-    set boxes {}
     set file [open $report]
     while {[gets $file line] >= 0} {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
@@ -16,33 +12,10 @@ for {set round 1} {$round <= 4} {incr round} {
                 dict set names $name 1
             }
         }
-        if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
-            lappend boxes [list [expr {int($x1 * $dbu) - $reach}] [expr {int($y1 * $dbu) - $reach}] \
-                [expr {int($x2 * $dbu) + $reach}] [expr {int($y2 * $dbu) + $reach}]]
-        }
     }
     close $file
     if {[dict size $names] == 0} {
         break
-    }
-
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach near $boxes {
-            lassign $near x1 y1 x2 y2
-            if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        dict set names [$net getName] 1
-                    }
-                }
-                break
-            }
-        }
     }
 
     foreach name [dict keys $names] {
@@ -52,5 +25,5 @@ for {set round 1} {$round <= 4} {incr round} {
         }
     }
     utl::info FLW 920 "route repair round $round: [dict size $names] nets routed again"
-    detailed_route -output_drc $report -droute_end_iter 30 -verbose 0
+    detailed_route -output_drc $report -droute_end_iter 20 -verbose 0
 }
