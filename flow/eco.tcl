@@ -22,8 +22,8 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 
-# The extraction refuses a layout with router violations. The repair then works on placement estimates, and the
-# summary says so, since those violations are the sign-off's to list.
+# The extraction refuses a layout with router violations. The stage then leaves the routed database as it stands and
+# says so: a repair on placement estimates resized 74,702 cells and undid the routing, which is no ECO.
 proc parasitics {platform} {
     if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
         estimate_parasitics -placement
@@ -59,11 +59,14 @@ puts $summary [format "before (%s): setup %.1f ps, hold %.1f ps, %d slew and %d 
 
 set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0
     && [dict get $before capacitance] == 0}]
+set extracted [expr {$parasitics_before eq "extracted"}]
 
 # REPAIR
 # Only new and resized cells may move. The wires of every net whose pins changed or moved are removed, so that the
 # router lays them again in the incremental pass.
-if {!$clean} {
+if {!$extracted} {
+    puts $summary "not repaired: the router's violations stop the extraction, so the routed database is taken as it stands"
+} elseif {!$clean} {
     set places {}
     foreach inst [$block getInsts] {
         dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
