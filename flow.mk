@@ -207,9 +207,9 @@ $(REPORT_DIR)/place/ir_VDD.csv: $(call hash,$(DEF_DIR)/3_place.def $(FLOW_SDC) f
 	@grep -h "^Net  \|Percentage drop" $(LOG_DIR)/ir.log
 
 # PICTURES
-# A picture of the placed layout for the documents, drawn from the DEF.
-pictures: $(DEF_DIR)/3_place.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DEF_DIR)/3_place.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=900 \
+# A picture of the final layout for the documents, drawn from its DEF.
+pictures: $(FINAL_DIR)/l2_slice.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/l2_slice.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=600 \
 	    FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 # CI CHECKS
