@@ -59,11 +59,6 @@ from = ["u_ring_node.clk_reset"]
 modes = ["func"]
 reason = "the ring side learns through a sync_cell that the clk domain is in reset"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.clk_reset"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are stages of scan chain 18 and take scan data"
 
 [[crossing]]
 scheme = "qualified"
