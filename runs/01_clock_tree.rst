@@ -1,5 +1,5 @@
 Clock tree: own trunk against the stock tree
-===========================================
+============================================
 
 The specification plans a root buffer at the ``clk`` port, trunks on M6 and M7 to the seven root gates, and the tree
 builder below the gates to one latency target. We tried that plan on the placed database of the 18-chain netlist,

@@ -90,9 +90,101 @@ described in ``tools/``.
      - n/r
      - 23db62c
      - 02_global_route
+   * - 7a-7c
+     - global route, failed
+     - n/r
+     - n/r
+     - n/r
+     - 41,328 to 52,229
+     - n/a
+     - n/r
+     - e32278a
+     - 03_regions
+   * - 8
+     - global route, failed
+     - n/r
+     - n/r
+     - n/r
+     - 40,134
+     - n/a
+     - n/r
+     - e32278a
+     - 03_regions
+   * - 9a
+     - global route, failed
+     - n/r
+     - n/r
+     - n/r
+     - 5,359
+     - n/a
+     - n/r
+     - e32278a
+     - 03_regions
+   * - 9b
+     - detailed route, stalled
+     - n/r
+     - n/r
+     - n/r
+     - 5,265
+     - 7,148
+     - n/r
+     - e32278a
+     - 03_regions
+   * - 10
+     - global route repair, failed
+     - -17.0
+     - -146
+     - +15.0
+     - 1,942, then 20,268
+     - n/a
+     - n/r
+     - e32278a
+     - 03_regions
+   * - 11, 12
+     - global route, failed
+     - n/r
+     - n/r
+     - n/r
+     - 90,546 and 51,369
+     - n/a
+     - n/r
+     - e32278a
+     - 03_regions
+   * - 13
+     - detailed route
+     - -17.0
+     - -146
+     - +15.0
+     - 1,942
+     - 10
+     - n/r
+     - 2e5b63d
+     - 03_regions
+   * - 14a, 14b
+     - global route, failed
+     - -19.5
+     - -315
+     - +14.9
+     - 22,331 and 23,994
+     - n/a
+     - n/r
+     - 17af195
+     - 04_first_signoff
+   * - 15
+     - GDS, whole sign-off run
+     - -106 (SS)
+     - -8,645
+     - -21 (FF)
+     - 1,942
+     - 7
+     - n/r
+     - 5f9d747
+     - 04_first_signoff
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
 
-No run has reached detailed routing, so the whole sign-off run has not been made. The structure and crossings checks
-were run alone on the placed netlist to draft the entries in ``signoff/l2_slice.toml``.
+Runs 7 to 14 were judged at global routing in scratch copies of the tree; run 15 went to the GDS and through the
+whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that of run 15 is the sign-off command's,
+on extracted parasitics. Area was not recorded for runs 1 to 15 (the sign-off placement figures of run 15 are in its
+report).
