@@ -552,3 +552,10 @@ Sizing
 We plan 4 ways. If synthesis runs large, the requirements accept 3 ways with throughput unchanged. The slice would then hold 48 KB in 15 macros (3 tag, 6 data, 3 check, 3 log) of 31,321 - 375 - 2 x 2,793 - 702 = 24,658 um2 (estimate).
 
 The first synthesis decided. It gave 57,156 cells with 11,818 flops and 8,300 um2 of standard cells, and the current RTL gives 56,262 cells with 11,932 flops (synthesis at the slow corner, ideal clocks, before the scan swap). That is about 12% over the planned 50,000 and far below the 100,000 ceiling of the limits, and the placed design meets the clock, so we keep 4 ways. Of the flops, 3,072 are the epoch state and about 2,900 hold the miss table's parked write data, strobes and tags (8 entries, independent of the ways), so a 3-way slice would not shrink the logic by a quarter.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 91489ec, the last commit that changes rtl/. The bench covers 99.4% of its lines and of its branches, and the mutant bars are met, in the sign-off run recorded in the runs table (run 15). Later RTL changes need a reason from a report, a review or a failing test.
+
+The frozen netlist synthesizes to 56,262 cells with 11,932 flops and 9,085 um2 of standard cells after the scan swap, beside 30,781 um2 of macros. At 48% starting utilization and 1.4:1 this gives a core of 341.0 x 243.5 um (83,050 um2) and a die of 344.0 x 245.7 um (84,529 um2), as the outline script writes them.
