@@ -12,8 +12,9 @@ Layout
 
 - Global routing finished with a total congestion of 1,942 and one gcell edge one track short.
 - Detailed routing left 10 violations, and three rounds of the route repair left 7: four spacing markers where an
-  M4 pin of a stacked tag or log macro sits on the seam with its neighbour, and three shorts between signal nets at
-  the mouth of the half-1 way-mux channel (x 242 um, y 141 to 155 um). Gaps between the stacked macros moved the
+  M4 pin of a stacked tag or log macro sits on the seam with its neighbour, and three shorts between signal nets, two at
+  the mouth of the half-1 way-mux channel (x 242 to 244 um, y 141 and 154 um, on M6 and M2) and one at the log
+  column's pin edge (x 294 um, y 153 um, on M4). Gaps between the stacked macros moved the
   placement and put global routing back into overflow (runs 14a and 14b), and ripping up the neighbours of each
   violation made them grow from 13 to 69.
 - The flow's final report and the ECO stage could not extract the layout because of the three shorts, so the ECO
