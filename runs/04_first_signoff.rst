@@ -23,9 +23,12 @@ Layout
 Sign-off
 --------
 
-Passing: lock, design, bench (13 items), coverage (99.4% of lines and branches), size, structure, equiv, rtl,
-crossings (six items; the seventh was a stale shift-mode entry, now removed), placement, grid, macros, antenna,
-gatesim, power, corners, parasitics.
+The verdict was SIGNOFF FAIL: besides the misses below, ten checks failed only on stale rows of the pending list,
+which are now removed. Passing on the layout: lock, design, bench (13 items), coverage (99.4% of lines and branches),
+mutants, size, structure, equiv, rtl, crossings (six items; the seventh was a stale shift-mode entry, now removed),
+placement, grid, macros, antenna, gatesim, power, corners, parasitics, sdc, constrained, exceptions, goals. Main
+figures: 56,243 synthesized cells, die 84,529 um2, core 83,050 um2, 14,217 um2 of standard cells, 1.65 m of signal
+wire, 134.9 mW at the typical corner on the workload (macro power from the estimate).
 
 Failing, each now a row in ``signoff/pending``::
 
@@ -37,6 +40,10 @@ Failing, each now a row in ``signoff/pending``::
     fail drop/VDD: 7.4209 % (at most 2.5), 51.9 mV at u_data_banks.u_data_ram_w2_h1.u_macro
     fail drop/VSS: 15.15 % (at most 2.5), 106 mV at u_tag_pipe.u_tag_ram_w3.u_macro
     fail shorts: 3 shorts: _031849_ to net77010, net28603 to net79067, _012369_ to net76237
+    fail slew/func/TT: 64.377 ps (at most 60), u_data_banks.c_raw_half1[151]$_DFFE_PP_/CLK; 4 of 11932 pins over
+    fail rule/M7.W.2: 10577 of 'Max. horizontal width of M7 : 640nm'
+    fail rule/V6.S.1-2-3: 222341 of 'Min. spacing between V6 : 45nm'
+    fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 ...'
 
 Causes
 ------
@@ -52,6 +59,8 @@ Causes
 - Drop: the macros' M4 supply pins are reached by the M8 straps over the macros only in part (the placement record
   already found 69% of tag way 0's VDD pin unjoined), so each macro's 1.5 to 6 mW flows through a few vias.
 - Shorts: see Layout above.
+- DRC: the supply grid's via arrays between M6 and M7 stand closer than V6 spacing allows, and some M7 grid shapes
+  are wider than M7's 640 nm maximum; both are grid settings (cut pitch and strap width) to be held to the deck.
 
 The project's own checks on the same database (``make -k own-checks``): the scan shift through all 19 chains
 (11,932 flops) and the four-state reset run pass; the SLVT share is 16.6% and the 14 trunk nets to the seven root
