@@ -20,11 +20,12 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
 
 # FULL SIGN-OFF
-# The layout is rebuilt to its GDS and views, the sign-off command judges it, and the project's own checks follow on
-# the same database. Every step runs even when one before it fails, so that one run lists every miss.
+# The layout is rebuilt to its GDS, the sign-off command judges it, and the project's own checks follow on the same
+# database. Without a GDS nothing can be judged, so that step stops the target; the hand-off views, the sign-off and
+# the checks each run even when one before them fails, so that one run lists every miss, and any failure fails it.
 signoff:
-	$(MAKE) layout
-	$(MAKE) signoff-run; status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+	$(MAKE) eco
+	$(MAKE) handoff; status=$$?; $(MAKE) signoff-run || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
