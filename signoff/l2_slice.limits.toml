@@ -83,3 +83,17 @@ max = 7
 [[goal]]
 figure = "bench_max_logged_write_extra_cycles"  # data-array cycles a logged write adds
 max = 1
+
+# OUTLINE
+# Fixed at RTL freeze: the 1.4:1 outline that 48% starting utilization gives for the frozen netlist
+# (core 341.0 x 243.5 um, die 344.0 x 245.7 um).
+[[goal]]
+figure = "die_area_um2"
+min = 84450
+max = 84600
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.39
+max = 1.41
