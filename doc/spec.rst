@@ -558,4 +558,4 @@ RTL freeze
 
 The RTL is frozen at commit 91489ec, the last commit that changes rtl/. The bench covers 99.4% of its lines and of its branches, and the mutant bars are met, in the sign-off run recorded in the runs table (run 15). Later RTL changes need a reason from a report, a review or a failing test.
 
-The frozen netlist synthesizes to 56,262 cells with 11,932 flops and 9,085 um2 of standard cells after the scan swap, beside 30,781 um2 of macros. At 48% starting utilization and 1.4:1 this gives a core of 341.0 x 243.5 um (83,050 um2) and a die of 344.0 x 245.7 um (84,529 um2), as the outline script writes them.
+The frozen netlist synthesizes to 56,262 cells with 11,932 flops and 9,085 um2 of standard cells after the scan swap, beside 30,781 um2 of macros. At 48% starting utilization and 1.4:1 this gives a core of 341.0 x 243.5 um (83,050 um2) and a die of 344.0 x 245.7 um (84,529 um2). The outline is fixed at these figures from the freeze on: the outline script writes core 341.010 x 243.540 um and die 344.034 x 245.700 um whatever a later netlist gives, and the floorplan check fails on any other die.

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import re
 import sys
 
-UTILIZATION = 0.48
-ASPECT = 1.4
+# Frozen at RTL freeze: the 1.4:1 core that 48% utilization gave the frozen netlist.
+CORE_WIDTH = 341.010
+CORE_HEIGHT = 243.540
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 MARGIN_X = 28 * SITE_WIDTH  # 1.512 um, so that the die keeps the core's ratio
@@ -56,9 +56,10 @@ def main():
 
     cells, macros, flops = read_areas(args.report)
     cells += flops * SCAN_GROWTH
-    core_area = (cells + macros) / UTILIZATION
-    height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
-    width = snap(core_area / height, SITE_WIDTH)
+    width = CORE_WIDTH
+    height = CORE_HEIGHT
+    if abs(snap(width, SITE_WIDTH) - width) > 1e-6 or abs(snap(height, ROW_HEIGHT) - height) > 1e-6:
+        sys.exit(f"outline: core {width} x {height} um is off the site grid")
     die_width = width + 2 * MARGIN_X
     die_height = height + 2 * MARGIN_Y
 

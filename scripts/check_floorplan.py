@@ -8,6 +8,7 @@ import sys
 UTILIZATION = (46.0, 50.0)
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
+DIE = (344.034, 245.700)  # frozen at RTL freeze
 SCAN_CHAINS = 19
 SCAN_MAX_LENGTH = 700
 SIGNAL_LAYERS = ("M1", "M7")
@@ -210,6 +211,10 @@ def check_floorplan(design, sizes, classes, report):
     utilization = 100.0 * cell_area / core_area
     report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
                  f"utilization {utilization:.2f}% of the core at the floorplan (limits {UTILIZATION[0]} to {UTILIZATION[1]})")
+
+    die_size = ((die_x1 - die_x0) / units, (die_y1 - die_y0) / units)
+    report.check(all(abs(size - frozen) < 0.001 for size, frozen in zip(die_size, DIE)),
+                 f"die {die_size[0]:.3f} x {die_size[1]:.3f} um (frozen {DIE[0]:.3f} x {DIE[1]:.3f})")
 
     for label, (x0, y0, x1, y1) in (("core", core), ("die", (die_x0, die_y0, die_x1, die_y1))):
         aspect = (x1 - x0) / (y1 - y0)
