@@ -13,7 +13,7 @@ EQUIV_DIR    := $(L2_BUILD)/equivalence
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC  ?= constraints/func.sdc
 
-FLOORPLAN_INPUTS = flow/config.mk flow/outline.py flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.py flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_spread.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_SDC)
 ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl
@@ -199,10 +199,11 @@ $(REPORT_DIR)/place/congestion.rpt: $(call hash,$(DEF_DIR)/3_place.def flow/cong
 	    || { tail -20 $(LOG_DIR)/congestion.log; exit 1; }
 
 # STATIC DROP
-$(REPORT_DIR)/place/ir_VDD.csv: $(call hash,$(DEF_DIR)/3_place.def $(FLOW_SDC) flow/ir.tcl signoff/l2_slice.limits.toml)
+$(REPORT_DIR)/place/ir_VDD.csv: $(call hash,$(DEF_DIR)/3_place.def $(FLOW_SDC) flow/ir.tcl signoff/l2_slice.limits.toml \
+	signoff/l2_slice.toml)
 	@mkdir -p $(REPORT_DIR)/place
 	FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/place PLACED_ODB=$(ORFS_RESULTS)/3_place.odb TIMING_SDC=$(FLOW_SDC) \
-	    LIMITS_TOML=signoff/l2_slice.limits.toml $(call run-layout-script,flow/ir.tcl) > $(LOG_DIR)/ir.log 2>&1 \
+	    LIMITS_TOML=signoff/l2_slice.limits.toml SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) $(call run-layout-script,flow/ir.tcl) > $(LOG_DIR)/ir.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/ir.log; exit 1; }
 	@grep -h "^Net  \|Percentage drop" $(LOG_DIR)/ir.log
 
@@ -240,9 +241,13 @@ ci-flow: place $(REPORT_DIR)/checks/pass $(EQUIV_DIR)/pass
 	    echo "early sign-off skipped: signoff/l2_slice.toml or design.json is missing"; \
 	fi
 	python3 scripts/check_floorplan.py --floorplan $(DEF_DIR)/2_floorplan.def --placed $(DEF_DIR)/3_place.def
+	python3 flow/power_sources.py $(DEF_DIR)/2_floorplan.def | sed 1d > $(L2_BUILD)/floorplan/sources.toml
+	sed -n '/^sources\.V[DS][DS] = \[/,/^\]/p' $(SIGNOFF_CONFIG) | diff - $(L2_BUILD)/floorplan/sources.toml \
+	    || { echo "the bump points in $(SIGNOFF_CONFIG) do not match the M9 straps: run flow/power_sources.py"; exit 1; }
 
 # TESTS
-# The floorplan check must fail on a DEF with a cluster port on the east edge.
+# The floorplan check must fail on a DEF with a cluster port on the east edge, and on one whose supply straps run
+# across the M5 tracks.
 test-floorplan-check:
 	@mkdir -p $(LOG_DIR)
 	@python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_pin_side.def \
@@ -252,4 +257,13 @@ test-floorplan-check:
 	    echo "floorplan check fails on the east cluster port, as it must"; \
 	else \
 	    cat $(LOG_DIR)/floorplan_pin_side.log; echo "floorplan check did not fail as expected (exit $$status)"; exit 1; \
+	fi
+	@python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_wide_stacks.def \
+	    --placed tests/cases/floorplan_wide_stacks.def > $(LOG_DIR)/floorplan_wide_stacks.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "MISS supply grid takes .* of the M5 track length over cells" \
+	    $(LOG_DIR)/floorplan_wide_stacks.log; then \
+	    echo "floorplan check fails on supply straps across the M5 tracks, as it must"; \
+	else \
+	    cat $(LOG_DIR)/floorplan_wide_stacks.log; echo "floorplan check did not fail as expected (exit $$status)"; exit 1; \
 	fi

@@ -35,6 +35,7 @@ export MACRO_ROWS_HALO_Y   = 1
 export MACRO_PLACE_HALO    = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_spread.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 
 # ROUTING LAYERS
@@ -61,10 +62,6 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 export REMOVE_ABC_BUFFERS  = 1
 export HOLD_SLACK_MARGIN   = 15
 export SKIP_REPORT_METRICS = 1
-# The repair after global routing buffered the long buses that run to the corrector and the east band, and the
-# incremental route then overflowed at the log column (total congestion from 1,942 to 20,268). Timing is repaired after
-# the tree and, on the routed database, by the ECO stage.
-export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_repair.tcl
 
 # CLOCK TREE

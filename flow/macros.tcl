@@ -71,12 +71,16 @@ proc place {pattern master x y orientation} {
     }
 }
 
+# Stacked macros keep a gap, so that no pin of one sits at the seam with the other's edge, where the router shorted
+# pins to the neighbour's obstruction.
+set seam [expr {20 * $pin_grid}]
+
 # TAG COLUMN
 # Pins face east, to the tag compare logic.
 set x [expr {$core_left + $request_band}]
 place {^u_tag_pipe\.u_tag_ram_w0\.u_macro$} fakeram7_256x34 $x $bottom_row MY
-place {^u_tag_pipe\.u_tag_ram_w1\.u_macro$} fakeram7_256x34 $x [expr {$bottom_row + $tag_height}] MY
-place {^u_tag_pipe\.u_tag_ram_w2\.u_macro$} fakeram7_256x34 $x $top_row MY
+place {^u_tag_pipe\.u_tag_ram_w1\.u_macro$} fakeram7_256x34 $x [expr {$bottom_row + $tag_height + $seam}] MY
+place {^u_tag_pipe\.u_tag_ram_w2\.u_macro$} fakeram7_256x34 $x [expr {$top_row - $seam}] MY
 place {^u_tag_pipe\.u_tag_ram_w3\.u_macro$} fakeram7_256x34 $x [expr {$top_row + $tag_height}] MY
 
 # DATA HALF 0
@@ -111,8 +115,8 @@ place {^u_data_banks\.u_data_ram_w3_h1\.u_macro$} fakeram7_256x256 $x $top_row R
 set x [expr {$x + $data_width + $channel}]
 set y [expr {floor(($core_top - $log_height) / $pin_grid + 1e-6) * $pin_grid}]
 place {^u_log_queue\.u_log_ram_0\.u_macro$} fakeram7_64x256 $x $y R0
-place {^u_log_queue\.u_log_ram_1\.u_macro$} fakeram7_64x256 $x [expr {$y - $log_height}] R0
-place {^u_log_queue\.u_log_ram_2\.u_macro$} fakeram7_64x256 $x [expr {$y - 2 * $log_height}] R0
+place {^u_log_queue\.u_log_ram_1\.u_macro$} fakeram7_64x256 $x [expr {$y - $log_height - $seam}] R0
+place {^u_log_queue\.u_log_ram_2\.u_macro$} fakeram7_64x256 $x [expr {$y - 2 * ($log_height + $seam)}] R0
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

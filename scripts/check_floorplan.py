@@ -15,6 +15,16 @@ SIGNAL_LAYERS = ("M1", "M7")
 SUPPLY_STRAP_LAYERS = {"M1", "M2", "M8", "M9"}
 VIA_PAD_LENGTH = 2.0  # supply shapes up to this long are pads of a via stack
 
+# Share of each signal layer's track length that the supply grid takes, with the spacing to a wire beside it, in
+# 10 um tiles over standard cells and over macros (Floorplan, Power grid in the specification).
+TRACK_TILE = 10.0
+TRACK_CLEARANCE = {"M3": 0.029, "M4": 0.052, "M5": 0.052, "M6": 0.056, "M7": 0.056}  # spacing plus half a wire
+VERTICAL_LAYERS = {"M3", "M5", "M7"}
+GRID_TRACK_BUDGET = {
+    "cells": {"M3": 5.0, "M4": 5.0, "M5": 5.0, "M6": 5.0, "M7": 5.0},
+    "macros": {"M5": 5.0, "M6": 5.0, "M7": 5.0},
+}
+
 SIDES = [("cl_", "west"), ("mu_", "east"), ("log_", "east")]
 DEFAULT_SIDE = "south"
 
@@ -198,7 +208,7 @@ def check_floorplan(design, sizes, classes, report):
         xs0.append(x)
         ys0.append(y)
         xs1.append(x + count_x * (step_x or site_width * units))
-        ys1.append(y + site_height * units)
+        ys1.append(y + (count_y - 1) * step_y + site_height * units)
     core = (min(xs0), min(ys0), max(xs1), max(ys1))
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
 
@@ -380,6 +390,228 @@ def check_layers(design, config, report):
                  f"supply wires on {', '.join(sorted(straps)) or 'no layer'} (rails M1 and M2, mesh M8 and M9)")
 
 
+def read_lef_vias(paths):
+    vias = {}
+    for path in paths:
+        name = layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "VIA" and len(words) >= 2:
+                    name, layer = words[1], None
+                    vias[name] = []
+                elif name and words[0] == "END" and words[1:2] == [name]:
+                    name = None
+                elif name and words[0] == "LAYER":
+                    layer = words[1]
+                elif name and layer and words[0] == "RECT":
+                    vias[name].append((layer, *(float(value) for value in words[1:5])))
+    return vias
+
+
+def read_grid(path, lef_vias):
+    units = None
+    tracks = {}
+    vias = {}
+    shapes = []
+    section = None
+    for section, words in statements_with_vias(path):
+        if not words:
+            continue
+        if section is None:
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+                vias.update(lef_via_shapes(lef_vias, units))
+            elif words[0] == "TRACKS" and len(words) >= 9:
+                direction, start, count, step, layer = words[1], float(words[2]), int(words[4]), float(words[6]), words[8]
+                tracks.setdefault(layer, {})[direction] = (start, count, step)
+        elif section == "VIAS" and words[0] == "-":
+            vias[words[1]] = via_pads(words)
+        elif section == "SPECIALNETS" and words[0] == "-":
+            layer = width = None
+            index = 2
+            while index < len(words):
+                word = words[index]
+                if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                    layer, width = words[index + 1], float(words[index + 2])
+                    index += 3
+                    continue
+                if word == "(" and layer is not None:
+                    start = point(words, index)
+                    index += 4
+                    if index < len(words) and words[index] == "(":
+                        end = (start[0] if words[index + 1] == "*" else float(words[index + 1]),
+                               start[1] if words[index + 2] == "*" else float(words[index + 2]))
+                        half = width / 2
+                        shapes.append((layer, min(start[0], end[0]) - (half if start[1] == end[1] else half),
+                                       min(start[1], end[1]) - half, max(start[0], end[0]) + half,
+                                       max(start[1], end[1]) + half))
+                        index += 4
+                    elif index < len(words) and words[index] in vias:
+                        for pad_layer, dx0, dy0, dx1, dy1 in vias[words[index]]:
+                            shapes.append((pad_layer, start[0] + dx0, start[1] + dy0, start[0] + dx1, start[1] + dy1))
+                        index += 1
+                    else:
+                        raise Failure(f"{path}: unknown supply via {words[index] if index < len(words) else 'at end'}")
+                    layer = None
+                    continue
+                index += 1
+    if units is None or not tracks:
+        raise Failure(f"{path}: no units or tracks")
+    return units, tracks, shapes
+
+
+def lef_via_shapes(lef_vias, units):
+    return {name: [(layer, x0 * units, y0 * units, x1 * units, y1 * units) for layer, x0, y0, x1, y1 in rects]
+            for name, rects in lef_vias.items()}
+
+
+def via_pads(words):
+    fields = {}
+    index = 2
+    while index < len(words):
+        if words[index] == "+":
+            key = words[index + 1]
+            values = []
+            index += 2
+            while index < len(words) and words[index] != "+":
+                values.append(words[index])
+                index += 1
+            fields.setdefault(key, []).append(values)
+        else:
+            index += 1
+    if "RECT" in fields:
+        return [(values[0], float(values[2]), float(values[3]), float(values[6]), float(values[7]))
+                for values in fields["RECT"]]
+    if "VIARULE" not in fields:
+        raise Failure(f"supply via {words[1]} has neither rectangles nor a via rule")
+    cut_x, cut_y = (float(value) for value in fields["CUTSIZE"][0])
+    bottom, _, top = fields["LAYERS"][0]
+    space_x, space_y = (float(value) for value in fields["CUTSPACING"][0])
+    enclosure = [float(value) for value in fields["ENCLOSURE"][0]]
+    rows, columns = (int(value) for value in fields.get("ROWCOL", [["1", "1"]])[0])
+    offset = [float(value) for value in fields.get("OFFSET", [["0", "0", "0", "0"]])[0]]
+    cut_w = columns * cut_x + (columns - 1) * space_x
+    cut_h = rows * cut_y + (rows - 1) * space_y
+    pads = []
+    for layer, (enc_x, enc_y), (off_x, off_y) in ((bottom, enclosure[0:2], offset[0:2]), (top, enclosure[2:4], offset[2:4])):
+        pads.append((layer, off_x - cut_w / 2 - enc_x, off_y - cut_h / 2 - enc_y, off_x + cut_w / 2 + enc_x,
+                     off_y + cut_h / 2 + enc_y))
+    return pads
+
+
+def statements_with_vias(path):
+    section = None
+    words = []
+    with open(path) as layout:
+        for line in layout:
+            for word in line.split():
+                if section is None and word in ("VIAS", "SPECIALNETS") and not words:
+                    section = word
+                    words = [word]
+                    continue
+                if word == "END" and not words:
+                    words = ["END"]
+                    continue
+                if words == ["END"]:
+                    if word == section:
+                        section = None
+                    words = []
+                    continue
+                if word == ";":
+                    yield section, words
+                    words = []
+                else:
+                    words.append(word)
+
+
+def merged_length(intervals):
+    total = 0.0
+    end = None
+    for low, high in sorted(intervals):
+        if end is None or low > end:
+            total += high - low
+            end = high
+        elif high > end:
+            total += high - end
+            end = high
+    return total
+
+
+def check_grid_tracks(path, lefs, macros, core, report):
+    units, tracks, shapes = read_grid(path, read_lef_vias(lefs))
+    x0, y0, x1, y1 = (value / units for value in core)
+    columns = int((x1 - x0) // TRACK_TILE)
+    rows = int((y1 - y0) // TRACK_TILE)
+    kinds = {}
+    for row in range(rows):
+        for column in range(columns):
+            tile = (x0 + column * TRACK_TILE, y0 + row * TRACK_TILE,
+                    x0 + (column + 1) * TRACK_TILE, y0 + (row + 1) * TRACK_TILE)
+            if any(box[0] <= tile[0] and box[1] <= tile[1] and box[2] >= tile[2] and box[3] >= tile[3]
+                   for box in macros.values()):
+                kinds[row, column] = "macros"
+            elif not any(overlaps(box, tile) for box in macros.values()):
+                kinds[row, column] = "cells"
+    for layer, clearance in TRACK_CLEARANCE.items():
+        vertical = layer in VERTICAL_LAYERS
+        if ("X" if vertical else "Y") not in tracks.get(layer, {}):
+            raise Failure(f"{path}: no tracks across {layer}")
+        start, count, step = tracks[layer]["X" if vertical else "Y"]
+        start, step = start / units, step / units
+        blocked = {}
+        for shape_layer, sx0, sy0, sx1, sy1 in shapes:
+            if shape_layer != layer:
+                continue
+            sx0, sy0, sx1, sy1 = (value / units for value in (sx0, sy0, sx1, sy1))
+            across = (sx0 - clearance, sx1 + clearance) if vertical else (sy0 - clearance, sy1 + clearance)
+            along = (sy0 - clearance, sy1 + clearance) if vertical else (sx0 - clearance, sx1 + clearance)
+            first = max(0, int((across[0] - start) // step))
+            for index in range(first, count):
+                position = start + index * step
+                if position >= across[1]:
+                    break
+                if position <= across[0]:
+                    continue
+                blocked.setdefault(index, []).append(along)
+        origin_along, origin_across = (y0, x0) if vertical else (x0, y0)
+        lengths = {}
+        for index, intervals in blocked.items():
+            position = start + index * step
+            across_tile = int((position - origin_across) // TRACK_TILE)
+            by_tile = {}
+            for low, high in intervals:
+                first_tile = max(0, int((low - origin_along) // TRACK_TILE))
+                last_tile = int((high - origin_along) // TRACK_TILE)
+                for tile in range(first_tile, last_tile + 1):
+                    tile_low = origin_along + tile * TRACK_TILE
+                    clipped = (max(low, tile_low), min(high, tile_low + TRACK_TILE))
+                    if clipped[1] > clipped[0]:
+                        by_tile.setdefault(tile, []).append(clipped)
+            for tile, pieces in by_tile.items():
+                key = (tile, across_tile) if vertical else (across_tile, tile)
+                lengths[key] = lengths.get(key, 0.0) + merged_length(pieces)
+        shares = {"cells": [], "macros": []}
+        for (row, column), kind in kinds.items():
+            tile = (x0 + column * TRACK_TILE, y0 + row * TRACK_TILE)
+            low = tile[0] if vertical else tile[1]
+            total = sum(1 for index in range(count) if low <= start + index * step < low + TRACK_TILE) * TRACK_TILE
+            if total:
+                shares[kind].append(100.0 * lengths.get((row, column), 0.0) / total)
+        for kind, budgets in GRID_TRACK_BUDGET.items():
+            if layer not in budgets:
+                continue
+            values = shares[kind]
+            if not values:
+                report.check(False, f"no 10 um tile over {kind} to measure the grid's share of {layer} tracks")
+                continue
+            mean = sum(values) / len(values)
+            report.check(mean <= budgets[layer], f"supply grid takes {mean:.1f}% of the {layer} track length over "
+                         f"{kind} (budget {budgets[layer]:.0f}%, worst tile {max(values):.1f}%)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF after the power grid")
@@ -399,6 +631,8 @@ def main():
         report = Report()
         floorplan = read_def(args.floorplan)
         core = check_floorplan(floorplan, sizes, classes, report)
+        check_grid_tracks(args.floorplan, lefs, macro_boxes(floorplan, sizes, classes),
+                          tuple(value for value in core), report)
         placed = read_def(args.placed)
         check_macros(placed, sizes, classes, config, core, report)
         check_pins(placed, report)

@@ -88,537 +88,360 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # written by flow/power_sources.py from the M9 straps of the floorplan DEF
 sources.VDD = [
-    ["M9", 32.212, 19.000],
-    ["M9", 32.212, 25.000],
-    ["M9", 32.212, 31.000],
-    ["M9", 26.812, 19.000],
-    ["M9", 26.812, 25.000],
-    ["M9", 26.812, 31.000],
-    ["M9", 21.412, 19.000],
-    ["M9", 21.412, 25.000],
-    ["M9", 21.412, 31.000],
-    ["M9", 80.812, 19.000],
-    ["M9", 80.812, 25.000],
-    ["M9", 80.812, 31.000],
-    ["M9", 75.412, 19.000],
-    ["M9", 75.412, 25.000],
-    ["M9", 75.412, 31.000],
-    ["M9", 70.012, 19.000],
-    ["M9", 70.012, 25.000],
-    ["M9", 70.012, 31.000],
-    ["M9", 129.412, 19.000],
-    ["M9", 129.412, 25.000],
-    ["M9", 129.412, 31.000],
-    ["M9", 124.012, 19.000],
-    ["M9", 124.012, 25.000],
-    ["M9", 124.012, 31.000],
-    ["M9", 118.612, 19.000],
-    ["M9", 118.612, 25.000],
-    ["M9", 118.612, 31.000],
-    ["M9", 178.012, 19.000],
-    ["M9", 178.012, 25.000],
-    ["M9", 178.012, 31.000],
-    ["M9", 172.612, 19.000],
-    ["M9", 172.612, 25.000],
-    ["M9", 172.612, 31.000],
-    ["M9", 167.212, 19.000],
-    ["M9", 167.212, 25.000],
-    ["M9", 167.212, 31.000],
-    ["M9", 232.012, 19.000],
-    ["M9", 232.012, 25.000],
-    ["M9", 232.012, 31.000],
-    ["M9", 226.612, 19.000],
-    ["M9", 226.612, 25.000],
-    ["M9", 226.612, 31.000],
-    ["M9", 221.212, 19.000],
-    ["M9", 221.212, 25.000],
-    ["M9", 221.212, 31.000],
-    ["M9", 280.612, 19.000],
-    ["M9", 280.612, 25.000],
-    ["M9", 280.612, 31.000],
-    ["M9", 275.212, 19.000],
-    ["M9", 275.212, 25.000],
-    ["M9", 275.212, 31.000],
-    ["M9", 269.812, 19.000],
-    ["M9", 269.812, 25.000],
-    ["M9", 269.812, 31.000],
-    ["M9", 329.212, 19.000],
-    ["M9", 329.212, 25.000],
-    ["M9", 329.212, 31.000],
-    ["M9", 323.812, 19.000],
-    ["M9", 323.812, 25.000],
-    ["M9", 323.812, 31.000],
-    ["M9", 318.412, 19.000],
-    ["M9", 318.412, 25.000],
-    ["M9", 318.412, 31.000],
-    ["M9", 32.212, 69.000],
-    ["M9", 32.212, 75.000],
-    ["M9", 32.212, 81.000],
-    ["M9", 26.812, 69.000],
-    ["M9", 26.812, 75.000],
-    ["M9", 26.812, 81.000],
-    ["M9", 21.412, 69.000],
-    ["M9", 21.412, 75.000],
-    ["M9", 21.412, 81.000],
-    ["M9", 80.812, 69.000],
-    ["M9", 80.812, 75.000],
-    ["M9", 80.812, 81.000],
-    ["M9", 75.412, 69.000],
-    ["M9", 75.412, 75.000],
-    ["M9", 75.412, 81.000],
-    ["M9", 70.012, 69.000],
-    ["M9", 70.012, 75.000],
-    ["M9", 70.012, 81.000],
-    ["M9", 129.412, 69.000],
-    ["M9", 129.412, 75.000],
-    ["M9", 129.412, 81.000],
-    ["M9", 124.012, 69.000],
-    ["M9", 124.012, 75.000],
-    ["M9", 124.012, 81.000],
-    ["M9", 118.612, 69.000],
-    ["M9", 118.612, 75.000],
-    ["M9", 118.612, 81.000],
-    ["M9", 178.012, 69.000],
-    ["M9", 178.012, 75.000],
-    ["M9", 178.012, 81.000],
-    ["M9", 172.612, 69.000],
-    ["M9", 172.612, 75.000],
-    ["M9", 172.612, 81.000],
-    ["M9", 167.212, 69.000],
-    ["M9", 167.212, 75.000],
-    ["M9", 167.212, 81.000],
-    ["M9", 232.012, 69.000],
-    ["M9", 232.012, 75.000],
-    ["M9", 232.012, 81.000],
-    ["M9", 226.612, 69.000],
-    ["M9", 226.612, 75.000],
-    ["M9", 226.612, 81.000],
-    ["M9", 221.212, 69.000],
-    ["M9", 221.212, 75.000],
-    ["M9", 221.212, 81.000],
-    ["M9", 280.612, 69.000],
-    ["M9", 280.612, 75.000],
-    ["M9", 280.612, 81.000],
-    ["M9", 275.212, 69.000],
-    ["M9", 275.212, 75.000],
-    ["M9", 275.212, 81.000],
-    ["M9", 269.812, 69.000],
-    ["M9", 269.812, 75.000],
-    ["M9", 269.812, 81.000],
-    ["M9", 329.212, 69.000],
-    ["M9", 329.212, 75.000],
-    ["M9", 329.212, 81.000],
-    ["M9", 323.812, 69.000],
-    ["M9", 323.812, 75.000],
-    ["M9", 323.812, 81.000],
-    ["M9", 318.412, 69.000],
-    ["M9", 318.412, 75.000],
-    ["M9", 318.412, 81.000],
-    ["M9", 32.212, 119.000],
-    ["M9", 32.212, 125.000],
-    ["M9", 32.212, 131.000],
-    ["M9", 26.812, 119.000],
-    ["M9", 26.812, 125.000],
-    ["M9", 26.812, 131.000],
-    ["M9", 21.412, 119.000],
-    ["M9", 21.412, 125.000],
-    ["M9", 21.412, 131.000],
-    ["M9", 80.812, 119.000],
-    ["M9", 80.812, 125.000],
-    ["M9", 80.812, 131.000],
-    ["M9", 75.412, 119.000],
-    ["M9", 75.412, 125.000],
-    ["M9", 75.412, 131.000],
-    ["M9", 70.012, 119.000],
-    ["M9", 70.012, 125.000],
-    ["M9", 70.012, 131.000],
-    ["M9", 129.412, 119.000],
-    ["M9", 129.412, 125.000],
-    ["M9", 129.412, 131.000],
-    ["M9", 124.012, 119.000],
-    ["M9", 124.012, 125.000],
-    ["M9", 124.012, 131.000],
-    ["M9", 118.612, 119.000],
-    ["M9", 118.612, 125.000],
-    ["M9", 118.612, 131.000],
-    ["M9", 178.012, 119.000],
-    ["M9", 178.012, 125.000],
-    ["M9", 178.012, 131.000],
-    ["M9", 172.612, 119.000],
-    ["M9", 172.612, 125.000],
-    ["M9", 172.612, 131.000],
-    ["M9", 167.212, 119.000],
-    ["M9", 167.212, 125.000],
-    ["M9", 167.212, 131.000],
-    ["M9", 232.012, 119.000],
-    ["M9", 232.012, 125.000],
-    ["M9", 232.012, 131.000],
-    ["M9", 226.612, 119.000],
-    ["M9", 226.612, 125.000],
-    ["M9", 226.612, 131.000],
-    ["M9", 221.212, 119.000],
-    ["M9", 221.212, 125.000],
-    ["M9", 221.212, 131.000],
-    ["M9", 280.612, 119.000],
-    ["M9", 280.612, 125.000],
-    ["M9", 280.612, 131.000],
-    ["M9", 275.212, 119.000],
-    ["M9", 275.212, 125.000],
-    ["M9", 275.212, 131.000],
-    ["M9", 269.812, 119.000],
-    ["M9", 269.812, 125.000],
-    ["M9", 269.812, 131.000],
-    ["M9", 329.212, 119.000],
-    ["M9", 329.212, 125.000],
-    ["M9", 329.212, 131.000],
-    ["M9", 323.812, 119.000],
-    ["M9", 323.812, 125.000],
-    ["M9", 323.812, 131.000],
-    ["M9", 318.412, 119.000],
-    ["M9", 318.412, 125.000],
-    ["M9", 318.412, 131.000],
-    ["M9", 32.212, 169.000],
-    ["M9", 32.212, 175.000],
-    ["M9", 32.212, 181.000],
-    ["M9", 26.812, 169.000],
-    ["M9", 26.812, 175.000],
-    ["M9", 26.812, 181.000],
-    ["M9", 21.412, 169.000],
-    ["M9", 21.412, 175.000],
-    ["M9", 21.412, 181.000],
-    ["M9", 80.812, 169.000],
-    ["M9", 80.812, 175.000],
-    ["M9", 80.812, 181.000],
-    ["M9", 75.412, 169.000],
-    ["M9", 75.412, 175.000],
-    ["M9", 75.412, 181.000],
-    ["M9", 70.012, 169.000],
-    ["M9", 70.012, 175.000],
-    ["M9", 70.012, 181.000],
-    ["M9", 129.412, 169.000],
-    ["M9", 129.412, 175.000],
-    ["M9", 129.412, 181.000],
-    ["M9", 124.012, 169.000],
-    ["M9", 124.012, 175.000],
-    ["M9", 124.012, 181.000],
-    ["M9", 118.612, 169.000],
-    ["M9", 118.612, 175.000],
-    ["M9", 118.612, 181.000],
-    ["M9", 178.012, 169.000],
-    ["M9", 178.012, 175.000],
-    ["M9", 178.012, 181.000],
-    ["M9", 172.612, 169.000],
-    ["M9", 172.612, 175.000],
-    ["M9", 172.612, 181.000],
-    ["M9", 167.212, 169.000],
-    ["M9", 167.212, 175.000],
-    ["M9", 167.212, 181.000],
-    ["M9", 232.012, 169.000],
-    ["M9", 232.012, 175.000],
-    ["M9", 232.012, 181.000],
-    ["M9", 226.612, 169.000],
-    ["M9", 226.612, 175.000],
-    ["M9", 226.612, 181.000],
-    ["M9", 221.212, 169.000],
-    ["M9", 221.212, 175.000],
-    ["M9", 221.212, 181.000],
-    ["M9", 280.612, 169.000],
-    ["M9", 280.612, 175.000],
-    ["M9", 280.612, 181.000],
-    ["M9", 275.212, 169.000],
-    ["M9", 275.212, 175.000],
-    ["M9", 275.212, 181.000],
-    ["M9", 269.812, 169.000],
-    ["M9", 269.812, 175.000],
-    ["M9", 269.812, 181.000],
-    ["M9", 329.212, 169.000],
-    ["M9", 329.212, 175.000],
-    ["M9", 329.212, 181.000],
-    ["M9", 323.812, 169.000],
-    ["M9", 323.812, 175.000],
-    ["M9", 323.812, 181.000],
-    ["M9", 318.412, 169.000],
-    ["M9", 318.412, 175.000],
-    ["M9", 318.412, 181.000],
-    ["M9", 32.212, 219.000],
-    ["M9", 32.212, 225.000],
-    ["M9", 32.212, 231.000],
-    ["M9", 26.812, 219.000],
-    ["M9", 26.812, 225.000],
-    ["M9", 26.812, 231.000],
-    ["M9", 21.412, 219.000],
-    ["M9", 21.412, 225.000],
-    ["M9", 21.412, 231.000],
-    ["M9", 80.812, 219.000],
-    ["M9", 80.812, 225.000],
-    ["M9", 80.812, 231.000],
-    ["M9", 75.412, 219.000],
-    ["M9", 75.412, 225.000],
-    ["M9", 75.412, 231.000],
-    ["M9", 70.012, 219.000],
-    ["M9", 70.012, 225.000],
-    ["M9", 70.012, 231.000],
-    ["M9", 129.412, 219.000],
-    ["M9", 129.412, 225.000],
-    ["M9", 129.412, 231.000],
-    ["M9", 124.012, 219.000],
-    ["M9", 124.012, 225.000],
-    ["M9", 124.012, 231.000],
-    ["M9", 118.612, 219.000],
-    ["M9", 118.612, 225.000],
-    ["M9", 118.612, 231.000],
-    ["M9", 178.012, 219.000],
-    ["M9", 178.012, 225.000],
-    ["M9", 178.012, 231.000],
-    ["M9", 172.612, 219.000],
-    ["M9", 172.612, 225.000],
-    ["M9", 172.612, 231.000],
-    ["M9", 167.212, 219.000],
-    ["M9", 167.212, 225.000],
-    ["M9", 167.212, 231.000],
-    ["M9", 232.012, 219.000],
-    ["M9", 232.012, 225.000],
-    ["M9", 232.012, 231.000],
-    ["M9", 226.612, 219.000],
-    ["M9", 226.612, 225.000],
-    ["M9", 226.612, 231.000],
-    ["M9", 221.212, 219.000],
-    ["M9", 221.212, 225.000],
-    ["M9", 221.212, 231.000],
-    ["M9", 280.612, 219.000],
-    ["M9", 280.612, 225.000],
-    ["M9", 280.612, 231.000],
-    ["M9", 275.212, 219.000],
-    ["M9", 275.212, 225.000],
-    ["M9", 275.212, 231.000],
-    ["M9", 269.812, 219.000],
-    ["M9", 269.812, 225.000],
-    ["M9", 269.812, 231.000],
-    ["M9", 329.212, 219.000],
-    ["M9", 329.212, 225.000],
-    ["M9", 329.212, 231.000],
-    ["M9", 323.812, 219.000],
-    ["M9", 323.812, 225.000],
-    ["M9", 323.812, 231.000],
-    ["M9", 318.412, 219.000],
-    ["M9", 318.412, 225.000],
-    ["M9", 318.412, 231.000],
+    ["M9", 31.012, 19.000],
+    ["M9", 31.012, 25.000],
+    ["M9", 31.012, 31.000],
+    ["M9", 23.012, 19.000],
+    ["M9", 23.012, 25.000],
+    ["M9", 23.012, 31.000],
+    ["M9", 79.012, 19.000],
+    ["M9", 79.012, 25.000],
+    ["M9", 79.012, 31.000],
+    ["M9", 71.012, 19.000],
+    ["M9", 71.012, 25.000],
+    ["M9", 71.012, 31.000],
+    ["M9", 127.012, 19.000],
+    ["M9", 127.012, 25.000],
+    ["M9", 127.012, 31.000],
+    ["M9", 119.012, 19.000],
+    ["M9", 119.012, 25.000],
+    ["M9", 119.012, 31.000],
+    ["M9", 175.012, 19.000],
+    ["M9", 175.012, 25.000],
+    ["M9", 175.012, 31.000],
+    ["M9", 167.012, 19.000],
+    ["M9", 167.012, 25.000],
+    ["M9", 167.012, 31.000],
+    ["M9", 231.012, 19.000],
+    ["M9", 231.012, 25.000],
+    ["M9", 231.012, 31.000],
+    ["M9", 223.012, 19.000],
+    ["M9", 223.012, 25.000],
+    ["M9", 223.012, 31.000],
+    ["M9", 279.012, 19.000],
+    ["M9", 279.012, 25.000],
+    ["M9", 279.012, 31.000],
+    ["M9", 271.012, 19.000],
+    ["M9", 271.012, 25.000],
+    ["M9", 271.012, 31.000],
+    ["M9", 327.012, 19.000],
+    ["M9", 327.012, 25.000],
+    ["M9", 327.012, 31.000],
+    ["M9", 319.012, 19.000],
+    ["M9", 319.012, 25.000],
+    ["M9", 319.012, 31.000],
+    ["M9", 31.012, 69.000],
+    ["M9", 31.012, 75.000],
+    ["M9", 31.012, 81.000],
+    ["M9", 23.012, 69.000],
+    ["M9", 23.012, 75.000],
+    ["M9", 23.012, 81.000],
+    ["M9", 79.012, 69.000],
+    ["M9", 79.012, 75.000],
+    ["M9", 79.012, 81.000],
+    ["M9", 71.012, 69.000],
+    ["M9", 71.012, 75.000],
+    ["M9", 71.012, 81.000],
+    ["M9", 127.012, 69.000],
+    ["M9", 127.012, 75.000],
+    ["M9", 127.012, 81.000],
+    ["M9", 119.012, 69.000],
+    ["M9", 119.012, 75.000],
+    ["M9", 119.012, 81.000],
+    ["M9", 175.012, 69.000],
+    ["M9", 175.012, 75.000],
+    ["M9", 175.012, 81.000],
+    ["M9", 167.012, 69.000],
+    ["M9", 167.012, 75.000],
+    ["M9", 167.012, 81.000],
+    ["M9", 231.012, 69.000],
+    ["M9", 231.012, 75.000],
+    ["M9", 231.012, 81.000],
+    ["M9", 223.012, 69.000],
+    ["M9", 223.012, 75.000],
+    ["M9", 223.012, 81.000],
+    ["M9", 279.012, 69.000],
+    ["M9", 279.012, 75.000],
+    ["M9", 279.012, 81.000],
+    ["M9", 271.012, 69.000],
+    ["M9", 271.012, 75.000],
+    ["M9", 271.012, 81.000],
+    ["M9", 327.012, 69.000],
+    ["M9", 327.012, 75.000],
+    ["M9", 327.012, 81.000],
+    ["M9", 319.012, 69.000],
+    ["M9", 319.012, 75.000],
+    ["M9", 319.012, 81.000],
+    ["M9", 31.012, 119.000],
+    ["M9", 31.012, 125.000],
+    ["M9", 31.012, 131.000],
+    ["M9", 23.012, 119.000],
+    ["M9", 23.012, 125.000],
+    ["M9", 23.012, 131.000],
+    ["M9", 79.012, 119.000],
+    ["M9", 79.012, 125.000],
+    ["M9", 79.012, 131.000],
+    ["M9", 71.012, 119.000],
+    ["M9", 71.012, 125.000],
+    ["M9", 71.012, 131.000],
+    ["M9", 127.012, 119.000],
+    ["M9", 127.012, 125.000],
+    ["M9", 127.012, 131.000],
+    ["M9", 119.012, 119.000],
+    ["M9", 119.012, 125.000],
+    ["M9", 119.012, 131.000],
+    ["M9", 175.012, 119.000],
+    ["M9", 175.012, 125.000],
+    ["M9", 175.012, 131.000],
+    ["M9", 167.012, 119.000],
+    ["M9", 167.012, 125.000],
+    ["M9", 167.012, 131.000],
+    ["M9", 231.012, 119.000],
+    ["M9", 231.012, 125.000],
+    ["M9", 231.012, 131.000],
+    ["M9", 223.012, 119.000],
+    ["M9", 223.012, 125.000],
+    ["M9", 223.012, 131.000],
+    ["M9", 279.012, 119.000],
+    ["M9", 279.012, 125.000],
+    ["M9", 279.012, 131.000],
+    ["M9", 271.012, 119.000],
+    ["M9", 271.012, 125.000],
+    ["M9", 271.012, 131.000],
+    ["M9", 327.012, 119.000],
+    ["M9", 327.012, 125.000],
+    ["M9", 327.012, 131.000],
+    ["M9", 319.012, 119.000],
+    ["M9", 319.012, 125.000],
+    ["M9", 319.012, 131.000],
+    ["M9", 31.012, 169.000],
+    ["M9", 31.012, 175.000],
+    ["M9", 31.012, 181.000],
+    ["M9", 23.012, 169.000],
+    ["M9", 23.012, 175.000],
+    ["M9", 23.012, 181.000],
+    ["M9", 79.012, 169.000],
+    ["M9", 79.012, 175.000],
+    ["M9", 79.012, 181.000],
+    ["M9", 71.012, 169.000],
+    ["M9", 71.012, 175.000],
+    ["M9", 71.012, 181.000],
+    ["M9", 127.012, 169.000],
+    ["M9", 127.012, 175.000],
+    ["M9", 127.012, 181.000],
+    ["M9", 119.012, 169.000],
+    ["M9", 119.012, 175.000],
+    ["M9", 119.012, 181.000],
+    ["M9", 175.012, 169.000],
+    ["M9", 175.012, 175.000],
+    ["M9", 175.012, 181.000],
+    ["M9", 167.012, 169.000],
+    ["M9", 167.012, 175.000],
+    ["M9", 167.012, 181.000],
+    ["M9", 231.012, 169.000],
+    ["M9", 231.012, 175.000],
+    ["M9", 231.012, 181.000],
+    ["M9", 223.012, 169.000],
+    ["M9", 223.012, 175.000],
+    ["M9", 223.012, 181.000],
+    ["M9", 279.012, 169.000],
+    ["M9", 279.012, 175.000],
+    ["M9", 279.012, 181.000],
+    ["M9", 271.012, 169.000],
+    ["M9", 271.012, 175.000],
+    ["M9", 271.012, 181.000],
+    ["M9", 327.012, 169.000],
+    ["M9", 327.012, 175.000],
+    ["M9", 327.012, 181.000],
+    ["M9", 319.012, 169.000],
+    ["M9", 319.012, 175.000],
+    ["M9", 319.012, 181.000],
+    ["M9", 31.012, 219.000],
+    ["M9", 31.012, 225.000],
+    ["M9", 31.012, 231.000],
+    ["M9", 23.012, 219.000],
+    ["M9", 23.012, 225.000],
+    ["M9", 23.012, 231.000],
+    ["M9", 79.012, 219.000],
+    ["M9", 79.012, 225.000],
+    ["M9", 79.012, 231.000],
+    ["M9", 71.012, 219.000],
+    ["M9", 71.012, 225.000],
+    ["M9", 71.012, 231.000],
+    ["M9", 127.012, 219.000],
+    ["M9", 127.012, 225.000],
+    ["M9", 127.012, 231.000],
+    ["M9", 119.012, 219.000],
+    ["M9", 119.012, 225.000],
+    ["M9", 119.012, 231.000],
+    ["M9", 175.012, 219.000],
+    ["M9", 175.012, 225.000],
+    ["M9", 175.012, 231.000],
+    ["M9", 167.012, 219.000],
+    ["M9", 167.012, 225.000],
+    ["M9", 167.012, 231.000],
+    ["M9", 231.012, 219.000],
+    ["M9", 231.012, 225.000],
+    ["M9", 231.012, 231.000],
+    ["M9", 223.012, 219.000],
+    ["M9", 223.012, 225.000],
+    ["M9", 223.012, 231.000],
+    ["M9", 279.012, 219.000],
+    ["M9", 279.012, 225.000],
+    ["M9", 279.012, 231.000],
+    ["M9", 271.012, 219.000],
+    ["M9", 271.012, 225.000],
+    ["M9", 271.012, 231.000],
+    ["M9", 327.012, 219.000],
+    ["M9", 327.012, 225.000],
+    ["M9", 327.012, 231.000],
+    ["M9", 319.012, 219.000],
+    ["M9", 319.012, 225.000],
+    ["M9", 319.012, 231.000],
 ]
 sources.VSS = [
-    ["M9", 56.512, 44.000],
-    ["M9", 56.512, 50.000],
-    ["M9", 56.512, 56.000],
-    ["M9", 51.112, 44.000],
-    ["M9", 51.112, 50.000],
-    ["M9", 51.112, 56.000],
-    ["M9", 45.712, 44.000],
-    ["M9", 45.712, 50.000],
-    ["M9", 45.712, 56.000],
-    ["M9", 105.112, 44.000],
-    ["M9", 105.112, 50.000],
-    ["M9", 105.112, 56.000],
-    ["M9", 99.712, 44.000],
-    ["M9", 99.712, 50.000],
-    ["M9", 99.712, 56.000],
-    ["M9", 94.312, 44.000],
-    ["M9", 94.312, 50.000],
-    ["M9", 94.312, 56.000],
-    ["M9", 153.712, 44.000],
-    ["M9", 153.712, 50.000],
-    ["M9", 153.712, 56.000],
-    ["M9", 148.312, 44.000],
-    ["M9", 148.312, 50.000],
-    ["M9", 148.312, 56.000],
-    ["M9", 142.912, 44.000],
-    ["M9", 142.912, 50.000],
-    ["M9", 142.912, 56.000],
-    ["M9", 207.712, 44.000],
-    ["M9", 207.712, 50.000],
-    ["M9", 207.712, 56.000],
-    ["M9", 202.312, 44.000],
-    ["M9", 202.312, 50.000],
-    ["M9", 202.312, 56.000],
-    ["M9", 196.912, 44.000],
-    ["M9", 196.912, 50.000],
-    ["M9", 196.912, 56.000],
-    ["M9", 256.312, 44.000],
-    ["M9", 256.312, 50.000],
-    ["M9", 256.312, 56.000],
-    ["M9", 250.912, 44.000],
-    ["M9", 250.912, 50.000],
-    ["M9", 250.912, 56.000],
-    ["M9", 245.512, 44.000],
-    ["M9", 245.512, 50.000],
-    ["M9", 245.512, 56.000],
-    ["M9", 304.912, 44.000],
-    ["M9", 304.912, 50.000],
-    ["M9", 304.912, 56.000],
-    ["M9", 299.512, 44.000],
-    ["M9", 299.512, 50.000],
-    ["M9", 299.512, 56.000],
-    ["M9", 294.112, 44.000],
-    ["M9", 294.112, 50.000],
-    ["M9", 294.112, 56.000],
-    ["M9", 56.512, 94.000],
-    ["M9", 56.512, 100.000],
-    ["M9", 56.512, 106.000],
-    ["M9", 51.112, 94.000],
-    ["M9", 51.112, 100.000],
-    ["M9", 51.112, 106.000],
-    ["M9", 45.712, 94.000],
-    ["M9", 45.712, 100.000],
-    ["M9", 45.712, 106.000],
-    ["M9", 105.112, 94.000],
-    ["M9", 105.112, 100.000],
-    ["M9", 105.112, 106.000],
-    ["M9", 99.712, 94.000],
-    ["M9", 99.712, 100.000],
-    ["M9", 99.712, 106.000],
-    ["M9", 94.312, 94.000],
-    ["M9", 94.312, 100.000],
-    ["M9", 94.312, 106.000],
-    ["M9", 153.712, 94.000],
-    ["M9", 153.712, 100.000],
-    ["M9", 153.712, 106.000],
-    ["M9", 148.312, 94.000],
-    ["M9", 148.312, 100.000],
-    ["M9", 148.312, 106.000],
-    ["M9", 142.912, 94.000],
-    ["M9", 142.912, 100.000],
-    ["M9", 142.912, 106.000],
-    ["M9", 207.712, 94.000],
-    ["M9", 207.712, 100.000],
-    ["M9", 207.712, 106.000],
-    ["M9", 202.312, 94.000],
-    ["M9", 202.312, 100.000],
-    ["M9", 202.312, 106.000],
-    ["M9", 196.912, 94.000],
-    ["M9", 196.912, 100.000],
-    ["M9", 196.912, 106.000],
-    ["M9", 256.312, 94.000],
-    ["M9", 256.312, 100.000],
-    ["M9", 256.312, 106.000],
-    ["M9", 250.912, 94.000],
-    ["M9", 250.912, 100.000],
-    ["M9", 250.912, 106.000],
-    ["M9", 245.512, 94.000],
-    ["M9", 245.512, 100.000],
-    ["M9", 245.512, 106.000],
-    ["M9", 304.912, 94.000],
-    ["M9", 304.912, 100.000],
-    ["M9", 304.912, 106.000],
-    ["M9", 299.512, 94.000],
-    ["M9", 299.512, 100.000],
-    ["M9", 299.512, 106.000],
-    ["M9", 294.112, 94.000],
-    ["M9", 294.112, 100.000],
-    ["M9", 294.112, 106.000],
-    ["M9", 56.512, 144.000],
-    ["M9", 56.512, 150.000],
-    ["M9", 56.512, 156.000],
-    ["M9", 51.112, 144.000],
-    ["M9", 51.112, 150.000],
-    ["M9", 51.112, 156.000],
-    ["M9", 45.712, 144.000],
-    ["M9", 45.712, 150.000],
-    ["M9", 45.712, 156.000],
-    ["M9", 105.112, 144.000],
-    ["M9", 105.112, 150.000],
-    ["M9", 105.112, 156.000],
-    ["M9", 99.712, 144.000],
-    ["M9", 99.712, 150.000],
-    ["M9", 99.712, 156.000],
-    ["M9", 94.312, 144.000],
-    ["M9", 94.312, 150.000],
-    ["M9", 94.312, 156.000],
-    ["M9", 153.712, 144.000],
-    ["M9", 153.712, 150.000],
-    ["M9", 153.712, 156.000],
-    ["M9", 148.312, 144.000],
-    ["M9", 148.312, 150.000],
-    ["M9", 148.312, 156.000],
-    ["M9", 142.912, 144.000],
-    ["M9", 142.912, 150.000],
-    ["M9", 142.912, 156.000],
-    ["M9", 207.712, 144.000],
-    ["M9", 207.712, 150.000],
-    ["M9", 207.712, 156.000],
-    ["M9", 202.312, 144.000],
-    ["M9", 202.312, 150.000],
-    ["M9", 202.312, 156.000],
-    ["M9", 196.912, 144.000],
-    ["M9", 196.912, 150.000],
-    ["M9", 196.912, 156.000],
-    ["M9", 256.312, 144.000],
-    ["M9", 256.312, 150.000],
-    ["M9", 256.312, 156.000],
-    ["M9", 250.912, 144.000],
-    ["M9", 250.912, 150.000],
-    ["M9", 250.912, 156.000],
-    ["M9", 245.512, 144.000],
-    ["M9", 245.512, 150.000],
-    ["M9", 245.512, 156.000],
-    ["M9", 304.912, 144.000],
-    ["M9", 304.912, 150.000],
-    ["M9", 304.912, 156.000],
-    ["M9", 299.512, 144.000],
-    ["M9", 299.512, 150.000],
-    ["M9", 299.512, 156.000],
-    ["M9", 294.112, 144.000],
-    ["M9", 294.112, 150.000],
-    ["M9", 294.112, 156.000],
-    ["M9", 56.512, 194.000],
-    ["M9", 56.512, 200.000],
-    ["M9", 56.512, 206.000],
-    ["M9", 51.112, 194.000],
-    ["M9", 51.112, 200.000],
-    ["M9", 51.112, 206.000],
-    ["M9", 45.712, 194.000],
-    ["M9", 45.712, 200.000],
-    ["M9", 45.712, 206.000],
-    ["M9", 105.112, 194.000],
-    ["M9", 105.112, 200.000],
-    ["M9", 105.112, 206.000],
-    ["M9", 99.712, 194.000],
-    ["M9", 99.712, 200.000],
-    ["M9", 99.712, 206.000],
-    ["M9", 94.312, 194.000],
-    ["M9", 94.312, 200.000],
-    ["M9", 94.312, 206.000],
-    ["M9", 153.712, 194.000],
-    ["M9", 153.712, 200.000],
-    ["M9", 153.712, 206.000],
-    ["M9", 148.312, 194.000],
-    ["M9", 148.312, 200.000],
-    ["M9", 148.312, 206.000],
-    ["M9", 142.912, 194.000],
-    ["M9", 142.912, 200.000],
-    ["M9", 142.912, 206.000],
-    ["M9", 207.712, 194.000],
-    ["M9", 207.712, 200.000],
-    ["M9", 207.712, 206.000],
-    ["M9", 202.312, 194.000],
-    ["M9", 202.312, 200.000],
-    ["M9", 202.312, 206.000],
-    ["M9", 196.912, 194.000],
-    ["M9", 196.912, 200.000],
-    ["M9", 196.912, 206.000],
-    ["M9", 256.312, 194.000],
-    ["M9", 256.312, 200.000],
-    ["M9", 256.312, 206.000],
-    ["M9", 250.912, 194.000],
-    ["M9", 250.912, 200.000],
-    ["M9", 250.912, 206.000],
-    ["M9", 245.512, 194.000],
-    ["M9", 245.512, 200.000],
-    ["M9", 245.512, 206.000],
-    ["M9", 304.912, 194.000],
-    ["M9", 304.912, 200.000],
-    ["M9", 304.912, 206.000],
-    ["M9", 299.512, 194.000],
-    ["M9", 299.512, 200.000],
-    ["M9", 299.512, 206.000],
-    ["M9", 294.112, 194.000],
-    ["M9", 294.112, 200.000],
-    ["M9", 294.112, 206.000],
+    ["M9", 51.012, 44.000],
+    ["M9", 51.012, 50.000],
+    ["M9", 51.012, 56.000],
+    ["M9", 43.012, 44.000],
+    ["M9", 43.012, 50.000],
+    ["M9", 43.012, 56.000],
+    ["M9", 107.012, 44.000],
+    ["M9", 107.012, 50.000],
+    ["M9", 107.012, 56.000],
+    ["M9", 99.012, 44.000],
+    ["M9", 99.012, 50.000],
+    ["M9", 99.012, 56.000],
+    ["M9", 155.012, 44.000],
+    ["M9", 155.012, 50.000],
+    ["M9", 155.012, 56.000],
+    ["M9", 147.012, 44.000],
+    ["M9", 147.012, 50.000],
+    ["M9", 147.012, 56.000],
+    ["M9", 203.012, 44.000],
+    ["M9", 203.012, 50.000],
+    ["M9", 203.012, 56.000],
+    ["M9", 195.012, 44.000],
+    ["M9", 195.012, 50.000],
+    ["M9", 195.012, 56.000],
+    ["M9", 251.012, 44.000],
+    ["M9", 251.012, 50.000],
+    ["M9", 251.012, 56.000],
+    ["M9", 243.012, 44.000],
+    ["M9", 243.012, 50.000],
+    ["M9", 243.012, 56.000],
+    ["M9", 307.012, 44.000],
+    ["M9", 307.012, 50.000],
+    ["M9", 307.012, 56.000],
+    ["M9", 299.012, 44.000],
+    ["M9", 299.012, 50.000],
+    ["M9", 299.012, 56.000],
+    ["M9", 51.012, 94.000],
+    ["M9", 51.012, 100.000],
+    ["M9", 51.012, 106.000],
+    ["M9", 43.012, 94.000],
+    ["M9", 43.012, 100.000],
+    ["M9", 43.012, 106.000],
+    ["M9", 107.012, 94.000],
+    ["M9", 107.012, 100.000],
+    ["M9", 107.012, 106.000],
+    ["M9", 99.012, 94.000],
+    ["M9", 99.012, 100.000],
+    ["M9", 99.012, 106.000],
+    ["M9", 155.012, 94.000],
+    ["M9", 155.012, 100.000],
+    ["M9", 155.012, 106.000],
+    ["M9", 147.012, 94.000],
+    ["M9", 147.012, 100.000],
+    ["M9", 147.012, 106.000],
+    ["M9", 203.012, 94.000],
+    ["M9", 203.012, 100.000],
+    ["M9", 203.012, 106.000],
+    ["M9", 195.012, 94.000],
+    ["M9", 195.012, 100.000],
+    ["M9", 195.012, 106.000],
+    ["M9", 251.012, 94.000],
+    ["M9", 251.012, 100.000],
+    ["M9", 251.012, 106.000],
+    ["M9", 243.012, 94.000],
+    ["M9", 243.012, 100.000],
+    ["M9", 243.012, 106.000],
+    ["M9", 307.012, 94.000],
+    ["M9", 307.012, 100.000],
+    ["M9", 307.012, 106.000],
+    ["M9", 299.012, 94.000],
+    ["M9", 299.012, 100.000],
+    ["M9", 299.012, 106.000],
+    ["M9", 51.012, 144.000],
+    ["M9", 51.012, 150.000],
+    ["M9", 51.012, 156.000],
+    ["M9", 43.012, 144.000],
+    ["M9", 43.012, 150.000],
+    ["M9", 43.012, 156.000],
+    ["M9", 107.012, 144.000],
+    ["M9", 107.012, 150.000],
+    ["M9", 107.012, 156.000],
+    ["M9", 99.012, 144.000],
+    ["M9", 99.012, 150.000],
+    ["M9", 99.012, 156.000],
+    ["M9", 155.012, 144.000],
+    ["M9", 155.012, 150.000],
+    ["M9", 155.012, 156.000],
+    ["M9", 147.012, 144.000],
+    ["M9", 147.012, 150.000],
+    ["M9", 147.012, 156.000],
+    ["M9", 203.012, 144.000],
+    ["M9", 203.012, 150.000],
+    ["M9", 203.012, 156.000],
+    ["M9", 195.012, 144.000],
+    ["M9", 195.012, 150.000],
+    ["M9", 195.012, 156.000],
+    ["M9", 251.012, 144.000],
+    ["M9", 251.012, 150.000],
+    ["M9", 251.012, 156.000],
+    ["M9", 243.012, 144.000],
+    ["M9", 243.012, 150.000],
+    ["M9", 243.012, 156.000],
+    ["M9", 307.012, 144.000],
+    ["M9", 307.012, 150.000],
+    ["M9", 307.012, 156.000],
+    ["M9", 299.012, 144.000],
+    ["M9", 299.012, 150.000],
+    ["M9", 299.012, 156.000],
+    ["M9", 51.012, 194.000],
+    ["M9", 51.012, 200.000],
+    ["M9", 51.012, 206.000],
+    ["M9", 43.012, 194.000],
+    ["M9", 43.012, 200.000],
+    ["M9", 43.012, 206.000],
+    ["M9", 107.012, 194.000],
+    ["M9", 107.012, 200.000],
+    ["M9", 107.012, 206.000],
+    ["M9", 99.012, 194.000],
+    ["M9", 99.012, 200.000],
+    ["M9", 99.012, 206.000],
+    ["M9", 155.012, 194.000],
+    ["M9", 155.012, 200.000],
+    ["M9", 155.012, 206.000],
+    ["M9", 147.012, 194.000],
+    ["M9", 147.012, 200.000],
+    ["M9", 147.012, 206.000],
+    ["M9", 203.012, 194.000],
+    ["M9", 203.012, 200.000],
+    ["M9", 203.012, 206.000],
+    ["M9", 195.012, 194.000],
+    ["M9", 195.012, 200.000],
+    ["M9", 195.012, 206.000],
+    ["M9", 251.012, 194.000],
+    ["M9", 251.012, 200.000],
+    ["M9", 251.012, 206.000],
+    ["M9", 243.012, 194.000],
+    ["M9", 243.012, 200.000],
+    ["M9", 243.012, 206.000],
+    ["M9", 307.012, 194.000],
+    ["M9", 307.012, 200.000],
+    ["M9", 307.012, 206.000],
+    ["M9", 299.012, 194.000],
+    ["M9", 299.012, 200.000],
+    ["M9", 299.012, 206.000],
 ]

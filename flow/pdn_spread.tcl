@@ -1,0 +1,119 @@
+# M8 SPREADING STRAPS
+# The grid generator takes M8 in the core grid for the next layer that the rails must join, and stops on channels,
+# since M8 runs parallel to the rails. These straps are therefore drawn here, after it. Each lies centred on a rail of
+# its own net, 0.36 um wide, so that it passes clear of the stacks of the other net's rails 0.27 um away, and it is
+# cut where the macro grids lay their own M8 straps. A VDD strap and the VSS strap above it lie 0.81 um apart.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+set m8 [$tech findLayer M8]
+set core [$block getCoreArea]
+
+set strap_width [expr {round(0.36 * $units)}]
+set strap_pitch [expr {round(1.62 * $units)}]
+set rail_pitch [expr {round(0.27 * $units)}]
+set macro_clear_x [expr {round(2.0 * $units)}]
+set macro_clear_y [expr {round(1.0 * $units)}]
+
+# Rails of VSS lie on the core's lower edge and every 0.54 um above it, those of VDD halfway between.
+set first_centre [dict create VDD [expr {[$core yMin] + $rail_pitch}] VSS [expr {[$core yMin] + 4 * $rail_pitch}]]
+
+set vias_by_width {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $macro_clear_x}] [expr {[$box yMin] - $macro_clear_y}] \
+            [expr {[$box xMax] + $macro_clear_x}] [expr {[$box yMax] + $macro_clear_y}]]
+    }
+}
+
+# CROSSING VIA
+# Cuts of 40 nm at a pitch of 114 nm, as the grid generator lays them between M8 and M9, across the full overlap.
+proc crossing_via {block tech m9_width strap_width} {
+    set cut 40
+    set pitch 114
+    set params [odb::dbViaParams]
+    $params setBottomLayer [$tech findLayer M8]
+    $params setCutLayer [$tech findLayer V8]
+    $params setTopLayer [$tech findLayer M9]
+    $params setXCutSize $cut
+    $params setYCutSize $cut
+    $params setXCutSpacing [expr {$pitch - $cut}]
+    $params setYCutSpacing [expr {$pitch - $cut}]
+    $params setNumCutCols [expr {($m9_width - $cut) / $pitch + 1}]
+    $params setNumCutRows [expr {($strap_width - $cut) / $pitch + 1}]
+    set via [odb::dbVia_create $block spread_via_${m9_width}_${strap_width}]
+    $via setViaGenerateRule [$tech findViaGenerateRule M9_M8]
+    $via setViaParams $params
+    return $via
+}
+
+proc free_spans {low high y_low y_high boxes} {
+    set spans [list [list $low $high]]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$y_high <= $y0 || $y_low >= $y1} {
+            continue
+        }
+        set next {}
+        foreach span $spans {
+            lassign $span a b
+            if {$b <= $x0 || $a >= $x1} {
+                lappend next $span
+                continue
+            }
+            if {$a < $x0} {
+                lappend next [list $a $x0]
+            }
+            if {$b > $x1} {
+                lappend next [list $x1 $b]
+            }
+        }
+        set spans $next
+    }
+    return $spans
+}
+
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set m9_straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend m9_straps [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set m9_straps [lsort -unique -index 0 -integer $m9_straps]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set straps 0
+    set vias 0
+    for {set y [dict get $first_centre $net_name]} {$y + $strap_width / 2 <= [$core yMax]} {incr y $strap_pitch} {
+        set y_low [expr {$y - $strap_width / 2}]
+        set y_high [expr {$y_low + $strap_width}]
+        foreach span [free_spans [$core xMin] [$core xMax] $y_low $y_high $macro_boxes] {
+            lassign $span x_low x_high
+            set crossings {}
+            foreach strap $m9_straps {
+                lassign $strap m9_low m9_high
+                if {$m9_low >= $x_low && $m9_high <= $x_high} {
+                    lappend crossings [expr {($m9_low + $m9_high) / 2}] [expr {$m9_high - $m9_low}]
+                }
+            }
+            if {[llength $crossings] < 4} {
+                continue
+            }
+            odb::dbSBox_create $swire $m8 $x_low $y_low $x_high $y_high STRIPE
+            incr straps
+            foreach {x m9_width} $crossings {
+                if {![dict exists $vias_by_width $m9_width]} {
+                    dict set vias_by_width $m9_width [crossing_via $block $tech $m9_width $strap_width]
+                }
+                odb::dbSBox_create $swire [dict get $vias_by_width $m9_width] $x $y STRIPE
+                incr vias
+            }
+        }
+    }
+    puts "pdn_spread: $net_name $straps M8 straps, $vias vias to M9"
+}
