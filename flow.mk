@@ -165,22 +165,102 @@ $(FINAL_DIR)/l2_slice.def: $(call hash,$(DEF_DIR)/6_final.def $(ECO_INPUTS))
 	@cat $(REPORT_DIR)/eco/summary.txt
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own, from the SDC without its driving cells.
-HANDOFF_CORNERS = slow typical fast
-HANDOFF_INPUTS  = flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
-$(HANDOFF_DIR)/manifest.txt: $(call hash,$(FINAL_DIR)/l2_slice.def $(HANDOFF_INPUTS))
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	grep -v "^set_driving_cell" constraints/func.sdc > $(HANDOFF_DIR)/view.sdc
+# The views of the final database for chip integration, built in sessions of one corner each, read back and listed
+# with their checksums in the manifest. FINAL_ODB and FINAL_GDS can name another layout, and HANDOFF_SPEF_DIR a folder
+# with SS.spef, TT.spef and FF.spef to take in place of our own extraction, which refuses a layout with router shorts.
+FINAL_ODB        ?= $(FINAL_DIR)/l2_slice.odb
+FINAL_GDS        ?= $(FINAL_ODB:.odb=.gds)
+HANDOFF_SPEF_DIR ?=
+HANDOFF_CORNERS  := slow typical fast
+HANDOFF_MODES    := func shift
+HANDOFF_INPUTS   := flow/handoff.tcl flow/libraries.tcl scripts/port_delays.py constraints/func.sdc constraints/shift.sdc
+
+HANDOFF_SPEFS    := $(if $(HANDOFF_SPEF_DIR),$(addprefix $(HANDOFF_SPEF_DIR)/,SS.spef TT.spef FF.spef))
+HANDOFF_SOURCES  := $(L2_BUILD)/handoff_sources.txt
+
+$(FINAL_DIR)/l2_slice.odb $(FINAL_DIR)/l2_slice.gds: $(FINAL_DIR)/l2_slice.def ;
+$(call hash,$(FINAL_ODB)): $(FINAL_ODB)
+$(call hash,$(FINAL_GDS)): $(FINAL_GDS)
+
+# The named sources are a stamp of their own, so that naming others builds the views again.
+$(HANDOFF_SOURCES): FORCE
+	@mkdir -p $(@D)
+	@echo "$(FINAL_ODB) $(FINAL_GDS) $(HANDOFF_SPEF_DIR)" | cmp -s - $@ || echo "$(FINAL_ODB) $(FINAL_GDS) $(HANDOFF_SPEF_DIR)" > $@
+
+# $(call handoff-session,step,corner,mode)
+handoff-session = FLOW_HOME=$(FLOW_HOME) FINAL_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) \
+	$(call run-layout-script,flow/handoff.tcl) > $(LOG_DIR)/handoff_$(1)_$(2)$(if $(3),_$(3)).log 2>&1 \
+	|| { tail -20 $(LOG_DIR)/handoff_$(1)_$(2)$(if $(3),_$(3)).log; exit 1; }
+
+# The GDS must hold one top cell, the slice. The macros' cells are empty, since the kit has no layout of them.
+GDS_CHECK = import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty()); \
+	print("GDS top cell", top.name, top.dbbox(), "with empty cells", " ".join(empty)); sys.exit(top.name != "l2_slice")
+
+HANDOFF_NOTES = \
+	"l2_slice.gds|the flow's merged GDS; the kit ships no layout of the fakeram macros, which stay abstract (empty cells)" \
+	"l2_slice.lef|abstract of the database: outline, pins, supply pins, obstructions" \
+	"l2_slice.v|netlist of the database, with scan" \
+	"l2_slice_SS.lib|timing model, slow role (aged); the macros' arcs rest on typical-only views and are estimates" \
+	"l2_slice_TT.lib|timing model, typical role; the macros' arcs rest on typical-only views and are estimates" \
+	"l2_slice_FF.lib|timing model, fast role; the macros' arcs rest on typical-only views and are estimates" \
+	"l2_slice_SS.spef|parasitics, slow corner" \
+	"l2_slice_TT.spef|parasitics, typical corner" \
+	"l2_slice_FF.spef|parasitics, fast corner" \
+	"l2_slice_func.sdc|constraints of the functional mode, port delays as numbers for each corner role" \
+	"l2_slice_shift.sdc|constraints of scan shift, port delays as numbers for each corner role"
+
+# Threads are pinned to 4 here alone, since the stages before it take the flow's count.
+$(HANDOFF_DIR)/manifest.txt: private FLOW_THREADS = 4
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SOURCES) $(call hash,$(FINAL_ODB) $(FINAL_GDS) $(HANDOFF_SPEFS) $(HANDOFF_INPUTS))
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work/ports $(LOG_DIR)
 	@for corner in $(HANDOFF_CORNERS); do \
-	    FLOW_HOME=$(FLOW_HOME) FINAL_ODB=$(FINAL_DIR)/l2_slice.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
-	        VIEW_SDC=$(HANDOFF_DIR)/view.sdc $(call run-layout-script,flow/handoff.tcl) \
-	        > $(LOG_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
+	    echo "parasitics $$corner"; \
+	    $(call handoff-session,parasitics,$${corner},); \
+	    for mode in $(HANDOFF_MODES); do \
+	        echo "port delays $$mode $$corner"; \
+	        $(call handoff-session,ports,$${corner},$${mode}); \
+	    done; \
 	done
-	cp $(FINAL_DIR)/l2_slice.gds $(FINAL_DIR)/l2_slice.v $(HANDOFF_DIR)/
-	cp constraints/func.sdc $(HANDOFF_DIR)/l2_slice_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/l2_slice_shift.sdc
-	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
-	@cat $(HANDOFF_DIR)/manifest.txt
+	for mode in $(HANDOFF_MODES); do \
+	    python3 scripts/port_delays.py --sdc constraints/$$mode.sdc \
+	        --source "$(FINAL_ODB), sha256 $$(cut -d" " -f1 $(call hash,$(FINAL_ODB)))" \
+	        $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_DIR)/work/ports/$${mode}_$(corner).txt) \
+	        --out $(HANDOFF_DIR)/l2_slice_$$mode.sdc || exit 1; \
+	done
+	grep -v "^set_driving_cell" $(HANDOFF_DIR)/l2_slice_func.sdc > $(HANDOFF_DIR)/work/view.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "views $$corner"; \
+	    $(call handoff-session,views,$${corner},); \
+	done
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "read back $$corner"; \
+	    $(call handoff-session,model,$${corner},); \
+	    for mode in $(HANDOFF_MODES); do \
+	        $(call handoff-session,netlist,$${corner},$${mode}); \
+	    done; \
+	done
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/l2_slice.gds
+	python3 -c '$(GDS_CHECK)' $(HANDOFF_DIR)/l2_slice.gds
+	@cat $(HANDOFF_DIR)/work/sdc_*.txt $(HANDOFF_DIR)/work/model_*.txt
+	@commit=$$(git rev-parse HEAD); git diff --quiet HEAD -- || commit="$$commit, with uncommitted changes"; \
+	{ \
+	    echo "database    $(FINAL_ODB)"; \
+	    echo "sha256      $$(cut -d' ' -f1 $(call hash,$(FINAL_ODB)))"; \
+	    echo "GDS         $(FINAL_GDS)"; \
+	    echo "sha256      $$(cut -d' ' -f1 $(call hash,$(FINAL_GDS)))"; \
+	    echo "commit      $$commit"; \
+	    echo "parasitics  $(if $(HANDOFF_SPEF_DIR),taken from $(HANDOFF_SPEF_DIR),extracted on the database with the platform's rules)"; \
+	    echo; \
+	    for entry in $(HANDOFF_NOTES); do \
+	        view=$${entry%%|*}; \
+	        test -s $(HANDOFF_DIR)/$$view || { echo "no view $$view" >&2; exit 1; }; \
+	        printf "%-19s %s  %s\n" $$view $$(sha256sum $(HANDOFF_DIR)/$$view | cut -d' ' -f1) "$${entry#*|}"; \
+	    done; \
+	} > $(HANDOFF_DIR)/manifest.tmp
+	mv $(HANDOFF_DIR)/manifest.tmp $@
+	@cat $@
 
 # PLACED TIMING
 # The slow corner with the committed constraints, whose derates and uncertainty it takes in full.

@@ -1,36 +1,266 @@
-# ONE CORNER
-# With several corners loaded, every view gets the slow corner's clock-to-output, so each session loads one.
+# SESSION
+# One corner and one step a session. With several corners loaded, every view gets the slow corner's clock-to-output.
+source flow/libraries.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
-set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
+set work $out/work
+set step $::env(HANDOFF_STEP)
+set corner $::env(HANDOFF_CORNER)
 set tag [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {RVT LVT SLVT} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*]] {
-        read_liberty $lib
-    }
-}
-foreach macro {fakeram7_256x34 fakeram7_256x256 fakeram_256x64 fakeram7_64x256} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-read_db $::env(FINAL_ODB)
-
-# CONSTRAINTS
-# The corner's role picks the grade's derates, so the slow view is the aged one. The SDC has no driving cells, since
-# the view would otherwise count the clock port's driver into every arc.
+set spef $out/l2_slice_$tag.spef
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/l2_slice_$corner.spef
+# Ports whose model arcs are compared with the flat timing
+set sample_inputs {cl_req_valid mu_fill_valid log_wready ring_in_valid}
+set sample_outputs {cl_req_ready mu_miss_valid log_awvalid ring_out_valid}
 
-# VIEWS
-write_timing_model -library_name l2_slice_$corner $out/l2_slice_$corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/l2_slice.lef
+# Worst slack of the paths from inputs or to outputs. No timed path is an error.
+proc worst_slack {ports direction side} {
+    set option [dict get {input -from output -to} $direction]
+    set slacks [lmap end [find_timing_paths $option $ports -path_delay $side] { get_property $end slack }]
+    if {![llength $slacks]} {
+        error "no timed $side path [dict get {input from output to} $direction] [llength $ports] ports"
+    }
+    return [tcl::mathfunc::min {*}$slacks]
 }
-report_worst_slack -max
-report_worst_slack -min
+
+# Reads the lines "delay PORT DIRECTION CLOCK SIDE PS" and "slack DIRECTION SIDE PS" of a ports file.
+proc read_port_file {path} {
+    set file [open $path]
+    set found {}
+    foreach line [split [string trim [read $file]] \n] {
+        switch [lindex $line 0] {
+            delay { dict set found delay [lindex $line 1] [lindex $line 4] [lrange $line 2 end] }
+            slack { dict set found slack [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+            default { error "$path: unread line '$line'" }
+        }
+    }
+    close $file
+    return $found
+}
+
+switch $step {
+    parasitics {
+        # EXTRACTION
+        # A given SPEF stands in for our own extraction, which refuses a layout with router shorts. The platform's
+        # rules hold one model, so the three corners get the same parasitics.
+        if {$::env(HANDOFF_SPEF_DIR) ne ""} {
+            file copy $::env(HANDOFF_SPEF_DIR)/$tag.spef $spef
+        } else {
+            read_db $::env(FINAL_ODB)
+            define_process_corner -ext_model_index 0 X
+            extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+            write_spef $spef
+        }
+    }
+
+    ports {
+        # LAYOUT
+        read_corner_libraries $tag
+        read_db $::env(FINAL_ODB)
+        read_spef $spef
+        set mode $::env(HANDOFF_MODE)
+        read_sdc constraints/$mode.sdc
+        set_propagated_clock [all_clocks]
+
+        # PORT DELAYS
+        # The SDC counts each port delay from a reference register near the mean clock arrival. As plain numbers
+        # against the ideal edge, a late input delay takes that register's late arrival and an early one its early
+        # arrival, and an output delay the opposite, as the timer does with the reference.
+        write_sdc $work/ports/${mode}_$corner.written.sdc
+        set file [open $work/ports/${mode}_$corner.written.sdc]
+        set written [string map [list "\\\n" ""] [read $file]]
+        close $file
+        set lines {}
+        foreach line [split $written \n] {
+            if {![regexp {^set_(input|output)_delay } $line]} continue
+            set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) (?:-add_delay )?(?:-reference_pin \[get_pins \{([^\}]+)\}\] )?\[get_ports \{([^\}]+)\}\]$}
+            if {![regexp $pattern $line -> direction delay clock side reference port]} {
+                error "unread port delay: $line"
+            }
+            set early 0.0
+            set late 0.0
+            if {$reference ne ""} {
+                set early [get_property [get_pins $reference] arrival_min_rise]
+                set late [get_property [get_pins $reference] arrival_max_rise]
+            }
+            set shift [dict get [list input,max $late input,min $early output,max [expr {-$early}] \
+                output,min [expr {-$late}]] $direction,$side]
+            set plain [expr {$delay + $shift}]
+
+            # An input's own arrival must be the same number.
+            if {$direction eq "input"} {
+                set arrival [get_property [get_ports $port] arrival_${side}_rise]
+                if {abs($arrival - $plain) > 0.01} {
+                    error "$port: arrival $arrival ps against $plain ps from its delay and reference"
+                }
+            }
+            lappend lines [format "delay %s %s %s %s %.3f" $port $direction $clock $side $plain]
+        }
+        if {![llength $lines]} {
+            error "constraints/$mode.sdc gave no port delay"
+        }
+        foreach {direction side} {input max input min output max output min} {
+            set ports [expr {$direction eq "input" ? [all_inputs -no_clocks] : [all_outputs]}]
+            lappend lines [format "slack %s %s %.3f" $direction $side [worst_slack $ports $direction $side]]
+        }
+        set file [open $work/ports/${mode}_$corner.txt w]
+        puts $file [join $lines \n]
+        close $file
+    }
+
+    views {
+        # LAYOUT
+        read_corner_libraries $tag
+        read_db $::env(FINAL_ODB)
+        read_spef $spef
+        read_sdc $work/view.sdc
+        set_propagated_clock [all_clocks]
+
+        # FLAT FIGURES
+        set file [open $work/flat_$corner.txt w]
+        foreach direction {input output} ports [list $sample_inputs $sample_outputs] {
+            foreach port $ports {
+                puts $file [format "%s %s %.3f %.3f" $port $direction [worst_slack [get_ports $port] $direction max] \
+                    [worst_slack [get_ports $port] $direction min]]
+            }
+        }
+        close $file
+
+        # TIMING MODEL
+        # The library comment says what the macros' arcs rest on, since the model itself can't show it.
+        set lib $out/l2_slice_$tag.lib
+        write_timing_model -library_name l2_slice_$tag $lib
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        set note "l2_slice at $tag, role $corner, from [file tail $spef]. Arcs through the 19 fakeram macros rest on\
+            their typical-only views (0.7 V, 25 C, derated 10%) at every corner and are estimates."
+        if {[string first {comment : "";} $text] < 0} {
+            error "$lib has no empty library comment to fill"
+        }
+        set file [open $lib w]
+        puts -nonewline $file [string map [list {comment : "";} "comment : \"$note\";"] $text]
+        close $file
+
+        # ABSTRACT AND NETLIST
+        if {$tag eq "SS"} {
+            write_abstract_lef -bloat_occupied_layers $out/l2_slice.lef
+            write_verilog $out/l2_slice.v
+        }
+    }
+
+    netlist {
+        # NETLIST, PARASITICS AND CONSTRAINTS
+        # Read back as chip integration reads them, and timed against the committed SDC's own figures.
+        read_corner_libraries $tag
+        read_lef $platform/lef/asap7_tech_1x_201209.lef
+        foreach vt {R L SL} {
+            read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+        }
+        foreach macro $::corner_library_macros {
+            read_lef $platform/lef/$macro.lef
+        }
+        read_verilog $out/l2_slice.v
+        link_design l2_slice
+        set chains [llength [get_ports scan_in*]]
+        if {$chains != 19} {
+            error "the netlist has $chains scan inputs, not 19"
+        }
+        read_spef $spef
+        set mode $::env(HANDOFF_MODE)
+        read_sdc $out/l2_slice_$mode.sdc
+
+        # PORT SLACK
+        # The plain delays give up the clock reconvergence credit between the reference register and the rest, so
+        # they may only be more pessimistic than the committed SDC.
+        set committed [dict get [read_port_file $work/ports/${mode}_$corner.txt] slack]
+        set file [open $work/sdc_${mode}_$corner.txt w]
+        foreach {direction side} {input max input min output max output min} {
+            set ports [expr {$direction eq "input" ? [all_inputs -no_clocks] : [all_outputs]}]
+            set plain [worst_slack $ports $direction $side]
+            set before [dict get $committed $direction $side]
+            puts $file [format "%s %s %s %s: %.1f ps with the plain delays, %.1f ps with the committed SDC" $mode $tag \
+                $direction $side $plain $before]
+            if {$plain > $before + 0.01} {
+                error "$mode $tag $direction $side: the plain delays give $plain ps, more than the committed $before ps"
+            }
+        }
+        close $file
+    }
+
+    model {
+        # ABSTRACT AND MODEL
+        # The slice's model stands in a top of its own, with the sample ports wired out and the same port delays and
+        # loads as the flat session, so that their slacks compare.
+        read_lef $platform/lef/asap7_tech_1x_201209.lef
+        read_lef $out/l2_slice.lef
+        read_liberty $out/l2_slice_$tag.lib
+        set ports [concat clk ring_clk $sample_inputs $sample_outputs]
+        set file [open $work/model_top_$corner.v w]
+        puts $file "module model_top ([join $ports {, }]);"
+        foreach port [concat clk ring_clk $sample_inputs] {
+            puts $file "  input $port;"
+        }
+        foreach port $sample_outputs {
+            puts $file "  output $port;"
+        }
+        puts $file "  l2_slice u_slice ([join [lmap port $ports { format .%s(%s) $port $port }] {, }]);"
+        puts $file "endmodule"
+        close $file
+        read_verilog $work/model_top_$corner.v
+        link_design model_top
+
+        # CONSTRAINTS
+        create_clock -name clk -period 1250 [get_ports clk]
+        create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+        set_clock_uncertainty -setup 40 [all_clocks]
+        set_clock_uncertainty -hold 8 [all_clocks]
+        set_load 5 [all_outputs]
+
+        # Propagate the clocks: with an ideal clock the timer takes the model's clock tree latency off the clock pin,
+        # and every port slack moves by the slice's latency.
+        set_propagated_clock [all_clocks]
+        set delays [dict get [read_port_file $work/ports/func_$corner.txt] delay]
+        foreach port [concat $sample_inputs $sample_outputs] {
+            foreach side {max min} {
+                lassign [dict get $delays $port $side] direction clock - value
+                set_${direction}_delay -clock $clock -$side $value [get_ports $port]
+            }
+        }
+
+        # MODEL AGAINST FLAT
+        # Once as written, then with the corner role's derates on the slice's cell delays, as the chip applies them.
+        # Those leave the model's setup and hold checks alone, which hold the derates already.
+        set file [open $work/flat_$corner.txt]
+        set flat [split [string trim [read $file]] \n]
+        close $file
+        set derates [dict create slow [list [expr {1.05 * 1.06}] 0.95] typical {1.05 0.95} fast {1.05 0.95}]
+        foreach pass {written derated} {
+            if {$pass eq "derated"} {
+                set_timing_derate -cell_delay -late [lindex [dict get $derates $corner] 0] [get_cells u_slice]
+                set_timing_derate -cell_delay -early [lindex [dict get $derates $corner] 1] [get_cells u_slice]
+            }
+            foreach line $flat {
+                lassign $line port direction
+                dict set model $port $pass max [worst_slack [get_ports $port] $direction max]
+                dict set model $port $pass min [worst_slack [get_ports $port] $direction min]
+            }
+        }
+        set file [open $work/model_$corner.txt w]
+        puts $file [format "%-6s %-15s %-6s  %27s  %27s" $tag port "" "setup: flat, model, derated" \
+            "hold: flat, model, derated"]
+        foreach line $flat {
+            lassign $line port direction flat_setup flat_hold
+            puts $file [format "%-6s %-15s %-6s  %9.1f %8.1f %8.1f  %9.1f %8.1f %8.1f" $tag $port $direction \
+                $flat_setup [dict get $model $port written max] [dict get $model $port derated max] \
+                $flat_hold [dict get $model $port written min] [dict get $model $port derated min]]
+        }
+        close $file
+    }
+
+    default {
+        error "hand-off step $step is none of parasitics, ports, views, netlist and model"
+    }
+}
