@@ -194,9 +194,11 @@ handoff-session = FLOW_HOME=$(FLOW_HOME) FINAL_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HA
 	|| { tail -20 $(LOG_DIR)/handoff_$(1)_$(2)$(if $(3),_$(3)).log; exit 1; }
 
 # The GDS must hold one top cell, the slice. The macros' cells are empty, since the kit has no layout of them.
-GDS_CHECK = import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+GDS_CHECK = import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	tops = [cell.name for cell in layout.top_cells()]; \
 	empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty()); \
-	print("GDS top cell", top.name, top.dbbox(), "with empty cells", " ".join(empty)); sys.exit(top.name != "l2_slice")
+	print("GDS top cells:", " ".join(tops[:5]), "of", len(tops), "| empty cells:", " ".join(empty[:8])); \
+	sys.exit(tops != ["l2_slice"])
 
 HANDOFF_NOTES = \
 	"l2_slice.gds|the flow's merged GDS; the kit ships no layout of the fakeram macros, which stay abstract (empty cells)" \
@@ -261,6 +263,39 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SOURCES) $(call hash,$(FINAL_ODB) $(FINAL
 	} > $(HANDOFF_DIR)/manifest.tmp
 	mv $(HANDOFF_DIR)/manifest.tmp $@
 	@cat $@
+
+# TESTS OF THE HAND-OFF CHECKS
+# Each check of the hand-off must fail on a bad input. The read-back cases time the views of the last hand-off run,
+# linked or copied into a folder of their own so that its reports stay as they are. The GDS case is the kit's own
+# cell library, which has a top cell for every cell.
+HANDOFF_TEST := $(L2_BUILD)/handoff_test
+
+# $(call handoff-expect-failure,name,command,symptom)
+define handoff-expect-failure
+	@( $(2) ) > $(HANDOFF_TEST)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "$(3)" $(HANDOFF_TEST)/$(1).log; then \
+	    echo "$(1): fails with '$(3)', as it must"; \
+	else \
+	    tail -5 $(HANDOFF_TEST)/$(1).log; echo "FAIL $(1) did not fail with '$(3)' (exit $$status)"; exit 1; \
+	fi
+endef
+
+.PHONY: test-handoff
+test-handoff: private FLOW_THREADS = 4
+test-handoff:
+	@test -f $(HANDOFF_DIR)/manifest.txt || { echo "FAIL no hand-off views in $(HANDOFF_DIR): make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/work/ports
+	@cd $(HANDOFF_TEST) && ln -s $(abspath $(HANDOFF_DIR))/l2_slice.v $(abspath $(HANDOFF_DIR))/l2_slice_SS.spef .
+	@cp $(HANDOFF_DIR)/work/ports/func_slow.txt $(HANDOFF_TEST)/work/ports/
+	$(call handoff-expect-failure,port_section,python3 scripts/port_delays.py --sdc tests/cases/handoff_port_section.sdc \
+	    --corner slow tests/cases/handoff_delays.txt --source test --out $(HANDOFF_TEST)/port_section.sdc,stands among the port delays)
+	$(call handoff-expect-failure,two_clocks,$(call handoff-session-test,ports,tests/cases/handoff_two_clocks.sdc),arrival .* from its delay)
+	$(call handoff-expect-failure,optimistic,$(call handoff-session-test,netlist,tests/cases/handoff_optimistic.sdc),more than the committed)
+	$(call handoff-expect-failure,gds_top,python3 -c '$(GDS_CHECK)' $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds,GDS top cells)
+
+# $(call handoff-session-test,step,sdc): one slow functional session on the database of the last hand-off run
+handoff-session-test = FLOW_HOME=$(FLOW_HOME) FINAL_ODB=$$(cut -d" " -f1 $(HANDOFF_SOURCES)) HANDOFF_DIR=$(HANDOFF_TEST) HANDOFF_STEP=$(1) \
+	HANDOFF_CORNER=slow HANDOFF_MODE=func HANDOFF_SDC=$(2) $(call run-layout-script,flow/handoff.tcl)
 
 # PLACED TIMING
 # The slow corner with the committed constraints, whose derates and uncertainty it takes in full.

@@ -11,6 +11,9 @@ set spef $out/l2_slice_$tag.spef
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
 
+# HANDOFF_SDC names a bad SDC in place of a step's own, for the tests.
+set test_sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : ""}]
+
 # Ports whose model arcs are compared with the flat timing
 set sample_inputs {cl_req_valid mu_fill_valid log_wready ring_in_valid}
 set sample_outputs {cl_req_ready mu_miss_valid log_awvalid ring_out_valid}
@@ -61,7 +64,7 @@ switch $step {
         read_db $::env(FINAL_ODB)
         read_spef $spef
         set mode $::env(HANDOFF_MODE)
-        read_sdc constraints/$mode.sdc
+        read_sdc [expr {$test_sdc ne "" ? $test_sdc : "constraints/$mode.sdc"}]
         set_propagated_clock [all_clocks]
 
         # PORT DELAYS
@@ -170,7 +173,7 @@ switch $step {
         }
         read_spef $spef
         set mode $::env(HANDOFF_MODE)
-        read_sdc $out/l2_slice_$mode.sdc
+        read_sdc [expr {$test_sdc ne "" ? $test_sdc : "$out/l2_slice_$mode.sdc"}]
 
         # PORT SLACK
         # The plain delays give up the clock reconvergence credit between the reference register and the rest, so
