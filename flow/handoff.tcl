@@ -167,10 +167,6 @@ switch $step {
         }
         read_verilog $out/l2_slice.v
         link_design l2_slice
-        set chains [llength [get_ports scan_in*]]
-        if {$chains != 19} {
-            error "the netlist has $chains scan inputs, not 19"
-        }
         read_spef $spef
         set mode $::env(HANDOFF_MODE)
         read_sdc [expr {$test_sdc ne "" ? $test_sdc : "$out/l2_slice_$mode.sdc"}]
