@@ -1,7 +1,7 @@
 Integration notes for l2_slice
 ==============================
 
-``l2_slice`` is one of the four slices of the cluster's 256 KB shared L2, delivered as a flat hard block of about 50,000 instances and 19 SRAM macros closed in ASAP7 at 800 MHz. It meets the cluster on its west edge, its miss unit and the memory NoC on the east edge, and the clocks, resets, checkpoint controller and register ring on the south edge. The ports and their rules are in the Interface document. These notes cover what the chip around the slice must provide.
+``l2_slice`` is one of the four slices of the cluster's 256 KB shared L2, delivered as a flat hard block of about 56,000 synthesized cells and 19 SRAM macros closed in ASAP7 at 800 MHz. It meets the cluster on its west edge, its miss unit and the memory NoC on the east edge, and the clocks, resets, checkpoint controller and register ring on the south edge. The ports and their rules are in the Interface document. These notes cover what the chip around the slice must provide and how the hand-off views are read. How the 15-year grade is applied, and what the chip must keep of it, is in the Grade note.
 
 Clocks
 ------
@@ -20,7 +20,43 @@ Clocks
      - South edge, beside the ring pins
      - 100 MHz, asynchronous to ``clk``, also 100 MHz in scan shift
 
-``scan_en`` is held low in the functional mode. The slice has 19 scan chains, and chain 18 is clocked by ``ring_clk``.
+Paths between the two clocks are bounded to one ``clk`` period (1,250 ps) and have no hold check. Each crossing is a request through a two-flop synchronizer whose data stays stable until the acknowledge.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the slice's registers, not from the clock edge at the port. The committed SDC finds that arrival on the layout through the sign-off command's helper, and the hand-off SDC writes the result out as numbers (see Constraints below). The outside share of each budget is what the chip, its wires and the neighbour's logic may take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Ports
+     - Clock
+     - Outside, late
+     - Outside, early
+   * - Cluster, miss unit and epoch control, ``rst_n``, ``scan_in`` and ``scan_out`` 0 to 17
+     - ``clk``
+     - 500 ps
+     - 0 ps
+   * - AXI4 log (``log_*``)
+     - ``clk``
+     - 680 ps
+     - 0 ps
+   * - Register ring, ``ring_rst_n``, in both modes
+     - ``ring_clk``
+     - 4,500 ps
+     - 0 ps
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - ``ring_clk``
+     - 500 ps
+     - 0 ps
+   * - Every other port in scan shift
+     - its own clock
+     - 4,000 ps
+     - 0 ps
+
+The inside shares and the arithmetic behind them are in the Specification, section Sizes and margins. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF in both SDCs. In run 15 the mean arrival of ``clk`` at its registers was 441 ps at SS, 320 ps at TT and 263 ps at FF, and that of ``ring_clk`` 119, 83 and 66 ps (the sign-off command's figures).
 
 Resets
 ------
@@ -71,46 +107,241 @@ AXI4 interconnect:
 - The bursts are marked non-bufferable, so the write response must come from the final destination.
 - The log region is the 1 MB at ``LOG_BASE``. Logged writes only follow a close, and software should write ``LOG_BASE`` through the register ring before the first close.
 
-Pin edges
----------
+Scan chains
+-----------
+
+The slice has full scan in 19 chains, stitched by location after global placement. ``scan_en`` high selects the scan path of every flop and opens every clock gate, and it must be held low in the functional mode. In scan shift both clocks run at 100 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flops (run 15)
+   * - 0 to 17
+     - ``clk``
+     - 655 or 656 each, 11,796 in all
+   * - 18
+     - ``ring_clk``
+     - 136
+
+The kit's scan flop has only an inverted output, so every flop passes its value on inverted. The test program must count one inversion for each flop of a chain. The order of the flops in each chain stands in the flow's chain report (``scan_chains.txt`` among the flow's reports), which is not a hand-off view yet. In run 15 a shift through all 19 chains of the final netlist passed (``make check-scan``).
+
+Pin map
+-------
+
+The pins stand on the edges that the floorplan plans for them. The table is written by ``scripts/pin_map.py`` from the abstract LEF of run 15 (``python3 scripts/pin_map.py build/l2_slice/handoff/l2_slice.lef``). Within an edge the interfaces are listed in order along it, and the spans overlap where two interfaces share a stretch of the edge.
+
+.. Written by scripts/pin_map.py from build/l2_slice/handoff/l2_slice.lef
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 12 28
 
    * - Edge
+     - Layer
      - Ports
+     - Pins
+     - Span (um)
    * - West
-     - Cluster request and response (``cl_``)
+     - M4
+     - ``cl_*``
+     - 603
+     - y 0.8 to 244.9
    * - East
-     - Miss, fill and victim channels (``mu_``), AXI4 log master (``log_``)
+     - M4
+     - ``log_*``
+     - 366
+     - y 10.5 to 185.0
+   * - East
+     - M4
+     - ``mu_*``
+     - 597
+     - y 22.3 to 244.9
    * - South
-     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, epoch control (``ep_``), register ring (``ring_``)
+     - M5
+     - ``scan_*``
+     - 38
+     - x 38.5 to 330.6
+   * - South
+     - M5
+     - ``ep_*``
+     - 20
+     - x 123.8 to 296.2
+   * - South
+     - M5
+     - ``clk``
+     - 1
+     - x 171.4
+   * - South
+     - M5
+     - ``scan_en``
+     - 1
+     - x 173.4
+   * - South
+     - M5
+     - ``rst_n``
+     - 1
+     - x 214.8
+   * - South
+     - M5
+     - ``ring_*``
+     - 130
+     - x 289.9 to 311.3
+   * - South
+     - M5
+     - ``ring_rst_n``
+     - 1
+     - x 296.8
+   * - South
+     - M5
+     - ``ring_clk``
+     - 1
+     - x 298.1
+   * - Top
+     - M9
+     - ``VDD``
+     - 63 straps
+     - over the outline
+   * - Top
+     - M9
+     - ``VSS``
+     - 63 straps
+     - over the outline
 
-The port budgets and the pin counts per edge are derived in the Specification, section Sizes and margins. The slice routes signals on M1 to M7 and has its power mesh on M8 and M9. Its 2.5% static IR limit is measured inside the slice, and the drop of the chip grid adds to it.
+The slice routes signals on M1 to M7 and has its power mesh on M8 and M9. The abstract obstructs every layer from M1 to M9 over the whole outline, so no chip wire may cross the slice. Each rail has 63 straps on M9, 1.6 um wide at a pitch of 5.4 um, running the height of the slice, with the two rails' straps interleaved.
+
+Supply feed points
+------------------
+
+The slice has no bump map of its own yet. Its static drop is judged with each rail fed as from bumps on a 50 um grid, with 16 um pads: VDD from (25, 25) um and VSS from (50, 50) um, in steps of 50 um both ways. Under each pad the rail is fed at its M9 straps, at three points 6 um apart along each strap. ``flow/power_sources.py`` writes these points from the floorplan DEF into the sign-off configuration. The chip must feed both rails at these points, or at least as densely, because a feed over all the straps hides the drop. The slice's own limit is 2.5% of 0.7 V (17.5 mV) per rail at the typical corner, and the drop of the chip grid comes on top. Run 15 read 7.4% on VDD and 15.2% on VSS (estimates, from the macros' abstract views), which is still open.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the checkout.
+``make handoff`` builds the views from the final routed database into ``build/l2_slice/handoff/``, in sessions of one corner each, and fails when a view cannot be written or read back. No view is committed. Its inputs can be named on the command line, so that it runs on any layout::
+
+    make handoff FINAL_ODB=path/6_final.odb HANDOFF_SPEF_DIR=path/parasitics
+
+``FINAL_ODB`` is the routed database (default, the final database of the flow), ``FINAL_GDS`` the merged GDS (default, the file beside it with the ending ``.gds``), and ``HANDOFF_SPEF_DIR`` a folder with ``SS.spef``, ``TT.spef`` and ``FF.spef`` to take in place of our own extraction. ``manifest.txt`` lists the database with its checksum, the GDS with its checksum, the commit of the scripts, the source of the parasitics and the checksum of each view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 20 80
 
    * - View
-     - Contents
-   * - GDS
-     - Final layout of the slice
-   * - LEF
-     - Abstract with pins, obstructions and the power mesh
-   * - Liberty
-     - Aged timing model at the slow corner (SS, 0.63 V, 100 C)
-   * - Netlist
-     - Routed gate-level Verilog
-   * - SPEF
-     - Parasitics of the routed layout
-   * - SDC
-     - Constraints for the functional mode and for scan shift
+     - Contents and how to read it
+   * - ``l2_slice.gds``
+     - The flow's merged GDS, one top cell ``l2_slice``. The kit ships no layout of the fakeram macros, so their four cells are empty and the macros stay abstract, at the chip too.
+   * - ``l2_slice.lef``
+     - Abstract with an outline of 344.034 x 245.7 um, signal pins on M4 and M5 as in the pin map, VDD and VSS on the M9 straps, obstructions over the outline. Read it after the kit's technology LEF.
+   * - ``l2_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of each corner, written in the functional mode under that corner role's derates, each in a session of its own. The SS model is the aged one. Read one corner in a session and time it with clocks propagated (see below). Its library comment says that the macros' arcs rest on typical-only views.
+   * - ``l2_slice.v``
+     - Routed netlist with the 19 scan chains and the ``scan_in``, ``scan_out`` and ``scan_en`` ports. Read it with the kit's cell LEFs and Liberty. Fill, tap and decap cells have no Liberty.
+   * - ``l2_slice_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of the routed layout for each corner. The platform's extraction rules hold one model, so the three files hold the same figures.
+   * - ``l2_slice_func.sdc``, ``l2_slice_shift.sdc``
+     - Constraints of each mode, self-contained. They take the corner role from ``SIGNOFF_ROLE`` (environment) or ``::SIGNOFF_ROLE`` (Tcl), as the committed SDCs do, and default to the slow role.
 
-How the 15-year grade is applied, and what the aged model covers, is described in the Grade note.
+Every view is read back before the manifest is written: the netlist with each corner's SPEF and each mode's SDC, the abstract with each model, and the GDS. ``make test-handoff``, run after a hand-off build, sees four of the checks fail on a bad input: a path exception among the port delays, a port with a second clock, port delays kinder than the committed SDC, and a GDS with many top cells.
+
+Timing model against the flat layout
+""""""""""""""""""""""""""""""""""""
+
+The models were compared port by port with the flat timing of the same database and SPEF, with the same port delays, loads and uncertainty. The flat session times the hand-off functional SDC without its driving cells, and the model session times the model in a top of its own. In run 15 (views built from the sign-off's SPEF, see below) the slacks at SS were, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Port
+     - Setup, flat
+     - Setup, model
+     - Setup, derated
+     - Hold, flat
+     - Hold, model
+     - Hold, derated
+   * - ``cl_req_valid`` (in)
+     - 6.2
+     - 6.2
+     - 6.2
+     - 59.0
+     - 59.0
+     - 59.0
+   * - ``mu_fill_valid`` (in)
+     - 45.2
+     - 45.2
+     - 45.2
+     - 137.1
+     - 137.1
+     - 137.1
+   * - ``log_wready`` (in)
+     - -6.0
+     - -6.0
+     - -6.0
+     - 73.0
+     - 73.0
+     - 73.0
+   * - ``ring_in_valid`` (in)
+     - 4,962.5
+     - 4,962.5
+     - 4,962.5
+     - 52.6
+     - 52.6
+     - 52.6
+   * - ``cl_req_ready`` (out)
+     - 151.2
+     - 240.4
+     - 143.0
+     - 279.7
+     - 320.4
+     - 279.5
+   * - ``mu_miss_valid`` (out)
+     - 226.8
+     - 311.0
+     - 221.5
+     - 213.6
+     - 250.6
+     - 213.2
+   * - ``log_awvalid`` (out)
+     - 209.0
+     - 277.9
+     - 205.0
+     - 77.0
+     - 107.1
+     - 76.9
+   * - ``ring_out_valid`` (out)
+     - 5,272.1
+     - 5,301.3
+     - 5,271.7
+     - 90.3
+     - 102.5
+     - 90.2
+
+The setup and hold arcs of the inputs match the flat timing to 0.1 ps at every corner. The clock-to-output arcs are written without the derates, so as written they are too kind: at SS by 29 to 89 ps for setup and 12 to 41 ps for hold, at TT by 9 to 32 ps and 9 to 30 ps, at FF by 9 to 33 ps and 7 to 24 ps. With the corner role's cell derates set on the slice's instance (``set_timing_derate -cell_delay``, late 1.113 and early 0.95 at SS, late 1.05 and early 0.95 at TT and FF), which leave its setup and hold arcs alone, the outputs come within 8.4 ps of the flat timing. They are up to 8.2 ps more pessimistic at SS, within 0.4 ps at TT, and up to 8.4 ps kinder for setup at FF, whose extra 4% on the late clock the instance derate cannot carry. Hold is within 0.4 ps at every corner. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder.
+
+Further points for the model:
+
+- Time it with clocks propagated. Its clock pins carry the slice's clock tree as a latency, which the timer takes off an ideal clock, and every port slack then moves by that latency (about 380 to 530 ps at SS).
+- The clock-crossing exceptions between ``clk`` and ``ring_clk`` are left out of the model, which only makes arcs between the two domains tighter.
+- The 64 constant AXI4 outputs (``log_awaddr[6:0]``, ``log_awid``, ``log_awlen``, ``log_awsize``, ``log_awburst``, ``log_awlock``, ``log_awcache``, ``log_awprot``, ``log_wstrb``) are driven by tie cells and have no arc.
+- Only the functional mode is modelled. Scan shift is timed on the netlist with ``l2_slice_shift.sdc``.
+
+Constraints
+"""""""""""
+
+The hand-off SDCs are the committed ones with the port sections written out. Each mode is run in a session of each corner on the final database with propagated clocks, the port delays that result are read from the timer, and ``scripts/port_delays.py`` writes them as plain ``set_input_delay`` and ``set_output_delay`` lines for each corner role. They count from the clock edge at the slice's own clock port, with the slice's clocks propagated, so they include the slice's latency. In run 15 the reference register of ``clk`` was reached between 392.8 and 490.2 ps at SS, 293.5 and 345.9 ps at TT and 238.2 and 287.0 ps at FF, so the late input delay of a cluster port is 990.2 ps at SS.
+
+The committed SDC counts each port from one register near the mean arrival, and the timer gives back the part of the tree that this register shares with the register at the other end of a path. Plain numbers cannot carry that credit. Timed back on the netlist and SPEF of run 15, the inputs' worst slacks equal those of the committed SDC in every mode and corner, and the outputs' are worse by up to 18.8 ps at SS, 9.9 ps at TT and 16.2 ps at FF. Output hold at FF then reads -7.3 ps where the committed SDC reads 8.9 ps.
+
+Run 15
+""""""
+
+Our own extraction refuses run 15, whose three router shorts put six nets onto metal of another net, so ``make handoff`` fails on it as it stands. Its views were built with the sign-off command's SPEF of the same layout::
+
+    make handoff FINAL_ODB=/var/cache/l2t/run15/l2_slice/flow/results/asap7/l2_slice/base/6_final.odb \
+        HANDOFF_SPEF_DIR=/var/cache/l2t/run15/signoff/l2_slice/parasitics
+
+That build took about a minute at 4 threads and passed every read-back. Views from run 15 serve only to try the chip's flow, because the layout still holds the shorts and the misses of the pending list.
