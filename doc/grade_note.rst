@@ -1,0 +1,110 @@
+Grade note for l2_slice
+=======================
+
+``l2_slice`` is closed in ASAP7 at 800 MHz at the slow corner (SS, 0.63 V, 100 C) under the 15-year automotive grade. The grade only tightens the installed kit. It changes four things, each with its reason written where it is applied, as the Specification, section Grade, derives them. This note says where each change stands in the project, what the layout reaches at each corner and what the chip around the slice must keep.
+
+Grade changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Change
+     - Where it is applied
+     - How it is measured
+   * - Corner roles with their derates
+     - Both mode SDCs (``constraints/func.sdc``, ``constraints/shift.sdc``), section DERATES, chosen by the corner role that each timing session sets. On-chip variation is 0.95 early and 1.05 late on every cell and net, and 0.90 and 1.10 on the macros. The fast role derates the late clock by another 4% (1.05 x 1.04 = 1.092), the capture side of hold, because gated and free-running branches age unevenly. The typical role adds nothing.
+     - The sign-off command's slack check, one session for each mode and corner. The flow times both of its corners in the slow role.
+   * - Transition limits of 60 ps on clock paths and 90 ps on data
+     - Both SDCs, section DESIGN RULES, at every corner. The tree is built to meet 60 ps at the slow corner.
+     - The sign-off command's electrical check (data) and clock check (register clock pins, at the typical corner). ``make check-clock-slew`` reads every pin of the tree at every corner and mode.
+   * - Root-to-gate trunks on M6 and M7 only
+     - ``flow/clock_tree.tcl``: a root buffer at the ``clk`` port drives the trunk nets to the seven root gates, which the router holds to M6 and M7.
+     - ``make check-layout`` reads the routed DEF and fails on trunk wire on another layer beyond the pin access.
+   * - End-of-life derate
+     - The slow role of both SDCs: the late cell derate becomes 1.05 x 1.06 = 1.113, and 1.10 x 1.06 = 1.166 on the macros, so that they stay above the other cells.
+     - The same slack check at SS. The hand-off SS Liberty is written under these derates, so it is the aged model.
+
+Figures
+-------
+
+The slice is not closed yet, so the closing run's figures are still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, functional mode (estimate)
+     - from the closing run
+     - from the closing run
+     - from the closing run
+   * - Hold slack, both modes (estimate)
+     - from the closing run
+     - from the closing run
+     - from the closing run
+   * - Data pins over 90 ps
+     - from the closing run
+     - from the closing run
+     - from the closing run
+   * - Clock tree pins over 60 ps, worst transition
+     - from the closing run
+     - from the closing run
+     - from the closing run
+   * - Trunk nets off M6 and M7
+     - from the closing run
+     - from the closing run
+     - from the closing run
+
+Run 15 is the first layout that reached a GDS, and it still holds three router shorts. Its figures, from the sign-off command's run on it and from ``make check-clock-slew`` and ``make check-layout`` on the same database, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (run 15)
+     - SS
+     - TT
+     - FF
+   * - Setup slack, functional mode (estimate)
+     - -106.5 ps
+     - 141.4 ps
+     - 211.9 ps
+   * - Hold slack, both modes (estimate)
+     - 15.9 ps
+     - 8.3 ps
+     - -21.3 ps
+   * - Data pins over 90 ps
+     - 6,131
+     - 2,955
+     - 1,688
+   * - Clock tree pins over 60 ps, worst transition
+     - 17, 82.6 ps
+     - 11, 76.0 ps
+     - 11, 73.7 ps
+   * - Trunk nets off M6 and M7
+     - 0 of 14
+     - 0 of 14
+     - 0 of 14
+
+The grade script's own run 15 figures (-377 ps setup at SS, -236 ps hold at FF) are not used. It reads the SDC without declaring the tree built, so its port delays count from the ideal clock edge. A session on the same database and SPEF that does the same reads -377.27 ps at ``log_awaddr[18]``, which is a port path and not a register path.
+
+Estimates
+---------
+
+The macros have a typical-only Liberty (0.7 V, 25 C) and no layout. Every path into or out of a macro is timed on that view with its 10% derate and the 6% end-of-life derate, so all setup and hold slack above is an estimate, as is every arc of the hand-off Liberty that passes a macro. Static drop and power rest on the same views for the macros' currents and are estimates too. Transition counts and trunk layers do not depend on the macro views.
+
+At the chip level
+-----------------
+
+To keep the grade, chip integration must:
+
+- Time the slice with the corner roles above, each corner in a session of its own, with clocks propagated. The SS Liberty is already aged. The derates of the role go on the chip's cells and nets as ``set_timing_derate -cell_delay`` and ``-net_delay``, which also cover the clock-to-output arcs of the slice's model (they are written without derates, see the Integration notes, section Timing model against the flat layout). They must not go on cell checks, because the model's setup and hold arcs hold the derates already.
+- Add the 6% end-of-life derate to the late cell derate of its own paths into and out of the slice at SS, or the port budgets no longer match the slice's aged arcs.
+- Keep the transition at ``clk`` and ``ring_clk`` within 60 ps and at every other slice input within 90 ps at every corner. The model's tables stop at about 90 ps, so a slower edge is extrapolated.
+- Bring ``clk`` to the slice on M6 and M7 from the chip's clock root, down to the pin's M5 stub, so that the whole path from root to root gate keeps to the trunk layers.
+- Feed both rails at the points given in the Integration notes, section Supply feed points. The slice's own drop limit of 2.5% is measured inside the slice, and the chip grid's drop adds to it.
