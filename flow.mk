@@ -289,6 +289,7 @@ test-handoff:
 	@cp $(HANDOFF_DIR)/work/ports/func_slow.txt $(HANDOFF_TEST)/work/ports/
 	$(call handoff-expect-failure,port_section,python3 scripts/port_delays.py --sdc tests/cases/handoff_port_section.sdc \
 	    --corner slow tests/cases/handoff_delays.txt --source test --out $(HANDOFF_TEST)/port_section.sdc,stands among the port delays)
+	$(call handoff-expect-failure,clock_fall,$(call handoff-session-test,ports,tests/cases/handoff_clock_fall.sdc),unread port delay)
 	$(call handoff-expect-failure,two_clocks,$(call handoff-session-test,ports,tests/cases/handoff_two_clocks.sdc),arrival .* from its delay)
 	$(call handoff-expect-failure,optimistic,$(call handoff-session-test,netlist,tests/cases/handoff_optimistic.sdc),more than the committed)
 	$(call handoff-expect-failure,gds_top,python3 -c '$(GDS_CHECK)' $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds,GDS top cells)
