@@ -245,7 +245,7 @@ Hand-off views
    * - ``l2_slice_func.sdc``, ``l2_slice_shift.sdc``
      - Constraints of each mode, self-contained. They take the corner role from ``SIGNOFF_ROLE`` (environment) or ``::SIGNOFF_ROLE`` (Tcl), as the committed SDCs do, and default to the slow role.
 
-Every view is read back before the manifest is written: the netlist with each corner's SPEF and each mode's SDC, the abstract with each model, and the GDS. ``make test-handoff``, run after a hand-off build, sees four of the checks fail on a bad input: a path exception among the port delays, a port with a second clock, port delays kinder than the committed SDC, and a GDS with many top cells.
+Every view is read back before the manifest is written: the netlist with each corner's SPEF and each mode's SDC, the abstract with each model, and the GDS. ``make test-handoff``, run after a hand-off build, sees five of the checks fail on a bad input: a path exception among the port delays, an input delay against the falling clock edge, a port with a second clock, port delays kinder than the committed SDC, and a GDS with many top cells.
 
 Timing model against the flat layout
 """"""""""""""""""""""""""""""""""""
