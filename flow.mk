@@ -173,7 +173,8 @@ FINAL_GDS        ?= $(FINAL_ODB:.odb=.gds)
 HANDOFF_SPEF_DIR ?=
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift
-HANDOFF_INPUTS   := flow/handoff.tcl flow/libraries.tcl scripts/port_delays.py constraints/func.sdc constraints/shift.sdc
+HANDOFF_INPUTS   := flow/handoff.tcl flow/libraries.tcl scripts/port_delays.py scripts/pin_map.py constraints/func.sdc \
+	constraints/shift.sdc
 
 HANDOFF_SPEFS    := $(if $(HANDOFF_SPEF_DIR),$(addprefix $(HANDOFF_SPEF_DIR)/,SS.spef TT.spef FF.spef))
 HANDOFF_SOURCES  := $(L2_BUILD)/handoff_sources.txt
@@ -243,6 +244,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SOURCES) $(call hash,$(FINAL_ODB) $(FINAL
 	        $(call handoff-session,netlist,$${corner},$${mode}); \
 	    done; \
 	done
+	python3 scripts/pin_map.py $(HANDOFF_DIR)/l2_slice.lef > $(HANDOFF_DIR)/work/pin_map.rst
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/l2_slice.gds
 	python3 -c '$(GDS_CHECK)' $(HANDOFF_DIR)/l2_slice.gds
 	@cat $(HANDOFF_DIR)/work/sdc_*.txt $(HANDOFF_DIR)/work/model_*.txt
@@ -292,6 +294,7 @@ test-handoff:
 	$(call handoff-expect-failure,clock_fall,$(call handoff-session-test,ports,tests/cases/handoff_clock_fall.sdc),unread port delay)
 	$(call handoff-expect-failure,two_clocks,$(call handoff-session-test,ports,tests/cases/handoff_two_clocks.sdc),arrival .* from its delay)
 	$(call handoff-expect-failure,optimistic,$(call handoff-session-test,netlist,tests/cases/handoff_optimistic.sdc),more than the committed)
+	$(call handoff-expect-failure,inner_pin,python3 scripts/pin_map.py tests/cases/handoff_inner_pin.lef,not on one edge)
 	$(call handoff-expect-failure,gds_top,python3 -c '$(GDS_CHECK)' $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds,GDS top cells)
 
 # $(call handoff-session-test,step,sdc): one slow functional session on the database of the last hand-off run

@@ -131,7 +131,7 @@ The kit's scan flop has only an inverted output, so every flop passes its value 
 Pin map
 -------
 
-The pins stand on the edges that the floorplan plans for them. The table is written by ``scripts/pin_map.py`` from the abstract LEF of run 15 (``python3 scripts/pin_map.py build/l2_slice/handoff/l2_slice.lef``). Within an edge the interfaces are listed in order along it, and the spans overlap where two interfaces share a stretch of the edge.
+The pins stand on the edges that the floorplan plans for them. The table is written by ``scripts/pin_map.py`` from the abstract LEF of run 15, and ``make handoff`` writes it again beside the views (``work/pin_map.rst``), failing on a pin that is not on one edge. Within an edge the interfaces are listed in order along it, and the spans overlap where two interfaces share a stretch of the edge.
 
 .. Written by scripts/pin_map.py from build/l2_slice/handoff/l2_slice.lef
 
@@ -245,7 +245,7 @@ Hand-off views
    * - ``l2_slice_func.sdc``, ``l2_slice_shift.sdc``
      - Constraints of each mode, self-contained. They take the corner role from ``SIGNOFF_ROLE`` (environment) or ``::SIGNOFF_ROLE`` (Tcl), as the committed SDCs do, and default to the slow role.
 
-Every view is read back before the manifest is written: the netlist with each corner's SPEF and each mode's SDC, the abstract with each model, and the GDS. ``make test-handoff``, run after a hand-off build, sees five of the checks fail on a bad input: a path exception among the port delays, an input delay against the falling clock edge, a port with a second clock, port delays kinder than the committed SDC, and a GDS with many top cells.
+Every view is read back before the manifest is written: the netlist with each corner's SPEF and each mode's SDC, the abstract with each model, and the GDS. ``make test-handoff``, run after a hand-off build, sees six of the checks fail on a bad input: a path exception among the port delays, an input delay against the falling clock edge, a port with a second clock, port delays kinder than the committed SDC, a pin inside the outline, and a GDS with many top cells.
 
 Timing model against the flat layout
 """"""""""""""""""""""""""""""""""""
