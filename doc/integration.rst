@@ -29,29 +29,35 @@ Every port budget counts from the mean clock arrival at the slice's registers, n
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 14 28
+   :widths: 40 12 14 12 12
 
    * - Ports
+     - Mode
      - Clock
      - Outside, late
      - Outside, early
    * - Cluster, miss unit and epoch control, ``rst_n``, ``scan_in`` and ``scan_out`` 0 to 17
+     - func
      - ``clk``
      - 500 ps
      - 0 ps
    * - AXI4 log (``log_*``)
+     - func
      - ``clk``
      - 680 ps
      - 0 ps
-   * - Register ring, ``ring_rst_n``, in both modes
-     - ``ring_clk``
-     - 4,500 ps
-     - 0 ps
    * - ``scan_in[18]``, ``scan_out[18]``
+     - func
      - ``ring_clk``
      - 500 ps
      - 0 ps
-   * - Every other port in scan shift
+   * - Register ring, ``ring_rst_n``
+     - both
+     - ``ring_clk``
+     - 4,500 ps
+     - 0 ps
+   * - Every other port
+     - shift
      - its own clock
      - 4,000 ps
      - 0 ps
@@ -215,7 +221,7 @@ The slice routes signals on M1 to M7 and has its power mesh on M8 and M9. The ab
 Supply feed points
 ------------------
 
-The slice has no bump map of its own yet. Its static drop is judged with each rail fed as from bumps on a 50 um grid, with 16 um pads: VDD from (25, 25) um and VSS from (50, 50) um, in steps of 50 um both ways. Under each pad the rail is fed at its M9 straps, at three points 6 um apart along each strap. ``flow/power_sources.py`` writes these points from the floorplan DEF into the sign-off configuration. The chip must feed both rails at these points, or at least as densely, because a feed over all the straps hides the drop. The slice's own limit is 2.5% of 0.7 V (17.5 mV) per rail at the typical corner, and the drop of the chip grid comes on top. Run 15 read 7.4% on VDD and 15.2% on VSS (estimates, from the macros' abstract views), which is still open.
+The slice has no bump map of its own yet. Its static drop is judged with each rail fed as from bumps on a 50 um grid with 16 um pads. The VDD bumps start at (25, 25) um and the VSS bumps at (50, 50) um, in steps of 50 um both ways. Under each pad the rail is fed at its M9 straps, at three points 6 um apart along each strap. ``flow/power_sources.py`` writes these points from the floorplan DEF into the sign-off configuration. The slice's drop figures hold only if the chip feeds both rails at these points or more densely, because a feed over all the straps would hide the drop. The slice's own limit is 2.5% of 0.7 V (17.5 mV) per rail at the typical corner, and the drop of the chip grid comes on top. Run 15 read 7.4% on VDD and 15.2% on VSS (estimates, from the macros' abstract views), which is still open.
 
 Hand-off views
 --------------
