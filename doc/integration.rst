@@ -326,7 +326,7 @@ The models were compared port by port with the flat timing of the same database 
      - 102.5
      - 90.2
 
-The setup and hold arcs of the inputs match the flat timing to 0.1 ps at every corner. The clock-to-output arcs are written without the derates, so as written they are too kind: at SS by 29 to 89 ps for setup and 12 to 41 ps for hold, at TT by 9 to 32 ps and 9 to 30 ps, at FF by 9 to 33 ps and 7 to 24 ps. With the corner role's cell derates set on the slice's instance (``set_timing_derate -cell_delay``, late 1.113 and early 0.95 at SS, late 1.05 and early 0.95 at TT and FF), which leave its setup and hold arcs alone, the outputs come within 8.4 ps of the flat timing. They are up to 8.2 ps more pessimistic at SS, within 0.4 ps at TT, and up to 8.4 ps kinder for setup at FF, whose extra 4% on the late clock the instance derate cannot carry. Hold is within 0.4 ps at every corner. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder.
+The setup and hold arcs of the inputs match the flat timing to 0.1 ps at every corner. The clock-to-output arcs leave the derates out, so as written they are too kind. At SS they are kinder than the flat timing by 29 to 89 ps for setup and 12 to 41 ps for hold, at TT by 9 to 32 ps and 9 to 30 ps, and at FF by 9 to 33 ps and 7 to 24 ps. With the corner role's cell derates set on the slice's instance (``set_timing_derate -cell_delay``, late 1.113 and early 0.95 at SS, late 1.05 and early 0.95 at TT and FF), which leave its setup and hold arcs alone, the outputs come within 8.4 ps of the flat timing. They are up to 8.2 ps more pessimistic at SS, within 0.4 ps at TT, and up to 8.4 ps kinder for setup at FF, whose extra 4% on the late clock the instance derate cannot carry. Hold is within 0.4 ps at every corner. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder.
 
 Further points for the model:
 
