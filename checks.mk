@@ -29,7 +29,7 @@ export CHECK_DEF CHECK_PARASITICS CHECK_SPEF_slow CHECK_SPEF_typical CHECK_SPEF_
 	CHECK_JOBS CHECK_SDC_EXTRA
 
 .PHONY: own-checks own-checks-selftest check-scan check-xprop check-skew check-clock-slew check-grade \
-	check-layout check-idle-power
+	check-layout check-idle-power bench-assert bench-assert-selftest
 
 own-checks: check-scan check-xprop check-skew check-clock-slew check-grade check-layout check-idle-power
 
@@ -83,3 +83,51 @@ own-checks-selftest:
 	$(call expect-failure,check-grade CHECK_SPEF_typical=tests/cases/truncated.spef CHECK_PARASITICS=extracted CHECK_CORNERS=typical CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest,FAIL typical func: .*syntax error)
 	$(call expect-failure,check-layout CHECK_DEF=tests/cases/slvt_heavy.def,SLVT share)
 	$(call expect-failure,check-idle-power CHECK_IDLE_ARGS=tests/cases/idle_runs_workload.args CHECK_OUT=$(CHECK_OUT)/selftest,prints no FIGURE idle_start_ns)
+
+# BENCH WITH ASSERTIONS
+# The sign-off builds the bench without --assert, so the RTL's own assertions only run here. The RTL is copied
+# first, and BENCH_ASSERT_EDIT names a sed script that a self-test applies to the copy.
+BENCH_ASSERT_OUT  ?= build/bench_assert
+BENCH_ASSERT_EDIT ?=
+BENCH_ASSERT_JOBS ?= 4
+
+# Writes the copy of the RTL, the simulator's file list and one line of plusargs for each run of design.json.
+define BENCH_ASSERT_LISTS
+import json, os, shutil, sys
+out = sys.argv[1]
+design = json.load(open("design.json"))
+bench = design["bench"]
+files = ["macros/%s.v" % name for name in design["macros"]]
+for name in design["files"]:
+    shutil.copy(name, out + "/rtl")
+    files.append(out + "/rtl/" + os.path.basename(name))
+files += [os.path.expandvars(name) for name in bench["files"]]
+options = ["--top-module " + bench["top"], "--timescale " + bench.get("timescale", "1ns/1ps")]
+open(out + "/files.f", "w").write("\n".join(options + files) + "\n")
+period = design["clocks"][0]["period_ns"]
+open(out + "/runs.txt", "w").write("".join("%s +period_ns=%g\n" % (run, period) for run in bench["plusargs"]))
+endef
+export BENCH_ASSERT_LISTS
+
+bench-assert:
+	rm -rf $(BENCH_ASSERT_OUT) && mkdir -p $(BENCH_ASSERT_OUT)/rtl
+	python3 -c "$$BENCH_ASSERT_LISTS" $(BENCH_ASSERT_OUT)
+	$(if $(BENCH_ASSERT_EDIT),sed -i -f $(BENCH_ASSERT_EDIT) $(BENCH_ASSERT_OUT)/rtl/*.sv && \
+	    if diff -rq rtl $(BENCH_ASSERT_OUT)/rtl > /dev/null; then echo "FAIL $(BENCH_ASSERT_EDIT) changed no RTL line"; exit 1; fi)
+	verilator --binary --timing --assert -j $(BENCH_ASSERT_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	    --Mdir $(BENCH_ASSERT_OUT)/obj -o bench -f $(BENCH_ASSERT_OUT)/files.f > $(BENCH_ASSERT_OUT)/build.log 2>&1 \
+	    || { tail -20 $(BENCH_ASSERT_OUT)/build.log; echo "FAIL the bench did not build"; exit 1; }
+	@status=0; while read -r run; do \
+	    log=$(BENCH_ASSERT_OUT)/$$(echo $$run | tr -d + | tr ' ' ,).log; \
+	    timeout 300 $(BENCH_ASSERT_OUT)/obj/bench $$run > $$log 2>&1; code=$$?; \
+	    if [ $$code -ne 0 ] || grep -q "Assertion failed\|%Error\|BENCH FAIL" $$log || ! grep -q "^BENCH PASS" $$log; then \
+	        echo "FAIL $$run (exit $$code): $$(grep -m 1 "Assertion failed\|%Error\|BENCH FAIL" $$log)"; status=1; \
+	    else \
+	        echo "pass $$run"; \
+	    fi; \
+	done < $(BENCH_ASSERT_OUT)/runs.txt; exit $$status
+
+# The staging credit of the broken copy admits a 65th logged write, whose push overruns the queue.
+bench-assert-selftest:
+	$(call expect-failure,bench-assert BENCH_ASSERT_EDIT=tests/cases/staging_overrun.sed BENCH_ASSERT_OUT=$(BENCH_ASSERT_OUT)/selftest,Assertion failed in l2_slice_tb.dut.u_hazard_ctrl)
