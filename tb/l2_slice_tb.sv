@@ -1589,6 +1589,42 @@ module l2_slice_tb;
       wait_quiet();
     end
 
+    // MISSES TO ONE SET BEHIND OLDER MISS ENTRIES
+    // A miss parks only when all four ways of its set are reserved. With the fills held, each of
+    // four misses to one set is therefore sent, whichever entries the older misses hold, and a
+    // fifth is not. Spaced misses see the older ones in the table, back-to-back ones in C.
+    for (int older = 0; older <= 4; older++)
+      for (int spaced = 0; spaced < 2; spaced++) begin
+        int set = 232 + 2 * older + spaced;
+        fill_hold = 1'b1;
+        for (int k = 0; k < older; k++) void'(read(address_of(320 + 4 * (set - 232) + k, 220 + k)));
+        for (int k = 0; k < 100 && misses.size() < older; k++) clocks(1);
+        for (int k = 0; k < 4; k++) begin
+          req = read(address_of(380 + k, set, k % 2));
+          if (spaced) begin
+            int waited = 0;
+            while (misses.size() < older + k + 1 && waited < 60) begin
+              clocks(1);
+              waited++;
+            end
+            if (misses.size() < older + k + 1)
+              fail($sformatf("miss %0d to set %0d not sent with a way free, %0d older misses held", k, set, older));
+            else if (misses[$].taken - req.accept_cycle > 5)
+              fail($sformatf("%s sent its miss %0d cycles after acceptance", req.describe(), misses[$].taken - req.accept_cycle));
+          end
+        end
+        clocks(60);
+        if (misses.size() != older + 4)
+          fail($sformatf("%0d misses sent for %0d older misses and four to set %0d", misses.size(), older, set));
+        if (older < 4) begin
+          void'(read(address_of(384, set)));
+          clocks(60);
+          if (misses.size() != older + 4) fail($sformatf("fifth miss to set %0d sent with its four ways reserved", set));
+        end
+        fill_hold = 1'b0;
+        wait_quiet();
+      end
+
     // REQUESTS AROUND THE INSTALL OF THEIR LINE
     fill_delay_min = 10;
     fill_delay_max = 10;
@@ -1671,6 +1707,7 @@ module l2_slice_tb;
     int tag_ue = 0;
     int lost_dirty_reached = 0;
     int hit_scrub_reached = 0;
+    request scrub_reads[$];
     logic [31:0] value;
 
     watchdog_cycles = 60000;
@@ -1891,6 +1928,42 @@ module l2_slice_tb;
     tag_ue = 0;
     expect_counter(REG_TAG_CE, 0, "TAG_CE");
 
+    // THREE SCRUBS IN FLIGHT
+    // As above, a second INJECT write lands between an install and the scrub of its error, and the
+    // scrub stores the second error in a row that no lookup has read since. With such rows in three
+    // sets, reads of the three lines back to back each need a scrub of their own.
+    scrub_reads.delete();
+    for (int k = 0; k < 3; k++) begin
+      addr = address_of(250 + k, 48 + k);
+      inject(1, 1'b0, 9);
+      fill_hold = 1'b1;
+      void'(read(addr));
+      while (!line_in_miss_unit(line_of(addr))) clocks(1);
+      ring_own_edge.delete();
+      ring_send(1'b1, ring_packet(1'b0, 1'b1, 0, REG_INJECT, 8'd0, inject_word(1, 1'b0, 20 + k)));
+      while (ring_own_edge.size() == 0) clocks(1);
+      clocks(2);
+      fill_hold = 1'b0;
+      wait_quiet();
+      ring_cycles(20);
+      ring_read(REG_INJECT, value);
+      if (value[3]) fail($sformatf("second tag injection for set %0d not taken by a tag write", 48 + k));
+    end
+    expect_counter(REG_TAG_CE, 3, "TAG_CE after three installs with a tag error");
+    clocks(20);
+    for (int k = 0; k < 3; k++) scrub_reads.push_back(read(address_of(250 + k, 48 + k, k % 2)));
+    wait_quiet();
+    foreach (scrub_reads[k]) begin
+      req = scrub_reads[k];
+      if (k > 0 && req.accept_cycle != scrub_reads[k - 1].accept_cycle + 1)
+        fail($sformatf("%s not accepted right behind the read before it", req.describe()));
+      if (req.got_error || req.response_cycle - req.accept_cycle > 7)
+        fail($sformatf("%s with a scrub answered after %0d cycles, error %b", req.describe(),
+                       req.response_cycle - req.accept_cycle, req.got_error));
+    end
+    expect_counter(REG_TAG_CE, 6, "TAG_CE after three reads that met stored tag errors");
+    ring_write(REG_TAG_CE, 32'h0, 1'b1, 32'd6);
+
     // VICTIM WITH CORRECTED AND UNCORRECTABLE WORDS
     addr = address_of(200, 1);
     evict_line(line_of(addr), 210);
@@ -1997,10 +2070,35 @@ module l2_slice_tb;
     logic [7:0] status;
     bit answered;
     request req;
+    logic [39:0] lines[$];
+    longint misses_before;
 
     watchdog_cycles = 60000;
     start_bench();
     check_reset_registers();
+
+    // RST_N LOW BETWEEN TWO RISING EDGES
+    // The reset is synchronous, so a low pulse that no rising edge of clk samples must leave every
+    // line and its data in place. The pulse spans the falling edge.
+    for (int s = 0; s < 8; s++) lines.push_back(address_of(6 + s, 30 + s));
+    warm_lines(lines);
+    foreach (lines[i])
+      if (i % 2) void'(write(lines[i], random_half()));
+    wait_quiet();
+    misses_before = miss_count;
+    clocks(1);
+    #(0.75 * period_ns) rst_n = 1'b0;
+    #(0.5 * period_ns) rst_n = 1'b1;
+    clocks(2);
+    foreach (lines[i]) begin
+      void'(read(lines[i]));
+      void'(read(lines[i] | 40'd32));
+    end
+    wait_quiet();
+    if (miss_count != misses_before)
+      fail($sformatf("%0d misses after a low pulse of rst_n that no rising edge sampled", miss_count - misses_before));
+    check_reset_registers();
+
     response_ready_percent = 80;
     vict_ready_percent = 70;
     aw_ready_percent = 60;
@@ -2206,7 +2304,7 @@ module l2_slice_tb;
     int tag_ce = 0;
     int tag_ue = 0;
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     start_bench();
     ring_write(REG_LOG_BASE, 32'h00ABC);
 
@@ -2280,11 +2378,13 @@ module l2_slice_tb;
     end
     expect_counter(REG_DATA_UE, 0, "DATA_UE after refused writes only");
 
-    // EVERY TAG ROW BIT
-    for (int b = 0; b < 68; b++) begin
-      bit double = b >= 34;
+    // EVERY INJECT BIT INDEX OF A TAG ROW
+    // The index is taken modulo 34, so each row bit is hit from seven or eight indices, alone and
+    // with the bit of the index xor 1.
+    for (int b = 0; b < 512; b++) begin
+      bit double = b >= 256;
       addr = {26'($urandom) ^ 26'(b), 8'(120 + b % 32), 6'd0};
-      inject(1, double, b % 34);
+      inject(1, double, b % 256);
       req = read(addr);
       if (double) req.expect_error = ERROR_MUST;
       wait_answered(req);
@@ -2295,8 +2395,8 @@ module l2_slice_tb;
       if (double) tag_ue++;
       else tag_ce++;
     end
-    expect_counter(REG_TAG_CE, tag_ce, "TAG_CE after a single error in every tag row bit");
-    expect_counter(REG_TAG_UE, tag_ue, "TAG_UE after a double error at every tag row bit");
+    expect_counter(REG_TAG_CE, tag_ce, "TAG_CE after a single error at every tag bit index");
+    expect_counter(REG_TAG_UE, tag_ue, "TAG_UE after a double error at every tag bit index");
     expect_counter(REG_LOST_DIRTY, 0, "LOST_DIRTY");
     finish_run();
   endtask
