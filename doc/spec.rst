@@ -459,6 +459,20 @@ The macros obstruct M1 to M4. Above them M5 and M7 run north to south and only M
 
 Signals use M1 to M7. The power mesh is on M8 and M9 with the standard-cell rails below and via stacks between them. A strap on a lower layer needs a reason from an IR run.
 
+Power grid
+~~~~~~~~~~
+
+The grid is sized from the currents of the sustained workload and from the kit's sheet and cut resistances (M1 1.268, M2 0.832, M4 0.487, M8 and M9 0.401 ohm a square; V1 to V3 17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm a cut). The workload of run 15 drew 134.9 mW at the typical corner, 107.7 mW of it in the macros (their typical-only views plus the full-load figures of the limits, an estimate) and 27.2 mW in the standard cells. At 0.7 V that is 193 mA on each rail, or about 5.5 mA at each of the 35 bumps of a rail. The standard cells draw 0.5 uA/um2 on average over the 52,000 um2 outside the macros, and we size the local grid for three times that, 1.5 uA/um2.
+
+The 17.5 mV of each rail is shared out as follows: 1 mV in the rails and their stacks, 2 mV in the macro strips and their stacks, and the rest in the M8 and M9 mesh between the bumps.
+
+- Rails. M1 and M2 rails, 18 nm wide, give 27.7 ohm/um together. A VDD rail serves 0.54 um of height, so it carries 0.8 uA/um at 1.5 uA/um2. With a stack every 8 um along it, the worst point lies 4 um from a stack and drops 0.8 uA/um x 27.7 ohm/um x (4 um)2 / 2 = 0.2 mV.
+- Rail stacks. One cut on V2 to V7 and two on V8 give 78 ohm. Each stack carries 8 um of rail, 6.4 uA, which drops 0.5 mV.
+- M9. Straps of 3.0 um at a pitch of 8.0 um for each net (1.0 um apart, the deck's spacing for wide M9) cover 37.5% of the die for each net, 1.07 ohm a square north to south.
+- M8. Its straps run parallel to the rails, so a strap over a rail of the other net would cut that rail's stacks. Over the standard cells each M8 strap is 0.36 um wide and centred on a rail of its own net, which keeps 0.07 um to the stacks of the other net 0.27 um away; a VDD strap and the VSS strap above it are 0.81 um apart, so each net has a strap every 1.62 um (22%, 1.8 ohm a square east to west). Over a macro the M8 straps lie in the gaps between its M4 strips, 0.19 um wide, one net in each gap (25%, 1.6 ohm a square). These straps are drawn after the grid generator, which stops on an M8 layer parallel to the rails.
+- Macros. A 256x256 macro draws 8.2 mA over 109 VDD strips of 0.096 um on M4 (5.1 ohm/um), 75 uA a strip. With an M9 crossing every 8 um the strip itself drops 0.1 mV, and each two-cut stack from M4 to M9 (about 23 ohm) carries a quarter of the strip's current, 0.4 mV. Each strip has at least one crossing, the 8.93 um tag macros included.
+- Tracks. The stacks are two cuts wide with minimum-width metal on M3 to M7, so the grid takes little of the signal layers. We budget at most 5% of the track length of each of M3 to M7 over the standard cells and over the macros, with the spacing to a wire beside each shape counted, and the floorplan check measures it. The grid of run 15, with stacks as wide as its 1.6 um straps, took 10 to 20% of every layer.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 46 12 30

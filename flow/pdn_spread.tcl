@@ -18,6 +18,8 @@ set macro_clear_y [expr {round(1.0 * $units)}]
 # Rails of VSS lie on the core's lower edge and every 0.54 um above it, those of VDD halfway between.
 set first_centre [dict create VDD [expr {[$core yMin] + $rail_pitch}] VSS [expr {[$core yMin] + 4 * $rail_pitch}]]
 
+# The macro grids' M8 straps run on past the macros to the far edge of the M9 straps that they meet, so the spreading
+# straps also keep clear of every M8 strap already drawn (the stacks' short M8 pads aside).
 set vias_by_width {}
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -27,6 +29,66 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] + $macro_clear_x}] [expr {[$box yMax] + $macro_clear_y}]]
     }
 }
+set strap_clear [expr {round(0.3 * $units)}]
+set strap_length [expr {round(2.0 * $units)}]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDX] > $strap_length} {
+                lappend macro_boxes [list [expr {[$box xMin] - $strap_clear}] [expr {[$box yMin] - $strap_clear}] \
+                    [expr {[$box xMax] + $strap_clear}] [expr {[$box yMax] + $strap_clear}]]
+            }
+        }
+    }
+}
+
+# RAIL STACKS UNDER MACRO STRAPS
+# A macro grid's M8 straps run on to the far edge of an M9 strap that crosses the macro's edge, up to 3 um out, and
+# there they can pass over the first rails beyond the rows' 2 um halo. The stacks of those rails would break the cut
+# and metal spacing of the macro grid's vias, so they are removed; each such rail keeps its other stacks.
+set macro_straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDX] > round(2.0 * $units)} {
+                lappend macro_straps [list [expr {[$box xMin] - 150}] [expr {[$box yMin] - 150}] \
+                    [expr {[$box xMax] + 150}] [expr {[$box yMax] + 150}]]
+            }
+        }
+    }
+}
+set macro_outlines {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend macro_outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc inside_any {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set patch [expr {![$box isVia] && [[$box getTechLayer] getName] ni {M1 M2}
+                && max([$box getDX], [$box getDY]) <= round(2.0 * $units)}]
+            if {([$box isVia] || $patch) && ![inside_any $x $y $macro_outlines] && [inside_any $x $y $macro_straps]} {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+}
+utl::info FLW 950 "pdn: $removed rail stack shapes under macro straps removed"
 
 # CROSSING VIA
 # Cuts of 40 nm at a pitch of 114 nm, as the grid generator lays them between M8 and M9, across the full overlap.
@@ -43,9 +105,13 @@ proc crossing_via {block tech m9_width strap_width} {
     $params setYCutSpacing [expr {$pitch - $cut}]
     $params setNumCutCols [expr {($m9_width - $cut) / $pitch + 1}]
     $params setNumCutRows [expr {($strap_width - $cut) / $pitch + 1}]
-    set via [odb::dbVia_create $block spread_via_${m9_width}_${strap_width}]
-    $via setViaGenerateRule [$tech findViaGenerateRule M9_M8]
-    $via setViaParams $params
+    set name spread_via_${m9_width}_${strap_width}
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+        set via [odb::dbVia_create $block $name]
+        $via setViaGenerateRule [$tech findViaGenerateRule M9_M8]
+        $via setViaParams $params
+    }
     return $via
 }
 
@@ -86,6 +152,13 @@ foreach net_name {VDD VSS} {
         }
     }
     set m9_straps [lsort -unique -index 0 -integer $m9_straps]
+
+    # Vias go only on straps of the common width, whose cuts line up with those of the rail stacks beneath.
+    set widths {}
+    foreach strap $m9_straps {
+        dict incr widths [expr {[lindex $strap 1] - [lindex $strap 0]}]
+    }
+    set common_width [lindex [lsort -stride 2 -index 1 -integer -decreasing $widths] 0]
     set swire [odb::dbSWire_create $net ROUTED]
     set straps 0
     set vias 0
@@ -97,7 +170,7 @@ foreach net_name {VDD VSS} {
             set crossings {}
             foreach strap $m9_straps {
                 lassign $strap m9_low m9_high
-                if {$m9_low >= $x_low && $m9_high <= $x_high} {
+                if {$m9_low >= $x_low && $m9_high <= $x_high && $m9_high - $m9_low == $common_width} {
                     lappend crossings [expr {($m9_low + $m9_high) / 2}] [expr {$m9_high - $m9_low}]
                 }
             }
