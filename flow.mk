@@ -18,7 +18,7 @@ PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_SDC)
 ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl
 FINAL_INPUTS     = flow/config.mk flow/final_report.tcl
-ECO_INPUTS       = flow/config.mk flow/eco.tcl $(FLOW_SDC)
+ECO_INPUTS       = flow/config.mk flow/eco.tcl $(SYNTH_DIR)/l2_slice.sdc
 FLOORPLAN_STEPS  = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STEPS      = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 CTS_STEPS        = 4_1_cts
@@ -57,7 +57,8 @@ $(HASH_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
 
-$(call hash,$(SYNTH_DIR)/l2_slice.v $(SYNTH_DIR)/l2_slice.sdc): $(SYNTH_DIR)/l2_slice.v
+$(call hash,$(SYNTH_DIR)/l2_slice.v): $(SYNTH_DIR)/l2_slice.v
+$(call hash,$(SYNTH_DIR)/l2_slice.sdc): $(SYNTH_DIR)/l2_slice.sdc
 $(call hash,$(DEF_DIR)/2_floorplan.def): $(DEF_DIR)/2_floorplan.def
 $(call hash,$(DEF_DIR)/3_place.def): $(DEF_DIR)/3_place.def
 $(call hash,$(DEF_DIR)/4_cts.def): $(DEF_DIR)/4_cts.def
@@ -88,9 +89,16 @@ $(SYNTH_DIR)/l2_slice.v: $(call hash,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
 	$(call run-synthesis,$(SYNTH_DIR),$(FLOW_SDC),$(RTL_FILES)) > $(LOG_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(LOG_DIR)/synth.log; exit 1; }; \
 	echo "synth $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/stages.txt
-	cp $(FLOW_SDC) $(SYNTH_DIR)/l2_slice.sdc
 	@cat $(SYNTH_DIR)/vt.txt
 	@grep -h "^cells\|^area\|^registers" $(SYNTH_DIR)/results.txt
+
+# LAYOUT CONSTRAINTS
+# The layout times the functional mode with scan_en left free, so that the repairs also buffer the scan enable's tree
+# and mend the shift paths; the sign-off's modes hold it by case analysis.
+SCAN_EN_CASE = ^set_case_analysis 0 \[get_ports scan_en\]
+$(SYNTH_DIR)/l2_slice.sdc: $(call hash,$(FLOW_SDC)) $(SYNTH_DIR)/l2_slice.v
+	@grep -q "$(SCAN_EN_CASE)" $(FLOW_SDC) || { echo "$(FLOW_SDC) does not hold scan_en low"; exit 1; }
+	grep -v "$(SCAN_EN_CASE)" $(FLOW_SDC) > $@
 
 # FLOORPLAN
 $(DEF_DIR)/2_floorplan.def: $(call hash,$(SYNTH_DIR)/l2_slice.v $(SYNTH_DIR)/l2_slice.sdc $(FLOORPLAN_INPUTS))
@@ -151,7 +159,7 @@ $(FINAL_DIR)/l2_slice.def: $(call hash,$(DEF_DIR)/6_final.def $(ECO_INPUTS))
 	@mkdir -p $(FINAL_DIR) $(REPORT_DIR)/eco $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ROUTING_LAYERS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/eco \
-	    ROUTED_ODB=$(ORFS_RESULTS)/6_final.odb TIMING_SDC=$(FLOW_SDC) ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	    ROUTED_ODB=$(ORFS_RESULTS)/6_final.odb TIMING_SDC=$(SYNTH_DIR)/l2_slice.sdc ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	    $(call run-layout-script,flow/eco.tcl) > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	@for step in 6_final.sdc 6_report gds; do \

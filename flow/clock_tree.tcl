@@ -12,7 +12,7 @@ set root_gates {u_cg_req u_cg_data u_cg_epoch u_cg_log u_cg_buf u_cg_macro u_cg_
 set port [$block findBTerm clk]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set port_x [expr {0.5 * ([$pin_box xMin] + [$pin_box xMax]) / $dbu}]
-set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net clk -location [list $port_x 2.0] \
+set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net clk -location [list $port_x 2.0] \
     -buffer_name clk_root -net_name clk_trunk]
 set_dont_touch [get_cells [$root getName]]
 
@@ -20,8 +20,9 @@ set_dont_touch [get_cells [$root getName]]
 # A trunk of our own to the root gates left the gated branches unbalanced (400 ps of skew), so the tree builder
 # balances the whole clock from the root buffer, within a bounded skew.
 # The layout tool's own bounds on slew and skew come in TREE_OPTIONS.
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -apply_ndr root_only {*}$::env(TREE_OPTIONS)
+# SLVT buffers shorten the insertion delay, and with it the skew that the derates make of it.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+    BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr root_only {*}$::env(TREE_OPTIONS)
 
 # TRUNK LAYERS
 # The nets from the root buffer to the root gates are held to M6 and M7.

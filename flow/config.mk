@@ -70,7 +70,7 @@ export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_repair.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export TIMING_SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
+export TIMING_SDC_FILE        = $(BUILD_DIR)/synth/l2_slice.sdc
 
 # FINAL
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.

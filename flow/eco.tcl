@@ -33,9 +33,10 @@ proc parasitics {platform} {
 }
 set parasitics_before [parasitics $platform]
 
+# Slacks in ps.
 proc misses {} {
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
+    set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+    set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
     dict create setup $setup hold $hold slew $slew capacitance $capacitance
@@ -67,11 +68,6 @@ set extracted [expr {$parasitics_before eq "extracted"}]
 if {!$extracted} {
     puts $summary "not repaired: the router's violations stop the extraction, so the routed database is taken as it stands"
 } elseif {!$clean} {
-    set places {}
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-
     set fillers {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -80,12 +76,26 @@ if {!$extracted} {
         }
     }
     remove_fillers
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
     set_dont_use $::env(DONT_USE_CELLS)
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -hold -hold_margin 5 -verbose
+
+    # Each kind of miss gets only its own repair, on the cells of failing paths, because a repair of the whole
+    # design resizes tens of thousands of cells and the routing would have to be laid again.
+    if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
+        repair_design
+    }
+    if {[dict get $before setup] < 0} {
+        repair_timing -setup -few_cells -skip_pin_swap -verbose
+    }
+    if {[dict get $before hold] < 0} {
+        repair_timing -hold -hold_margin 5 -few_cells -verbose
+    }
     foreach inst [$block getInsts] {
         if {[dict exists $places [$inst getName]]
             && [lindex [dict get $places [$inst getName]] 1] eq [[$inst getMaster] getName]
@@ -118,7 +128,13 @@ if {!$extracted} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts $summary "changed: [expr {[llength [$block getInsts]] - [dict size $places]}] cells added, [dict size $touched] nets rerouted"
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $places [$inst getName]]} {
+            incr added
+        }
+    }
+    puts $summary "changed: $added cells added, [dict size $touched] nets routed again"
 
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1

@@ -1,8 +1,9 @@
 # CONSTANT OUTPUTS
-# A tie cell driving a port switches its 5 fF load in 670 ps at the slow corner, against the 90 ps limit, so every tie
-# net that reaches a port gets a buffer.
+# A tie cell driving a port switches its 5 fF load in 670 ps at the slow corner, against the 90 ps limit, and one tie
+# net reaches several ports. Every such port gets a buffer of its own, kept through the later repairs, which would
+# otherwise take buffers behind tie cells out again.
 set block [ord::get_db_block]
-set tie_nets {}
+set tie_ports {}
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
@@ -10,14 +11,16 @@ foreach port [$block getBTerms] {
     }
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal] && [string match "TIE*" [[[$pin getInst] getMaster] getName]]} {
-            dict set tie_nets [$net getName] 1
+            lappend tie_ports [$port getName]
         }
     }
 }
-foreach name [dict keys $tie_nets] {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $name] -buffer_name tie_port_buffer -net_name tie_port
+foreach name $tie_ports {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $name] \
+        -buffer_name tie_port_buffer -net_name tie_port]
+    set_dont_touch $buffer
 }
-utl::info FLW 921 "[dict size $tie_nets] constant output nets buffered"
+utl::info FLW 921 "[llength $tie_ports] constant outputs buffered"
 
 # SETUP REPAIR
 # On the legal placement, before the clock tree. Hold waits for the tree.
