@@ -18,7 +18,7 @@ PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_SDC)
 ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl
 FINAL_INPUTS     = flow/config.mk flow/final_report.tcl
-ECO_INPUTS       = flow/config.mk flow/eco.tcl $(SYNTH_DIR)/l2_slice.sdc
+ECO_INPUTS       = flow/config.mk flow/eco.tcl flow/extraction.tcl $(SYNTH_DIR)/l2_slice.sdc
 FLOORPLAN_STEPS  = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STEPS      = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 CTS_STEPS        = 4_1_cts
@@ -158,7 +158,7 @@ ECO_RESULTS := $(ORFS_DIR)/results/asap7/l2_slice/eco
 $(FINAL_DIR)/l2_slice.def: $(call hash,$(DEF_DIR)/6_final.def $(ECO_INPUTS))
 	@mkdir -p $(FINAL_DIR) $(REPORT_DIR)/eco $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ROUTING_LAYERS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/eco \
+	$(ROUTING_LAYERS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow REPORT_DIR=$(REPORT_DIR)/eco \
 	    ROUTED_ODB=$(ORFS_RESULTS)/6_final.odb TIMING_SDC=$(SYNTH_DIR)/l2_slice.sdc ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	    $(call run-layout-script,flow/eco.tcl) > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -181,7 +181,7 @@ FINAL_GDS        ?= $(FINAL_ODB:.odb=.gds)
 HANDOFF_SPEF_DIR ?=
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift
-HANDOFF_INPUTS   := flow/handoff.tcl flow/libraries.tcl scripts/port_delays.py scripts/pin_map.py constraints/func.sdc \
+HANDOFF_INPUTS   := flow/handoff.tcl flow/libraries.tcl flow/extraction.tcl scripts/port_delays.py scripts/pin_map.py constraints/func.sdc \
 	constraints/shift.sdc
 
 HANDOFF_SPEFS    := $(if $(HANDOFF_SPEF_DIR),$(addprefix $(HANDOFF_SPEF_DIR)/,SS.spef TT.spef FF.spef))

@@ -20,15 +20,20 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
+source $::env(FLOW_DIR)/extraction.tcl
 
 # The extraction refuses a layout with router violations. The stage then leaves the routed database as it stands and
-# says so: a repair on placement estimates resized 74,702 cells and undid the routing, which is no ECO.
+# says so: a repair on placement estimates resized 74,702 cells and undid the routing, which is no ECO. The extracted
+# parasitics are written and read back as annotations, which the incremental global route leaves in place for the
+# nets that it does not touch.
 proc parasitics {platform} {
-    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    if {[catch {extract_routed} message]} {
         estimate_parasitics -placement
         return "placement estimates (extraction refused: $message)"
     }
+    set spef $::env(REPORT_DIR)/routed.spef
+    write_spef $spef
+    read_spef $spef
     return "extracted"
 }
 set parasitics_before [parasitics $platform]

@@ -52,8 +52,8 @@ switch $step {
             file copy $::env(HANDOFF_SPEF_DIR)/$tag.spef $spef
         } else {
             read_db $::env(FINAL_ODB)
-            define_process_corner -ext_model_index 0 X
-            extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+            source flow/extraction.tcl
+            extract_routed
             write_spef $spef
         }
     }
