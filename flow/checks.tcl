@@ -1,15 +1,7 @@
 # LIBRARIES AND LAYOUT
-set platform $::env(FLOW_HOME)/platforms/asap7
 set reports $::env(REPORT_DIR)
-foreach vt {RVT LVT SLVT} {
-    foreach family {INVBUF AO OA SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib.gz]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-foreach macro {fakeram7_256x34 fakeram7_256x256 fakeram_256x64 fakeram7_64x256} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+source flow/libraries.tcl
+read_corner_libraries SS
 read_db $::env(PLACED_ODB)
 
 # CONSTRAINTS

@@ -2,15 +2,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports $::env(REPORT_DIR)
 define_corners slow fast
+source flow/libraries.tcl
 foreach {corner tag} {slow SS fast FF} {
-    foreach vt {RVT LVT SLVT} {
-        foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*]] {
-            read_liberty -corner $corner $lib
-        }
-    }
-    foreach macro {fakeram7_256x34 fakeram7_256x256 fakeram_256x64 fakeram7_64x256} {
-        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-    }
+    read_corner_libraries $tag $corner
 }
 read_db $::env(ROUTED_ODB)
 set block [ord::get_db_block]

@@ -2,15 +2,8 @@
 # Typical corner, the SDC's clock and the tool's default activity, with each macro at the power that the locked limits
 # give it. The supplies are fed over their M9 pins.
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {RVT LVT SLVT} {
-    foreach family {INVBUF AO OA SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_TT_nldm_2*.lib.gz]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-foreach macro {fakeram7_256x34 fakeram7_256x256 fakeram_256x64 fakeram7_64x256} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+source flow/libraries.tcl
+read_corner_libraries TT
 read_db $::env(PLACED_ODB)
 read_sdc $::env(TIMING_SDC)
 source $platform/setRC.tcl

@@ -2,14 +2,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports $::env(REPORT_DIR)
 
-foreach vt {RVT LVT SLVT} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
-        read_liberty $lib
-    }
-}
-foreach macro {fakeram7_256x34 fakeram7_256x256 fakeram_256x64 fakeram7_64x256} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+source flow/libraries.tcl
+read_corner_libraries SS
 read_db $::env(PLACED_ODB)
 
 # The committed SDC takes the slow role's derates (OCV and aging) when no corner role is given.
