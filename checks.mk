@@ -73,6 +73,10 @@ define expect-failure
 	fi
 endef
 
+# The timing checks on parasitics of the clk port's net alone
+missing_nets = CHECK_SPEF_typical=tests/cases/missing_nets.spef CHECK_PARASITICS=extracted CHECK_CORNERS=typical \
+	CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest
+
 own-checks-selftest:
 	$(call expect-failure,check-scan CHECK_CHAINS=tests/cases/scan_chains_missing.txt,FAIL no chain report)
 	$(call expect-failure,check-scan CHECK_CHAINS=tests/cases/scan_chains_swapped.txt CHECK_OUT=$(CHECK_OUT)/selftest,FAIL scan shift\|FAIL the netlist has)
@@ -81,5 +85,8 @@ own-checks-selftest:
 	$(call expect-failure,check-clock-slew CHECK_SDC_EXTRA=tests/cases/slow_clock_edge.sdc CHECK_CORNERS=typical CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest,FAIL .* clock pins over 60 ps)
 	$(call expect-failure,check-grade CHECK_SDC_EXTRA=tests/cases/short_period.sdc CHECK_CORNERS=slow CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest,FAIL setup)
 	$(call expect-failure,check-grade CHECK_SPEF_typical=tests/cases/truncated.spef CHECK_PARASITICS=extracted CHECK_CORNERS=typical CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest,FAIL typical func: .*syntax error)
+	$(call expect-failure,check-skew $(missing_nets),FAIL typical func: [0-9]* loaded nets without parasitics)
+	$(call expect-failure,check-clock-slew $(missing_nets),FAIL typical func: [0-9]* loaded nets without parasitics)
+	$(call expect-failure,check-grade $(missing_nets),FAIL typical func: [0-9]* loaded nets without parasitics)
 	$(call expect-failure,check-layout CHECK_DEF=tests/cases/slvt_heavy.def,SLVT share)
 	$(call expect-failure,check-idle-power CHECK_IDLE_ARGS=tests/cases/idle_runs_workload.args CHECK_OUT=$(CHECK_OUT)/selftest,prints no FIGURE idle_start_ns)

@@ -19,7 +19,7 @@ status=0
 for corner in $CHECK_CORNERS; do
     for mode in $CHECK_MODES; do
         log=$out/$corner.$mode.log
-        grep -h "^[A-Z_]\+ .*\(ps\|%\)\|^  \|^FAIL\|^PASS" "$log"
+        grep -h "^[A-Z_]\+ .*\(ps\|%\)\|^ANNOTATION\|^  \|^FAIL\|^PASS" "$log"
         if [[ $(cat "$out/$corner.$mode.status" 2>/dev/null) != 0 ]]; then
             status=1
             grep -q "^FAIL" "$log" || echo "FAIL $corner $mode: $(grep -m1 "^Error\|ERROR" "$log" || echo "no result, see $log")"

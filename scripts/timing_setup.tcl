@@ -70,3 +70,40 @@ set ::sta_gated_clock_checks_enabled 1
 load_parasitics
 puts "CORNER $corner MODE $mode PARASITICS $parasitics"
 
+# ANNOTATION
+# Every net with a load must have parasitics. Drivers without a load (unused adder carries, unread ports) have none
+# in the extraction, and are left out.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    error "cannot read report_parasitic_annotation: [string range $report 0 200]"
+}
+set bare {}
+foreach line [lrange [split [string trim $report] \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "report_parasitic_annotation names $name, which is no pin or port"
+    }
+    set net [$pin net]
+    if {$net eq "NULL" && [$pin term] ne "NULL"} {
+        set net [[$pin term] net]
+    }
+    if {$net ne "NULL" && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        lappend bare [get_full_name $net]
+    }
+}
+puts [format "ANNOTATION %s %s drivers without parasitics %d (%d with a load), partial %d" \
+    $corner $mode $unannotated [llength $bare] $partial]
+if {[llength $bare] || $partial} {
+    foreach net [lrange $bare 0 9] {
+        puts "  $net"
+    }
+    puts "FAIL $corner $mode: [llength $bare] loaded nets without parasitics and $partial partly annotated"
+    exit 1
+}
