@@ -180,6 +180,16 @@ described in ``tools/``.
      - n/r
      - 5f9d747
      - 04_first_signoff
+   * - 15
+     - own timing checks run again
+     - -106.5 (SS)
+     - n/r
+     - -21.3 (FF)
+     - 1,942
+     - 7
+     - n/r
+     - ad66a59
+     - 05_timing_scripts
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
@@ -187,4 +197,5 @@ its repair take about 50 s, and a global route about 25 s.
 Runs 7 to 14 were judged at global routing in scratch copies of the tree; run 15 went to the GDS and through the
 whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that of run 15 is the sign-off command's,
 on extracted parasitics. Area was not recorded for runs 1 to 15 (the sign-off placement figures of run 15 are in its
-report).
+report). The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
+sessions were built as the sign-off builds its own.
