@@ -13,7 +13,7 @@ EQUIV_DIR    := $(L2_BUILD)/equivalence
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC  ?= constraints/func.sdc
 
-FLOORPLAN_INPUTS = flow/config.mk flow/outline.py flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_spread.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/libraries.tcl flow/liberty_copies.tcl flow/outline.py flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_spread.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_SDC)
 ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl
@@ -103,6 +103,7 @@ $(SYNTH_DIR)/l2_slice.sdc: $(call hash,$(FLOW_SDC)) $(SYNTH_DIR)/l2_slice.v
 # FLOORPLAN
 $(DEF_DIR)/2_floorplan.def: $(call hash,$(SYNTH_DIR)/l2_slice.v $(SYNTH_DIR)/l2_slice.sdc $(FLOORPLAN_INPUTS))
 	@mkdir -p $(L2_BUILD)/floorplan $(ORFS_RESULTS)
+	FLOW_HOME=$(FLOW_HOME) tclsh flow/liberty_copies.tcl > /dev/null
 	python3 flow/outline.py $(SYNTH_DIR)/cells.txt $(L2_BUILD)/floorplan/outline.mk
 	cp $(SYNTH_DIR)/l2_slice.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(SYNTH_DIR)/l2_slice.sdc $(ORFS_RESULTS)/1_2_yosys.sdc

@@ -16,6 +16,18 @@ MACROS = fakeram7_256x34 fakeram7_256x256 fakeram_256x64 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+# The SEQ files are read through run-time copies without the clock gates' falling-arc condition, which would otherwise
+# disable the rising edge through a gate whose enable is held at 1 and leave its registers untimed (flow/libraries.tcl).
+LIBERTY_COPIES = $(PROJECT_DIR)/build/liberty
+corner_lib_files = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY_COPIES)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+export WC_NLDM_LIB_FILES = $(call corner_lib_files,SS)
+export BC_NLDM_LIB_FILES = $(call corner_lib_files,FF)
+export TC_NLDM_LIB_FILES = $(call corner_lib_files,TT)
+
 # The macros have a typical view only, so both corners read it.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
