@@ -73,6 +73,10 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 # the synthesis buffers instead keeps the floorplan at the planned utilization.
 export REMOVE_ABC_BUFFERS  = 1
 export HOLD_SLACK_MARGIN   = 15
+# The repairs before detailed routing see estimated wires. The routed and extracted layout read up to a third more
+# slew on long nets, so the repairs aim 20% below the limits.
+export SLEW_MARGIN         = 20
+export CAP_MARGIN          = 20
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_repair.tcl
 
