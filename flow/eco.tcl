@@ -136,7 +136,11 @@ if {!$extracted} {
     puts $summary "changed: $added cells added, [dict size $touched] nets routed again"
 
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+
+    # The nets left in a violation are routed again, as after the flow's own detailed routing.
+    set ::env(REPORTS_DIR) $reports
+    source $::env(FLOW_DIR)/route_repair.tcl
     filler_placement $fillers
     global_connect
     check_placement -verbose
