@@ -221,7 +221,7 @@ The slice routes signals on M1 to M7 and has its power mesh on M8 and M9. The ab
 Supply feed points
 ------------------
 
-The slice has no bump map of its own yet. Its static drop is judged with each rail fed as from bumps on a 50 um grid with 16 um pads. The VDD bumps start at (25, 25) um and the VSS bumps at (50, 50) um, in steps of 50 um both ways. Under each pad the rail is fed at its M9 straps, at three points 6 um apart along each strap. ``flow/power_sources.py`` writes these points from the floorplan DEF into the sign-off configuration. The slice's drop figures hold only if the chip feeds both rails at these points or more densely, because a feed over all the straps would hide the drop. The slice's own limit is 2.5% of 0.7 V (17.5 mV) per rail at the typical corner, and the drop of the chip grid comes on top. Run 15 read 7.4% on VDD and 15.2% on VSS (estimates, from the macros' abstract views), which is still open.
+The slice has no bump map of its own yet. Its static drop is judged with each rail fed as from bumps on a 50 um grid with 16 um pads. The VDD bumps lie at (25, 25) um and the VSS bumps at (0, 0) um and at every step of 50 um from there both ways, so the two rails form a checkerboard. The array runs on past the slice, and a bump whose pad overlaps the slice's edge feeds the straps under that overlap. Under each pad the rail is fed at its M9 straps, at three points 6 um apart along each strap. ``flow/power_sources.py`` writes these points from the floorplan DEF into the sign-off configuration. The slice's drop figures hold only if the chip feeds both rails at these points or more densely, because a feed over all the straps would hide the drop. The slice's own limit is 2.5% of 0.7 V (17.5 mV) per rail at the typical corner, and the drop of the chip grid comes on top. The closing figures are in the README's targets table.
 
 Hand-off views
 --------------

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 
@@ -56,10 +57,11 @@ def main():
     for net in ("VDD", "VSS"):
         points = []
         x_first, y_first = FIRST[net]
-        y = y_first
-        while y < height:
-            x = x_first
-            while x < width:
+        # The bump array runs on past the die, so a bump whose pad overlaps the die's edge feeds the straps under it.
+        y = y_first - BUMP_PITCH * math.floor((y_first + PAD / 2) / BUMP_PITCH)
+        while y - PAD / 2 < height:
+            x = x_first - BUMP_PITCH * math.floor((x_first + PAD / 2) / BUMP_PITCH)
+            while x - PAD / 2 < width:
                 for strap_x, low, high in straps[net]:
                     if abs(strap_x - x) <= PAD / 2:
                         for offset in POINTS_ALONG:

@@ -190,6 +190,46 @@ described in ``tools/``.
      - n/r
      - ad66a59
      - 05_timing_scripts
+   * - 16
+     - detailed route, new supply grid
+     - n/r
+     - n/r
+     - n/r
+     - 401
+     - 288
+     - n/r
+     - 5a9e101
+     - 06_supply_grid
+   * - 17
+     - GDS, sign-off slack, electrical, clocks
+     - met
+     - 0
+     - met
+     - 401
+     - 0
+     - n/r
+     - cc8309e
+     - 06_supply_grid
+   * - 18
+     - GDS, sign-off slack to IR, routing, LVS
+     - -11 (SS)
+     - -21
+     - met
+     - 521
+     - 0
+     - n/r
+     - 337814d
+     - 06_supply_grid
+   * - 19
+     - GDS, ECO left 25 markers
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 25
+     - n/r
+     - d495acb
+     - 06_supply_grid
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.

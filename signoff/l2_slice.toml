@@ -300,6 +300,22 @@ sources.VDD = [
     ["M9", 319.012, 231.000],
 ]
 sources.VSS = [
+    ["M9", 3.012, 6.000],
+    ["M9", 51.012, 6.000],
+    ["M9", 43.012, 6.000],
+    ["M9", 107.012, 6.000],
+    ["M9", 99.012, 6.000],
+    ["M9", 155.012, 6.000],
+    ["M9", 147.012, 6.000],
+    ["M9", 203.012, 6.000],
+    ["M9", 195.012, 6.000],
+    ["M9", 251.012, 6.000],
+    ["M9", 243.012, 6.000],
+    ["M9", 307.012, 6.000],
+    ["M9", 299.012, 6.000],
+    ["M9", 3.012, 44.000],
+    ["M9", 3.012, 50.000],
+    ["M9", 3.012, 56.000],
     ["M9", 51.012, 44.000],
     ["M9", 51.012, 50.000],
     ["M9", 51.012, 56.000],
@@ -336,6 +352,9 @@ sources.VSS = [
     ["M9", 299.012, 44.000],
     ["M9", 299.012, 50.000],
     ["M9", 299.012, 56.000],
+    ["M9", 3.012, 94.000],
+    ["M9", 3.012, 100.000],
+    ["M9", 3.012, 106.000],
     ["M9", 51.012, 94.000],
     ["M9", 51.012, 100.000],
     ["M9", 51.012, 106.000],
@@ -372,6 +391,9 @@ sources.VSS = [
     ["M9", 299.012, 94.000],
     ["M9", 299.012, 100.000],
     ["M9", 299.012, 106.000],
+    ["M9", 3.012, 144.000],
+    ["M9", 3.012, 150.000],
+    ["M9", 3.012, 156.000],
     ["M9", 51.012, 144.000],
     ["M9", 51.012, 150.000],
     ["M9", 51.012, 156.000],
@@ -408,6 +430,9 @@ sources.VSS = [
     ["M9", 299.012, 144.000],
     ["M9", 299.012, 150.000],
     ["M9", 299.012, 156.000],
+    ["M9", 3.012, 194.000],
+    ["M9", 3.012, 200.000],
+    ["M9", 3.012, 206.000],
     ["M9", 51.012, 194.000],
     ["M9", 51.012, 200.000],
     ["M9", 51.012, 206.000],
@@ -444,4 +469,17 @@ sources.VSS = [
     ["M9", 299.012, 194.000],
     ["M9", 299.012, 200.000],
     ["M9", 299.012, 206.000],
+    ["M9", 3.012, 244.000],
+    ["M9", 51.012, 244.000],
+    ["M9", 43.012, 244.000],
+    ["M9", 107.012, 244.000],
+    ["M9", 99.012, 244.000],
+    ["M9", 155.012, 244.000],
+    ["M9", 147.012, 244.000],
+    ["M9", 203.012, 244.000],
+    ["M9", 195.012, 244.000],
+    ["M9", 251.012, 244.000],
+    ["M9", 243.012, 244.000],
+    ["M9", 307.012, 244.000],
+    ["M9", 299.012, 244.000],
 ]
