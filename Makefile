@@ -27,5 +27,6 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) handoff; status=$$?; $(MAKE) signoff-run || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 
+# Each whole run renews runs/signoff.csv, which is committed with the figures that it records.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
