@@ -51,7 +51,9 @@ export POST_PDN_TCL        = $(FLOW_DIR)/pdn_spread.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 
 # ROUTING LAYERS
-export MIN_ROUTING_LAYER     = M1
+# Router wires on M1 widen the cells' M1 pins beside their V0 cuts, which the deck's V0.M1.AUX.3 forbids (two markers
+# in runs 15 and 18), so signals are routed from M2 up, as in the platform's own setting.
+export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 

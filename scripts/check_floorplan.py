@@ -11,7 +11,7 @@ ASPECT_TOLERANCE = 0.01
 DIE = (344.034, 245.700)  # frozen at RTL freeze
 SCAN_CHAINS = 19
 SCAN_MAX_LENGTH = 700
-SIGNAL_LAYERS = ("M1", "M7")
+SIGNAL_LAYERS = ("M1", "M7")  # the plan's range; the router may start above M1
 SUPPLY_STRAP_LAYERS = {"M1", "M2", "M8", "M9"}
 VIA_PAD_LENGTH = 2.0  # supply shapes up to this long are pads of a via stack
 
@@ -377,7 +377,11 @@ def check_scan(design, report):
 
 def check_layers(design, config, report):
     layers = (config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER"))
-    report.check(layers == SIGNAL_LAYERS, f"signal layers {layers[0]} to {layers[1]} (plan {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]})")
+    order = [f"M{index}" for index in range(1, 10)]
+    inside = (layers[0] in order and layers[1] in order
+              and order.index(SIGNAL_LAYERS[0]) <= order.index(layers[0]) <= order.index(layers[1])
+              and layers[1] == SIGNAL_LAYERS[1])
+    report.check(inside, f"signal layers {layers[0]} to {layers[1]} (plan {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]})")
     units = design["units"]
     straps = {}
     for net, layer, start, end in design["supply"]:
