@@ -336,10 +336,12 @@ $(REPORT_DIR)/place/ir_VDD.csv: $(call hash,$(DEF_DIR)/3_place.def $(FLOW_SDC) f
 	@grep -h "^Net  \|Percentage drop" $(LOG_DIR)/ir.log
 
 # PICTURES
-# A picture of the final layout for the documents, drawn from its DEF, and the global router's congestion map.
+# The routed wires of the final layout, an overview of its macros, cell placement and clock trunk, and the global
+# router's congestion map, each drawn from the layout's own files.
 pictures: $(FINAL_DIR)/l2_slice.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/l2_slice.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=600 \
 	    FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	python3 scripts/layout_picture.py --def $(FINAL_DIR)/l2_slice.def --png doc/overview.png
 	python3 scripts/congestion_map.py --report $(ORFS_DIR)/reports/asap7/l2_slice/base/congestion.rpt \
 	    --def $(DEF_DIR)/5_1_grt.def --png doc/congestion.png
 

@@ -379,7 +379,14 @@ Only single-bit handshake flops and synchronizers run free, and they are clocked
 
 All gates are the kit's ICG (``ICGx1_ASAP7_75t_R``) inside ``clock_gate``, with its test enable on ``scan_en``. The caller ORs the domain's reset into the enable. A synchronous reset then reaches all flops, even behind a gate that would otherwise be closed.
 
-The hold time of the macro inputs (see Memories) costs hold buffers. We will try an early clock branch for the macros and measure it, because it eases that hold and also gives the read path more time. It is the one planned exception to the single latency target, and the 80 ps skew target still holds among the registers.
+Gating granularity and the gated branches:
+
+- Synthesis adds a gate for every enable of eight bits or more, 1,075 in all. The idle ratio of the first routed layout was 4.9% against the 15% limit, so coarser gates would have room, but the gates are part of the frozen netlist and we keep eight bits.
+- In the layout every gate is taken at drive 3 (``ICGx3_ASAP7_75t_SL``), because a gate of drive 1 left up to 85 ps on its output net at the slow corner.
+- A gated group of eight registers can lie spread over 40 by 56 um, where the region plan keeps the fill and victim words. Before the tree is built, each group that spans more than 12 um is cut in halves across its longer side until every part spans 12 um or less, each part gets a buffer at its middle, and parts that still lie more than 12 um apart are driven through one buffer at their middle. A 12 um part with a buffer of drive 4 stays under 40 ps at the slow corner, which leaves the 60 ps limit for routing.
+- The tree builder then balances the gate outputs and these buffers to one latency target. The buffers add one or two stages, about 100 ps of insertion delay; under the grade that costs about 6 ps of setup at the slow corner.
+
+The hold time of the macro inputs (see Memories) costs hold buffers. The plan was to try an early clock branch for the macros. It was dropped for this pass: hold into the macros is met by the repairs after the tree and in the ECO stage, and the branch would add a second latency target beside the 80 ps skew target.
 
 ``ring_clk`` enters on the south edge and drives the ring side of the ring node only. It reaches the ``clk`` domain only through ``sync_cell`` wrappers and the handshake described under Register-ring node.
 
