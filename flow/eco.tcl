@@ -89,10 +89,12 @@ if {!$extracted} {
     if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
         repair_design
     }
-    if {[dict get $before setup] < 0} {
+    # The slew repair buffers nets on paths with little setup slack to spare, so setup and hold are read again after it.
+    set repaired [misses]
+    if {[dict get $repaired setup] < 0} {
         repair_timing -setup -few_cells -skip_pin_swap -verbose
     }
-    if {[dict get $before hold] < 0} {
+    if {[dict get $repaired hold] < 0} {
         repair_timing -hold -hold_margin 5 -few_cells -verbose
     }
     foreach inst [$block getInsts] {

@@ -15,8 +15,14 @@ foreach port [$block getBTerms] {
         }
     }
 }
+# Each buffer stands by its port, so that the wire to the pin is short.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 foreach name $tie_ports {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $name] \
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $name] -location [list $x $y] \
         -buffer_name tie_port_buffer -net_name tie_port]
     set_dont_touch $buffer
 }
