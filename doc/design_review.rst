@@ -66,17 +66,17 @@ Before any design work, the plan was reviewed by engineers who had no part in it
      - A 285 um minimum-width trunk on M6 and M7 gives about 140 ps of wire slew against the 60 ps limit and 53 ps between near and far gates before any tree. Free-running registers skip the gates that their neighbours pass through.
      - High
      - Trunks on M6 and M7 with repeaters about every 100 um, balanced at the gate inputs. Gates where each domain begins. Free-running registers clocked through an always-enabled gate of the same cell. One latency target below the gates.
-     - None seen to pass here. ``make check-clock-slew``, ``make check-skew`` and ``make check-grade`` measure it on the routed layout, which this tree does not hold, and all three stand failing in the pending list for run 15
+     - ``make check-skew`` passes on run 23 (73.2 ps at SS, 61.9 ps at FF) and ``make check-layout`` finds the 17 trunk nets on M6 and M7. ``make check-clock-slew`` fails (25 tree pins over 60 ps at SS, on gated leaf nets) and stands in the pending list
    * - R12
      - Only M6 runs east to west above the M1 to M4 obstruction of the macros. About 1,550 wires cross one data column against 2,625 M6 tracks, before power vias and trunks.
      - Medium
      - East-west wires are budgeted on M6 alone, and a standard-cell corridor between the macro rows of each half, or along the south band, carries the buses.
-     - No test. The global router's overflow for each run stands in the runs record, and none was rerun here
+     - No test. The global router's total congestion stands in the runs table for each run (448 tracks for run 23, which then routed with no marker)
    * - R13
      - About 610 wide port capture flops clocked in each idle cycle are over a third of the clock load of the workload and push the idle ratio past 15%.
      - High
      - Only handshake flops and synchronizers run free. Wide capture registers are clocked through a gate enabled by the incoming valid.
-     - None seen to pass here. ``make check-idle-power`` measures it on the ``test=workload`` and ``test=idle`` activity of the routed netlist, which this tree does not hold
+     - ``make check-idle-power`` on run 23: 7.2% (2.14 mW idle against 29.75 mW of standard cells, from the ``test=idle`` and ``test=workload`` activity of the routed netlist; estimate)
    * - S1
      - After a rollback, a read of a rolled-back line misses and fetches the discarded value before the controller has restored memory.
      - High

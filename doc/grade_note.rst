@@ -29,38 +29,38 @@ Grade changes
 Figures
 -------
 
-The slice is not closed yet, so the closing run's figures are still to come.
+The figures of the closing run, run 23 (commit 6deef40), come from the sign-off command's run on it and from ``make check-grade``, ``make check-clock-slew`` and ``make check-layout`` on the same database and parasitics. The slice is not signed off: the data and clock transitions stay open.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure
+   * - Figure (run 23)
      - SS
      - TT
      - FF
    * - Setup slack, functional mode (estimate)
-     - from the closing run
-     - from the closing run
-     - from the closing run
+     - +0.0 ps
+     - +200.5 ps
+     - +254.3 ps
    * - Hold slack, both modes (estimate)
-     - from the closing run
-     - from the closing run
-     - from the closing run
+     - +37.9 ps
+     - +27.7 ps
+     - +11.7 ps
    * - Data pins over 90 ps
-     - from the closing run
-     - from the closing run
-     - from the closing run
+     - 126
+     - 46
+     - 18
    * - Clock tree pins over 60 ps, worst transition
-     - from the closing run
-     - from the closing run
-     - from the closing run
+     - 25, 84.0 ps
+     - 11, 66.0 ps
+     - 1, 62.0 ps
    * - Trunk nets off M6 and M7
-     - from the closing run
-     - from the closing run
-     - from the closing run
+     - 0 of 17
+     - 0 of 17
+     - 0 of 17
 
-Run 15 is the first layout that reached a GDS, and it still holds three router shorts. Its figures, from the sign-off command's run on it and from ``make check-clock-slew`` and ``make check-layout`` on the same database, are these:
+Run 15 was the first layout that reached a GDS, and it held three router shorts. Its figures, from the sign-off command's run on it and from ``make check-clock-slew`` and ``make check-layout`` on the same database, are these:
 
 .. list-table::
    :header-rows: 1

@@ -342,12 +342,11 @@ The hand-off SDCs are the committed ones with the port sections written out. Eac
 
 The committed SDC counts each port from one register near the mean arrival, and the timer gives back the part of the tree that this register shares with the register at the other end of a path. Plain numbers cannot carry that credit. Timed back on the netlist and SPEF of run 15, the inputs' worst slacks equal those of the committed SDC in every mode and corner, and the outputs' are worse by up to 18.8 ps at SS, 9.9 ps at TT and 16.2 ps at FF. Output hold at FF then reads -7.3 ps where the committed SDC reads 8.9 ps.
 
-Run 15
-""""""
+Building the views
+""""""""""""""""""
 
-Our own extraction refuses run 15, whose three router shorts put six nets onto metal of another net, so ``make handoff`` fails on it as it stands. Its views were built with the sign-off command's SPEF of the same layout::
-
-    make handoff FINAL_ODB=/var/cache/l2t/run15/l2_slice/flow/results/asap7/l2_slice/base/6_final.odb \
-        HANDOFF_SPEF_DIR=/var/cache/l2t/run15/signoff/l2_slice/parasitics
-
-That build took about a minute at 4 threads and passed every read-back. Views from run 15 serve only to try the chip's flow, because the layout still holds the shorts and the misses of the pending list.
+From run 17 on, detailed routing ends with no marker, so ``make handoff`` extracts the final layout itself. The views of
+the closing run were built that way, from an empty build folder, in about 90 s at 4 threads, and passed every
+read-back. The port-by-port comparison of the models with the flat timing above was made on run 15 and has not been
+repeated on the closing run. A layout that the extraction refuses can still be given the sign-off command's SPEF
+through ``HANDOFF_SPEF_DIR``.

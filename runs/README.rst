@@ -230,12 +230,53 @@ described in ``tools/``.
      - n/r
      - d495acb
      - 06_supply_grid
+   * - 20
+     - GDS, ECO (scan enable free in the flow)
+     - n/r
+     - n/r
+     - n/r
+     - 442
+     - 0
+     - n/r
+     - 5a45b5f
+     - 06_supply_grid
+   * - 21
+     - detailed route failed, 4 opens
+     - n/r
+     - n/r
+     - n/r
+     - 207
+     - 4
+     - n/r
+     - 56ada78
+     - 07_clock_tree
+   * - 22
+     - GDS, sign-off slack and electrical before and after the ECO
+     - +44.6 / -123.5 (SS)
+     - n/r
+     - +13.3 (FF)
+     - n/r
+     - 0
+     - n/r
+     - e27b375
+     - 07_clock_tree, 09_closing_run
+   * - 23
+     - GDS, whole sign-off run (recorded), own checks
+     - +0.0 (SS)
+     - 0
+     - +11.7 (FF)
+     - 448
+     - 0
+     - 14,980
+     - 6deef40
+     - 09_closing_run
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
 
 Runs 7 to 14 were judged at global routing in scratch copies of the tree; run 15 went to the GDS and through the
 whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that of run 15 is the sign-off command's,
-on extracted parasitics. Area was not recorded for runs 1 to 15 (the sign-off placement figures of run 15 are in its
-report). The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
+on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off placement figures of run 15 are in its
+report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
+run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
 sessions were built as the sign-off builds its own.
