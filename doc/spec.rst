@@ -563,6 +563,7 @@ Power:
 - Static IR drop is held to 2.5% of 0.7 V = 17.5 mV per rail at the typical corner.
 - The macros draw 8 x 6 + 3 x 3 + 4 x 2 + 4 x 1.5 = 71 mW at full load (estimate), which is 71 / 0.7 = 101 mA on each rail before the standard cells.
 - With the clock running and no traffic, standard-cell power must stay below 15% of the sustained-workload figure. This requirement puts the clock gates near the root and gates the wide capture registers by their valid.
+- The idle ratio is measured on the final routed netlist with its extracted typical parasitics: the standard-cell power over the idle window of the ``test=idle`` run (clock running, no traffic) divided by that over the sustained window of the ``test=workload`` run, each from the netlist's simulated activity (``make check-idle-power``). The macros are left out of both. Run 23 gave 2.14 / 29.75 mW = 7.2% (estimate).
 - SLVT cells are limited to 28% of instances.
 
 Targets that the sign-off command does not measure (skew, clock slew at every tree pin, utilization, SLVT share, idle power ratio, trunk layers and aged timing at all corners) are measured by short scripts in the project.
