@@ -119,6 +119,33 @@ def point(words, index):
     return float(words[index + 1]), float(words[index + 2])
 
 
+# Each path of a special net as (layer, width, start, end, None), and each via placed on a lone point as
+# (layer, width, point, None, the word after the point).
+def special_wiring(words):
+    layer = width = None
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+            layer, width = words[index + 1], float(words[index + 2])
+            index += 3
+            continue
+        if word == "(" and layer is not None:
+            start = point(words, index)
+            index += 4
+            if index < len(words) and words[index] == "(":
+                end = (start[0] if words[index + 1] == "*" else float(words[index + 1]),
+                       start[1] if words[index + 2] == "*" else float(words[index + 2]))
+                yield layer, width, start, end, None
+                index += 4
+            else:
+                yield layer, width, start, None, words[index] if index < len(words) else None
+                index += 1
+            layer = None
+            continue
+        index += 1
+
+
 def read_def(path):
     design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "supply": [], "units": None, "die": None}
     for section, words in statements(path):
@@ -164,26 +191,9 @@ def read_def(path):
                 index += 4
             design["nets"][name] = members
         elif section == "SPECIALNETS":
-            net = words[1]
-            layer = None
-            index = 2
-            while index < len(words):
-                word = words[index]
-                if word in ("ROUTED", "NEW", "FIXED", "COVER"):
-                    layer = words[index + 1]
-                    index += 2
-                    continue
-                if word == "(" and layer is not None:
-                    start = point(words, index)
-                    index += 4
-                    if index < len(words) and words[index] == "(":
-                        end = (start[0] if words[index + 1] == "*" else float(words[index + 1]),
-                               start[1] if words[index + 2] == "*" else float(words[index + 2]))
-                        design["supply"].append((net, layer, start, end))
-                        index += 4
-                    layer = None
-                    continue
-                index += 1
+            for layer, width, start, end, via in special_wiring(words):
+                if end is not None:
+                    design["supply"].append((words[1], layer, start, end))
     if design["units"] is None or design["die"] is None or not design["rows"]:
         raise Failure(f"{path}: no units, die area or rows")
     return design
@@ -420,8 +430,7 @@ def read_grid(path, lef_vias):
     tracks = {}
     vias = {}
     shapes = []
-    section = None
-    for section, words in statements_with_vias(path):
+    for section, words in statements(path):
         if not words:
             continue
         if section is None:
@@ -434,34 +443,16 @@ def read_grid(path, lef_vias):
         elif section == "VIAS" and words[0] == "-":
             vias[words[1]] = via_pads(words)
         elif section == "SPECIALNETS" and words[0] == "-":
-            layer = width = None
-            index = 2
-            while index < len(words):
-                word = words[index]
-                if word in ("ROUTED", "NEW", "FIXED", "COVER"):
-                    layer, width = words[index + 1], float(words[index + 2])
-                    index += 3
-                    continue
-                if word == "(" and layer is not None:
-                    start = point(words, index)
-                    index += 4
-                    if index < len(words) and words[index] == "(":
-                        end = (start[0] if words[index + 1] == "*" else float(words[index + 1]),
-                               start[1] if words[index + 2] == "*" else float(words[index + 2]))
-                        half = width / 2
-                        shapes.append((layer, min(start[0], end[0]) - (half if start[1] == end[1] else half),
-                                       min(start[1], end[1]) - half, max(start[0], end[0]) + half,
-                                       max(start[1], end[1]) + half))
-                        index += 4
-                    elif index < len(words) and words[index] in vias:
-                        for pad_layer, dx0, dy0, dx1, dy1 in vias[words[index]]:
-                            shapes.append((pad_layer, start[0] + dx0, start[1] + dy0, start[0] + dx1, start[1] + dy1))
-                        index += 1
-                    else:
-                        raise Failure(f"{path}: unknown supply via {words[index] if index < len(words) else 'at end'}")
-                    layer = None
-                    continue
-                index += 1
+            for layer, width, start, end, via in special_wiring(words):
+                if end is not None:
+                    half = width / 2
+                    shapes.append((layer, min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                                   max(start[0], end[0]) + half, max(start[1], end[1]) + half))
+                elif via in vias:
+                    for pad_layer, dx0, dy0, dx1, dy1 in vias[via]:
+                        shapes.append((pad_layer, start[0] + dx0, start[1] + dy0, start[0] + dx1, start[1] + dy1))
+                else:
+                    raise Failure(f"{path}: unknown supply via {via or 'at end'}")
     if units is None or not tracks:
         raise Failure(f"{path}: no units or tracks")
     return units, tracks, shapes
@@ -504,31 +495,6 @@ def via_pads(words):
         pads.append((layer, off_x - cut_w / 2 - enc_x, off_y - cut_h / 2 - enc_y, off_x + cut_w / 2 + enc_x,
                      off_y + cut_h / 2 + enc_y))
     return pads
-
-
-def statements_with_vias(path):
-    section = None
-    words = []
-    with open(path) as layout:
-        for line in layout:
-            for word in line.split():
-                if section is None and word in ("VIAS", "SPECIALNETS") and not words:
-                    section = word
-                    words = [word]
-                    continue
-                if word == "END" and not words:
-                    words = ["END"]
-                    continue
-                if words == ["END"]:
-                    if word == section:
-                        section = None
-                    words = []
-                    continue
-                if word == ";":
-                    yield section, words
-                    words = []
-                else:
-                    words.append(word)
 
 
 def merged_length(intervals):
