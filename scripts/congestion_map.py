@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import re
-import struct
 import sys
-import zlib
+
+from picture_common import MACRO_SIZES, read_die, write_png
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True, help="congestion report of the global router")
@@ -14,19 +14,11 @@ args = parser.parse_args()
 
 # DIE AND MACROS
 text = open(args.def_file).read()
-units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-if not units or not die:
-    sys.exit(f"FAIL {args.def_file} has no UNITS or DIEAREA line")
-dbu = int(units.group(1))
-die_width = int(die.group(3)) / dbu
-die_height = int(die.group(4)) / dbu
+dbu, die_width, die_height = read_die(text, args.def_file)
 macros = []
 for name, master, x, y, orient in re.findall(
         r"^\s*-\s+(\S+)\s+(fakeram\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text, re.M):
     macros.append((master, int(x) / dbu, int(y) / dbu))
-sizes = {"fakeram7_256x34": (8.93, 42.0), "fakeram7_256x256": (33.25, 84.0),
-         "fakeram_256x64": (16.72, 42.0), "fakeram7_64x256": (33.25, 46.8)}
 
 # CONGESTION
 height = int(args.width * die_height / die_width)
@@ -56,7 +48,7 @@ for row in range(height):
             line += bytes([24, 24, 40])
     pixels.append(line)
 for master, x, y in macros:
-    width, tall = sizes.get(master, (0, 0))
+    width, tall = MACRO_SIZES.get(master, (0, 0))
     left, right = int(x * scale), min(args.width - 1, int((x + width) * scale))
     top, bottom = height - 1 - min(height - 1, int((y + tall) * scale)), height - 1 - int(y * scale)
     for column in range(left, right + 1):
@@ -67,13 +59,5 @@ for master, x, y in macros:
             pixels[row][1 + 3 * column:4 + 3 * column] = bytes([120, 200, 255])
 
 
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(args.png, "wb") as output:
-    output.write(b"\x89PNG\r\n\x1a\n")
-    output.write(chunk(b"IHDR", struct.pack(">IIBBBBB", args.width, height, 8, 2, 0, 0, 0)))
-    output.write(chunk(b"IDAT", zlib.compress(b"".join(pixels), 9)))
-    output.write(chunk(b"IEND", b""))
+write_png(args.png, args.width, height, b"".join(pixels))
 print(f"{found} congestion markers, peak {peak} tracks over in one pixel, {len(macros)} macros")

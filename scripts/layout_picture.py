@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import re
-import struct
 import sys
-import zlib
+
+from picture_common import MACRO_SIZES, read_die, write_png
 
 GLYPHS = {
     "T": ["11111", "00100", "00100", "00100", "00100", "00100", "00100"],
@@ -15,8 +15,6 @@ GLYPHS = {
     "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
     "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
 }
-SIZES = {"fakeram7_256x34": (8.93, 42.0), "fakeram7_256x256": (33.25, 84.0),
-         "fakeram_256x64": (16.72, 42.0), "fakeram7_64x256": (33.25, 46.8)}
 LABELS = [
     (re.compile(r"u_tag_ram_w(\d)\.u_macro$"), "T{0}"),
     (re.compile(r"u_data_ram_w(\d)_h(\d)\.u_macro$"), "D{0}{1}"),
@@ -37,13 +35,7 @@ parser.add_argument("--root", default="clk_root", help="name prefix of the clock
 args = parser.parse_args()
 
 text = open(args.def_file).read()
-units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-if not units or not die:
-    sys.exit(f"FAIL {args.def_file} has no UNITS or DIEAREA line")
-dbu = int(units.group(1))
-die_width = int(die.group(3)) / dbu
-die_height = int(die.group(4)) / dbu
+dbu, die_width, die_height = read_die(text, args.def_file)
 width = args.width
 height = int(width * die_height / die_width)
 scale = width / die_width
@@ -70,7 +62,7 @@ cells = 0
 macros = []
 for name, master, x, y in re.findall(
         r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components, re.M):
-    if master in SIZES:
+    if master in MACRO_SIZES:
         macros.append((name, master, int(x) / dbu, int(y) / dbu))
     elif not master.startswith(("FILLER", "DECAP", "TAPCELL")):
         column, row = pixel(int(x) / dbu, int(y) / dbu)
@@ -88,7 +80,7 @@ if not macros or not cells:
 
 # MACROS
 for name, master, x, y in macros:
-    size_x, size_y = SIZES[master]
+    size_x, size_y = MACRO_SIZES[master]
     fill(x, y, x + size_x, y + size_y, MACRO)
     fill(x, y, x + size_x, y + 0.4, OUTLINE)
     fill(x, y + size_y - 0.4, x + size_x, y + size_y, OUTLINE)
@@ -147,7 +139,7 @@ for name, master, x, y in macros:
     label = next((form.format(*match.groups()) for pattern, form in LABELS if (match := pattern.search(name))), None)
     if label is None:
         sys.exit(f"FAIL no label for macro {name}")
-    size_x, size_y = SIZES[master]
+    size_x, size_y = MACRO_SIZES[master]
     centre_x, centre_y = pixel(x + size_x / 2, y + size_y / 2)
     left = centre_x - (len(label) * 6 * zoom) // 2
     top = centre_y - (7 * zoom) // 2
@@ -163,14 +155,6 @@ for name, master, x, y in macros:
                                 image[row][column] = TEXT
 
 
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
 rows = b"".join(b"\x00" + bytes(value for colour in line for value in colour) for line in image)
-with open(args.png, "wb") as output:
-    output.write(b"\x89PNG\r\n\x1a\n")
-    output.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    output.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-    output.write(chunk(b"IEND", b""))
+write_png(args.png, width, height, rows)
 print(f"{len(macros)} macros, {cells} cells, {len(trunk)} trunk nets, {segments} trunk segments")
