@@ -18,45 +18,8 @@ set macro_clear_y [expr {round(1.0 * $units)}]
 # Rails of VSS lie on the core's lower edge and every 0.54 um above it, those of VDD halfway between.
 set first_centre [dict create VDD [expr {[$core yMin] + $rail_pitch}] VSS [expr {[$core yMin] + 4 * $rail_pitch}]]
 
-# The macro grids' M8 straps run on past the macros to the far edge of the M9 straps that they meet, so the spreading
-# straps also keep clear of every M8 strap already drawn (the stacks' short M8 pads aside).
-set vias_by_width {}
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [expr {[$box xMin] - $macro_clear_x}] [expr {[$box yMin] - $macro_clear_y}] \
-            [expr {[$box xMax] + $macro_clear_x}] [expr {[$box yMax] + $macro_clear_y}]]
-    }
-}
-set strap_clear [expr {round(0.3 * $units)}]
-set strap_length [expr {round(2.0 * $units)}]
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDX] > $strap_length} {
-                lappend macro_boxes [list [expr {[$box xMin] - $strap_clear}] [expr {[$box yMin] - $strap_clear}] \
-                    [expr {[$box xMax] + $strap_clear}] [expr {[$box yMax] + $strap_clear}]]
-            }
-        }
-    }
-}
-
-# RAIL STACKS UNDER MACRO STRAPS
-# A macro grid's M8 straps run on to the far edge of an M9 strap that crosses the macro's edge, up to 3 um out, and
-# there they can pass over the first rails beyond the rows' 2 um halo. The stacks of those rails would break the cut
-# and metal spacing of the macro grid's vias, so they are removed; each such rail keeps its other stacks.
-set macro_straps {}
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDX] > round(2.0 * $units)} {
-                lappend macro_straps [list [expr {[$box xMin] - 150}] [expr {[$box yMin] - 150}] \
-                    [expr {[$box xMax] + 150}] [expr {[$box yMax] + 150}]]
-            }
-        }
-    }
-}
+# MACROS AND THEIR M8 STRAPS
+# Straps longer than 2 um are the macro grids'; the stacks' M8 pads are shorter.
 set macro_outlines {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -64,6 +27,35 @@ foreach inst [$block getInsts] {
         lappend macro_outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+set long_m8 {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDX] > round(2.0 * $units)} {
+                lappend long_m8 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+
+proc grown {boxes dx dy} {
+    lmap box $boxes {
+        lassign $box x0 y0 x1 y1
+        list [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]
+    }
+}
+
+# The macro grids' M8 straps run on past the macros to the far edge of the M9 straps that they meet, so the spreading
+# straps keep clear of the macros and of those straps.
+set strap_clear [expr {round(0.3 * $units)}]
+set keep_out [concat [grown $macro_outlines $macro_clear_x $macro_clear_y] [grown $long_m8 $strap_clear $strap_clear]]
+
+# RAIL STACKS UNDER MACRO STRAPS
+# A macro grid's M8 straps run on to the far edge of an M9 strap that crosses the macro's edge, up to 3 um out, and
+# there they can pass over the first rails beyond the rows' 2 um halo. The stacks of those rails would break the cut
+# and metal spacing of the macro grid's vias, so they are removed; each such rail keeps its other stacks.
+set stack_clear [expr {round(0.15 * $units)}]
+set macro_straps [grown $long_m8 $stack_clear $stack_clear]
 proc inside_any {x y boxes} {
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
@@ -159,31 +151,29 @@ foreach net_name {VDD VSS} {
         dict incr widths [expr {[lindex $strap 1] - [lindex $strap 0]}]
     }
     set common_width [lindex [lsort -stride 2 -index 1 -integer -decreasing $widths] 0]
+    set crossing [crossing_via $block $tech $common_width $strap_width]
     set swire [odb::dbSWire_create $net ROUTED]
     set straps 0
     set vias 0
     for {set y [dict get $first_centre $net_name]} {$y + $strap_width / 2 <= [$core yMax]} {incr y $strap_pitch} {
         set y_low [expr {$y - $strap_width / 2}]
         set y_high [expr {$y_low + $strap_width}]
-        foreach span [free_spans [$core xMin] [$core xMax] $y_low $y_high $macro_boxes] {
+        foreach span [free_spans [$core xMin] [$core xMax] $y_low $y_high $keep_out] {
             lassign $span x_low x_high
             set crossings {}
             foreach strap $m9_straps {
                 lassign $strap m9_low m9_high
                 if {$m9_low >= $x_low && $m9_high <= $x_high && $m9_high - $m9_low == $common_width} {
-                    lappend crossings [expr {($m9_low + $m9_high) / 2}] [expr {$m9_high - $m9_low}]
+                    lappend crossings [expr {($m9_low + $m9_high) / 2}]
                 }
             }
-            if {[llength $crossings] < 4} {
+            if {[llength $crossings] < 2} {
                 continue
             }
             odb::dbSBox_create $swire $m8 $x_low $y_low $x_high $y_high STRIPE
             incr straps
-            foreach {x m9_width} $crossings {
-                if {![dict exists $vias_by_width $m9_width]} {
-                    dict set vias_by_width $m9_width [crossing_via $block $tech $m9_width $strap_width]
-                }
-                odb::dbSBox_create $swire [dict get $vias_by_width $m9_width] $x $y STRIPE
+            foreach x $crossings {
+                odb::dbSBox_create $swire $crossing $x $y STRIPE
                 incr vias
             }
         }
