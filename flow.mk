@@ -182,8 +182,8 @@ FINAL_GDS        ?= $(FINAL_ODB:.odb=.gds)
 HANDOFF_SPEF_DIR ?=
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift
-HANDOFF_INPUTS   := flow/handoff.tcl flow/libraries.tcl flow/extraction.tcl scripts/port_delays.py scripts/pin_map.py constraints/func.sdc \
-	constraints/shift.sdc
+HANDOFF_INPUTS   := flow/handoff.tcl flow/libraries.tcl flow/extraction.tcl scripts/port_delays.py scripts/pin_map.py scripts/derate_model.py \
+	constraints/func.sdc constraints/shift.sdc
 
 HANDOFF_SPEFS    := $(if $(HANDOFF_SPEF_DIR),$(addprefix $(HANDOFF_SPEF_DIR)/,SS.spef TT.spef FF.spef))
 HANDOFF_SOURCES  := $(L2_BUILD)/handoff_sources.txt

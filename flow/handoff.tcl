@@ -11,12 +11,26 @@ set spef $out/l2_slice_$tag.spef
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
 
-# HANDOFF_SDC names a bad SDC in place of a step's own, for the tests.
+# HANDOFF_SDC names a bad SDC in place of a step's own, and HANDOFF_FLAT bad flat figures, for the tests.
 set test_sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : ""}]
+set test_flat [expr {[info exists ::env(HANDOFF_FLAT)] ? $::env(HANDOFF_FLAT) : ""}]
 
-# Ports whose model arcs are compared with the flat timing
+# Ports whose model arcs are listed beside the flat timing. Every timed output is compared.
 set sample_inputs {cl_req_valid mu_fill_valid log_wready ring_in_valid}
 set sample_outputs {cl_req_ready mu_miss_valid log_awvalid ring_out_valid}
+
+# CORNER ROLE DERATES
+# The cell derates of each role in constraints/func.sdc (late, early, late on clock cells), which the model's
+# clock-to-output arcs take. The macros' own derates are left out because no output is reached from a macro. An output
+# that is would show up as kinder than flat in the model step.
+set role_derates [dict create \
+    slow [list [expr {1.05 * 1.06}] 0.95 [expr {1.05 * 1.06}]] \
+    typical {1.05 0.95 1.05} \
+    fast [list 1.05 0.95 [expr {1.05 * 1.04}]]]
+
+# A model slack may exceed the flat one by this much, in ps. It covers the model's interpolation between its load
+# points and its values to 0.01 ps, a few tenths of a ps at most.
+set model_bound 1.0
 
 # Worst slack of the paths from inputs or to outputs. No timed path is an error.
 proc worst_slack {ports direction side} {
@@ -122,30 +136,33 @@ switch $step {
         set_propagated_clock [all_clocks]
 
         # FLAT FIGURES
+        # Setup and hold slack of the sample inputs and of every output. The constant outputs have no timed path.
         set file [open $work/flat_$corner.txt w]
-        foreach direction {input output} ports [list $sample_inputs $sample_outputs] {
-            foreach port $ports {
-                puts $file [format "%s %s %.3f %.3f" $port $direction [worst_slack [get_ports $port] $direction max] \
-                    [worst_slack [get_ports $port] $direction min]]
+        foreach port $sample_inputs {
+            puts $file [format "%s input %.3f %.3f" $port [worst_slack [get_ports $port] input max] \
+                [worst_slack [get_ports $port] input min]]
+        }
+        foreach port [lsort -dictionary [lmap port [all_outputs] { get_full_name $port }]] {
+            if {![llength [find_timing_paths -to [get_ports $port] -path_delay min_max]]} {
+                puts $file "$port output untimed"
+                continue
             }
+            puts $file [format "%s output %.3f %.3f" $port [worst_slack [get_ports $port] output max] \
+                [worst_slack [get_ports $port] output min]]
         }
         close $file
 
         # TIMING MODEL
-        # The library comment says what the macros' arcs rest on, since the model itself can't show it.
+        # The timer writes the clock-to-output arcs without derates. The script puts the role's derates on them and
+        # fills the library comment, which says what the macros' arcs rest on, since the model itself can't show it.
         set lib $out/l2_slice_$tag.lib
-        write_timing_model -library_name l2_slice_$tag $lib
-        set file [open $lib]
-        set text [read $file]
-        close $file
+        set written $work/l2_slice_$tag.written.lib
+        write_timing_model -library_name l2_slice_$tag $written
         set note "l2_slice at $tag, role $corner, from [file tail $spef]. Arcs through the 19 fakeram macros rest on\
             their typical-only views (0.7 V, 25 C, derated 10%) at every corner and are estimates."
-        if {[string first {comment : "";} $text] < 0} {
-            error "$lib has no empty library comment to fill"
-        }
-        set file [open $lib w]
-        puts -nonewline $file [string map [list {comment : "";} "comment : \"$note\";"] $text]
-        close $file
+        lassign [dict get $role_derates $corner] late early clock_late
+        puts [exec python3 scripts/derate_model.py --late $late --early $early --clock-late $clock_late \
+            --comment $note $written $lib]
 
         # ABSTRACT AND NETLIST
         if {$tag eq "SS"} {
@@ -191,21 +208,48 @@ switch $step {
 
     model {
         # ABSTRACT AND MODEL
-        # The slice's model stands in a top of its own, with the sample ports wired out and the same port delays and
-        # loads as the flat session, so that their slacks compare.
+        # The slice's model stands in a top of its own, with the sample inputs and every output wired out and the same
+        # port delays and loads as the flat session, so that their slacks compare.
         read_lef $platform/lef/asap7_tech_1x_201209.lef
         read_lef $out/l2_slice.lef
         read_liberty $out/l2_slice_$tag.lib
-        set ports [concat clk ring_clk $sample_inputs $sample_outputs]
+        set file [open [expr {$test_flat ne "" ? $test_flat : "$work/flat_$corner.txt"}]]
+        set flat [split [string trim [read $file]] \n]
+        close $file
+        set inputs {clk ring_clk}
+        foreach line $flat {
+            if {![regexp {^\S+ (input|output) (-?[0-9.]+ -?[0-9.]+|untimed)$} $line -> direction]} {
+                error "unread flat figure '$line'"
+            }
+            if {$direction eq "input"} {
+                lappend inputs [lindex $line 0]
+            }
+        }
+
+        # Buses are declared whole, from bit 0 up, as the model's bus types run.
+        set widths [dict create]
+        foreach port [concat $inputs [lmap line $flat { lindex $line 0 }]] {
+            if {[regexp {^(.+)\[(\d+)\]$} $port -> bus bit]} {
+                dict lappend widths $bus $bit
+            } else {
+                dict set widths $port {}
+            }
+        }
         set file [open $work/model_top_$corner.v w]
-        puts $file "module model_top ([join $ports {, }]);"
-        foreach port [concat clk ring_clk $sample_inputs] {
-            puts $file "  input $port;"
+        puts $file "module model_top ([join [dict keys $widths] {, }]);"
+        dict for {name bits} $widths {
+            set declared ""
+            if {[llength $bits]} {
+                set high [tcl::mathfunc::max {*}$bits]
+                if {[llength [lsort -unique $bits]] != $high + 1} {
+                    error "bus $name is not whole in the flat figures"
+                }
+                set declared "\[$high:0\] "
+            }
+            set direction [expr {$name in $inputs ? "input" : "output"}]
+            puts $file "  $direction $declared$name;"
         }
-        foreach port $sample_outputs {
-            puts $file "  output $port;"
-        }
-        puts $file "  l2_slice u_slice ([join [lmap port $ports { format .%s(%s) $port $port }] {, }]);"
+        puts $file "  l2_slice u_slice ([join [lmap name [dict keys $widths] { format .%s(%s) $name $name }] {, }]);"
         puts $file "endmodule"
         close $file
         read_verilog $work/model_top_$corner.v
@@ -222,7 +266,9 @@ switch $step {
         # and every port slack moves by the slice's latency.
         set_propagated_clock [all_clocks]
         set delays [dict get [read_port_file $work/ports/func_$corner.txt] delay]
-        foreach port [concat $sample_inputs $sample_outputs] {
+        foreach line $flat {
+            lassign $line port - setup
+            if {$setup eq "untimed"} continue
             foreach side {max min} {
                 lassign [dict get $delays $port $side] direction clock - value
                 set_${direction}_delay -clock $clock -$side $value [get_ports $port]
@@ -230,33 +276,50 @@ switch $step {
         }
 
         # MODEL AGAINST FLAT
-        # Once as written, then with the corner role's derates on the slice's cell delays, as the chip applies them.
-        # Those leave the model's setup and hold checks alone, which hold the derates already.
-        set file [open $work/flat_$corner.txt]
-        set flat [split [string trim [read $file]] \n]
-        close $file
-        set derates [dict create slow [list [expr {1.05 * 1.06}] 0.95] typical {1.05 0.95} fast {1.05 0.95}]
-        foreach pass {written derated} {
-            if {$pass eq "derated"} {
-                set_timing_derate -cell_delay -late [lindex [dict get $derates $corner] 0] [get_cells u_slice]
-                set_timing_derate -cell_delay -early [lindex [dict get $derates $corner] 1] [get_cells u_slice]
-            }
-            foreach line $flat {
-                lassign $line port direction
-                dict set model $port $pass max [worst_slack [get_ports $port] $direction max]
-                dict set model $port $pass min [worst_slack [get_ports $port] $direction min]
-            }
-        }
+        # The model as written, whose clock-to-output arcs carry the role's derates, must time no port more kindly
+        # than the flat layout beyond the bound.
         set file [open $work/model_$corner.txt w]
-        puts $file [format "%-6s %-15s %-6s  %27s  %27s" $tag port "" "setup: flat, model, derated" \
-            "hold: flat, model, derated"]
+        puts $file [format "%-6s %-15s %-6s  %25s  %25s" $tag port "" "setup: flat, model, diff" "hold: flat, model, diff"]
+        set misses {}
+        set differences [dict create]
         foreach line $flat {
             lassign $line port direction flat_setup flat_hold
-            puts $file [format "%-6s %-15s %-6s  %9.1f %8.1f %8.1f  %9.1f %8.1f %8.1f" $tag $port $direction \
-                $flat_setup [dict get $model $port written max] [dict get $model $port derated max] \
-                $flat_hold [dict get $model $port written min] [dict get $model $port derated min]]
+            if {$flat_setup eq "untimed"} {
+                if {[llength [find_timing_paths -to [get_ports $port] -path_delay min_max]]} {
+                    lappend misses "$port is untimed in the flat layout and timed in the model"
+                }
+                continue
+            }
+            set model_setup [worst_slack [get_ports $port] $direction max]
+            set model_hold [worst_slack [get_ports $port] $direction min]
+            foreach check {setup hold} flat_slack [list $flat_setup $flat_hold] model_slack [list $model_setup $model_hold] {
+                set difference [expr {$model_slack - $flat_slack}]
+                dict lappend differences $direction,$check [list $difference $port]
+                if {$difference > $model_bound} {
+                    lappend misses [format "%s %s: model %.1f ps, flat %.1f ps, kinder by %.1f ps" $port $check \
+                        $model_slack $flat_slack $difference]
+                }
+            }
+            if {$port in [concat $sample_inputs $sample_outputs]} {
+                puts $file [format "%-6s %-15s %-6s  %9.1f %7.1f %7.1f  %9.1f %7.1f %7.1f" $tag $port $direction \
+                    $flat_setup $model_setup [expr {$model_setup - $flat_setup}] \
+                    $flat_hold $model_hold [expr {$model_hold - $flat_hold}]]
+            }
+        }
+        dict for {key entries} $differences {
+            lassign [split $key ,] direction check
+            set sorted [lsort -real -index 0 $entries]
+            puts $file [format "%-6s %d %ss, %s model minus flat from %.2f ps (%s) to %.2f ps (%s)" $tag \
+                [llength $sorted] $direction $check {*}[lindex $sorted 0] {*}[lindex $sorted end]]
+        }
+        foreach miss $misses {
+            puts $file "$tag miss: $miss"
         }
         close $file
+        if {[llength $misses]} {
+            error "$tag model kinder than flat by more than $model_bound ps: [lindex $misses 0]\
+                ([llength $misses] in $work/model_$corner.txt)"
+        }
     }
 
     default {
