@@ -278,7 +278,8 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SOURCES) $(call hash,$(FINAL_ODB) $(FINAL
 # TESTS OF THE HAND-OFF CHECKS
 # Each check of the hand-off must fail on a bad input. The read-back cases time the views of the last hand-off run,
 # linked or copied into a folder of their own so that its reports stay as they are. The GDS case is the kit's own
-# cell library, which has a top cell for every cell.
+# cell library, which has a top cell for every cell. The model case gives the SS model flat figures 100 ps tighter
+# than the layout's at one output.
 HANDOFF_TEST := $(L2_BUILD)/handoff_test
 
 # $(call handoff-expect-failure,name,command,symptom)
@@ -296,7 +297,8 @@ test-handoff: private FLOW_THREADS = 4
 test-handoff:
 	@test -f $(HANDOFF_DIR)/manifest.txt || { echo "FAIL no hand-off views in $(HANDOFF_DIR): make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/work/ports
-	@cd $(HANDOFF_TEST) && ln -s $(abspath $(HANDOFF_DIR))/l2_slice.v $(abspath $(HANDOFF_DIR))/l2_slice_SS.spef .
+	@cd $(HANDOFF_TEST) && ln -s $(abspath $(HANDOFF_DIR))/l2_slice.v $(abspath $(HANDOFF_DIR))/l2_slice_SS.spef \
+	    $(abspath $(HANDOFF_DIR))/l2_slice.lef $(abspath $(HANDOFF_DIR))/l2_slice_SS.lib .
 	@cp $(HANDOFF_DIR)/work/ports/func_slow.txt $(HANDOFF_TEST)/work/ports/
 	$(call handoff-expect-failure,port_section,python3 scripts/port_delays.py --sdc tests/cases/handoff_port_section.sdc \
 	    --corner slow tests/cases/handoff_delays.txt --source test --out $(HANDOFF_TEST)/port_section.sdc,stands among the port delays)
@@ -305,6 +307,10 @@ test-handoff:
 	$(call handoff-expect-failure,optimistic,$(call handoff-session-test,netlist,tests/cases/handoff_optimistic.sdc),more than the committed)
 	$(call handoff-expect-failure,inner_pin,python3 scripts/pin_map.py tests/cases/handoff_inner_pin.lef,not on one edge)
 	$(call handoff-expect-failure,gds_top,python3 -c '$(GDS_CHECK)' $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds,GDS top cells)
+	$(call handoff-expect-failure,unpaired_arc,python3 scripts/derate_model.py --late 1.1 --early 0.9 --clock-late 1.1 \
+	    --comment test tests/cases/handoff_unpaired_arc.lib $(HANDOFF_TEST)/unpaired_arc.lib,early and a late one)
+	$(call handoff-expect-failure,kind_model,HANDOFF_FLAT=tests/cases/handoff_kind_model.txt \
+	    $(call handoff-session-test,model,),kinder than flat)
 
 # $(call handoff-session-test,step,sdc): one slow functional session on the database of the last hand-off run
 handoff-session-test = FLOW_HOME=$(FLOW_HOME) FINAL_ODB=$$(cut -d" " -f1 $(HANDOFF_SOURCES)) HANDOFF_DIR=$(HANDOFF_TEST) HANDOFF_STEP=$(1) \
