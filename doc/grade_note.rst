@@ -103,7 +103,7 @@ At the chip level
 
 To keep the grade, chip integration must:
 
-- Time the slice with the corner roles above, each corner in a session of its own, with clocks propagated. The SS Liberty is already aged. The derates of the role go on the chip's cells and nets as ``set_timing_derate -cell_delay`` and ``-net_delay``, which also cover the clock-to-output arcs of the slice's model (they are written without derates, see the Integration notes, section Timing model against the flat layout). They must not go on cell checks, because the model's setup and hold arcs hold the derates already.
+- Time the slice with the corner roles above, each corner in a session of its own, with clocks propagated. The SS Liberty is already aged, and every arc of each model carries its role's derates, the clock-to-output arcs included. The derates of the role go on the chip's own cells and nets as ``set_timing_derate -cell_delay`` and ``-net_delay``, and not on the slice's instance, whose cell-delay derate must be set back to 1.0 where a chip-wide derate would reach it (see the Integration notes, section Timing model against the flat layout). They must not go on cell checks either, because the model's setup and hold arcs hold the derates already.
 - Add the 6% end-of-life derate to the late cell derate of its own paths into and out of the slice at SS, or the port budgets no longer match the slice's aged arcs.
 - Keep the transition at ``clk`` and ``ring_clk`` within 60 ps and at every other slice input within 90 ps at every corner. The model's tables stop at about 90 ps, so a slower edge is extrapolated.
 - Bring ``clk`` to the slice on M6 and M7 from the chip's clock root, down to the pin's M5 stub, so that the whole path from root to root gate keeps to the trunk layers.

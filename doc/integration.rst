@@ -243,7 +243,7 @@ Hand-off views
    * - ``l2_slice.lef``
      - Abstract with an outline of 344.034 x 245.7 um, signal pins on M4 and M5 as in the pin map, VDD and VSS on the M9 straps, obstructions over the outline. Read it after the kit's technology LEF.
    * - ``l2_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing model of each corner, written in the functional mode under that corner role's derates, each in a session of its own. The SS model is the aged one. Read one corner in a session and time it with clocks propagated (see below). Its library comment says that the macros' arcs rest on typical-only views.
+     - Timing model of each corner, written in the functional mode under that corner role's derates, each in a session of its own. The setup and hold arcs and the clock-to-output arcs all carry the derates, and the SS model is the aged one. Read one corner in a session and time it with clocks propagated (see below). Its library comment says that the macros' arcs rest on typical-only views and which derates the output arcs carry.
    * - ``l2_slice.v``
      - Routed netlist with the 19 scan chains and the ``scan_in``, ``scan_out`` and ``scan_en`` ports. Read it with the kit's cell LEFs and Liberty. Fill, tap and decap cells have no Liberty.
    * - ``l2_slice_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -251,85 +251,113 @@ Hand-off views
    * - ``l2_slice_func.sdc``, ``l2_slice_shift.sdc``
      - Constraints of each mode, self-contained. They take the corner role from ``SIGNOFF_ROLE`` (environment) or ``::SIGNOFF_ROLE`` (Tcl), as the committed SDCs do, and default to the slow role.
 
-Every view is read back before the manifest is written: the netlist with each corner's SPEF and each mode's SDC, the abstract with each model, and the GDS. ``make test-handoff``, run after a hand-off build, sees six of the checks fail on a bad input: a path exception among the port delays, an input delay against the falling clock edge, a port with a second clock, port delays kinder than the committed SDC, a pin inside the outline, and a GDS with many top cells.
+Every view is read back before the manifest is written: the netlist with each corner's SPEF and each mode's SDC, the abstract with each model, and the GDS. ``make test-handoff``, run after a hand-off build, sees eight of the checks fail on a bad input: a path exception among the port delays, an input delay against the falling clock edge, a port with a second clock, port delays kinder than the committed SDC, a pin inside the outline, a GDS with many top cells, a model output with a single clock-to-output arc, and flat figures that make a model look kinder than the layout.
 
 Timing model against the flat layout
 """"""""""""""""""""""""""""""""""""
 
-The models were compared port by port with the flat timing of the same database and SPEF, with the same port delays, loads and uncertainty. The flat session times the hand-off functional SDC without its driving cells, and the model session times the model in a top of its own. In run 15 (views built from the sign-off's SPEF, see below) the slacks at SS were, in ps:
+The timer writes each output's clock-to-output arcs as a pair, an early one (marked with an ``sdf_cond``) and a late one, and leaves the derates out of both, while the setup and hold arcs of the inputs already hold them. ``scripts/derate_model.py`` therefore rewrites the pairs in the views step. It reads the two tables of a pair on the union of their index points, multiplies the smaller value of each point by the role's early cell derate and the larger by its late cell derate, and rounds early values down and late values up to 0.01 ps. The factors are those of ``constraints/func.sdc``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 20 20 20 40
+
+   * - Role
+     - Early
+     - Late
+     - Late arcs also carry
+   * - slow (SS)
+     - 0.95
+     - 1.113, with the 6% end-of-life derate
+     - no more
+   * - typical (TT)
+     - 0.95
+     - 1.05
+     - no more
+   * - fast (FF)
+     - 0.95
+     - 1.05
+     - 4% more on the clock tree, taken over the clock's longest tree path in the model (15.6 ps from ``clk`` and 2.2 ps from ``ring_clk`` in run 23's database)
+
+The fast role's extra late derate acts on clock cells alone, which an arc cannot separate from its data path. We add it over the longest tree path of the related clock, which bounds the launch clock of every output, so the FF late arcs are a few ps pessimistic rather than kind. The macros' own derates are not applied, because no output of run 23's database is reached from a macro output. A fan-in walk from every output, run once in a session of its own and not part of the flow, found none, and an output that is reached from one would show up in the comparison below. The model as the timer writes it stays in ``work/l2_slice_*.written.lib`` of the hand-off folder. A model output without exactly one early and one late arc per clock, or anything else the script cannot read, stops the build.
+
+The model step then compares each model as written with the flat timing of the same database and SPEF, with the same port delays, loads and uncertainty. The flat session times the hand-off functional SDC without its driving cells, and the model session times the model in a top of its own with every output and four sample inputs. The step fails where a model slack exceeds the flat one by more than 1 ps. That bound covers the model's interpolation between its load points and its values to 0.01 ps, which made no port more than 0.3 ps kinder. The views of run 23's database, built with ``make handoff`` at 4 threads, gave these slacks at SS in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
 
    * - Port
      - Setup, flat
      - Setup, model
-     - Setup, derated
      - Hold, flat
      - Hold, model
-     - Hold, derated
    * - ``cl_req_valid`` (in)
-     - 6.2
-     - 6.2
-     - 6.2
-     - 59.0
-     - 59.0
-     - 59.0
+     - 50.9
+     - 50.9
+     - 48.2
+     - 48.2
    * - ``mu_fill_valid`` (in)
-     - 45.2
-     - 45.2
-     - 45.2
-     - 137.1
-     - 137.1
-     - 137.1
+     - 66.4
+     - 66.4
+     - 112.4
+     - 112.4
    * - ``log_wready`` (in)
-     - -6.0
-     - -6.0
-     - -6.0
-     - 73.0
-     - 73.0
-     - 73.0
+     - 73.6
+     - 73.6
+     - 38.9
+     - 38.9
    * - ``ring_in_valid`` (in)
-     - 4,962.5
-     - 4,962.5
-     - 4,962.5
-     - 52.6
-     - 52.6
-     - 52.6
+     - 5,037.1
+     - 5,037.1
+     - 56.8
+     - 56.8
    * - ``cl_req_ready`` (out)
-     - 151.2
-     - 240.4
-     - 143.0
-     - 279.7
-     - 320.4
-     - 279.5
+     - 154.5
+     - 147.9
+     - 270.5
+     - 270.0
    * - ``mu_miss_valid`` (out)
-     - 226.8
-     - 311.0
-     - 221.5
-     - 213.6
-     - 250.6
-     - 213.2
+     - 237.8
+     - 232.6
+     - 209.5
+     - 208.9
    * - ``log_awvalid`` (out)
-     - 209.0
-     - 277.9
-     - 205.0
-     - 77.0
-     - 107.1
-     - 76.9
+     - 274.5
+     - 269.1
+     - 34.3
+     - 34.0
    * - ``ring_out_valid`` (out)
-     - 5,272.1
-     - 5,301.3
-     - 5,271.7
-     - 90.3
-     - 102.5
-     - 90.2
+     - 5,290.7
+     - 5,290.3
+     - 94.7
+     - 94.7
 
-The setup and hold arcs of the inputs match the flat timing to 0.1 ps at every corner. The clock-to-output arcs leave the derates out, so as written they are too kind. At SS they are kinder than the flat timing by 29 to 89 ps for setup and 12 to 41 ps for hold, at TT by 9 to 32 ps and 9 to 30 ps, and at FF by 9 to 33 ps and 7 to 24 ps. With the corner role's cell derates set on the slice's instance (``set_timing_derate -cell_delay``, late 1.113 and early 0.95 at SS, late 1.05 and early 0.95 at TT and FF), which leave its setup and hold arcs alone, the outputs come within 8.4 ps of the flat timing. They are up to 8.2 ps more pessimistic at SS, within 0.4 ps at TT, and up to 8.4 ps kinder for setup at FF, whose extra 4% on the late clock the instance derate cannot carry. Hold is within 0.4 ps at every corner. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder.
+Over all 992 outputs that have an arc, in the same views, no model was kinder than the flat timing by more than the bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - Setup, model minus flat (ps)
+     - Hold, model minus flat (ps)
+   * - SS
+     - -8.6 to -0.4
+     - -0.8 to 0.0
+   * - TT
+     - -0.8 to +0.3
+     - -0.6 to 0.0
+   * - FF
+     - -6.9 to -1.0
+     - -0.5 to 0.0
+
+The setup and hold arcs of the sample inputs match the flat timing to 0.01 ps at every corner. The SS output arcs are up to 8.6 ps pessimistic for setup, because the 1.113 also falls on the wire delays inside the arcs, which the flat timing derates by 1.05 only. Written without the derates on its output arcs, the SS model of the same database had been kinder than the flat timing at the four sample outputs by 22 to 95 ps for setup and 9 to 42 ps for hold. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder, with the sample ports, the range over all outputs and any miss.
 
 Further points for the model:
 
+- Keep the chip's cell derates off the slice's instance, because its output arcs carry them already. A chip-wide ``set_timing_derate -cell_delay`` would derate them twice: with the SS derates on every cell, the setup slack of ``cl_req_ready`` fell from 147.9 to 34.8 ps in a session of its own on run 23's SS model. Setting the instance back with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_cells u_slice]`` restored 147.9 ps. The model's setup and hold arcs are cell checks, which a cell-delay derate leaves alone.
+- The latency of the clock pins' tree-path arcs is as the timer writes it. It was not compared with the flat timing.
 - Time it with clocks propagated. Its clock pins carry the slice's clock tree as a latency, which the timer takes off an ideal clock, and every port slack then moves by that latency (about 380 to 530 ps at SS).
 - The clock-crossing exceptions between ``clk`` and ``ring_clk`` are left out of the model, which only makes arcs between the two domains tighter.
 - The 64 constant AXI4 outputs (``log_awaddr[6:0]``, ``log_awid``, ``log_awlen``, ``log_awsize``, ``log_awburst``, ``log_awlock``, ``log_awcache``, ``log_awprot``, ``log_wstrb``) are driven by tie cells and have no arc.
@@ -347,6 +375,5 @@ Building the views
 
 From run 17 on, detailed routing ends with no marker, so ``make handoff`` extracts the final layout itself. The views of
 the closing run were built that way, from an empty build folder, in about 90 s at 4 threads, and passed every
-read-back. The port-by-port comparison of the models with the flat timing above was made on run 15 and has not been
-repeated on the closing run. A layout that the extraction refuses can still be given the sign-off command's SPEF
+read-back. The comparison of the models with the flat timing above was made on the views of run 23's database. A layout that the extraction refuses can still be given the sign-off command's SPEF
 through ``HANDOFF_SPEF_DIR``.
