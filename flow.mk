@@ -14,7 +14,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC  ?= constraints/func.sdc
 
 FLOORPLAN_INPUTS = flow/config.mk flow/libraries.tcl flow/liberty_copies.tcl flow/outline.py flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_spread.tcl flow/scan_swap.tcl
-PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/release_regions.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_SDC)
 ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl
 FINAL_INPUTS     = flow/config.mk flow/final_report.tcl
