@@ -41,6 +41,23 @@ proc misses {} {
     dict create setup $setup hold $hold slew $slew capacitance $capacitance
 }
 
+# Pins of a report_check_types listing that are over their slew limit
+proc slew_violators {path} {
+    set file [open $path]
+    set pins {}
+    set section ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^max (\S+)} $line -> section]} {
+            continue
+        }
+        if {$section eq "slew" && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return [lsort -unique $pins]
+}
+
 proc report_state {name} {
     set reports $::env(REPORT_DIR)
     report_worst_slack -max > $reports/${name}_slack.txt
@@ -51,14 +68,49 @@ proc report_state {name} {
     report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $reports/${name}_hold_ends.txt
 }
 
+# CLOCK TREE PINS
+# The tree is built to 50 ps on estimated wires, and its routed nets read up to 62 ps at the slow corner against the
+# 60 ps limit. The buffer or gate that drives a clock net with a pin over 55 ps is taken one size up, which leaves
+# the sign-off's own extraction a few ps.
+set clock_slew_limit 55.0
+set clock_sizes {
+    {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+    {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+}
+proc next_size {master} {
+    foreach sizes $::clock_sizes {
+        set index [lsearch -exact $sizes $master]
+        if {$index >= 0 && $index < [llength $sizes] - 1} {
+            return [lindex $sizes [expr {$index + 1}]]
+        }
+    }
+    return ""
+}
+proc slow_clock_drivers {} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $::clock_slew_limit} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+        }
+    }
+    return $drivers
+}
+
 set before [misses]
+set clock_drivers [slow_clock_drivers]
+dict set before clock [dict size $clock_drivers]
 report_state before
 set summary [open $reports/summary.txt w]
-puts $summary [format "before (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $parasitics_before \
-    [dict get $before setup] [dict get $before hold] [dict get $before slew] [dict get $before capacitance]]
+puts $summary [format "before (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d clock nets over %.0f ps" \
+    $parasitics_before [dict get $before setup] [dict get $before hold] [dict get $before slew] \
+    [dict get $before capacitance] [dict get $before clock] $clock_slew_limit]
 
 set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0
-    && [dict get $before capacitance] == 0}]
+    && [dict get $before capacitance] == 0 && [dict get $before clock] == 0}]
 set extracted [expr {$parasitics_before eq "extracted"}]
 
 # REPAIR
@@ -86,6 +138,44 @@ if {!$extracted} {
 
     # Each kind of miss gets only its own repair, on the cells of failing paths, because a repair of the whole
     # design resizes tens of thousands of cells and the routing would have to be laid again.
+    dict for {name master} $clock_drivers {
+        set larger [next_size $master]
+        if {$larger eq ""} {
+            puts $summary "clock driver $name ($master) has no larger size"
+            continue
+        }
+        set inst [$block findInst $name]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell [get_cells $name] $larger
+        $inst setDoNotTouch $kept
+        puts $summary "clock driver $name: $master to $larger"
+    }
+
+    # A load far from its driver whose routed wire leaves it over the limit gets a buffer halfway along. The slew
+    # repair alone sized such a pair up, and the larger load read slower still (run 24: 91 to 105 ps over 51 um).
+    set far_loads 0
+    foreach pin [slew_violators $reports/before_electrical.txt] {
+        set load [get_pins -quiet $pin]
+        if {![llength $load] || [get_property $load direction] ne "input"} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set from [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
+        set to [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation]
+        set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / 1000.0}]
+        if {$distance < 25.0} {
+            continue
+        }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load -buffer_name far_load -net_name far_load \
+            -location [list [expr {([lindex $from 0] + [lindex $to 0]) / 2000.0}] \
+            [expr {([lindex $from 1] + [lindex $to 1]) / 2000.0}]]
+        incr far_loads
+    }
+    puts $summary "$far_loads loads over the slew limit buffered halfway from their drivers"
     if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
         repair_design
     }
@@ -150,8 +240,9 @@ if {!$extracted} {
     set parasitics_after [parasitics $platform]
     set after [misses]
     report_state after
-    puts $summary [format "after (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $parasitics_after \
-        [dict get $after setup] [dict get $after hold] [dict get $after slew] [dict get $after capacitance]]
+    puts $summary [format "after (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d clock nets over %.0f ps" \
+        $parasitics_after [dict get $after setup] [dict get $after hold] [dict get $after slew] \
+        [dict get $after capacitance] [dict size [slow_clock_drivers]] $clock_slew_limit]
 } else {
     puts $summary "no miss: the routed database is taken as it stands"
 }
