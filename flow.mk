@@ -14,11 +14,11 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC  ?= constraints/func.sdc
 
 FLOORPLAN_INPUTS = flow/config.mk flow/libraries.tcl flow/liberty_copies.tcl flow/outline.py flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_spread.tcl flow/scan_swap.tcl
-PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/release_regions.tcl flow/place_repair.tcl
+PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/release_regions.tcl flow/port_buffers.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_SDC)
 ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl
 FINAL_INPUTS     = flow/config.mk flow/final_report.tcl
-ECO_INPUTS       = flow/config.mk flow/eco.tcl flow/extraction.tcl flow/route_repair.tcl $(SYNTH_DIR)/l2_slice.sdc
+ECO_INPUTS       = flow/config.mk flow/eco.tcl flow/extraction.tcl flow/port_buffers.tcl flow/route_repair.tcl $(SYNTH_DIR)/l2_slice.sdc
 FLOORPLAN_STEPS  = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STEPS      = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 CTS_STEPS        = 4_1_cts

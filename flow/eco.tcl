@@ -100,17 +100,20 @@ proc slow_clock_drivers {} {
     return $drivers
 }
 
+source $::env(FLOW_DIR)/port_buffers.tcl
+
 set before [misses]
 set clock_drivers [slow_clock_drivers]
 dict set before clock [dict size $clock_drivers]
+dict set before ports [llength [bare_ports $block]]
 report_state before
 set summary [open $reports/summary.txt w]
-puts $summary [format "before (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d clock nets over %.0f ps" \
+puts $summary [format "before (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d clock nets over %.0f ps, %d ports without a buffer" \
     $parasitics_before [dict get $before setup] [dict get $before hold] [dict get $before slew] \
-    [dict get $before capacitance] [dict get $before clock] $clock_slew_limit]
+    [dict get $before capacitance] [dict get $before clock] $clock_slew_limit [dict get $before ports]]
 
 set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0
-    && [dict get $before capacitance] == 0 && [dict get $before clock] == 0}]
+    && [dict get $before capacitance] == 0 && [dict get $before clock] == 0 && [dict get $before ports] == 0}]
 set extracted [expr {$parasitics_before eq "extracted"}]
 
 # REPAIR
@@ -138,6 +141,10 @@ if {!$extracted} {
 
     # Each kind of miss gets only its own repair, on the cells of failing paths, because a repair of the whole
     # design resizes tens of thousands of cells and the routing would have to be laid again.
+    set restored [restore_port_buffers $block]
+    if {[llength $restored]} {
+        puts $summary "port buffers restored: $restored"
+    }
     dict for {name master} $clock_drivers {
         set larger [next_size $master]
         if {$larger eq ""} {
@@ -182,7 +189,7 @@ if {!$extracted} {
     # The slew repair buffers nets on paths with little setup slack to spare, so setup and hold are read again after it.
     set repaired [misses]
     if {[dict get $repaired setup] < 0} {
-        repair_timing -setup -few_cells -skip_pin_swap -verbose
+        repair_timing -setup -few_cells -skip_pin_swap -skip_buffer_removal -verbose
     }
     if {[dict get $repaired hold] < 0} {
         repair_timing -hold -hold_margin 5 -few_cells -verbose
@@ -243,6 +250,7 @@ if {!$extracted} {
     puts $summary [format "after (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d clock nets over %.0f ps" \
         $parasitics_after [dict get $after setup] [dict get $after hold] [dict get $after slew] \
         [dict get $after capacitance] [dict size [slow_clock_drivers]] $clock_slew_limit]
+    puts $summary "ports without a buffer after the repairs: [lmap port [bare_ports $block] {$port getName}]"
 } else {
     puts $summary "no miss: the routed database is taken as it stands"
 }
