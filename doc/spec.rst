@@ -385,6 +385,7 @@ Gating granularity and the gated branches:
 - In the layout every gate is taken at drive 3 (``ICGx3_ASAP7_75t_SL``), because a gate of drive 1 left up to 85 ps on its output net at the slow corner.
 - A gated group of eight registers can lie spread over 40 by 56 um, where the region plan keeps the fill and victim words. Before the tree is built, each group that spans more than 12 um is cut in halves across its longer side until every part spans 12 um or less, each part gets a buffer at its middle, and parts that still lie more than 12 um apart are driven through one buffer at their middle. A 12 um part with a buffer of drive 4 stays under 40 ps at the slow corner, which leaves the 60 ps limit for routing.
 - The tree builder then balances the gate outputs and these buffers to one latency target. The buffers add one or two stages, about 100 ps of insertion delay; under the grade that costs about 6 ps of setup at the slow corner.
+- The tree is built to 50 ps on estimated wires, and a few routed leaf nets still read up to 62 ps at the slow corner. The ECO stage therefore extracts the routed layout and takes the driver of every clock net with a pin over 55 ps one size up (a buffer of drive 4 to drive 6, a gate of drive 3 to drive 4). The 5 ps below the limit cover the difference between our extraction and the sign-off's, which read 3.5 to 4.5 ps more on these nets in run 24.
 
 The hold time of the macro inputs (see Memories) costs hold buffers. The plan was to try an early clock branch for the macros. It was dropped for this pass: hold into the macros is met by the repairs after the tree and in the ECO stage, and the branch would add a second latency target beside the 80 ps skew target.
 
@@ -461,6 +462,8 @@ The first floorplan follows the data flow from the cluster on the west, through 
 - The tag macros stand in the west band with their pins towards the tag compare logic, beside the epoch state flops. The way select runs east to both halves.
 - The three log macros are placed R0, with their pins facing west towards the corrector. The AXI4 master and the fill and victim buffers lie between them and the east edge.
 - The south band holds the clock entry, the root buffer and root gates, epoch control and the ring node.
+- The merged halves are held to the corrector channel, and the fill and victim words to the east band, by placement regions during global placement only. The regions are released before legalization, because the legalizer keeps every cell outside a region's group out of its area. Kept to the end, they pushed the port buffers of the east edge, the repair buffers of the fill and victim words and their clock gates west of the log column, behind about 35 um of wire over the macros (run 23: 126 data pins over 90 ps at the slow corner, 25 clock-tree pins over 60 ps).
+- Every constant output has a buffer of its own by its port, and every other port a buffer between it and the logic. The timing-driven global placement can take a port buffer out, so the ports are checked again after it and any missing buffer is put back (163 in run 24).
 
 The macros obstruct M1 to M4. Above them M5 and M7 run north to south and only M6 runs east to west, so a bus crossing a macro column east to west has one layer. A data column is 168 um tall and offers 168 / 0.064 = 2,625 M6 tracks, before power vias and clock trunks, against about 1,550 wires that cross it. We therefore budget east-west wires on M6 alone and leave a standard-cell corridor between the two macro rows of each half, or along the top of the south band, for the east-west buses. Tracks are planned for the trunks and the buses together.
 
