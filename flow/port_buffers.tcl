@@ -1,6 +1,6 @@
 # PORT BUFFERS
 # Every signal port but the clocks has a buffer between it and the logic. The repairs take buffers out of paths with
-# slack to spare, ports included (cl_req_data[96] met an AO32 in run 23, cl_req_data[77] an inverter in run 25).
+# slack to spare, ports included (cl_req_data[96] met an AO32 in run 23, cl_req_data[77] a NAND2 in run 25).
 set ::clock_ports {clk ring_clk}
 
 proc bare_ports {block} {
