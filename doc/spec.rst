@@ -481,7 +481,10 @@ The 17.5 mV of each rail is shared out as follows: 1 mV in the rails and their s
 - M9. Straps of 3.0 um at a pitch of 8.0 um for each net (1.0 um apart, the deck's spacing for wide M9) cover 37.5% of the die for each net, 1.07 ohm a square north to south.
 - M8. Its straps run parallel to the rails, so a strap over a rail of the other net would cut that rail's stacks. Over the standard cells each M8 strap is 0.36 um wide and centred on a rail of its own net, which keeps 0.07 um to the stacks of the other net 0.27 um away; a VDD strap and the VSS strap above it are 0.81 um apart, so each net has a strap every 1.62 um (22%, 1.8 ohm a square east to west). Over a macro the M8 straps lie in the gaps between its M4 strips, 0.19 um wide, one net in each gap (25%, 1.6 ohm a square). These straps are drawn after the grid generator, which stops on an M8 layer parallel to the rails.
 - Macros. A 256x256 macro draws 8.2 mA over 109 VDD strips of 0.096 um on M4 (5.1 ohm/um), 75 uA a strip. With an M9 crossing every 8 um the strip itself drops 0.1 mV, and each two-cut stack from M4 to M9 (about 23 ohm) carries a quarter of the strip's current, 0.4 mV. Each strip has at least one crossing, the 8.93 um tag macros included.
+- Links. A macro's M8 straps reach only the M9 straps over the macro. Where none of those lies under a bump, the macro's current had to run along them to the corridor between the macro rows, about 70 um from the top tag macro, whose only VSS strap (x 19.0) has no bump. Run 23 read 42.5 mV there on VSS, and 21.9 mV on VDD at ``u_data_ram_w2_h1``, midway between two VDD bump columns. Each side of a macro is therefore joined to the spreading straps beside it through a shared M9 strap outside the macro. The macro's straps run onto one part of it and the spreading straps start 0.3 um further on, each with its own vias. A shared strap joins only its own net, so the nets take turns in bands of about 8 um along each side, in opposite order on the two sides of a macro, and a channel between two macros is joined to both nets at every height. The shared strap lies at most 6 um from the macro, so a macro's straps pass over the rail stacks of at most one strap of the other net, and those stacks are removed. A side that another macro blocks (the check macros abut the data macros) is not joined. For a tag macro the path to the bumps is now 8 um of macro straps (1.6 ohm a square over its 42 um height, 0.3 ohm) and 16 um of spreading straps (0.7 ohm), about 2 mV at 2.1 mA.
 - Tracks. The stacks are two cuts wide with minimum-width metal on M3 to M7, so the grid takes little of the signal layers. We budget at most 5% of the track length of each of M3 to M7 over the standard cells and over the macros, with the spacing to a wire beside each shape counted, and the floorplan check measures it. The grid of run 15, with stacks as wide as its 1.6 um straps, took 10 to 20% of every layer.
+
+With the links the sign-off's static drop on the layout of commit 4fe493f (``signoff run --only ir``) is 1.62% on VDD (11.4 mV at a clock buffer at 136.6, 96.9 um) and 1.59% on VSS (11.1 mV at 84.9, 239.8 um), against 3.13% and 6.07% in run 23. The macros now read at most 7.5 mV on either rail (``u_check_ram_w2`` on VDD, ``u_tag_ram_w3`` 7.1 mV on VSS). The placement-stage estimate (``make ir``) reads 1.33% and 2.25%. These figures rest on the macros' typical-only views and the full-load figures of the limits, so they are estimates.
 
 .. list-table::
    :header-rows: 1
