@@ -484,7 +484,7 @@ The 17.5 mV of each rail is shared out as follows: 1 mV in the rails and their s
 - Links. A macro's M8 straps reach only the M9 straps over the macro. Where none of those lies under a bump, the macro's current had to run along them to the corridor between the macro rows, about 70 um from the top tag macro, whose only VSS strap (x 19.0) has no bump. Run 23 read 42.5 mV there on VSS, and 21.9 mV on VDD at ``u_data_ram_w2_h1``, midway between two VDD bump columns. Each side of a macro is therefore joined to the spreading straps beside it through a shared M9 strap outside the macro. The macro's straps run onto one part of it and the spreading straps start 0.3 um further on, each with its own vias. A shared strap joins only its own net, so the nets take turns in bands of about 8 um along each side, in opposite order on the two sides of a macro, and a channel between two macros is joined to both nets at every height. The shared strap lies at most 6 um from the macro, so a macro's straps pass over the rail stacks of at most one strap of the other net, and those stacks are removed. A side that another macro blocks (the check macros abut the data macros) is not joined. For a tag macro the path to the bumps is now 8 um of macro straps (1.6 ohm a square over its 42 um height, 0.3 ohm) and 16 um of spreading straps (0.7 ohm), about 2 mV at 2.1 mA.
 - Tracks. The stacks are two cuts wide with minimum-width metal on M3 to M7, so the grid takes little of the signal layers. We budget at most 5% of the track length of each of M3 to M7 over the standard cells and over the macros, with the spacing to a wire beside each shape counted, and the floorplan check measures it. The grid of run 15, with stacks as wide as its 1.6 um straps, took 10 to 20% of every layer.
 
-With the links the sign-off's static drop on the layout of commit 4fe493f (``signoff run --only ir``) is 1.62% on VDD (11.4 mV at a clock buffer at 136.6, 96.9 um) and 1.59% on VSS (11.1 mV at 84.9, 239.8 um), against 3.13% and 6.07% in run 23. The macros now read at most 7.5 mV on either rail (``u_check_ram_w2`` on VDD, ``u_tag_ram_w3`` 7.1 mV on VSS). The placement-stage estimate (``make ir``) reads 1.33% and 2.25%. These figures rest on the macros' typical-only views and the full-load figures of the limits, so they are estimates. On the same layout the sign-off's routing and LVS checks passed, and its DRC, which ran on 175 of the die's 875 windows, found markers only in the 15 rules that stock blocks break too.
+With the links the sign-off's static drop on the layout of run 27 (``signoff run --only ir``) is 1.62% on VDD (11.4 mV at a clock buffer at 136.6, 96.9 um) and 1.59% on VSS (11.1 mV at 84.9, 239.8 um), against 3.13% and 6.07% in run 23. The macros now read at most 7.5 mV on either rail (``u_check_ram_w2`` on VDD, ``u_tag_ram_w3`` 7.1 mV on VSS). The placement-stage estimate (``make ir``) reads 1.33% and 2.25%. These figures rest on the macros' typical-only views and the full-load figures of the limits, so they are estimates. On the same layout the sign-off's routing and LVS checks passed, and its DRC, which ran on 175 of the die's 875 windows, found markers only in the 15 rules that stock blocks break too.
 
 .. list-table::
    :header-rows: 1
