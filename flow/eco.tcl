@@ -112,16 +112,23 @@ puts $summary [format "before (%s): setup %.1f ps, hold %.1f ps, %d slew and %d 
     $parasitics_before [dict get $before setup] [dict get $before hold] [dict get $before slew] \
     [dict get $before capacitance] [dict get $before clock] $clock_slew_limit [dict get $before ports]]
 
-set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0
-    && [dict get $before capacitance] == 0 && [dict get $before clock] == 0 && [dict get $before ports] == 0}]
-set extracted [expr {$parasitics_before eq "extracted"}]
+proc clean {state} {
+    expr {[dict get $state setup] >= 0 && [dict get $state hold] >= 0 && [dict get $state slew] == 0
+        && [dict get $state capacitance] == 0 && [dict get $state clock] == 0 && [dict get $state ports] == 0}
+}
 
 # REPAIR
 # Only new and resized cells may move. The wires of every net whose pins changed or moved are removed, so that the
-# router lays them again in the incremental pass.
-if {!$extracted} {
+# router lays them again in the incremental pass. A second round takes what the first left: a clock net whose upsized
+# driver was legalized further away read 60.4 ps after its new route (run 28).
+set state $before
+set electrical $reports/before_electrical.txt
+if {$parasitics_before ne "extracted"} {
     puts $summary "not repaired: the router's violations stop the extraction, so the routed database is taken as it stands"
-} elseif {!$clean} {
+} elseif {[clean $state]} {
+    puts $summary "no miss: the routed database is taken as it stands"
+}
+for {set eco_round 1} {$eco_round <= 2 && $parasitics_before eq "extracted" && ![clean $state]} {incr eco_round} {
     set fillers {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -159,12 +166,12 @@ if {!$extracted} {
         puts $summary "clock driver $name: $master to $larger"
     }
 
-    # A load far from its driver whose routed wire leaves it over the limit gets a buffer halfway along. The slew
+    # A data load far from its driver whose routed wire leaves it over the limit gets a buffer halfway along. The slew
     # repair alone sized such a pair up, and the larger load read slower still (run 24: 91 to 105 ps over 51 um).
     set far_loads 0
-    foreach pin [slew_violators $reports/before_electrical.txt] {
+    foreach pin [slew_violators $electrical] {
         set load [get_pins -quiet $pin]
-        if {![llength $load] || [get_property $load direction] ne "input"} {
+        if {![llength $load] || [get_property $load direction] ne "input" || [get_property $load is_clock]} {
             continue
         }
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
@@ -183,7 +190,7 @@ if {!$extracted} {
         incr far_loads
     }
     puts $summary "$far_loads loads over the slew limit buffered halfway from their drivers"
-    if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
+    if {[dict get $state slew] > 0 || [dict get $state capacitance] > 0} {
         repair_design
     }
     # The slew repair buffers nets on paths with little setup slack to spare, so setup and hold are read again after it.
@@ -232,7 +239,7 @@ if {!$extracted} {
             incr added
         }
     }
-    puts $summary "changed: $added cells added, [dict size $touched] nets routed again"
+    puts $summary "round $eco_round changed: $added cells added, [dict size $touched] nets routed again"
 
     global_route -end_incremental
     detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
@@ -245,14 +252,18 @@ if {!$extracted} {
     check_placement -verbose
 
     set parasitics_after [parasitics $platform]
-    set after [misses]
+    set state [misses]
+    set clock_drivers [slow_clock_drivers]
+    dict set state clock [dict size $clock_drivers]
+    dict set state ports [llength [bare_ports $block]]
     report_state after
-    puts $summary [format "after (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d clock nets over %.0f ps" \
-        $parasitics_after [dict get $after setup] [dict get $after hold] [dict get $after slew] \
-        [dict get $after capacitance] [dict size [slow_clock_drivers]] $clock_slew_limit]
-    puts $summary "ports without a buffer after the repairs: [lmap port [bare_ports $block] {$port getName}]"
-} else {
-    puts $summary "no miss: the routed database is taken as it stands"
+    set electrical $reports/after_electrical.txt
+    puts $summary [format "after round %d (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d clock nets over %.0f ps, %d ports without a buffer" \
+        $eco_round $parasitics_after [dict get $state setup] [dict get $state hold] [dict get $state slew] \
+        [dict get $state capacitance] [dict get $state clock] $clock_slew_limit [dict get $state ports]]
+    if {$parasitics_after ne "extracted"} {
+        break
+    }
 }
 close $summary
 
