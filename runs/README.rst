@@ -280,3 +280,63 @@ on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off pl
 report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
 run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
 sessions were built as the sign-off builds its own.
+   * - 24
+     - GDS, ECO; sign-off slack and electrical, clock-slew check
+     - +30.1 (SS)
+     - n/r
+     - +14.1 (FF)
+     - 362
+     - 0
+     - n/r
+     - d99c0cd
+     - 10_east_band
+   * - 25
+     - GDS, ECO with clock-driver sizing; whole sign-off run (not recorded), own checks
+     - +30.1 (SS)
+     - n/r
+     - +6.7 (FF)
+     - 362
+     - 0
+     - n/r
+     - a32ab15
+     - 10_east_band
+   * - 26
+     - GDS, ECO with port buffers kept and restored; sign-off slack and electrical
+     - +21.1 (SS)
+     - n/r
+     - +13.7 (FF)
+     - n/r
+     - 0
+     - n/r
+     - b5e72df
+     - 10_east_band
+   * - 27
+     - GDS, ECO, supply-grid links; sign-off ir, routing, LVS, DRC, slack
+     - +29.5 (SS)
+     - n/r
+     - +13.1 (FF)
+     - 378
+     - 0
+     - n/r
+     - dfa6747
+     - 11_grid_links
+   * - 28
+     - GDS, ECO; sign-off stopped when the disk filled
+     - n/r
+     - n/r
+     - n/r
+     - 352
+     - 0
+     - n/r
+     - 37c7438
+     - 12_release_run
+   * - 29
+     - ECO in two rounds on run 28's routed layout
+     - +32.2 (SS, ECO session)
+     - n/r
+     - +14.3 (FF, ECO session)
+     - n/a
+     - 0
+     - n/r
+     - n/r
+     - 12_release_run
