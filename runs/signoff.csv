@@ -6,17 +6,17 @@ l2_slice,bench_read_beats_per_kcycle,1000
 l2_slice,bench_read_latency_cycles,4
 l2_slice,bench_workload_end_ns,5004
 l2_slice,bench_workload_start_ns,909
-l2_slice,cell_area_um2,14980.3
+l2_slice,cell_area_um2,14677.6
 l2_slice,core_area_um2,83049.6
 l2_slice,die_area_um2,84529.2
 l2_slice,die_aspect,1.40022
 l2_slice,excepted_endpoints,824
 l2_slice,exceptions,10
-l2_slice,hold_slack_ns,0.011713
+l2_slice,hold_slack_ns,0.00868
 l2_slice,max_delays_ns,1.25
 l2_slice,period_ns,1.25
-l2_slice,power_mw,137.438
-l2_slice,setup_slack_ns,6e-06
+l2_slice,power_mw,136.709
+l2_slice,setup_slack_ns,0.019291
 l2_slice,synth_cells,56243
 l2_slice,timed_endpoints,58346
-l2_slice,wire_length_um,1.51404e+06
+l2_slice,wire_length_um,1.41774e+06
