@@ -340,3 +340,13 @@ sessions were built as the sign-off builds its own.
      - n/r
      - n/r
      - 12_release_run
+   * - 30
+     - GDS, whole sign-off run (recorded, SIGNOFF PASS), own checks
+     - +19.3 (SS)
+     - 0
+     - +8.7 (FF)
+     - 352
+     - 0
+     - 14,678
+     - 5c1da76
+     - 12_release_run
