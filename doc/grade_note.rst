@@ -29,69 +29,38 @@ Grade changes
 Figures
 -------
 
-The figures of the closing run, run 23 (commit 6deef40), come from the sign-off command's run on it and from ``make check-grade``, ``make check-clock-slew`` and ``make check-layout`` on the same database and parasitics. The slice is not signed off: the data and clock transitions stay open.
+The figures of the release run, run 30, come from the sign-off command's run on it, which gave SIGNOFF PASS, and from ``make check-grade``, ``make check-clock-slew`` and ``make check-layout`` on the same database and parasitics.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (run 23)
+   * - Figure (run 30)
      - SS
      - TT
      - FF
    * - Setup slack, functional mode (estimate)
-     - +0.0 ps
-     - +200.5 ps
-     - +254.3 ps
+     - +19.3 ps
+     - +185.2 ps
+     - +239.4 ps
    * - Hold slack, both modes (estimate)
-     - +37.9 ps
-     - +27.7 ps
-     - +11.7 ps
-   * - Data pins over 90 ps
-     - 126
-     - 46
-     - 18
+     - +39.4 ps
+     - +27.3 ps
+     - +8.7 ps
+   * - Data pins over 90 ps, worst transition
+     - 0, 82.8 ps
+     - 0, 79.4 ps
+     - 0, 77.9 ps
    * - Clock tree pins over 60 ps, worst transition
-     - 25, 84.0 ps
-     - 11, 66.0 ps
-     - 1, 62.0 ps
+     - 0, 56.6 ps
+     - 0, 53.5 ps
+     - 0, 53.0 ps
    * - Trunk nets off M6 and M7
-     - 0 of 17
-     - 0 of 17
-     - 0 of 17
+     - 0 of 18
+     - 0 of 18
+     - 0 of 18
 
-Run 15 was the first layout that reached a GDS, and it held three router shorts. Its figures, from the sign-off command's run on it and from ``make check-clock-slew`` and ``make check-layout`` on the same database, are these:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Figure (run 15)
-     - SS
-     - TT
-     - FF
-   * - Setup slack, functional mode (estimate)
-     - -106.5 ps
-     - 141.4 ps
-     - 211.9 ps
-   * - Hold slack, both modes (estimate)
-     - 15.9 ps
-     - 8.3 ps
-     - -21.3 ps
-   * - Data pins over 90 ps
-     - 6,131
-     - 2,955
-     - 1,688
-   * - Clock tree pins over 60 ps, worst transition
-     - 17, 82.6 ps
-     - 11, 76.0 ps
-     - 11, 73.7 ps
-   * - Trunk nets off M6 and M7
-     - 0 of 14
-     - 0 of 14
-     - 0 of 14
-
-The grade script's own run 15 figures (-377 ps setup at SS, -236 ps hold at FF) are not used. It reads the SDC without declaring the tree built, so its port delays count from the ideal clock edge. A session on the same database and SPEF that does the same reads -377.27 ps at ``log_awaddr[18]``, which is a port path and not a register path.
+The closing run before it, run 23, had met setup and hold but left 126, 46 and 18 data pins over 90 ps and 25, 11 and 1 clock tree pins over 60 ps (worst 84.0 ps at SS). The runs records Port buffers, east band and clock leaves and Release run give the causes and the fixes.
 
 Estimates
 ---------

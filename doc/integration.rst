@@ -354,6 +354,8 @@ Over all 992 outputs that have an arc, in the same views, no model was kinder th
 
 The setup and hold arcs of the sample inputs match the flat timing to 0.01 ps at every corner. The SS output arcs are up to 8.6 ps pessimistic for setup, because the 1.113 also falls on the wire delays inside the arcs, which the flat timing derates by 1.05 only. Written without the derates on its output arcs, the SS model of the same database had been kinder than the flat timing at the four sample outputs by 22 to 95 ps for setup and 9 to 42 ps for hold. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder, with the sample ports, the range over all outputs and any miss.
 
+The views of the release run (run 30), built by ``make signoff``, passed the same comparison. Over the 992 outputs the model minus the flat slack was -8.1 to -0.4 ps for setup and -0.9 to 0.0 ps for hold at SS, -0.8 to 0.0 ps and -0.6 to 0.0 ps at TT, and -5.9 to -1.0 ps and -0.5 to 0.0 ps at FF. The four sample inputs matched to 0.01 ps.
+
 Further points for the model:
 
 - Keep the chip's cell derates off the slice's instance, because its output arcs carry them already. A chip-wide ``set_timing_derate -cell_delay`` would derate them twice: with the SS derates on every cell, the setup slack of ``cl_req_ready`` fell from 147.9 to 34.8 ps in a session of its own on run 23's SS model. Setting the instance back with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_cells u_slice]`` restored 147.9 ps. The model's setup and hold arcs are cell checks, which a cell-delay derate leaves alone.
