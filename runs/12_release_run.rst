@@ -101,4 +101,5 @@ on the macros is an estimate on their typical-only views.
      - 448
      - 352
 
-``signoff run --release`` was started on run 30's database after the release run, with its own output folder.
+``signoff run --release`` then ran on run 30's database with its own output folder, and gave ``SIGNOFF PASS l2_slice: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Its record check compared the figures of run 30's row.
