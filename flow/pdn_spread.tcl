@@ -239,6 +239,15 @@ foreach strap $macro_straps {
 set keep_out [concat [grown $macro_outlines $strap_clear $macro_clear_y] $unlinked \
     [grown $strap_boxes $strap_clear $strap_clear]]
 
+# The via of a special-wire box, from the block's own vias or the technology's
+proc box_via {box} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+        set via [$box getTechVia]
+    }
+    return $via
+}
+
 # RAIL STACKS UNDER MACRO STRAPS
 # A macro grid's M8 straps can pass over the rails beyond the rows' 2 um halo, where they run on to an M9 strap outside
 # the macro. The stacks of those rails would break the cut and metal spacing of the macro grid's vias, so they are
@@ -267,10 +276,7 @@ foreach net_name {VDD VSS} {
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             if {[$box isVia]} {
-                set via [$box getBlockVia]
-                if {$via eq "NULL"} {
-                    set via [$box getTechVia]
-                }
+                set via [box_via $box]
                 set stack [expr {[[$via getBottomLayer] getName] ne "M1"}]
             } else {
                 set stack [expr {[[$box getTechLayer] getName] ni {M1 M2}
@@ -293,10 +299,7 @@ foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} {
-                set via [$box getBlockVia]
-                if {$via eq "NULL"} {
-                    set via [$box getTechVia]
-                }
+                set via [box_via $box]
                 if {[[$via getBottomLayer] getName] eq "M2"} {
                     lassign [$box getViaXY] x y
                     dict lappend stacks $y $x
@@ -339,10 +342,7 @@ foreach net_name {VDD VSS} {
             if {![$box isVia]} {
                 continue
             }
-            set via [$box getBlockVia]
-            if {$via eq "NULL"} {
-                set via [$box getTechVia]
-            }
+            set via [box_via $box]
             if {[[$via getBottomLayer] getName] eq "M8"} {
                 lassign [$box getViaXY] x y
                 dict lappend strap_vias "$net_name $y" $box
