@@ -102,10 +102,17 @@ proc slow_clock_drivers {} {
 
 source $::env(FLOW_DIR)/port_buffers.tcl
 
-set before [misses]
-set clock_drivers [slow_clock_drivers]
-dict set before clock [dict size $clock_drivers]
-dict set before ports [llength [bare_ports $block]]
+# Every miss that the repairs take, with the clock drivers to size up
+proc measure {block} {
+    set state [misses]
+    set drivers [slow_clock_drivers]
+    dict set state drivers $drivers
+    dict set state clock [dict size $drivers]
+    dict set state ports [llength [bare_ports $block]]
+    return $state
+}
+
+set before [measure $block]
 report_state before
 set summary [open $reports/summary.txt w]
 puts $summary [format "before (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d clock nets over %.0f ps, %d ports without a buffer" \
@@ -152,7 +159,7 @@ for {set eco_round 1} {$eco_round <= 2 && $parasitics_before eq "extracted" && !
     if {[llength $restored]} {
         puts $summary "port buffers restored: $restored"
     }
-    dict for {name master} $clock_drivers {
+    dict for {name master} [dict get $state drivers] {
         set larger [next_size $master]
         if {$larger eq ""} {
             puts $summary "clock driver $name ($master) has no larger size"
@@ -252,10 +259,7 @@ for {set eco_round 1} {$eco_round <= 2 && $parasitics_before eq "extracted" && !
     check_placement -verbose
 
     set parasitics_after [parasitics $platform]
-    set state [misses]
-    set clock_drivers [slow_clock_drivers]
-    dict set state clock [dict size $clock_drivers]
-    dict set state ports [llength [bare_ports $block]]
+    set state [measure $block]
     report_state after
     set electrical $reports/after_electrical.txt
     puts $summary [format "after round %d (%s): setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d clock nets over %.0f ps, %d ports without a buffer" \
