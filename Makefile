@@ -1,11 +1,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 SIGNOFF_CONFIG := signoff/l2_slice.toml
+SIGNOFF_COMMON := signoff/l2_slice.common.toml
 SIGNOFF_JOBS ?= 4
 
 -include tools/tools.mk
 -include flow.mk
 -include checks.mk
+-include eco.mk
 -include model/model.mk
 
 .PHONY: ci bench signoff-ci signoff signoff-run

@@ -334,10 +334,10 @@ $(REPORT_DIR)/place/congestion.rpt: $(call hash,$(DEF_DIR)/3_place.def flow/cong
 
 # STATIC DROP
 $(REPORT_DIR)/place/ir_VDD.csv: $(call hash,$(DEF_DIR)/3_place.def $(FLOW_SDC) flow/ir.tcl signoff/l2_slice.limits.toml \
-	signoff/l2_slice.toml)
+	signoff/l2_slice.common.toml)
 	@mkdir -p $(REPORT_DIR)/place
 	FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/place PLACED_ODB=$(ORFS_RESULTS)/3_place.odb TIMING_SDC=$(FLOW_SDC) \
-	    LIMITS_TOML=signoff/l2_slice.limits.toml SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) $(call run-layout-script,flow/ir.tcl) > $(LOG_DIR)/ir.log 2>&1 \
+	    LIMITS_TOML=signoff/l2_slice.limits.toml SIGNOFF_CONFIG=$(SIGNOFF_COMMON) $(call run-layout-script,flow/ir.tcl) > $(LOG_DIR)/ir.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/ir.log; exit 1; }
 	@grep -h "^Net  \|Percentage drop" $(LOG_DIR)/ir.log
 
@@ -378,8 +378,8 @@ ci-flow: place $(REPORT_DIR)/checks/pass $(EQUIV_DIR)/pass
 	fi
 	python3 scripts/check_floorplan.py --floorplan $(DEF_DIR)/2_floorplan.def --placed $(DEF_DIR)/3_place.def
 	python3 flow/power_sources.py $(DEF_DIR)/2_floorplan.def | sed 1d > $(L2_BUILD)/floorplan/sources.toml
-	sed -n '/^sources\.V[DS][DS] = \[/,/^\]/p' $(SIGNOFF_CONFIG) | diff - $(L2_BUILD)/floorplan/sources.toml \
-	    || { echo "the bump points in $(SIGNOFF_CONFIG) do not match the M9 straps: run flow/power_sources.py"; exit 1; }
+	sed -n '/^sources\.V[DS][DS] = \[/,/^\]/p' $(SIGNOFF_COMMON) | diff - $(L2_BUILD)/floorplan/sources.toml \
+	    || { echo "the bump points in $(SIGNOFF_COMMON) do not match the M9 straps: run flow/power_sources.py"; exit 1; }
 
 # TESTS
 # The floorplan check must fail on a DEF with a cluster port on the east edge, and on one whose supply straps run

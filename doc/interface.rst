@@ -277,9 +277,18 @@ Address Name         Access Contents
 0x0C    LOST_DIRTY   RW     as TAG_CE
 0x0D    LOG_ERR      RW     as TAG_CE
 0x0E    FILL_ERR     RW     as TAG_CE
+0x0F    DATA_UE_LOC  RW     [7:0] set, [9:8] way, [10] half, [12:11] word, [14:13] source (1 read, 2 victim), [31] valid; any write clears it; reset 0. Added in release 1.2.
 ======= ============ ====== ==========================================================
 
-Counters saturate at 0xFFFF. A write to a read-only register is ignored and answered as done.
+Counters saturate at 0xFFFF. A write to a counter clears it, and an event in the ``clk`` cycle of the write is still counted, so the counter then reads 1. A write to a read-only register is ignored and answered as done.
+
+DATA_UE_LOC tells the chip's safety manager which line held the first uncorrectable data error, so that it can retire the line and choose between a rollback and a reset. It is loaded by an event that counts in DATA_UE while [31] is 0, and then holds until it is written or ``rst_n`` resets the slice. ``ring_rst_n`` leaves it as it is. The fields are those of the line and word in which the event was found.
+
+- A read (source 1) gives the set, the way and the half (``addr[5]``) of the half-line that was read.
+- A victim (source 2) gives the set and the way that the line was evicted from. The half is the lower-numbered half that holds an uncorrectable word.
+- The word is the lowest-numbered uncorrectable 64-bit word of that half. Word ``k`` is ``data[64k+63:64k]`` of the half-line.
+
+A write and a counted event in the same ``clk`` cycle leave the register valid with that event's location, in the same way as the counter is cleared and counts the event. At most one event counts in DATA_UE in a cycle, because both kinds come from the one operation in the pipeline's C stage, which is either a read hit or a miss that evicts a dirty line. DATA_UE and every other register behave as in release 1.1.
 
 Error injection: writing INJECT with [3] set arms it. The next write of the chosen macro kind (a tag row at a fill install or scrub, a data half-row at a write-back or fill install, a check row at either) is stored with bit ``[15:8]`` inverted, and with bit ``[15:8] xor 1`` inverted too when [2] is set, so a double error always falls in one 64-bit word. The bit counts within the 34-bit tag row (taken modulo 34), the 256-bit data half-row (half 0 at a fill install) or the 64-bit check row. Bit [3] then clears.
 
