@@ -288,7 +288,7 @@ DATA_UE_LOC tells the chip's safety manager which line held the first uncorrecta
 - A victim (source 2) gives the set and the way that the line was evicted from. The half is the lower-numbered half that holds an uncorrectable word.
 - The word is the lowest-numbered uncorrectable 64-bit word of that half. Word ``k`` is ``data[64k+63:64k]`` of the half-line.
 
-A write and a counted event in the same ``clk`` cycle leave the register valid with that event's location, in the same way as the counter is cleared and counts the event. At most one event counts in DATA_UE in a cycle, because both kinds come from the one operation in the pipeline's C stage, which is either a read hit or a miss that evicts a dirty line. DATA_UE and every other register behave as in release 1.1.
+DATA_UE_LOC follows DATA_UE by one ``clk`` cycle. An event that DATA_UE counts at one edge is in DATA_UE_LOC from the next edge on, and a write takes effect there one edge later as well, so a read in the cycle between the two edges still returns the earlier value. A write and a counted event in the same ``clk`` cycle leave the register valid with that event's location, in the same way as the counter is cleared and counts the event. At most one event counts in DATA_UE in a cycle, because both kinds come from the one operation in the pipeline's C stage, which is either a read hit or a miss that evicts a dirty line. DATA_UE and every other register behave as in release 1.1.
 
 Error injection: writing INJECT with [3] set arms it. The next write of the chosen macro kind (a tag row at a fill install or scrub, a data half-row at a write-back or fill install, a check row at either) is stored with bit ``[15:8]`` inverted, and with bit ``[15:8] xor 1`` inverted too when [2] is set, so a double error always falls in one 64-bit word. The bit counts within the 34-bit tag row (taken modulo 34), the 256-bit data half-row (half 0 at a fill install) or the 64-bit check row. Bit [3] then clears.
 
