@@ -29,3 +29,90 @@ $(ECO_DESIGN): $(call hash,$(ECO_PATCH) $(RTL_FILES) $(TB_FILES) design.json)
 	cp -r rtl tb design.json $(ECO_SRC)/
 	patch -p1 --quiet -d $(ECO_SRC) < $(ECO_PATCH)
 	python3 -c "$$ECO_DESIGN_FILE" $(ECO_SRC) $@
+
+# SYNTHESIS OF THE PATCHED RTL
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_LOGS  := $(ECO_BUILD)/logs
+
+$(ECO_SYNTH)/l2_slice.v: $(ECO_DESIGN) $(call hash,$(ECO_PATCH) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
+	@mkdir -p $(ECO_SYNTH) $(ECO_LOGS)
+	@echo "synthesis of the patched RTL"
+	$(call run-synthesis,$(ECO_SYNTH),$(FLOW_SDC),$(ECO_RTL)) > $(ECO_LOGS)/synth.log 2>&1 \
+	    || { tail -40 $(ECO_LOGS)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers" $(ECO_SYNTH)/results.txt
+
+# PATCH
+# Both netlists are dumped in the database's names, and the patch script finds the new and changed registers, copies
+# their input cones from the new netlist where the database has no net of the same function, and lists the cells
+# that are left without a load.
+ECO_PATCH_DIR := $(ECO_BUILD)/patch
+ECO_SS_LIBS    = $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SIMPLE,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib.gz)))
+
+$(ECO_PATCH_DIR)/old.txt: $(call hash,$(FINAL_DIR)/l2_slice.def flow/netlist_dump.tcl)
+	@mkdir -p $(ECO_PATCH_DIR) $(ECO_LOGS)
+	DUMP_ODB=$(FINAL_DIR)/l2_slice.odb DUMP_OUT=$@ $(call run-layout-script,flow/netlist_dump.tcl) \
+	    > $(ECO_LOGS)/dump_old.log 2>&1 || { tail -20 $(ECO_LOGS)/dump_old.log; exit 1; }
+
+$(ECO_PATCH_DIR)/new.txt: $(call hash,$(ECO_SYNTH)/l2_slice.v flow/netlist_dump.tcl)
+	@mkdir -p $(ECO_PATCH_DIR) $(ECO_LOGS)
+	FLOW_HOME=$(FLOW_HOME) DUMP_VERILOG=$(ECO_SYNTH)/l2_slice.v DUMP_OUT=$@ $(call run-layout-script,flow/netlist_dump.tcl) \
+	    > $(ECO_LOGS)/dump_new.log 2>&1 || { tail -20 $(ECO_LOGS)/dump_new.log; exit 1; }
+
+$(ECO_PATCH_DIR)/edits.tcl: $(call hash,$(ECO_PATCH_DIR)/old.txt $(ECO_PATCH_DIR)/new.txt scripts/eco_patch.py)
+	python3 scripts/eco_patch.py --old $(ECO_PATCH_DIR)/old.txt --new $(ECO_PATCH_DIR)/new.txt --lib $(ECO_SS_LIBS) \
+	    --tcl $@.tmp --report $(ECO_PATCH_DIR)/report.txt > $(ECO_LOGS)/patch.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/patch.log; exit 1; }
+	mv $@.tmp $@
+	@grep -v "^  " $(ECO_PATCH_DIR)/report.txt | cut -c1-160
+
+# LAYOUT
+# The patch is laid into release 1.1's final database: new cells placed with every other cell locked, their long
+# connections buffered, the touched nets routed again. The ECO stage of release 1.1 then reads the routed result
+# and mends what it misses, and the flow's final report and GDS merge follow under a variant of their own.
+ECO_LAYOUT     := $(ECO_BUILD)/layout
+ECO_VARIANT    := release_1_2
+ECO_VARIANT_RESULTS := $(ORFS_DIR)/results/asap7/l2_slice/$(ECO_VARIANT)
+ECO_FINAL      := $(ECO_BUILD)/final
+ECO_CHAINS     := $(ECO_LAYOUT)/scan_chains.txt
+ECO_CLOCK_GATE := u_cg_free.u_cell
+ECO_LAYOUT_INPUTS = flow/functional_eco.tcl flow/route_repair.tcl flow/libraries.tcl $(SYNTH_DIR)/l2_slice.sdc
+
+$(ECO_LAYOUT)/patched.odb: $(call hash,$(FINAL_DIR)/l2_slice.def $(ECO_PATCH_DIR)/edits.tcl $(ECO_LAYOUT_INPUTS))
+	@mkdir -p $(ECO_LAYOUT) $(ECO_LOGS)
+	@echo "functional ECO"
+	$(ROUTING_LAYERS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow REPORT_DIR=$(ECO_LAYOUT) \
+	    START_ODB=$(FINAL_DIR)/l2_slice.odb START_CHAINS=$(CHECK_CHAINS) PATCH_TCL=$(ECO_PATCH_DIR)/edits.tcl \
+	    TIMING_SDC=$(SYNTH_DIR)/l2_slice.sdc ECO_CLOCK_GATE=$(ECO_CLOCK_GATE) ECO_ODB=$@ \
+	    $(call run-layout-script,flow/functional_eco.tcl) > $(ECO_LOGS)/functional_eco.log 2>&1 \
+	    || { tail -30 $(ECO_LOGS)/functional_eco.log; exit 1; }
+	@grep -v "^u_ring_node" $(ECO_LAYOUT)/summary.txt
+
+$(ECO_FINAL)/l2_slice.def: $(call hash,$(ECO_LAYOUT)/patched.odb $(ECO_INPUTS))
+	@mkdir -p $(ECO_FINAL) $(ECO_LAYOUT)/repair $(ECO_VARIANT_RESULTS)
+	$(ROUTING_LAYERS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow \
+	    REPORT_DIR=$(ECO_LAYOUT)/repair ROUTED_ODB=$(ECO_LAYOUT)/patched.odb TIMING_SDC=$(SYNTH_DIR)/l2_slice.sdc \
+	    ECO_ODB=$(ECO_VARIANT_RESULTS)/6_1_fill.odb \
+	    $(call run-layout-script,flow/eco.tcl) > $(ECO_LOGS)/repair.log 2>&1 || { tail -30 $(ECO_LOGS)/repair.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_VARIANT_RESULTS)/5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_VARIANT_RESULTS)/6_1_fill.sdc
+	@for step in 6_final.sdc 6_report gds; do \
+	    FLOW_VARIANT=$(ECO_VARIANT) $(call run-layout-step,$$step) RCX_RULES= > $(ECO_LOGS)/$$step.log 2>&1 \
+	        || { tail -30 $(ECO_LOGS)/$$step.log; exit 1; }; \
+	done
+	cp $(ECO_VARIANT_RESULTS)/6_final.odb $(ECO_FINAL)/l2_slice.odb
+	cp $(ECO_VARIANT_RESULTS)/6_final.gds $(ECO_FINAL)/l2_slice.gds
+	cp $(ECO_VARIANT_RESULTS)/6_final.v $(ECO_FINAL)/l2_slice.v
+	cp $(ECO_VARIANT_RESULTS)/6_final.def $(ECO_FINAL)/l2_slice.def
+	@cat $(ECO_LAYOUT)/repair/summary.txt
+
+$(call hash,$(ECO_SYNTH)/l2_slice.v): $(ECO_SYNTH)/l2_slice.v
+$(call hash,$(ECO_PATCH_DIR)/old.txt): $(ECO_PATCH_DIR)/old.txt
+$(call hash,$(ECO_PATCH_DIR)/new.txt): $(ECO_PATCH_DIR)/new.txt
+$(call hash,$(ECO_PATCH_DIR)/edits.tcl): $(ECO_PATCH_DIR)/edits.tcl
+$(call hash,$(ECO_LAYOUT)/patched.odb): $(ECO_LAYOUT)/patched.odb
+$(call hash,$(ECO_FINAL)/l2_slice.def): $(ECO_FINAL)/l2_slice.def
+
+.PHONY: eco-synth eco-layout
+eco-synth: $(ECO_SYNTH)/l2_slice.v
+eco-layout: $(ECO_FINAL)/l2_slice.def
