@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: ci bench signoff-ci signoff signoff-run
 
 # CHECKS RUN ON EVERY LANDING
-ci: signoff-ci ci-flow test-floorplan-check bench-assert
+ci: signoff-ci ci-flow test-floorplan-check test-pdn-spread bench-assert
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench

@@ -403,3 +403,16 @@ test-floorplan-check:
 	else \
 	    cat $(LOG_DIR)/floorplan_wide_stacks.log; echo "floorplan check did not fail as expected (exit $$status)"; exit 1; \
 	fi
+
+# The supply script must stop on a rail left without a via stack. The case holds two VDD rails on M2, one of them
+# with its stack, so the count in the message must be exactly one.
+.PHONY: test-pdn-spread
+test-pdn-spread:
+	@mkdir -p $(LOG_DIR)
+	@FLOW_HOME=$(FLOW_HOME) $(call run-layout-script,tests/cases/pdn_bare_rail.tcl) > $(LOG_DIR)/pdn_bare_rail.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "FLW-0953.* 1 VDD rails have no stack left" $(LOG_DIR)/pdn_bare_rail.log; then \
+	    echo "supply script stops on the VDD rail without a stack, as it must"; \
+	else \
+	    cat $(LOG_DIR)/pdn_bare_rail.log; echo "supply script did not fail as expected (exit $$status)"; exit 1; \
+	fi

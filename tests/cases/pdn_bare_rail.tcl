@@ -1,0 +1,3 @@
+read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+read_def tests/cases/pdn_bare_rail.def
+source flow/pdn_spread.tcl
