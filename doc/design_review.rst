@@ -1,7 +1,7 @@
 Design review of l2_slice
 =========================
 
-Before any design work, the plan was reviewed by engineers who had no part in it and who worked concrete cases through it, recomputing its budgets as they went. Rows R1 to R13 are the faults of the first pass and S1 to S5 the cases of a second pass on the fixed plan, each with its fix in the Specification and the run that covers it.
+Before any design work, the plan was reviewed from the requirements alone, and the fixed plan then had a second pass. Rows R1 to R13 are the failing cases found by the first review and S1 to S5 those of the second pass. Each row gives its fix in the Specification and the tests or runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ Before any design work, the plan was reviewed by engineers who had no part in it
      - A 285 um minimum-width trunk on M6 and M7 gives about 140 ps of wire slew against the 60 ps limit and 53 ps between near and far gates before any tree. Free-running registers skip the gates that their neighbours pass through.
      - High
      - Trunks on M6 and M7 with repeaters about every 100 um, balanced at the gate inputs. Gates where each domain begins. Free-running registers clocked through an always-enabled gate of the same cell. One latency target below the gates.
-     - ``make check-skew`` passes on run 23 (73.2 ps at SS, 61.9 ps at FF) and ``make check-layout`` finds the 17 trunk nets on M6 and M7. ``make check-clock-slew`` fails (25 tree pins over 60 ps at SS, on gated leaf nets) and stands in the pending list
+     - ``make check-skew`` passes on run 23 (73.2 ps at SS, 61.9 ps at FF) and ``make check-layout`` finds the 17 trunk nets on M6 and M7. ``make check-clock-slew`` failed on run 23 (25 tree pins over 60 ps at SS, on gated leaf nets) and passes on run 30 (worst 56.6 ps at SS)
    * - R12
      - Only M6 runs east to west above the M1 to M4 obstruction of the macros. About 1,550 wires cross one data column against 2,625 M6 tracks, before power vias and trunks.
      - Medium
