@@ -92,9 +92,18 @@ foreach net_name {VDD VSS} {
 # M8 TO M9 VIA
 # Cuts of 40 nm at a pitch of 114 nm, as the grid generator lays them between M8 and M9, across an overlap of the two
 # metals with at least 35 nm from the cut array to its edge.
-proc crossing_via {block tech width height} {
-    set cut 40
-    set pitch 114
+set via_cut 40
+set via_pitch 114
+set via_span [expr {$via_cut + 2 * 35}] ;# overlap that holds one cut
+set via_geometry [list $via_cut $via_pitch $via_span]
+
+proc via_cuts {length geometry} {
+    lassign $geometry cut pitch span
+    expr {($length - $span) / $pitch + 1}
+}
+
+proc crossing_via {block tech width height geometry} {
+    lassign $geometry cut pitch
     set params [odb::dbViaParams]
     $params setBottomLayer [$tech findLayer M8]
     $params setCutLayer [$tech findLayer V8]
@@ -103,8 +112,8 @@ proc crossing_via {block tech width height} {
     $params setYCutSize $cut
     $params setXCutSpacing [expr {$pitch - $cut}]
     $params setYCutSpacing [expr {$pitch - $cut}]
-    $params setNumCutCols [expr {($width - 110) / $pitch + 1}]
-    $params setNumCutRows [expr {($height - 110) / $pitch + 1}]
+    $params setNumCutCols [via_cuts $width $geometry]
+    $params setNumCutRows [via_cuts $height $geometry]
     set name spread_via_${width}_${height}
     set via [$block findVia $name]
     if {$via eq "NULL"} {
@@ -292,29 +301,37 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 950 "pdn: $removed rail stack shapes under macro straps removed"
 
-# RAILS LEFT WITHOUT A STACK
+# SUPPLY SHAPES AFTER THE REMOVAL
+# M2 rails and the bottoms of their stacks, and V8 vias by net and row
+set rails [dict create VDD {} VSS {}]
+set stacks [dict create]
+set strap_vias [dict create]
 foreach net_name {VDD VSS} {
-    set stacks [dict create]
-    set rails {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} {
-                set via [box_via $box]
-                if {[[$via getBottomLayer] getName] eq "M2"} {
-                    lassign [$box getViaXY] x y
-                    dict lappend stacks $y $x
+                set bottom [[[box_via $box] getBottomLayer] getName]
+                lassign [$box getViaXY] x y
+                if {$bottom eq "M2"} {
+                    dict lappend stacks "$net_name $y" $x
+                } elseif {$bottom eq "M8"} {
+                    dict lappend strap_vias "$net_name $y" $box
                 }
             } elseif {[[$box getTechLayer] getName] eq "M2"} {
-                lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                dict lappend rails $net_name [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
         }
     }
+}
+
+# RAILS LEFT WITHOUT A STACK
+foreach net_name {VDD VSS} {
     set floating 0
-    foreach rail $rails {
+    foreach rail [dict get $rails $net_name] {
         lassign $rail x0 x1 y
         set found 0
-        if {[dict exists $stacks $y]} {
-            foreach x [dict get $stacks $y] {
+        if {[dict exists $stacks "$net_name $y"]} {
+            foreach x [dict get $stacks "$net_name $y"] {
                 if {$x >= $x0 && $x <= $x1} {
                     set found 1
                     break
@@ -334,23 +351,6 @@ foreach net_name {VDD VSS} {
 }
 
 # LINKED MACRO STRAPS
-# V8 vias by net and row
-set strap_vias [dict create]
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia]} {
-                continue
-            }
-            set via [box_via $box]
-            if {[[$via getBottomLayer] getName] eq "M8"} {
-                lassign [$box getViaXY] x y
-                dict lappend strap_vias "$net_name $y" $box
-            }
-        }
-    }
-}
-
 # A strap keeps the vias that still lie on it, and gets new ones where it now reaches a strap of its net.
 set changed 0
 set gone [dict create]
@@ -402,7 +402,7 @@ foreach plan $strap_plan {
             }
         }
         if {!$has_via} {
-            set via [crossing_via $block $tech [expr {$high - $low}] [expr {$y1 - $y0}]]
+            set via [crossing_via $block $tech [expr {$high - $low}] [expr {$y1 - $y0}] $via_geometry]
             odb::dbSBox_create $wire $via [expr {($low + $high) / 2}] $y STRIPE
         }
     }
@@ -439,8 +439,8 @@ foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set straps [dict get $m9_straps $net_name]
     set common_width [expr {[lindex $straps 0 1] - [lindex $straps 0 0]}]
-    set crossing [crossing_via $block $tech $common_width $strap_width]
-    set full_columns [expr {($common_width - 110) / 114 + 1}]
+    set crossing [crossing_via $block $tech $common_width $strap_width $via_geometry]
+    set full_columns [via_cuts $common_width $via_geometry]
     set shared {}
     foreach link $links {
         lassign $link link_net side band_y0 band_y1 shared_x0 shared_x1
@@ -475,15 +475,15 @@ foreach net_name {VDD VSS} {
                 }
                 set columns {}
                 for {set column 0} {$column < $full_columns} {incr column} {
-                    set x [expr {($m9_low + $m9_high) / 2 + (2 * $column - $full_columns + 1) * 57}]
-                    if {$x - 55 >= $low && $x + 55 <= $high} {
+                    set x [expr {($m9_low + $m9_high) / 2 + (2 * $column - $full_columns + 1) * $via_pitch / 2}]
+                    if {$x - $via_span / 2 >= $low && $x + $via_span / 2 <= $high} {
                         lappend columns $x
                     }
                 }
                 if {[llength $columns] >= 2} {
-                    set width [expr {[lindex $columns end] - [lindex $columns 0] + 110}]
+                    set width [expr {[lindex $columns end] - [lindex $columns 0] + $via_span}]
                     lappend crossings [list [expr {([lindex $columns 0] + [lindex $columns end]) / 2}] \
-                        [crossing_via $block $tech $width $strap_width]]
+                        [crossing_via $block $tech $width $strap_width $via_geometry]]
                 }
             }
             if {[llength $crossings] < 2} {
