@@ -1,7 +1,7 @@
 Grade note for l2_slice
 =======================
 
-``l2_slice`` is closed in ASAP7 at 800 MHz at the slow corner (SS, 0.63 V, 100 C) under the 15-year automotive grade. The grade only tightens the installed kit. It changes four things, each with its reason written where it is applied, as the Specification, section Grade, derives them. This note says where each change stands in the project, what the layout reaches at each corner and what the chip around the slice must keep.
+``l2_slice`` is closed in ASAP7 at 800 MHz at the slow corner (SS, 0.63 V, 100 C) under the 15-year automotive grade. The grade only tightens the installed kit, with the four changes below, which the Specification, section Grade, derives.
 
 Grade changes
 -------------
@@ -14,17 +14,17 @@ Grade changes
      - Where it is applied
      - How it is measured
    * - Corner roles with their derates
-     - Both mode SDCs (``constraints/func.sdc``, ``constraints/shift.sdc``), section DERATES, chosen by the corner role that each timing session sets. On-chip variation is 0.95 early and 1.05 late on every cell and net, and 0.90 and 1.10 on the macros. The fast role derates the late clock by another 4% (1.05 x 1.04 = 1.092), the capture side of hold, because gated and free-running branches age unevenly. The typical role adds nothing.
+     - Section DERATES of both mode SDCs (``constraints/func.sdc``, ``constraints/shift.sdc``), chosen by the corner role that each timing session sets. The macros take 0.90 early and 1.10 late against 0.95 and 1.05 on the other cells and nets.
      - The sign-off command's slack check, one session for each mode and corner. The flow times both of its corners in the slow role.
    * - Transition limits of 60 ps on clock paths and 90 ps on data
-     - Both SDCs, section DESIGN RULES, at every corner. The tree is built to meet 60 ps at the slow corner.
-     - The sign-off command's electrical check (data) and clock check (register clock pins, at the typical corner). ``make check-clock-slew`` reads every pin of the tree at every corner and mode.
+     - Section DESIGN RULES of both SDCs, at every corner.
+     - The sign-off command's electrical check (data) and clock check (register clock pins, at TT). ``make check-clock-slew`` reads every pin of the tree at every corner and mode.
    * - Root-to-gate trunks on M6 and M7 only
-     - ``flow/clock_tree.tcl``: a root buffer at the ``clk`` port drives the trunk nets to the seven root gates, which the router holds to M6 and M7.
-     - ``make check-layout`` reads the routed DEF and fails on trunk wire on another layer beyond the pin access.
+     - ``flow/clock_tree.tcl``, whose trunk nets from the root buffer at ``clk`` to the seven root gates the router holds to M6 and M7.
+     - ``make check-layout`` fails on trunk wire on another layer beyond the pin access.
    * - End-of-life derate
-     - The slow role of both SDCs: the late cell derate becomes 1.05 x 1.06 = 1.113, and 1.10 x 1.06 = 1.166 on the macros, so that they stay above the other cells.
-     - The same slack check at SS. The hand-off SS Liberty is written under these derates, so it is the aged model.
+     - The slow role of both SDCs, which takes the late cell derate 6% up (1.166 on the macros).
+     - The same slack check at SS. The hand-off SS Liberty is written under these derates.
 
 Figures
 -------
@@ -62,18 +62,15 @@ The figures of the release run, run 30, come from the sign-off command's run on 
 
 The closing run before it, run 23, had met setup and hold but left 126, 46 and 18 data pins over 90 ps and 25, 11 and 1 clock tree pins over 60 ps (worst 84.0 ps at SS). The runs records Port buffers, east band and clock leaves and Release run give the causes and the fixes.
 
-Estimates
----------
-
-The macros have a typical-only Liberty (0.7 V, 25 C) and no layout. Every path into or out of a macro is timed on that view with its 10% derate and the 6% end-of-life derate, so all setup and hold slack above is an estimate, as is every arc of the hand-off Liberty that passes a macro. Static drop and power rest on the same views for the macros' currents and are estimates too. Transition counts and trunk layers do not depend on the macro views.
+The macros have a typical-only Liberty (0.7 V, 25 C) and no layout, so the slack figures and every arc of the hand-off Liberty that passes a macro are estimates. Transition counts and trunk layers do not depend on the macro views.
 
 At the chip level
 -----------------
 
 To keep the grade, chip integration must:
 
-- Time the slice with the corner roles above, each corner in a session of its own, with clocks propagated. The SS Liberty is already aged, and every arc of each model carries its role's derates, the clock-to-output arcs included. The derates of the role go on the chip's own cells and nets as ``set_timing_derate -cell_delay`` and ``-net_delay``, and not on the slice's instance, whose cell-delay derate must be set back to 1.0 where a chip-wide derate would reach it (see the Integration notes, section Timing model against the flat layout). They must not go on cell checks either, because the model's setup and hold arcs hold the derates already.
+- Time the slice with the corner roles above, each corner in a session of its own, with clocks propagated. The slice's models already hold their role's derates, on the setup and hold checks too, so the role's derates go on the chip's own cell and net delays only (``set_timing_derate -cell_delay`` and ``-net_delay``). The slice's instance keeps a cell-delay derate of 1.0 (Integration notes, section Timing model against the flat layout).
 - Add the 6% end-of-life derate to the late cell derate of its own paths into and out of the slice at SS, or the port budgets no longer match the slice's aged arcs.
 - Keep the transition at ``clk`` and ``ring_clk`` within 60 ps and at every other slice input within 90 ps at every corner. The model's tables stop at about 90 ps, so a slower edge is extrapolated.
-- Bring ``clk`` to the slice on M6 and M7 from the chip's clock root, down to the pin's M5 stub, so that the whole path from root to root gate keeps to the trunk layers.
-- Feed both rails at the points given in the Integration notes, section Supply feed points. The slice's own drop limit of 2.5% is measured inside the slice, and the chip grid's drop adds to it.
+- Bring ``clk`` to the slice on M6 and M7 from the chip's clock root, down to the pin's M5 stub.
+- Feed both rails at the points given in the Integration notes, section Supply feed points. The slice's drop limit of 2.5% is measured inside the slice, and the chip grid's drop adds to it.
