@@ -177,6 +177,7 @@ $(FINAL_DIR)/l2_slice.def: $(call hash,$(DEF_DIR)/6_final.def $(ECO_INPUTS))
 # The views of the final database for chip integration, built in sessions of one corner each, read back and listed
 # with their checksums in the manifest. FINAL_ODB and FINAL_GDS can name another layout, and HANDOFF_SPEF_DIR a folder
 # with SS.spef, TT.spef and FF.spef to take in place of our own extraction, which refuses a layout with router shorts.
+# The three must be one file, because the platform has one RC corner and a single SPEF is delivered.
 FINAL_ODB        ?= $(FINAL_DIR)/l2_slice.odb
 FINAL_GDS        ?= $(FINAL_ODB:.odb=.gds)
 HANDOFF_SPEF_DIR ?=
@@ -200,8 +201,8 @@ $(HANDOFF_SOURCES): FORCE
 # $(call handoff-session,step,corner,mode)
 handoff-session = FLOW_HOME=$(FLOW_HOME) FINAL_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
 	HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) \
-	$(call run-layout-script,flow/handoff.tcl) > $(LOG_DIR)/handoff_$(1)_$(2)$(if $(3),_$(3)).log 2>&1 \
-	|| { tail -20 $(LOG_DIR)/handoff_$(1)_$(2)$(if $(3),_$(3)).log; exit 1; }
+	$(call run-layout-script,flow/handoff.tcl) > $(LOG_DIR)/handoff_$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log 2>&1 \
+	|| { tail -20 $(LOG_DIR)/handoff_$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log; exit 1; }
 
 # The GDS must hold one top cell, the slice. The macros' cells are empty, since the kit has no layout of them.
 GDS_CHECK = import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
@@ -217,9 +218,7 @@ HANDOFF_NOTES = \
 	"l2_slice_SS.lib|timing model, slow role (aged); the macros' arcs rest on typical-only views and are estimates" \
 	"l2_slice_TT.lib|timing model, typical role; the macros' arcs rest on typical-only views and are estimates" \
 	"l2_slice_FF.lib|timing model, fast role; the macros' arcs rest on typical-only views and are estimates" \
-	"l2_slice_SS.spef|parasitics, slow corner" \
-	"l2_slice_TT.spef|parasitics, typical corner" \
-	"l2_slice_FF.spef|parasitics, fast corner" \
+	"l2_slice_rc0.spef|parasitics of the platform's single RC corner (its rules' DensityModel 0), for every corner" \
 	"l2_slice_func.sdc|constraints of the functional mode, port delays as numbers for each corner role" \
 	"l2_slice_shift.sdc|constraints of scan shift, port delays as numbers for each corner role"
 
@@ -227,9 +226,9 @@ HANDOFF_NOTES = \
 $(HANDOFF_DIR)/manifest.txt: private FLOW_THREADS = 4
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SOURCES) $(call hash,$(FINAL_ODB) $(FINAL_GDS) $(HANDOFF_SPEFS) $(HANDOFF_INPUTS))
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work/ports $(LOG_DIR)
+	@echo "parasitics"
+	@$(call handoff-session,parasitics,,)
 	@for corner in $(HANDOFF_CORNERS); do \
-	    echo "parasitics $$corner"; \
-	    $(call handoff-session,parasitics,$${corner},); \
 	    for mode in $(HANDOFF_MODES); do \
 	        echo "port delays $$mode $$corner"; \
 	        $(call handoff-session,ports,$${corner},$${mode}); \
@@ -279,7 +278,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SOURCES) $(call hash,$(FINAL_ODB) $(FINAL
 # Each check of the hand-off must fail on a bad input. The read-back cases time the views of the last hand-off run,
 # linked or copied into a folder of their own so that its reports stay as they are. The GDS case is the kit's own
 # cell library, which has a top cell for every cell. The model case gives the SS model flat figures 100 ps tighter
-# than the layout's at one output.
+# than the layout's at one output. The SPEF case is a folder whose FF parasitics differ from the other two.
 HANDOFF_TEST := $(L2_BUILD)/handoff_test
 
 # $(call handoff-expect-failure,name,command,symptom)
@@ -297,7 +296,7 @@ test-handoff: private FLOW_THREADS = 4
 test-handoff:
 	@test -f $(HANDOFF_DIR)/manifest.txt || { echo "FAIL no hand-off views in $(HANDOFF_DIR): make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/work/ports
-	@cd $(HANDOFF_TEST) && ln -s $(abspath $(HANDOFF_DIR))/l2_slice.v $(abspath $(HANDOFF_DIR))/l2_slice_SS.spef \
+	@cd $(HANDOFF_TEST) && ln -s $(abspath $(HANDOFF_DIR))/l2_slice.v $(abspath $(HANDOFF_DIR))/l2_slice_rc0.spef \
 	    $(abspath $(HANDOFF_DIR))/l2_slice.lef $(abspath $(HANDOFF_DIR))/l2_slice_SS.lib .
 	@cp $(HANDOFF_DIR)/work/ports/func_slow.txt $(HANDOFF_TEST)/work/ports/
 	$(call handoff-expect-failure,port_section,python3 scripts/port_delays.py --sdc tests/cases/handoff_port_section.sdc \
@@ -309,6 +308,8 @@ test-handoff:
 	$(call handoff-expect-failure,gds_top,python3 -c '$(GDS_CHECK)' $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds,GDS top cells)
 	$(call handoff-expect-failure,unpaired_arc,python3 scripts/derate_model.py --late 1.1 --early 0.9 --clock-late 1.1 \
 	    --comment test tests/cases/handoff_unpaired_arc.lib $(HANDOFF_TEST)/unpaired_arc.lib,early and a late one)
+	$(call handoff-expect-failure,spef_corners,FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_TEST) HANDOFF_STEP=parasitics \
+	    HANDOFF_SPEF_DIR=tests/cases/handoff_spef_corners $(call run-layout-script,flow/handoff.tcl),is not the same file)
 	$(call handoff-expect-failure,kind_model,HANDOFF_FLAT=tests/cases/handoff_kind_model.txt \
 	    $(call handoff-session-test,model,),kinder than flat)
 

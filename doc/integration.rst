@@ -230,7 +230,7 @@ Hand-off views
 
     make handoff FINAL_ODB=path/6_final.odb HANDOFF_SPEF_DIR=path/parasitics
 
-``FINAL_ODB`` is the routed database (default, the final database of the flow), ``FINAL_GDS`` the merged GDS (default, the file beside it with the ending ``.gds``), and ``HANDOFF_SPEF_DIR`` a folder with ``SS.spef``, ``TT.spef`` and ``FF.spef`` to take in place of our own extraction. ``manifest.txt`` lists the database with its checksum, the GDS with its checksum, the commit of the scripts, the source of the parasitics and the checksum of each view.
+``FINAL_ODB`` is the routed database (default, the final database of the flow), ``FINAL_GDS`` the merged GDS (default, the file beside it with the ending ``.gds``), and ``HANDOFF_SPEF_DIR`` a folder with ``SS.spef``, ``TT.spef`` and ``FF.spef`` to take in place of our own extraction, as the sign-off command writes them. The build stops unless the three are the same file, because only one is delivered. ``manifest.txt`` lists the database with its checksum, the GDS with its checksum, the commit of the scripts, the source of the parasitics and the checksum of each view.
 
 .. list-table::
    :header-rows: 1
@@ -246,12 +246,12 @@ Hand-off views
      - Timing model of each corner, written in the functional mode under that corner role's derates, each in a session of its own. The setup and hold arcs and the clock-to-output arcs all carry the derates, and the SS model is the aged one. Read one corner in a session and time it with clocks propagated (see below). Its library comment says that the macros' arcs rest on typical-only views and which derates the output arcs carry.
    * - ``l2_slice.v``
      - Routed netlist with the 19 scan chains and the ``scan_in``, ``scan_out`` and ``scan_en`` ports. Read it with the kit's cell LEFs and Liberty. Fill, tap and decap cells have no Liberty.
-   * - ``l2_slice_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - Parasitics of the routed layout for each corner. The platform's extraction rules hold one model, so the three files hold the same figures.
+   * - ``l2_slice_rc0.spef``
+     - Parasitics of the routed layout, for every corner. The platform's extraction rules hold a single RC corner, their ``DensityModel 0``, and give it no other name, so the file is named ``rc0`` for it. The sign-off command's own parasitics are the same file at SS, TT and FF. Read it with each corner's Liberty.
    * - ``l2_slice_func.sdc``, ``l2_slice_shift.sdc``
      - Constraints of each mode, self-contained. They take the corner role from ``SIGNOFF_ROLE`` (environment) or ``::SIGNOFF_ROLE`` (Tcl), as the committed SDCs do, and default to the slow role.
 
-Every view is read back before the manifest is written: the netlist with each corner's SPEF and each mode's SDC, the abstract with each model, and the GDS. ``make test-handoff``, run after a hand-off build, sees eight of the checks fail on a bad input: a path exception among the port delays, an input delay against the falling clock edge, a port with a second clock, port delays kinder than the committed SDC, a pin inside the outline, a GDS with many top cells, a model output with a single clock-to-output arc, and flat figures that make a model look kinder than the layout.
+Every view is read back before the manifest is written: the netlist with the SPEF and each mode's SDC at each corner, the abstract with each model, and the GDS. ``make test-handoff``, run after a hand-off build, sees nine of the checks fail on a bad input: a path exception among the port delays, an input delay against the falling clock edge, a port with a second clock, port delays kinder than the committed SDC, a pin inside the outline, a GDS with many top cells, a model output with a single clock-to-output arc, a folder of given SPEFs whose corners differ, and flat figures that make a model look kinder than the layout.
 
 Timing model against the flat layout
 """"""""""""""""""""""""""""""""""""

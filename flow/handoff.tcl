@@ -5,11 +5,19 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(HANDOFF_DIR)
 set work $out/work
 set step $::env(HANDOFF_STEP)
-set corner $::env(HANDOFF_CORNER)
-set tag [dict get {slow SS typical TT fast FF} $corner]
-set spef $out/l2_slice_$tag.spef
-set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
+
+# The extraction rules hold one model (DensityModel 0), so one SPEF named for it serves every corner.
+set spef $out/l2_slice_rc0.spef
+
+# The parasitics step is the only one without a corner.
+set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : ""}]
+if {$corner ne ""} {
+    set tag [dict get {slow SS typical TT fast FF} $corner]
+    set ::env(SIGNOFF_ROLE) $corner
+} elseif {$step ne "parasitics"} {
+    error "hand-off step $step needs a corner"
+}
 
 # HANDOFF_SDC names a bad SDC in place of a step's own, and HANDOFF_FLAT bad flat figures, for the tests.
 set test_sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : ""}]
@@ -60,10 +68,16 @@ proc read_port_file {path} {
 switch $step {
     parasitics {
         # EXTRACTION
-        # A given SPEF stands in for our own extraction, which refuses a layout with router shorts. The platform's
-        # rules hold one model, so the three corners get the same parasitics.
-        if {$::env(HANDOFF_SPEF_DIR) ne ""} {
-            file copy $::env(HANDOFF_SPEF_DIR)/$tag.spef $spef
+        # A given folder of SPEFs stands in for our own extraction, which refuses a layout with router shorts. Its
+        # three corners must be the same file, since one SPEF is delivered for all of them.
+        set given $::env(HANDOFF_SPEF_DIR)
+        if {$given ne ""} {
+            foreach other {TT FF} {
+                if {[catch {exec cmp -s $given/SS.spef $given/$other.spef}]} {
+                    error "$given/$other.spef is not the same file as $given/SS.spef, so one SPEF can't stand for both"
+                }
+            }
+            file copy $given/SS.spef $spef
         } else {
             read_db $::env(FINAL_ODB)
             source flow/extraction.tcl
