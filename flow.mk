@@ -277,8 +277,10 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SOURCES) $(call hash,$(FINAL_ODB) $(FINAL
 # TESTS OF THE HAND-OFF CHECKS
 # Each check of the hand-off must fail on a bad input. The read-back cases time the views of the last hand-off run,
 # linked or copied into a folder of their own so that its reports stay as they are. The GDS case is the kit's own
-# cell library, which has a top cell for every cell. The model case gives the SS model flat figures 100 ps tighter
-# than the layout's at one output. The SPEF case is a folder whose FF parasitics differ from the other two.
+# cell library, which has a top cell for every cell. The SPEF case is a folder whose FF parasitics differ from the other
+# two. The model cases give the SS model flat figures far tighter than any layout's at one output, at two inputs and
+# at the clock latency, and leave the other ports out, which alone fails the partial case. The latency report cases
+# hold a line that the step can't read, and a single clock edge.
 HANDOFF_TEST := $(L2_BUILD)/handoff_test
 
 # $(call handoff-expect-failure,name,command,symptom)
@@ -311,7 +313,21 @@ test-handoff:
 	$(call handoff-expect-failure,spef_corners,FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_TEST) HANDOFF_STEP=parasitics \
 	    HANDOFF_SPEF_DIR=tests/cases/handoff_spef_corners $(call run-layout-script,flow/handoff.tcl),is not the same file)
 	$(call handoff-expect-failure,kind_model,HANDOFF_FLAT=tests/cases/handoff_kind_model.txt \
-	    $(call handoff-session-test,model,),kinder than flat)
+	    $(call handoff-session-test,model,),cl_req_ready setup: model .* kinder by)
+	$(call handoff-expect-failure,kind_input_setup,HANDOFF_FLAT=tests/cases/handoff_kind_input.txt \
+	    $(call handoff-session-test,model,),mu_fill_valid setup: model .* kinder by)
+	$(call handoff-expect-failure,kind_input_hold,HANDOFF_FLAT=tests/cases/handoff_kind_input.txt \
+	    $(call handoff-session-test,model,),log_wready hold: model .* kinder by)
+	$(call handoff-expect-failure,kind_latency_min,HANDOFF_FLAT=tests/cases/handoff_kind_latency.txt \
+	    $(call handoff-session-test,model,),clk rise latency min: model .* kinder by)
+	$(call handoff-expect-failure,kind_latency_max,HANDOFF_FLAT=tests/cases/handoff_kind_latency.txt \
+	    $(call handoff-session-test,model,),clk rise latency max: model .* kinder by)
+	$(call handoff-expect-failure,flat_partial,HANDOFF_FLAT=tests/cases/handoff_flat_partial.txt \
+	    $(call handoff-session-test,model,),not compared with flat in full: .* no flat figure)
+	$(call handoff-expect-failure,latency_report,HANDOFF_FLAT=tests/cases/handoff_flat_partial.txt \
+	    HANDOFF_LATENCY=tests/cases/handoff_latency_report.txt $(call handoff-session-test,model,),unread line of the clock latency)
+	$(call handoff-expect-failure,latency_short,HANDOFF_FLAT=tests/cases/handoff_flat_partial.txt \
+	    HANDOFF_LATENCY=tests/cases/handoff_latency_short.txt $(call handoff-session-test,model,),gives no fall latency of clk)
 
 # $(call handoff-session-test,step,sdc): one slow functional session on the database of the last hand-off run
 handoff-session-test = FLOW_HOME=$(FLOW_HOME) FINAL_ODB=$$(cut -d" " -f1 $(HANDOFF_SOURCES)) HANDOFF_DIR=$(HANDOFF_TEST) HANDOFF_STEP=$(1) \

@@ -19,11 +19,14 @@ if {$corner ne ""} {
     error "hand-off step $step needs a corner"
 }
 
-# HANDOFF_SDC names a bad SDC in place of a step's own, and HANDOFF_FLAT bad flat figures, for the tests.
+# HANDOFF_SDC names a bad SDC in place of a step's own, HANDOFF_FLAT bad flat figures, and HANDOFF_LATENCY a bad
+# clock latency report, for the tests.
 set test_sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : ""}]
 set test_flat [expr {[info exists ::env(HANDOFF_FLAT)] ? $::env(HANDOFF_FLAT) : ""}]
+set test_latency [expr {[info exists ::env(HANDOFF_LATENCY)] ? $::env(HANDOFF_LATENCY) : ""}]
 
-# Ports whose model arcs are listed beside the flat timing. Every timed output is compared.
+# Ports whose model arcs are listed beside the flat timing, and whose port slacks are held against a path search.
+# Every port is compared.
 set sample_inputs {cl_req_valid mu_fill_valid log_wready ring_in_valid}
 set sample_outputs {cl_req_ready mu_miss_valid log_awvalid ring_out_valid}
 
@@ -36,8 +39,8 @@ set role_derates [dict create \
     typical {1.05 0.95 1.05} \
     fast [list 1.05 0.95 [expr {1.05 * 1.04}]]]
 
-# A model slack may exceed the flat one by this much, in ps. It covers the model's interpolation between its load
-# points and its values to 0.01 ps, a few tenths of a ps at most.
+# A model slack may exceed the flat one by this much, in ps, and so may a model latency stand inside the flat range.
+# It covers the model's interpolation between its load points and its values to 0.01 ps, a few tenths of a ps at most.
 set model_bound 1.0
 
 # Worst slack of the paths from inputs or to outputs. No timed path is an error.
@@ -48,6 +51,71 @@ proc worst_slack {ports direction side} {
         error "no timed $side path [dict get {input from output to} $direction] [llength $ports] ports"
     }
     return [tcl::mathfunc::min {*}$slacks]
+}
+
+# Setup and hold slack at a port as the timer keeps it, or "untimed". At the sample ports each must equal the worst
+# path's from a path search, which shows that the port slack is the figure compared.
+proc port_slacks {port direction} {
+    set figures {}
+    foreach side {max min} {
+        set slack [get_property [get_ports $port] slack_$side]
+        if {$slack eq "INF"} {
+            lappend figures untimed
+            continue
+        }
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            error "$port: unread $side slack '$slack'"
+        }
+        if {$port in [concat $::sample_inputs $::sample_outputs]} {
+            set searched [worst_slack [get_ports $port] $direction $side]
+            if {abs($searched - $slack) > 0.01} {
+                error "$port: $side slack $slack ps at the port against $searched ps from a path search"
+            }
+        }
+        lappend figures [format %.3f $slack]
+    }
+    return $figures
+}
+
+# Min and max latency of every clock's rising and falling edge at the registers, from the timer's latency report.
+# A line of the report that is not read stops the step. The timer's own notes among the lines are passed over.
+proc clock_latencies {args} {
+    if {$::test_latency ne ""} {
+        set file [open $::test_latency]
+        set text [read $file]
+        close $file
+    } else {
+        with_output_to_variable text { report_clock_latency {*}$args }
+    }
+    set found [dict create]
+    set clock ""
+    set edge ""
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[regexp {^Clock (\S+)$} $line -> clock]} {
+            set edge ""
+        } elseif {[regexp {^(rise|fall) -> \1$} $line -> edge]} {
+            continue
+        } elseif {[regexp {^(-?[0-9.]+) +(-?[0-9.]+) latency$} $line -> low high]} {
+            if {$clock eq "" || $edge eq ""} {
+                error "latency line '$line' outside a clock and edge"
+            }
+            dict set found $clock $edge [list $low $high]
+        } elseif {!($line eq "" || [regexp {^-+$|^min +max$|^\[INFO [A-Z]+-[0-9]+\] } $line]
+                    || [regexp {^-?[0-9.]+ +-?[0-9.]+ source latency$} $line]
+                    || [regexp {^-?[0-9.]+ +network latency \S+$} $line]
+                    || [regexp {^-?[0-9.]+ skew$} $line])} {
+            error "unread line of the clock latency report: '$line'"
+        }
+    }
+    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+        foreach edge {rise fall} {
+            if {![dict exists $found $clock $edge]} {
+                error "the clock latency report gives no $edge latency of $clock"
+            }
+        }
+    }
+    return $found
 }
 
 # Reads the lines "delay PORT DIRECTION CLOCK SIDE PS" and "slack DIRECTION SIDE PS" of a ports file.
@@ -150,19 +218,18 @@ switch $step {
         set_propagated_clock [all_clocks]
 
         # FLAT FIGURES
-        # Setup and hold slack of the sample inputs and of every output. The constant outputs have no timed path.
+        # Setup and hold slack of every port, and the clock latency at the registers. The constant outputs, and the
+        # inputs that the mode holds constant, have no timed path.
         set file [open $work/flat_$corner.txt w]
-        foreach port $sample_inputs {
-            puts $file [format "%s input %.3f %.3f" $port [worst_slack [get_ports $port] input max] \
-                [worst_slack [get_ports $port] input min]]
-        }
-        foreach port [lsort -dictionary [lmap port [all_outputs] { get_full_name $port }]] {
-            if {![llength [find_timing_paths -to [get_ports $port] -path_delay min_max]]} {
-                puts $file "$port output untimed"
-                continue
+        foreach direction {input output} ports [list [all_inputs -no_clocks] [all_outputs]] {
+            foreach port [lsort -dictionary [lmap port $ports { get_full_name $port }]] {
+                puts $file "$port $direction [port_slacks $port $direction]"
             }
-            puts $file [format "%s output %.3f %.3f" $port [worst_slack [get_ports $port] output max] \
-                [worst_slack [get_ports $port] output min]]
+        }
+        dict for {clock edges} [clock_latencies] {
+            dict for {edge range} $edges {
+                puts $file [format "%s latency %s %.3f %.3f" $clock $edge {*}$range]
+            }
         }
         close $file
 
@@ -222,27 +289,29 @@ switch $step {
 
     model {
         # ABSTRACT AND MODEL
-        # The slice's model stands in a top of its own, with the sample inputs and every output wired out and the same
-        # port delays and loads as the flat session, so that their slacks compare.
+        # The slice's model stands in a top of its own, with every port wired out and the same port delays and loads
+        # as the flat session, so that their slacks compare.
         read_lef $platform/lef/asap7_tech_1x_201209.lef
         read_lef $out/l2_slice.lef
         read_liberty $out/l2_slice_$tag.lib
         set file [open [expr {$test_flat ne "" ? $test_flat : "$work/flat_$corner.txt"}]]
         set flat [split [string trim [read $file]] \n]
         close $file
-        set inputs {clk ring_clk}
+        set figures [dict create]
+        set latencies [dict create]
         foreach line $flat {
-            if {![regexp {^\S+ (input|output) (-?[0-9.]+ -?[0-9.]+|untimed)$} $line -> direction]} {
+            if {[regexp {^(\S+) (input|output) (-?[0-9.]+|untimed) (-?[0-9.]+|untimed)$} $line -> port direction setup hold]} {
+                dict set figures $port [list $direction $setup $hold]
+            } elseif {[regexp {^(\S+) latency (rise|fall) (-?[0-9.]+) (-?[0-9.]+)$} $line -> clock edge low high]} {
+                dict set latencies $clock $edge [list $low $high]
+            } else {
                 error "unread flat figure '$line'"
-            }
-            if {$direction eq "input"} {
-                lappend inputs [lindex $line 0]
             }
         }
 
         # Buses are declared whole, from bit 0 up, as the model's bus types run.
-        set widths [dict create]
-        foreach port [concat $inputs [lmap line $flat { lindex $line 0 }]] {
+        set widths [dict create clk {} ring_clk {}]
+        dict for {port entry} $figures {
             if {[regexp {^(.+)\[(\d+)\]$} $port -> bus bit]} {
                 dict lappend widths $bus $bit
             } else {
@@ -260,7 +329,8 @@ switch $step {
                 }
                 set declared "\[$high:0\] "
             }
-            set direction [expr {$name in $inputs ? "input" : "output"}]
+            set bit [expr {[llength $bits] ? "$name\[0\]" : $name}]
+            set direction [expr {$name in {clk ring_clk} ? "input" : [lindex [dict get $figures $bit] 0]}]
             puts $file "  $direction $declared$name;"
         }
         puts $file "  l2_slice u_slice ([join [lmap name [dict keys $widths] { format .%s(%s) $name $name }] {, }]);"
@@ -280,59 +350,119 @@ switch $step {
         # and every port slack moves by the slice's latency.
         set_propagated_clock [all_clocks]
         set delays [dict get [read_port_file $work/ports/func_$corner.txt] delay]
-        foreach line $flat {
-            lassign $line port - setup
-            if {$setup eq "untimed"} continue
-            foreach side {max min} {
-                lassign [dict get $delays $port $side] direction clock - value
+        foreach port [dict keys $figures] {
+            if {![dict exists $delays $port]} continue
+            dict for {side delay} [dict get $delays $port] {
+                lassign $delay direction clock - value
                 set_${direction}_delay -clock $clock -$side $value [get_ports $port]
             }
         }
 
         # MODEL AGAINST FLAT
         # The model as written, whose clock-to-output arcs carry the role's derates, must time no port more kindly
-        # than the flat layout beyond the bound.
+        # than the flat layout beyond the bound. A check that only one side times is a miss too.
         set file [open $work/model_$corner.txt w]
         puts $file [format "%-6s %-15s %-6s  %25s  %25s" $tag port "" "setup: flat, model, diff" "hold: flat, model, diff"]
-        set misses {}
+        set kinder {}
+        set unmatched {}
         set differences [dict create]
-        foreach line $flat {
-            lassign $line port direction flat_setup flat_hold
-            if {$flat_setup eq "untimed"} {
-                if {[llength [find_timing_paths -to [get_ports $port] -path_delay min_max]]} {
-                    lappend misses "$port is untimed in the flat layout and timed in the model"
-                }
-                continue
-            }
-            set model_setup [worst_slack [get_ports $port] $direction max]
-            set model_hold [worst_slack [get_ports $port] $direction min]
+        set untimed [dict create input 0 output 0]
+        dict for {port entry} $figures {
+            lassign $entry direction flat_setup flat_hold
+            lassign [port_slacks $port $direction] model_setup model_hold
             foreach check {setup hold} flat_slack [list $flat_setup $flat_hold] model_slack [list $model_setup $model_hold] {
-                set difference [expr {$model_slack - $flat_slack}]
-                dict lappend differences $direction,$check [list $difference $port]
-                if {$difference > $model_bound} {
-                    lappend misses [format "%s %s: model %.1f ps, flat %.1f ps, kinder by %.1f ps" $port $check \
-                        $model_slack $flat_slack $difference]
+                if {$flat_slack eq "untimed" && $model_slack eq "untimed"} {
+                    dict incr untimed $direction
+                } elseif {$flat_slack eq "untimed"} {
+                    lappend unmatched "$port $check is untimed in the flat layout and timed in the model"
+                } elseif {$model_slack eq "untimed"} {
+                    lappend kinder "$port $check is timed in the flat layout ($flat_slack ps) and untimed in the model"
+                } else {
+                    set difference [expr {$model_slack - $flat_slack}]
+                    dict lappend differences "$direction $check" [list $difference $port]
+                    if {$difference > $model_bound} {
+                        lappend kinder [format "%s %s: model %.1f ps, flat %.1f ps, kinder by %.1f ps" $port $check \
+                            $model_slack $flat_slack $difference]
+                    }
                 }
             }
-            if {$port in [concat $sample_inputs $sample_outputs]} {
+            if {$port in [concat $sample_inputs $sample_outputs] && "untimed" ni [list $flat_setup $model_setup \
+                    $flat_hold $model_hold]} {
                 puts $file [format "%-6s %-15s %-6s  %9.1f %7.1f %7.1f  %9.1f %7.1f %7.1f" $tag $port $direction \
                     $flat_setup $model_setup [expr {$model_setup - $flat_setup}] \
                     $flat_hold $model_hold [expr {$model_hold - $flat_hold}]]
             }
         }
-        dict for {key entries} $differences {
-            lassign [split $key ,] direction check
-            set sorted [lsort -real -index 0 $entries]
-            puts $file [format "%-6s %d %ss, %s model minus flat from %.2f ps (%s) to %.2f ps (%s)" $tag \
-                [llength $sorted] $direction $check {*}[lindex $sorted 0] {*}[lindex $sorted end]]
+
+        # Every pin of the model but the clocks must have been compared.
+        set missing {}
+        foreach pin [get_lib_pins -of_objects [get_lib_cells l2_slice_$tag/l2_slice]] {
+            set name [get_name $pin]
+            if {$name ni {clk ring_clk} && ![dict exists $figures $name]} {
+                lappend missing $name
+            }
         }
+        if {[llength $missing]} {
+            lappend unmatched "[llength $missing] pins of the model have no flat figure, [lindex $missing 0] first"
+        }
+
+        # CLOCK LATENCY
+        # The model's clock pins carry the slice's tree as a min and a max latency. A later min or an earlier max than
+        # the flat layout's would let a chip that balances its registers against them hide a hold or a setup miss.
+        puts $file [format "%-6s %-15s %-6s  %25s  %25s" $tag clock edge "min: flat, model, diff" "max: flat, model, diff"]
+        set model_latencies [clock_latencies -include_internal_latency]
+        foreach clock {clk ring_clk} {
+            foreach edge {rise fall} {
+                if {![dict exists $latencies $clock $edge]} {
+                    lappend unmatched "the flat figures give no $edge latency of $clock"
+                    continue
+                }
+                lassign [dict get $latencies $clock $edge] flat_min flat_max
+                lassign [dict get $model_latencies $clock $edge] model_min model_max
+                set later [expr {$model_min - $flat_min}]
+                set earlier [expr {$flat_max - $model_max}]
+                dict lappend differences "latency min" [list $later "$clock $edge"]
+                dict lappend differences "latency max" [list $earlier "$clock $edge"]
+                if {$later > $model_bound} {
+                    lappend kinder [format "%s %s latency min: model %.1f ps, flat %.1f ps, kinder by %.1f ps" $clock \
+                        $edge $model_min $flat_min $later]
+                }
+                if {$earlier > $model_bound} {
+                    lappend kinder [format "%s %s latency max: model %.1f ps, flat %.1f ps, kinder by %.1f ps" $clock \
+                        $edge $model_max $flat_max $earlier]
+                }
+                puts $file [format "%-6s %-15s %-6s  %9.1f %7.1f %7.1f  %9.1f %7.1f %7.1f" $tag $clock $edge \
+                    $flat_min $model_min $later $flat_max $model_max $earlier]
+            }
+        }
+
+        # SUMMARY
+        # Each range runs from the most pessimistic to the kindest entry, with a positive difference kinder.
+        foreach key {"input setup" "input hold" "output setup" "output hold" "latency min" "latency max"} {
+            if {![dict exists $differences $key]} {
+                lappend unmatched "no $key figure was compared"
+                continue
+            }
+            set sorted [lsort -real -index 0 [dict get $differences $key]]
+            set what [expr {$key eq "latency max" ? "flat minus model" : "model minus flat"}]
+            puts $file [format "%-6s %-12s %4d compared, %s from %.2f ps (%s) to %.2f ps (%s)" $tag $key \
+                [llength $sorted] $what {*}[lindex $sorted 0] {*}[lindex $sorted end]]
+        }
+        puts $file [format "%-6s untimed in both: %d input and %d output checks" $tag {*}[dict values $untimed]]
+        set misses [concat $kinder $unmatched]
         foreach miss $misses {
             puts $file "$tag miss: $miss"
         }
         close $file
-        if {[llength $misses]} {
-            error "$tag model kinder than flat by more than $model_bound ps: [lindex $misses 0]\
-                ([llength $misses] in $work/model_$corner.txt)"
+        foreach miss [lrange $misses 0 19] {
+            puts "$tag miss: $miss"
+        }
+        if {[llength $kinder]} {
+            error "$tag model kinder than flat by more than $model_bound ps: [lindex $kinder 0]\
+                ([llength $misses] misses in $work/model_$corner.txt)"
+        } elseif {[llength $misses]} {
+            error "$tag model not compared with flat in full: [lindex $misses 0]\
+                ([llength $misses] misses in $work/model_$corner.txt)"
         }
     }
 
