@@ -277,10 +277,11 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_SOURCES) $(call hash,$(FINAL_ODB) $(FINAL
 # TESTS OF THE HAND-OFF CHECKS
 # Each check of the hand-off must fail on a bad input. The read-back cases time the views of the last hand-off run,
 # linked or copied into a folder of their own so that its reports stay as they are. The GDS case is the kit's own
-# cell library, which has a top cell for every cell. The SPEF case is a folder whose FF parasitics differ from the other
-# two. The model cases give the SS model flat figures far tighter than any layout's at one output, at two inputs and
-# at the clock latency, and leave the other ports out, which alone fails the partial case. The latency report cases
-# hold a line that the step can't read, and a single clock edge.
+# cell library, which has a top cell for every cell. The SPEF case is a folder whose FF parasitics differ from the
+# other two, and the tree path case a model whose clock pin has a max latency arc alone. The model cases give the SS
+# model flat figures far tighter than any layout's at one output, at two inputs and at the clock latency, and leave
+# the other ports out, which alone fails the partial case. The latency report cases hold a line that the step can't
+# read, and a single clock edge.
 HANDOFF_TEST := $(L2_BUILD)/handoff_test
 
 # $(call handoff-expect-failure,name,command,symptom)
@@ -310,6 +311,8 @@ test-handoff:
 	$(call handoff-expect-failure,gds_top,python3 -c '$(GDS_CHECK)' $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds,GDS top cells)
 	$(call handoff-expect-failure,unpaired_arc,python3 scripts/derate_model.py --late 1.1 --early 0.9 --clock-late 1.1 \
 	    --comment test tests/cases/handoff_unpaired_arc.lib $(HANDOFF_TEST)/unpaired_arc.lib,early and a late one)
+	$(call handoff-expect-failure,lone_tree_path,python3 scripts/derate_model.py --late 1.1 --early 0.9 --clock-late 1.1 \
+	    --comment test tests/cases/handoff_lone_tree_path.lib $(HANDOFF_TEST)/lone_tree_path.lib,without the other)
 	$(call handoff-expect-failure,spef_corners,FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_TEST) HANDOFF_STEP=parasitics \
 	    HANDOFF_SPEF_DIR=tests/cases/handoff_spef_corners $(call run-layout-script,flow/handoff.tcl),is not the same file)
 	$(call handoff-expect-failure,kind_model,HANDOFF_FLAT=tests/cases/handoff_kind_model.txt \

@@ -249,6 +249,22 @@ def clock_latency(cell, known):
     return latency
 
 
+def tree_path_arcs(cell):
+    found = {}
+    for pin, _ in pins(cell):
+        for arc in pin.groups:
+            kind = arc.attributes.get("timing_type")
+            if arc.name != "timing" or kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            if (pin.args[0], kind) in found:
+                fail(f"line {arc.line}: clock pin {pin.args[0]} has a second {kind} arc")
+            found[(pin.args[0], kind)] = arc
+    for clock in {clock for clock, _ in found}:
+        if len([kind for pin, kind in found if pin == clock]) != 2:
+            fail(f"clock pin {clock} has a min or a max clock tree path arc without the other")
+    return found
+
+
 def output_arcs(cell):
     pairs = {}
     silent = []
@@ -359,6 +375,17 @@ def main():
             edits.append((early_group.start, early_group.end, table_text(text, early_group, template, low, math.floor)))
             edits.append((late_group.start, late_group.end, table_text(text, late_group, template, high, math.ceil)))
 
+    # CLOCK TREE LATENCY
+    # The timer writes the clock pins' tree-path latencies without derates too. The min takes the early derate and the
+    # max the clock cells' late one, which the flat timing puts on the tree's cells, while its wires get less.
+    tree_paths = tree_path_arcs(cell)
+    for (pin, kind), arc in sorted(tree_paths.items()):
+        factor, rounding = (args.early, math.floor) if kind == "min_clock_tree_path" else (args.clock_late, math.ceil)
+        for name in DELAYS:
+            group, template, rows = table(arc, name, known)
+            scaled = [[value * factor for value in row] for row in rows]
+            edits.append((group.start, group.end, table_text(text, group, template.name, scaled, rounding)))
+
     # NEW TEMPLATES
     last = [group for group in library.groups if group.name == "lu_table_template"][-1]
     lines = []
@@ -379,6 +406,9 @@ def main():
     if args.clock_late > args.late:
         note += (f" Their late values also hold the clock tree's late derate of {args.clock_late:.4g} over its longest "
                  f"path, " + " and ".join(f"{extra[clock]:.2f} ps from {clock}" for clock in sorted(extra)) + ".")
+    if tree_paths:
+        note += (f" The clock pins' min tree-path latency carries the early derate and the max one the clock tree's late "
+                 f"derate of {args.clock_late:.4g}.")
     edits.append((comments[0].start(2) - 1, comments[0].end(2) + 1, f'"{args.comment} {note}"'))
 
     pieces = []
@@ -400,6 +430,8 @@ def main():
           f"{args.clock_late:g}")
     print(f"derate_model: {regridded} table pairs put on the union of their index points "
           f"({len(added)} new templates); {swapped} early values above the late one")
+    print(f"derate_model: {len(tree_paths)} clock tree path arcs on {len({pin for pin, _ in tree_paths})} clock pins, "
+          f"min by {args.early:g}, max by {args.clock_late:g}")
     for clock in sorted(clock for clock in extra if clock in latency):
         print(f"derate_model: {clock} longest tree path {latency[clock]:.2f} ps, late arcs +{extra[clock]:.2f} ps")
 
