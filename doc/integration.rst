@@ -243,7 +243,7 @@ Hand-off views
    * - ``l2_slice.lef``
      - Abstract with an outline of 344.034 x 245.7 um, signal pins on M4 and M5 as in the pin map, VDD and VSS on the M9 straps, obstructions over the outline. Read it after the kit's technology LEF.
    * - ``l2_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing model of each corner, written in the functional mode under that corner role's derates, each in a session of its own. The setup and hold arcs and the clock-to-output arcs all carry the derates, and the SS model is the aged one. Read one corner in a session and time it with clocks propagated (see below). Its library comment says that the macros' arcs rest on typical-only views and which derates the output arcs carry.
+     - Timing model of each corner, written in the functional mode under that corner role's derates, each in a session of its own. The setup and hold arcs, the clock-to-output arcs and the clock pins' latencies all carry the derates, and the SS model is the aged one. Read one corner in a session and time it with clocks propagated (see below). Its library comment says that the macros' arcs rest on typical-only views and which derates the output arcs and latencies carry.
    * - ``l2_slice.v``
      - Routed netlist with the 19 scan chains and the ``scan_in``, ``scan_out`` and ``scan_en`` ports. Read it with the kit's cell LEFs and Liberty. Fill, tap and decap cells have no Liberty.
    * - ``l2_slice_rc0.spef``
@@ -251,12 +251,19 @@ Hand-off views
    * - ``l2_slice_func.sdc``, ``l2_slice_shift.sdc``
      - Constraints of each mode, self-contained. They take the corner role from ``SIGNOFF_ROLE`` (environment) or ``::SIGNOFF_ROLE`` (Tcl), as the committed SDCs do, and default to the slow role.
 
-Every view is read back before the manifest is written: the netlist with the SPEF and each mode's SDC at each corner, the abstract with each model, and the GDS. ``make test-handoff``, run after a hand-off build, sees nine of the checks fail on a bad input: a path exception among the port delays, an input delay against the falling clock edge, a port with a second clock, port delays kinder than the committed SDC, a pin inside the outline, a GDS with many top cells, a model output with a single clock-to-output arc, a folder of given SPEFs whose corners differ, and flat figures that make a model look kinder than the layout.
+Every view is read back before the manifest is written: the netlist with the SPEF and each mode's SDC at each corner, the abstract with each model, and the GDS. ``make test-handoff``, run after a hand-off build, sees each hand-off check fail on a bad input (17 cases):
+
+- a path exception among the port delays, an input delay against the falling clock edge, a port with a second clock, and port delays kinder than the committed SDC
+- a pin inside the outline, and a GDS with many top cells
+- a model output with a single clock-to-output arc, and a clock pin with a max latency arc but no min one
+- a folder of given SPEFs whose corners differ
+- flat figures that make the model look kinder than the layout at an output's setup, an input's setup, an input's hold, and the min and the max clock latency
+- flat figures that leave ports out, a latency report with a line the step cannot read, and one that gives a single clock edge
 
 Timing model against the flat layout
 """"""""""""""""""""""""""""""""""""
 
-The timer writes each output's clock-to-output arcs as a pair, an early one (marked with an ``sdf_cond``) and a late one, and leaves the derates out of both, while the setup and hold arcs of the inputs already hold them. ``scripts/derate_model.py`` therefore rewrites the pairs in the views step. It reads the two tables of a pair on the union of their index points, multiplies the smaller value of each point by the role's early cell derate and the larger by its late cell derate, and rounds early values down and late values up to 0.01 ps. The factors are those of ``constraints/func.sdc``:
+The timer writes each output's clock-to-output arcs as a pair, an early one (marked with an ``sdf_cond``) and a late one, and leaves the derates out of both, while the setup and hold arcs of the inputs already hold them. It also leaves them out of the min and max clock tree latency of the clock pins. ``scripts/derate_model.py`` therefore rewrites the pairs and the latencies in the views step. It reads the two tables of a pair on the union of their index points, multiplies the smaller value of each point by the role's early cell derate and the larger by its late cell derate, and rounds early values down and late values up to 0.01 ps. The factors are those of ``constraints/func.sdc``:
 
 .. list-table::
    :header-rows: 1
@@ -279,88 +286,85 @@ The timer writes each output's clock-to-output arcs as a pair, an early one (mar
      - 1.05
      - 4% more on the clock tree, taken over the clock's longest tree path in the model (15.6 ps from ``clk`` and 2.2 ps from ``ring_clk`` in run 23's database)
 
-The fast role's extra late derate acts on clock cells alone, which an arc cannot separate from its data path. We add it over the longest tree path of the related clock, which bounds the launch clock of every output, so the FF late arcs are a few ps pessimistic rather than kind. The macros' own derates are not applied, because no output of run 23's database is reached from a macro output. A fan-in walk from every output, run once in a session of its own and not part of the flow, found none, and an output that is reached from one would show up in the comparison below. The model as the timer writes it stays in ``work/l2_slice_*.written.lib`` of the hand-off folder. A model output without exactly one early and one late arc per clock, or anything else the script cannot read, stops the build.
+The fast role's extra late derate acts on clock cells alone, which an arc cannot separate from its data path. We add it over the longest tree path of the related clock, which bounds the launch clock of every output, so the FF late arcs are a few ps pessimistic rather than kind. The min latency of a clock pin takes the early derate and is rounded down, and the max latency takes the late derate of clock cells (1.113, 1.05 and 1.092) and is rounded up. Flat timing puts the smaller net derate on the tree's wires, so the max latency is pessimistic by up to 3.5 ps. The macros' own derates are not applied, because no output of run 23's database is reached from a macro output. A fan-in walk from every output, run once in a session of its own and not part of the flow, found none, and an output that is reached from one would show up in the comparison below. The model as the timer writes it stays in ``work/l2_slice_*.written.lib`` of the hand-off folder. A model output without exactly one early and one late arc per clock, a clock pin with one latency arc but not the other, or anything else the script cannot read, stops the build.
 
-The model step then compares each model as written with the flat timing of the same database and SPEF, with the same port delays, loads and uncertainty. The flat session times the hand-off functional SDC without its driving cells, and the model session times the model in a top of its own with every output and four sample inputs. The step fails where a model slack exceeds the flat one by more than 1 ps. That bound covers the model's interpolation between its load points and its values to 0.01 ps, which made no port more than 0.3 ps kinder. The views of run 23's database, built with ``make handoff`` at 4 threads, gave these slacks at SS in ps:
+The model step then compares each model as written with the flat timing of the same database, SPEF, corner and mode, with the same port delays, loads and uncertainty. The flat session times the hand-off functional SDC without its driving cells. It writes the setup and hold slack of every input and output, as the timer keeps them at the port, and the min and max latency of each clock's rising and falling edge at the registers and macros. At eight sample ports the port slacks must equal those of a path search. The model session times the model in a top of its own with every port wired out, and reads its clock latencies from the timer with the model's own latency included. The step fails where the model is kinder than flat timing by more than 1 ps:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
+- a setup or hold slack of an input or an output that exceeds the flat one, which means a smaller setup or hold requirement or a shorter clock-to-output delay
+- a min latency later or a max latency earlier than the flat one, which would let a chip that balances its registers against them hide a hold or a setup miss
+- a check that the flat timing makes and the model does not, and, as a mismatch, one the other way
+- a pin of the model without a flat figure
 
-   * - Port
-     - Setup, flat
-     - Setup, model
-     - Hold, flat
-     - Hold, model
-   * - ``cl_req_valid`` (in)
-     - 50.9
-     - 50.9
-     - 48.2
-     - 48.2
-   * - ``mu_fill_valid`` (in)
-     - 66.4
-     - 66.4
-     - 112.4
-     - 112.4
-   * - ``log_wready`` (in)
-     - 73.6
-     - 73.6
-     - 38.9
-     - 38.9
-   * - ``ring_in_valid`` (in)
-     - 5,037.1
-     - 5,037.1
-     - 56.8
-     - 56.8
-   * - ``cl_req_ready`` (out)
-     - 154.5
-     - 147.9
-     - 270.5
-     - 270.0
-   * - ``mu_miss_valid`` (out)
-     - 237.8
-     - 232.6
-     - 209.5
-     - 208.9
-   * - ``log_awvalid`` (out)
-     - 274.5
-     - 269.1
-     - 34.3
-     - 34.0
-   * - ``ring_out_valid`` (out)
-     - 5,290.7
-     - 5,290.3
-     - 94.7
-     - 94.7
+The 1 ps bound covers the model's interpolation between its index points and its values to 0.01 ps. In the run below each model session took under 1 s, and each views session, flat figures included, about 10 s.
 
-Over all 992 outputs that have an arc, in the same views, no model was kinder than the flat timing by more than the bound:
+The views of release 1.1's database (run 30, sha256 5444539c), built with ``make handoff`` at 4 threads and commit 4d626f3 of the scripts, gave the ranges below, in ps. Each runs from the most pessimistic entry to the kindest, with kinder positive (model minus flat for slacks and the min latency, flat minus model for the max latency). The inputs are the 695 that are timed (``cl_req_addr[4:0]`` and ``scan_en`` are not, in both), the outputs the 992 with an arc, and the latencies those of ``clk`` and ``ring_clk`` at both edges. No entry is above the bound.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 10 15 15 15 15 15 15
 
    * - Corner
-     - Setup, model minus flat (ps)
-     - Hold, model minus flat (ps)
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+     - Min latency
+     - Max latency
    * - SS
-     - -8.6 to -0.4
-     - -0.8 to 0.0
+     - -0.25 to +0.01
+     - -0.01 to +0.01
+     - -8.12 to -0.43
+     - -0.85 to 0.00
+     - -0.01 to 0.00
+     - -3.15 to -0.25
    * - TT
-     - -0.8 to +0.3
-     - -0.6 to 0.0
+     - -0.21 to +0.01
+     - -0.01 to +0.01
+     - -0.75 to +0.02
+     - -0.58 to 0.00
+     - -0.01 to 0.00
+     - -0.01 to -0.01
    * - FF
-     - -6.9 to -1.0
-     - -0.5 to 0.0
+     - -0.14 to +0.01
+     - -0.01 to +0.01
+     - -5.86 to -0.98
+     - -0.49 to 0.00
+     - -0.01 to 0.00
+     - -3.54 to -0.20
 
-The setup and hold arcs of the sample inputs match the flat timing to 0.01 ps at every corner. The SS output arcs are up to 8.6 ps pessimistic for setup, because the 1.113 also falls on the wire delays inside the arcs, which the flat timing derates by 1.05 only. Written without the derates on its output arcs, the SS model of the same database had been kinder than the flat timing at the four sample outputs by 22 to 95 ps for setup and 9 to 42 ps for hold. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder, with the sample ports, the range over all outputs and any miss.
+The latency of ``clk``'s rising edge in the same run, flat and in the model:
 
-The views of the release run (run 30), built by ``make signoff``, passed the same comparison. Over the 992 outputs the model minus the flat slack was -8.1 to -0.4 ps for setup and -0.9 to 0.0 ps for hold at SS, -0.8 to 0.0 ps and -0.6 to 0.0 ps at TT, and -5.9 to -1.0 ps and -0.5 to 0.0 ps at FF. The four sample inputs matched to 0.01 ps.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Min, flat
+     - Min, model
+     - Max, flat
+     - Max, model
+   * - SS
+     - 390.1
+     - 390.1
+     - 537.0
+     - 540.1
+   * - TT
+     - 302.0
+     - 302.0
+     - 390.9
+     - 390.9
+   * - FF
+     - 253.0
+     - 252.9
+     - 337.3
+     - 339.8
+
+The slacks and latencies rest in part on the macros' typical-only views and are estimates. Their differences compare two timings of the same views. The SS output arcs are up to 8.1 ps pessimistic for setup, because the 1.113 also falls on the wire delays inside the arcs, which the flat timing derates by 1.05 only. Before the latencies were derated (``make handoff`` at commit 9f1a73c, which stopped at the SS model step), the SS model of the same database gave ``clk`` a min latency 20.5 ps (rise) and 21.8 ps (fall) later and a max latency 51.7 and 55.1 ps earlier than flat timing, and the step failed. Written without the derates on its output arcs, the SS model of run 23's database had been kinder than the flat timing at four sample outputs by 22 to 95 ps for setup and 9 to 42 ps for hold. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder, with the sample ports, the latencies, the range of each kind and any miss, and the flat figures in ``work/flat_*.txt``.
 
 Further points for the model:
 
 - Keep the chip's cell derates off the slice's instance, because its output arcs carry them already. A chip-wide ``set_timing_derate -cell_delay`` would derate them twice: with the SS derates on every cell, the setup slack of ``cl_req_ready`` fell from 147.9 to 34.8 ps in a session of its own on run 23's SS model. Setting the instance back with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_cells u_slice]`` restored 147.9 ps. The model's setup and hold arcs are cell checks, which a cell-delay derate leaves alone.
-- The latency of the clock pins' tree-path arcs is as the timer writes it. It was not compared with the flat timing.
-- Time it with clocks propagated. Its clock pins carry the slice's clock tree as a latency, which the timer takes off an ideal clock, and every port slack then moves by that latency (about 380 to 530 ps at SS).
+- Time it with clocks propagated. Its clock pins carry the slice's clock tree as a latency, which the timer takes off an ideal clock, and every port slack then moves by that latency (390.1 to 540.1 ps for ``clk`` in run 30's SS model).
 - The clock-crossing exceptions between ``clk`` and ``ring_clk`` are left out of the model, which only makes arcs between the two domains tighter.
 - The 64 constant AXI4 outputs (``log_awaddr[6:0]``, ``log_awid``, ``log_awlen``, ``log_awsize``, ``log_awburst``, ``log_awlock``, ``log_awcache``, ``log_awprot``, ``log_wstrb``) are driven by tie cells and have no arc.
 - Only the functional mode is modelled. Scan shift is timed on the netlist with ``l2_slice_shift.sdc``.
@@ -377,5 +381,5 @@ Building the views
 
 From run 17 on, detailed routing ends with no marker, so ``make handoff`` extracts the final layout itself. The views of
 the closing run were built that way, from an empty build folder, in about 90 s at 4 threads, and passed every
-read-back. The comparison of the models with the flat timing above was made on the views of run 23's database. A layout that the extraction refuses can still be given the sign-off command's SPEF
+read-back. The comparison of the models with the flat timing above was made on the views of run 30's database. A layout that the extraction refuses can still be given the sign-off command's SPEF
 through ``HANDOFF_SPEF_DIR``.
