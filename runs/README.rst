@@ -350,3 +350,13 @@ sessions were built as the sign-off builds its own.
      - 14,678
      - 5c1da76
      - 12_release_run
+   * - 30
+     - ECO stage's timing session rebuilt as the sign-off's, on the final database and the sign-off's SPEF
+     - +18.6 (SS)
+     - n/r
+     - +8.6 (FF)
+     - 352
+     - 0
+     - n/r
+     - e307f8a
+     - 13_eco_timing
