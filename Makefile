@@ -13,7 +13,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: ci bench signoff-ci signoff signoff-run
 
 # CHECKS RUN ON EVERY LANDING
-ci: signoff-ci ci-flow test-floorplan-check test-pdn-spread bench-assert
+ci: signoff-ci signoff-ci-eco ci-flow test-floorplan-check test-pdn-spread bench-assert
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -21,13 +21,27 @@ bench:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
 
+# Release 1.2's bench on the patched copy of the sources
+signoff-ci-eco: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_eco
+
 # FULL SIGN-OFF
-# The layout is rebuilt to its GDS, the sign-off command judges it, and the project's own checks follow on the same
-# database. Without a GDS nothing can be judged, so that step stops the target; the hand-off views, the sign-off and
-# the checks each run even when one before them fails, so that one run lists every miss, and any failure fails it.
+# Release 1.1's layout is rebuilt to its GDS and release 1.2's ECO is laid on it. The sign-off command then judges
+# each database, and the project's own checks follow on the same database, the two releases side by side. Without a
+# GDS nothing can be judged, so those steps stop the target; the hand-off views, the sign-off and the checks each run
+# even when one before them fails, so that one run lists every miss, and any failure fails it.
 signoff:
 	$(MAKE) eco
+	$(MAKE) eco-layout
+	$(MAKE) -j 2 --output-sync=recurse signoff-release-1.1 signoff-release-1.2
+
+.PHONY: signoff-release-1.1 signoff-release-1.2
+signoff-release-1.1:
 	$(MAKE) handoff; status=$$?; $(MAKE) signoff-run || status=1; $(MAKE) -k own-checks || status=1; exit $$status
+
+signoff-release-1.2:
+	$(MAKE) eco-handoff; status=$$?; $(MAKE) eco-signoff-run || status=1; $(MAKE) -k eco-own-checks || status=1; \
+	exit $$status
 
 # Each whole run renews runs/signoff.csv, which is committed with the figures that it records.
 signoff-run:

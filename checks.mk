@@ -17,6 +17,7 @@ CHECK_CORNERS    ?= slow typical fast
 CHECK_MODES      ?= func shift
 CHECK_JOBS       ?= 4
 CHECK_OUT        ?= build/checks
+CHECK_DESIGN     ?= design.json
 CHECK_SDC_EXTRA  ?=
 CHECK_XPROP_ARGS ?=
 CHECK_IDLE_ARGS  ?=
@@ -39,7 +40,7 @@ check-scan:
 	    --simulator $(CHECK_SIMULATOR) --out $(CHECK_OUT)/scan
 
 check-xprop:
-	python3 scripts/xprop.py --simulator $(CHECK_SIMULATOR) --out $(CHECK_OUT)/xprop \
+	python3 scripts/xprop.py --design $(CHECK_DESIGN) --simulator $(CHECK_SIMULATOR) --out $(CHECK_OUT)/xprop \
 	    $(if $(CHECK_XPROP_ARGS),--plusargs $(CHECK_XPROP_ARGS))
 
 check-skew:

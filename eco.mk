@@ -68,8 +68,9 @@ $(ECO_PATCH_DIR)/edits.tcl: $(call hash,$(ECO_PATCH_DIR)/old.txt $(ECO_PATCH_DIR
 
 # LAYOUT
 # The patch is laid into release 1.1's final database: new cells placed with every other cell locked, their long
-# connections buffered, the touched nets routed again. The ECO stage of release 1.1 then reads the routed result
-# and mends what it misses, and the flow's final report and GDS merge follow under a variant of their own.
+# connections buffered, the touched nets routed again. The ECO stage of release 1.1 then reads the routed result in a
+# session timed as the sign-off times it and mends what it misses, and the flow's final report and GDS merge follow
+# under a variant of their own.
 ECO_LAYOUT     := $(ECO_BUILD)/layout
 ECO_VARIANT    := release_1_2
 ECO_VARIANT_RESULTS := $(ORFS_DIR)/results/asap7/l2_slice/$(ECO_VARIANT)
@@ -88,9 +89,10 @@ $(ECO_LAYOUT)/patched.odb: $(call hash,$(FINAL_DIR)/l2_slice.def $(ECO_PATCH_DIR
 	    || { tail -30 $(ECO_LOGS)/functional_eco.log; exit 1; }
 	@grep -v "^u_ring_node" $(ECO_LAYOUT)/summary.txt
 
-$(ECO_FINAL)/l2_slice.def: $(call hash,$(ECO_LAYOUT)/patched.odb $(ECO_INPUTS))
+$(ECO_FINAL)/l2_slice.def: $(call hash,$(ECO_LAYOUT)/patched.odb $(ECO_INPUTS) flow/eco_timing.tcl constraints/func.sdc \
+	constraints/shift.sdc)
 	@mkdir -p $(ECO_FINAL) $(ECO_LAYOUT)/repair $(ECO_VARIANT_RESULTS)
-	$(ROUTING_LAYERS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow \
+	$(ROUTING_LAYERS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow ECO_SESSION=signoff \
 	    REPORT_DIR=$(ECO_LAYOUT)/repair ROUTED_ODB=$(ECO_LAYOUT)/patched.odb TIMING_SDC=$(SYNTH_DIR)/l2_slice.sdc \
 	    ECO_ODB=$(ECO_VARIANT_RESULTS)/6_1_fill.odb \
 	    $(call run-layout-script,flow/eco.tcl) > $(ECO_LOGS)/repair.log 2>&1 || { tail -30 $(ECO_LOGS)/repair.log; exit 1; }
@@ -116,3 +118,21 @@ $(call hash,$(ECO_FINAL)/l2_slice.def): $(ECO_FINAL)/l2_slice.def
 .PHONY: eco-synth eco-layout
 eco-synth: $(ECO_SYNTH)/l2_slice.v
 eco-layout: $(ECO_FINAL)/l2_slice.def
+
+# HAND-OFF, SIGN-OFF AND OWN CHECKS OF RELEASE 1.2
+# The same targets as release 1.1's, on the ECO's database, its scan chains and the patched design.
+ECO_SIGNOFF_CONFIG := signoff/l2_slice_eco.toml
+ECO_SIGNOFF_OUT    := build/signoff/l2_slice-eco
+ECO_HANDOFF        := $(ECO_BUILD)/handoff
+
+.PHONY: eco-handoff eco-signoff-run eco-own-checks
+eco-handoff:
+	$(MAKE) handoff FINAL_ODB=$(ECO_FINAL)/l2_slice.odb HANDOFF_DIR=$(ECO_HANDOFF) \
+	    HANDOFF_SOURCES=$(ECO_BUILD)/handoff_sources.txt LOG_DIR=$(ECO_LOGS)
+
+eco-signoff-run:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+eco-own-checks:
+	$(MAKE) -k own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECK_DEF=$(ECO_FINAL)/l2_slice.def CHECK_CHAINS=$(ECO_CHAINS) \
+	    CHECK_DESIGN=$(ECO_DESIGN) CHECK_OUT=build/checks_eco

@@ -243,6 +243,8 @@ The ring side runs on ``ring_clk``. It passes packets on with one cycle of delay
 
 The registers and counters live in the ``clk`` domain. An access crosses with a request and acknowledge handshake through ``sync_cell`` wrappers. Apart from the handshake, only data held stable by it crosses. The ring side learns through a synchronizer that the ``clk`` domain is in reset and then answers status 3. An access in flight when the ring side is reset either completes or is dropped with no effect.
 
+DATA_UE_LOC was added in release 1.2 (Interface document, section Register ring). The ring node registers the DATA_UE pulse, a victim flag, the eight per-word double-error flags of the C stage's decoders and a write to 0x0F, and works out the location from these one cycle later. The flags are the last signals of the C stage, and encoding them in the same cycle missed setup by 187 ps at SS on a trial layout. In that next cycle the W-stage registers ``w_set``, ``w_way`` and ``w_half`` still hold the operation that raised the pulse, because the C stage loads them for every lookup. A write in the cycle of an event is registered beside it, so the register takes the event, as the counter does. Read and victim events cannot meet, because both come from the decision of the one lookup in the C stage, and ``tag_pipe`` asserts it.
+
 Memories
 --------
 
@@ -587,3 +589,28 @@ RTL freeze
 The RTL is frozen at commit 91489ec, the last commit that changes rtl/. The bench covers 99.4% of its lines and of its branches, and the mutant bars are met, in the sign-off run recorded in the runs table (run 15). Later RTL changes need a reason from a report, a review or a failing test.
 
 The frozen netlist synthesizes to 56,262 cells with 11,932 flops and 9,085 um2 of standard cells after the scan swap, beside 30,781 um2 of macros. At 48% starting utilization and 1.4:1 this gives a core of 341.0 x 243.5 um (83,050 um2) and a die of 344.0 x 245.7 um (84,529 um2). The outline is fixed at these figures from the freeze on: the outline script writes core 341.010 x 243.540 um and die 344.034 x 245.700 um whatever a later netlist gives, and the floorplan check fails on any other die.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 is release 1.1's final database with DATA_UE_LOC added by a functional ECO. Release 1.1's RTL, bench and scripts stay as they are, and make rebuilds its database exactly. The RTL, reference model and bench changes are the patch in eco/, which make applies to a copy.
+
+- The patched RTL is synthesized as release 1.1's was. Both netlists are dumped in the database's names and simulated over 16,384 random patterns, with ports, register states and macro outputs shared by name.
+- A register that the database lacks is new, and one whose input function differs is changed. The patched RTL gives 27 new registers (15 location bits, the valid bit and 11 staging flops) and 17 changed ones (``reply_data[14:0]``, ``reply_data[31]`` and ``reply_unknown``). Every changed register only gains or loses the cases of address 0x0F, so its old input logic stays and one OR or AND gate joins it to the new term.
+- A net of the new cone is taken from the database where a net there has the same function, or its complement behind a new inverter, and reads exactly the same registers, ports and macro outputs. Otherwise its driver is copied. Random patterns never make a tag compare true, so the support must match too. A net that never changes is a constant only if it reads nothing.
+- Each copied cell is placed at the mean place of the registers that it feeds. A new register is placed among the sources of its input cone instead, because that side carries the C stage's late flags. The legalizer moves only the new cells, since every other cell is locked. The long new connections are then buffered on placement estimates, with every other net and cell held.
+- The new flops take the scan twin of their cell and join the clock leaf net of the nearest register on ``u_cg_free``'s branch. Synthesis of the patched RTL put them there, because the ring node runs on ``clk_free``. Their loads come from a ring write or a data error at any time, and no narrower gate's enable covers both. Each one enters the chain of that same register, just ahead of it, so the shift between the two has no skew. Chains 5, 9, 15 and 16 grow to 670, 661, 656 and 661 flops, within the 700 of the Test section.
+- The touched nets are routed again. Release 1.1's ECO stage then mends what remains, in a session timed as the sign-off times the layout (runs record 13): both modes at SS and FF, each corner in its role, with the parasitics read ahead of the constraints and 5 ps of setup in hand for our extraction.
+
+The ECO's size is bounded as follows. The [frozen] table of the ECO's sign-off configuration keeps ports, pins, outline, every start cell's place and the clock tree, with the 27 new registers as its only new sinks.
+
+================= ===== ================================================================================
+Figure            Bound Derivation
+================= ===== ================================================================================
+cells added       400   27 flops, 17 joining gates, at most 6 cells of input logic for each new register (162), and 4 buffers on each of about 35 nets from the C stage to the ring node, 150 to 280 um, where a buffer drives about 60 um within 90 ps at SS (140)
+cells removed     0     the changed registers keep their old logic, so nothing is left without a load
+cells moved       0     every start cell is locked while the new cells are legalized
+cells resized     50    the repair resizes only cells on the few paths that the new logic loads
+nets rerouted     900   the new cells' own nets (at most 400) and the old nets that they tap, at most one for each new cell input beyond the first (about 500)
+================= ===== ================================================================================
+

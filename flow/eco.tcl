@@ -1,20 +1,35 @@
 # LIBRARIES
+# ECO_SESSION = signoff times both modes at SS and FF, each corner in its own role with the parasitics read ahead of
+# the constraints, as the sign-off does. Release 1.1's database was made with the older session below, which reads
+# synthesis's copy of the func constraints once for both corners, and is kept so that it rebuilds exactly.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set reports $::env(REPORT_DIR)
-define_corners slow fast
+set signoff_session [expr {[info exists ::env(ECO_SESSION)] && $::env(ECO_SESSION) eq "signoff"}]
 source flow/libraries.tcl
-foreach {corner tag} {slow SS fast FF} {
-    read_corner_libraries $tag $corner
+if {$signoff_session} {
+    foreach tag {SS FF} {
+        read_corner_libraries $tag
+    }
+} else {
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        read_corner_libraries $tag $corner
+    }
 }
 read_db $::env(ROUTED_ODB)
 set block [ord::get_db_block]
 
 # CONSTRAINTS AND PARASITICS
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/extraction.tcl
+if {$signoff_session} {
+    source $::env(FLOW_DIR)/eco_timing.tcl
+    eco_timing::session [eco_timing::own_parasitics $reports/routed.spef]
+} else {
+    set ::clock_tree_built 1
+    read_sdc $::env(TIMING_SDC)
+    set_propagated_clock [all_clocks]
+}
 
 # The extraction refuses a layout with router violations. The stage then leaves the routed database as it stands and
 # says so: a repair on placement estimates resized 74,702 cells and undid the routing, which is no ECO. The extracted
@@ -27,10 +42,20 @@ proc parasitics {platform} {
     }
     set spef $::env(REPORT_DIR)/routed.spef
     write_spef $spef
-    read_spef $spef
+    if {$::signoff_session} {
+        foreach corner {SS FF} {
+            read_spef -name $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
     return "extracted"
 }
-set parasitics_before [parasitics $platform]
+if {$signoff_session} {
+    set parasitics_before extracted
+} else {
+    set parasitics_before [parasitics $platform]
+}
 
 # Slacks in ps.
 proc misses {} {
@@ -119,8 +144,12 @@ puts $summary [format "before (%s): setup %.1f ps, hold %.1f ps, %d slew and %d 
     $parasitics_before [dict get $before setup] [dict get $before hold] [dict get $before slew] \
     [dict get $before capacitance] [dict get $before clock] $clock_slew_limit [dict get $before ports]]
 
+# The own extraction reads setup at SS about 2 ps kinder than the sign-off's (runs record 13), so the sign-off
+# session keeps 5 ps of setup in hand.
+set setup_margin [expr {$signoff_session ? 5.0 : 0.0}]
+
 proc clean {state} {
-    expr {[dict get $state setup] >= 0 && [dict get $state hold] >= 0 && [dict get $state slew] == 0
+    expr {[dict get $state setup] >= $::setup_margin && [dict get $state hold] >= 0 && [dict get $state slew] == 0
         && [dict get $state capacitance] == 0 && [dict get $state clock] == 0 && [dict get $state ports] == 0}
 }
 
@@ -202,8 +231,9 @@ for {set eco_round 1} {$eco_round <= 2 && $parasitics_before eq "extracted" && !
     }
     # The slew repair buffers nets on paths with little setup slack to spare, so setup and hold are read again after it.
     set repaired [misses]
-    if {[dict get $repaired setup] < 0} {
-        repair_timing -setup -few_cells -skip_pin_swap -skip_buffer_removal -verbose
+    if {[dict get $repaired setup] < $setup_margin} {
+        set margin [expr {$signoff_session ? [list -setup_margin $setup_margin] : {}}]
+        repair_timing -setup {*}$margin -few_cells -skip_pin_swap -skip_buffer_removal -verbose
     }
     if {[dict get $repaired hold] < 0} {
         repair_timing -hold -hold_margin 5 -few_cells -verbose
