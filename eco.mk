@@ -46,6 +46,7 @@ $(ECO_SYNTH)/l2_slice.v: $(ECO_DESIGN) $(call hash,$(ECO_PATCH) $(RTL_FILES) $(F
 # their input cones from the new netlist where the database has no net of the same function, and lists the cells
 # that are left without a load.
 ECO_PATCH_DIR := $(ECO_BUILD)/patch
+ECO_CLOCK_GATE := u_cg_free.u_cell
 ECO_SS_LIBS    = $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SIMPLE,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib.gz)))
 
@@ -61,7 +62,7 @@ $(ECO_PATCH_DIR)/new.txt: $(call hash,$(ECO_SYNTH)/l2_slice.v flow/netlist_dump.
 
 $(ECO_PATCH_DIR)/edits.tcl: $(call hash,$(ECO_PATCH_DIR)/old.txt $(ECO_PATCH_DIR)/new.txt scripts/eco_patch.py)
 	python3 scripts/eco_patch.py --old $(ECO_PATCH_DIR)/old.txt --new $(ECO_PATCH_DIR)/new.txt --lib $(ECO_SS_LIBS) \
-	    --tcl $@.tmp --report $(ECO_PATCH_DIR)/report.txt > $(ECO_LOGS)/patch.log 2>&1 \
+	    --clock-gate $(ECO_CLOCK_GATE) --tcl $@.tmp --report $(ECO_PATCH_DIR)/report.txt > $(ECO_LOGS)/patch.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/patch.log; exit 1; }
 	mv $@.tmp $@
 	@grep -v "^  " $(ECO_PATCH_DIR)/report.txt | cut -c1-160
@@ -76,7 +77,6 @@ ECO_VARIANT    := release_1_2
 ECO_VARIANT_RESULTS := $(ORFS_DIR)/results/asap7/l2_slice/$(ECO_VARIANT)
 ECO_FINAL      := $(ECO_BUILD)/final
 ECO_CHAINS     := $(ECO_LAYOUT)/scan_chains.txt
-ECO_CLOCK_GATE := u_cg_free.u_cell
 ECO_LAYOUT_INPUTS = flow/functional_eco.tcl flow/route_repair.tcl flow/libraries.tcl $(SYNTH_DIR)/l2_slice.sdc
 
 $(ECO_LAYOUT)/patched.odb: $(call hash,$(FINAL_DIR)/l2_slice.def $(ECO_PATCH_DIR)/edits.tcl $(ECO_LAYOUT_INPUTS))

@@ -14,6 +14,7 @@ parser.add_argument("--lib", nargs="+", required=True, help="Liberty files of th
 parser.add_argument("--patterns", type=int, default=16384, help="random patterns a simulation")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--prefix", default="eco12_", help="prefix of the new cells and nets")
+parser.add_argument("--clock-gate", required=True, help="gate of the branch that the new registers join")
 parser.add_argument("--tcl", required=True, help="edits for the layout script")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
@@ -384,6 +385,23 @@ for name in changed:
         sinks.append((register, new_d))
 sinks += [(new.registers[name], d_net(new, new.registers[name])) for name in added]
 
+# CLOCK ENABLES
+# A new register that synthesis put behind a gate of its own joins the branch of that gate's clock instead, and its
+# enable becomes a hold loop at its input: D = enable ? data : Q.
+enables = {}
+for name in added:
+    inst_name = new.registers[name]
+    clock_net = new.insts[inst_name]["pins"]["CLK"][1]
+    gate = new.driver.get(clock_net, ("", ""))[0]
+    if gate == args.clock_gate:
+        continue
+    if gate in new.insts and kind(new.insts[gate]["master"]) == "gate" \
+            and new.driver.get(new.insts[gate]["pins"]["CLK"][1], ("", ""))[0] == args.clock_gate:
+        enables[inst_name] = new.insts[gate]["pins"]["ENA"][1]
+        sinks.append((inst_name, enables[inst_name]))
+    else:
+        fail(f"new register {inst_name} is clocked by {gate or clock_net}, not on the branch of {args.clock_gate}")
+
 copied = {}
 leaves = {}
 
@@ -452,6 +470,8 @@ def cone_inputs(net, seen):
 
 for inst_name in new_flops:
     points = cone_inputs(d_net(new, inst_name), set())
+    if inst_name in enables:
+        points += cone_inputs(enables[inst_name], set())
     if not points:
         fail(f"no input of {inst_name} to place it by")
     places[inst_name] = mean(points)
@@ -543,8 +563,17 @@ for inst_name in sorted(new_flops):
     if not match:
         fail(f"new register {inst_name} is a {new.insts[inst_name]['master']}, which has no scan twin")
     master = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
-    edits.append(("flop", inst_name, master, {"D": connection(d_net(new, inst_name)), "QN": flop_outputs[inst_name]},
-                  places[inst_name]))
+    data = connection(d_net(new, inst_name))
+    if inst_name in enables:
+        enable = connection(enables[inst_name])
+        held = new_net()
+        loaded = new_net()
+        edits.append(("inst", f"{args.prefix}hold{len(edits)}", "NOR2x1_ASAP7_75t_R",
+                      {"A": enable, "B": flop_outputs[inst_name], "Y": held}, places[inst_name]))
+        edits.append(("inst", f"{args.prefix}load{len(edits)}", "AO21x1_ASAP7_75t_R",
+                      {"A1": enable, "A2": data, "B": held, "Y": loaded}, places[inst_name]))
+        data = loaded
+    edits.append(("flop", inst_name, master, {"D": data, "QN": flop_outputs[inst_name]}, places[inst_name]))
 for index, name in enumerate(changed):
     register = old.registers[name]
     if name in joined:
@@ -608,6 +637,7 @@ with open(args.tcl, "w") as file:
 with open(args.report, "w") as file:
     file.write(f"patterns {WIDTH}, seed {args.seed}\n")
     file.write(f"registers added {len(added)}: {' '.join(added)}\n")
+    file.write(f"registers whose gate becomes a hold loop {len(enables)}\n")
     file.write(f"registers changed {len(changed)}: {' '.join(changed)}\n")
     file.write(f"registers whose old logic is kept and joined by one gate {len(joined)}\n")
     for register, net in sinks:

@@ -26,12 +26,14 @@ MACRO = (40, 70, 130)
 OUTLINE = (150, 200, 255)
 TRUNK = (255, 210, 0)
 TEXT = (255, 255, 255)
+ADDED = (255, 80, 60)
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=600)
 parser.add_argument("--root", default="clk_root", help="name prefix of the clock root buffer")
+parser.add_argument("--added", help="start DEF of an ECO: cells that it lacks are drawn in red")
 args = parser.parse_args()
 
 text = open(args.def_file).read()
@@ -61,7 +63,7 @@ components = text[text.find("\nCOMPONENTS"):text.find("\nEND COMPONENTS")]
 cells = 0
 macros = []
 for name, master, x, y in re.findall(
-        r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components, re.M):
+        r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:SOURCE\s+\w+\s+\+\s+)?(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components, re.M):
     if master in MACRO_SIZES:
         macros.append((name, master, int(x) / dbu, int(y) / dbu))
     elif not master.startswith(("FILLER", "DECAP", "TAPCELL")):
@@ -155,6 +157,23 @@ for name, master, x, y in macros:
                                 image[row][column] = TEXT
 
 
+# ECO CELLS
+added = 0
+if args.added:
+    start = open(args.added).read()
+    start = start[start.find("\nCOMPONENTS"):start.find("\nEND COMPONENTS")]
+    before = set(re.findall(r"^\s*-\s+(\S+)\s+\S+\s+\+", start, re.M))
+    if not before:
+        sys.exit(f"FAIL no components in {args.added}")
+    for name, master, x, y in re.findall(
+            r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:SOURCE\s+\w+\s+\+\s+)?(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components, re.M):
+        if name not in before and not master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            fill(int(x) / dbu - 0.8, int(y) / dbu - 0.8, int(x) / dbu + 0.8, int(y) / dbu + 0.8, ADDED)
+            added += 1
+    if not added:
+        sys.exit(f"FAIL {args.def_file} adds no cell to {args.added}")
+
 rows = b"".join(b"\x00" + bytes(value for colour in line for value in colour) for line in image)
 write_png(args.png, width, height, rows)
-print(f"{len(macros)} macros, {cells} cells, {len(trunk)} trunk nets, {segments} trunk segments")
+print(f"{len(macros)} macros, {cells} cells, {len(trunk)} trunk nets, {segments} trunk segments"
+      + (f", {added} cells added" if args.added else ""))
