@@ -628,7 +628,7 @@ diff -ruN a/tb/l2_slice_tb.sv b/tb/l2_slice_tb.sv
      ring_write(REG_ID, 32'h12345678);
      ring_expect(REG_ID, 32'h4C325401, "ID after a write");
      ring_write(REG_EPOCH, 32'h5);
-@@ -2401,6 +2439,307 @@
+@@ -2401,6 +2439,311 @@
      finish_run();
    endtask
  
@@ -771,6 +771,10 @@ diff -ruN a/tb/l2_slice_tb.sv b/tb/l2_slice_tb.sv
 +    if (miss_cycle[line_of(miss_addr)] - miss.accept_cycle > 5)
 +      fail($sformatf("miss sent %0d cycles after acceptance, so its eviction was not at its first lookup",
 +                     miss_cycle[line_of(miss_addr)] - miss.accept_cycle));
++    if (miss_first)
++      $display("miss accepted at cycle %0d and read hit at %0d, victim line %h", miss.accept_cycle, hit.accept_cycle, last_victim_line);
++    else
++      $display("read hit accepted at cycle %0d and miss at %0d, victim line %h", hit.accept_cycle, miss.accept_cycle, last_victim_line);
 +    data_ue += 2;
 +    model.ue_location = miss_first ? victim_location : read_location;
 +    expect_data_ue(data_ue, miss_first ? "after a victim and a read hit" : "after a read hit and a victim");
@@ -792,7 +796,7 @@ diff -ruN a/tb/l2_slice_tb.sv b/tb/l2_slice_tb.sv
 +    int data_ue = 0;
 +    longint misses_before;
 +
-+    watchdog_cycles = 120000;
++    watchdog_cycles = 40000;
 +    check_code_consistency = 1'b0;
 +    start_bench();
 +    expect_location(32'h0, "after reset");
@@ -936,7 +940,7 @@ diff -ruN a/tb/l2_slice_tb.sv b/tb/l2_slice_tb.sv
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2411,6 +2750,7 @@
+@@ -2411,6 +2754,7 @@
        "reset":    test_reset();
        "ring":     test_ring();
        "sweep":    test_sweep();
