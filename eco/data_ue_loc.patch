@@ -369,7 +369,7 @@ diff -ruN a/tb/l2_slice_model_pkg.sv b/tb/l2_slice_model_pkg.sv
 +      inject_bit = bit_index;
 +    endfunction
 +
-+    // A double error falls in one 64-bit word; a single one is corrected and leaves no trace.
++    // A double error falls in one 64-bit word. A single one is corrected and leaves no trace.
 +    function void plant_error(line_addr_t line, bit half, int bit_index);
 +      if (!inject_double) return;
 +      void'(ue_of(line));
@@ -856,8 +856,8 @@ diff -ruN a/tb/l2_slice_tb.sv b/tb/l2_slice_tb.sv
 +    expect_data_ue(data_ue, "after a ring reset");
 +
 +    // VICTIMS
-+    // Uncorrectable words in half 1 alone give half 1; words in both halves give half 0 and the
-+    // lowest word of half 0. An error in the check row leaves the data intact.
++    // Uncorrectable words in half 1 alone give half 1, and words in both halves give half 0 and
++    // the lowest word of half 0. An error in the check row leaves the data intact.
 +    install_in_way(8'h3C, 3, 730, line_c);
 +    plant_ue(line_c, 1'b1, 2);
 +    ring_write(REG_DATA_UE_LOC, 32'h0);
