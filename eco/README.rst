@@ -1,0 +1,37 @@
+Release 1.2 ECO
+===============
+
+Release 1.2 adds the ring register DATA_UE_LOC to release 1.1's design. The RTL, bench and bench-run changes are one patch in this folder, and ``make eco-sources`` applies it to a copy of ``rtl/``, ``tb/`` and ``design.json`` in ``build/l2_slice_eco/src/``, so release 1.1 still builds from its own sources.
+
+Bench
+-----
+
+The reference model predicts DATA_UE and DATA_UE_LOC, and every ring read of either register in every run is compared with it. To give an event its way, the model follows each set from reset for as long as only one line of the set can be missing at a time, and takes the way of a miss from the lowest invalid way or from the victim that the miss sends. It also follows the words that a double error from INJECT leaves uncorrectable, so a read of such a half must fail and counts once, as does a dirty victim that holds such a word. The new run ``+test=ue_loc`` covers:
+
+- reads of either half with several uncorrectable words, and single errors that leave the register at 0,
+- victims with uncorrectable words in one half, in both halves and in the check row, and a clean line with an uncorrectable word evicted without a count,
+- the first event held while DATA_UE counts on, a write that clears it, ``ring_rst_n`` that leaves it and ``rst_n`` that clears it,
+- a ring write to DATA_UE_LOC in the ``clk`` cycle of a counted event, and a read hit and a dirty eviction accepted on consecutive edges in both orders.
+
+For the write in the cycle of an event, two failing reads are accepted back to back and their delay is swept over 40 ``clk`` cycles against one ring write. The write answers with the value from before it, so an answer that holds the first read's location, followed by the second read's location in the register, can only come from a write in the cycle of the second event. The run fails unless that outcome is reached, and in ``signoff run signoff/l2_slice_eco.toml -j 4 --only lock,design,bench,coverage,mutants`` it was reached at one delay of the 40.
+
+The claim that a read event and a victim event never count in one cycle is checked through its consequence, that DATA_UE equals one count per failing read and per dirty victim with an uncorrectable word at every read of it, in every run. The sign-off bench does not reach inside the design, so the C stage itself is not observed, and the consecutive lookups are shown by acceptance on consecutive edges, an answer within 7 cycles and a miss sent within 5 cycles of acceptance.
+
+In that run every run passed, line coverage was 99.4% (972 of 978) and branch coverage 99.5% (365 of 367), with nothing uncovered in the new logic, and the mutant check caught 30 of 30 and 20 of 20. No drawn mutant fell in the new logic, so the faults below each damage one line of it in ``build/l2_slice_eco/src/rtl/``. All ten were caught in ``signoff run signoff/l2_slice_eco.toml -j 4 --only faults``.
+
+=================================== ============================================================ ==========================
+Fault                               Damage                                                       Failing runs
+=================================== ============================================================ ==========================
+``ue_loc_valid_not_held``           every event loads the register, valid or not                 ``ecc``, ``ue_loc``
+``ue_loc_write_decoded_at_0e``      the clearing write is decoded at FILL_ERR's address          ``ue_loc``
+``ue_loc_write_drops_event``        a write in the cycle of an event clears it                   ``ue_loc`` (sweep)
+``ue_loc_sources_swapped``          reads are recorded as source 2 and victims as source 1       ``ecc``, ``ue_loc``
+``ue_loc_victim_upper_half_first``  a victim with errors in both halves gives half 1             ``ue_loc``
+``ue_loc_highest_word_first``       the highest uncorrectable word of the half is given          ``ue_loc``
+``ue_loc_way_bits_crossed``         the two way bits are exchanged                               ``ue_loc``
+``ue_loc_set_bits_crossed``         set bits 0 and 1 are exchanged                               ``ecc``, ``ue_loc``
+``ue_loc_valid_kept_at_reset``      ``rst_n`` clears the fields but not the valid bit            ``ue_loc``
+``ue_loc_cleared_by_ring_reset``    the ring domain's reset also clears the register             ``ue_loc``
+=================================== ============================================================ ==========================
+
+Counter saturation is not run. Whether a clean line evicted with an uncorrectable word counts is not stated outright in the Interface, and the bench takes it from the rule that only a miss that evicts a dirty line gives a victim event.
