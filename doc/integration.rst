@@ -120,19 +120,44 @@ The slice has full scan in 19 chains, stitched by location after global placemen
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 16 14 35 35
 
    * - Chains
      - Clock
-     - Flops (run 15)
-   * - 0 to 17
+     - Flops, release 1.1
+     - Flops, release 1.2
+   * - 0 to 4, 6 to 8, 10 to 14, 17
      - ``clk``
-     - 655 or 656 each, 11,796 in all
+     - 655 or 656 each
+     - as in release 1.1
+   * - 5
+     - ``clk``
+     - 656
+     - 667
+   * - 9
+     - ``clk``
+     - 655
+     - 661
+   * - 15
+     - ``clk``
+     - 655
+     - 656
+   * - 16
+     - ``clk``
+     - 655
+     - 664
+   * - 0 to 17 together
+     - ``clk``
+     - 11,796
+     - 11,823
    * - 18
      - ``ring_clk``
      - 136
+     - 136
 
-The kit's scan flop has only an inverted output, so every flop passes its value on inverted. The test program must count one inversion for each flop of a chain. The order of the flops in each chain stands in the flow's chain report (``scan_chains.txt`` among the flow's reports), which is not a hand-off view yet. In run 15 a shift through all 19 chains of the final netlist passed (``make check-scan``).
+Release 1.2's 27 new registers each stand in a ``clk`` chain just ahead of the register whose clock leaf they share (Specification, section Release 1.2 ECO), so the chains keep their ends and only their lengths change.
+
+The kit's scan flop has only an inverted output, so every flop passes its value on inverted. The test program must count one inversion for each flop of a chain. The order of the flops in each chain stands in the flow's chain report (``scan_chains.txt`` among the flow's reports), which is not a hand-off view yet. A shift through all 19 chains of the final netlist passed in run 30 for release 1.1 and on the ECO's netlist for release 1.2 (``make check-scan``).
 
 Pin map
 -------
