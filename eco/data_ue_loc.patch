@@ -302,7 +302,7 @@ diff -ruN a/tb/l2_slice_model_pkg.sv b/tb/l2_slice_model_pkg.sv
      endfunction
  
      function int outstanding();
-@@ -372,6 +436,164 @@
+@@ -372,6 +436,197 @@
        return total;
      endfunction
  
@@ -438,10 +438,43 @@ diff -ruN a/tb/l2_slice_model_pkg.sv b/tb/l2_slice_model_pkg.sv
 +      return {1'b1, 16'd0, 2'(source), 2'(word), half, 2'(way), line[7:0]};
 +    endfunction
 +
++    // DATA_UE_LOC follows DATA_UE by one clk edge: at each edge it takes the event that DATA_UE
++    // counted at the edge before and the write that DATA_UE took there. ue_location is the
++    // register once no event or write is in flight.
++    function logic [31:0] ue_location_edge(logic [31:0] held, bit counted, logic [31:0] event_location, bit written);
++      if (counted && (!held[31] || written)) return event_location;
++      if (written) return '0;
++      return held;
++    endfunction
++
++    // A ring write that DATA_UE takes at edge write_edge, against events that DATA_UE counts at
++    // the edges given. The write answers with the register in its own cycle, the one that ends at
++    // write_edge.
++    function void ue_location_race(logic [31:0] held, int write_edge, int event_edges[$],
++                                   logic [31:0] event_locations[$], output logic [31:0] answer,
++                                   output logic [31:0] after);
++      int first = write_edge;
++      int last = write_edge;
++      foreach (event_edges[i]) begin
++        if (event_edges[i] < first) first = event_edges[i];
++        if (event_edges[i] > last) last = event_edges[i];
++      end
++      after = held;
++      answer = held;
++      for (int at = first; at <= last + 1; at++) begin
++        bit counted = 1'b0;
++        logic [31:0] event_location = '0;
++        if (at == write_edge) answer = after;
++        foreach (event_edges[i])
++          if (event_edges[i] == at - 1) {counted, event_location} = {1'b1, event_locations[i]};
++        after = ue_location_edge(after, counted, event_location, write_edge == at - 1);
++      end
++    endfunction
++
 +    // Only the first event after a write or reset is kept.
 +    function void data_ue_event(line_addr_t line, bit half, int word, int source);
 +      if (data_ue_count < 16'hFFFF) data_ue_count++;
-+      if (!ue_location[31]) ue_location = location(line, half, word, source);
++      if (!ue_location[31]) ue_location = ue_location_edge(ue_location, 1'b1, location(line, half, word, source), 1'b0);
 +    endfunction
 +
 +    function void read_ue_event(line_addr_t line, bit half);
@@ -592,7 +625,7 @@ diff -ruN a/tb/l2_slice_tb.sv b/tb/l2_slice_tb.sv
 +      model.armed(data[3] ? int'(data[1:0]) : 0, data[2], int'(data[15:8]));
 +    end
 +    if (answered && address == REG_DATA_UE) model.data_ue_count = 0;
-+    if (answered && address == REG_DATA_UE_LOC) model.ue_location = '0;
++    if (answered && address == REG_DATA_UE_LOC) model.ue_location = model.ue_location_edge(model.ue_location, 1'b0, '0, 1'b1);
    endtask
  
    task automatic ring_expect(logic [7:0] address, logic [31:0] expected, string name);
@@ -646,7 +679,7 @@ diff -ruN a/tb/l2_slice_tb.sv b/tb/l2_slice_tb.sv
      ring_write(REG_ID, 32'h12345678);
      ring_expect(REG_ID, 32'h4C325401, "ID after a write");
      ring_write(REG_EPOCH, 32'h5);
-@@ -2401,6 +2439,311 @@
+@@ -2401,6 +2439,329 @@
      finish_run();
    endtask
  
@@ -697,15 +730,33 @@ diff -ruN a/tb/l2_slice_tb.sv b/tb/l2_slice_tb.sv
 +    wait_quiet();
 +  endtask
 +
-+  // A ring write to DATA_UE_LOC races two failing reads accepted on consecutive edges. The write's
-+  // answer gives the value just before it, so an answer with the first read's location together
-+  // with the second read's location afterwards shows that the write took effect in the clk cycle
-+  // of the second event. The delay of the reads is swept across the write until that has happened.
++  // A ring write to DATA_UE_LOC races two failing reads accepted on consecutive edges, and the
++  // delay of the reads is swept across the write. The register follows DATA_UE by one edge and the
++  // write answers with its value in the write's own cycle, so the model gives three outcomes: a
++  // write after both events answers with the first read's location and leaves 0, a write in the
++  // cycle of the second event answers 0 and leaves the second read's location, and a write in or
++  // before the cycle of the first event answers 0 and leaves the first read's location. Only the
++  // second shows a write and an event in the same cycle, and the run fails unless it is reached.
 +  task automatic sweep_write_against_events(logic [39:0] first_addr, logic [31:0] first_location,
 +                                            logic [39:0] second_addr, logic [31:0] second_location);
++    int write_edge[3] = '{2, 1, 0};
++    string outcome_name[3] = '{"after both", "with the second", "with or before the first"};
++    int event_edges[$] = '{0, 1};
++    logic [31:0] event_locations[$];
++    logic [31:0] expected_answer[3];
++    logic [31:0] expected_after[3];
 +    int outcome_seen[3] = '{0, 0, 0};
 +    int last_outcome = 0;
 +    int data_ue = int'(model.data_ue_count);
++
++    // outcomes by the edge at which DATA_UE takes the write, the events counted at edges 0 and 1
++    event_locations.push_back(first_location);
++    event_locations.push_back(second_location);
++    for (int k = 0; k < 3; k++)
++      model.ue_location_race('0, write_edge[k], event_edges, event_locations, expected_answer[k], expected_after[k]);
++    for (int k = 0; k < 3; k++)
++      if (k != 1 && {expected_answer[k], expected_after[k]} === {expected_answer[1], expected_after[1]})
++        fail($sformatf("the model gives a write %s the same outcome as a write with the second event", outcome_name[k]));
 +
 +    for (int delay = 0; delay < 40; delay++) begin
 +      request first;
@@ -714,7 +765,7 @@ diff -ruN a/tb/l2_slice_tb.sv b/tb/l2_slice_tb.sv
 +      logic [31:0] old_value;
 +      logic [31:0] new_value;
 +      bit answered;
-+      int outcome;
++      int outcome = -1;
 +
 +      ring_write(REG_DATA_UE_LOC, 32'h0);
 +      ring_cycles(1);
@@ -735,22 +786,22 @@ diff -ruN a/tb/l2_slice_tb.sv b/tb/l2_slice_tb.sv
 +        fail($sformatf("failing reads accepted at cycles %0d and %0d, not back to back", first.accept_cycle, second.accept_cycle));
 +      ring_access(1'b0, REG_DATA_UE_LOC, '0, status, new_value, answered);
 +
-+      if (old_value === first_location && new_value === '0) outcome = 0;
-+      else if (old_value === first_location && new_value === second_location) outcome = 1;
-+      else if (old_value === '0 && new_value === first_location) outcome = 2;
-+      else begin
++      for (int k = 0; k < 3 && outcome < 0; k++)
++        if (old_value === expected_answer[k] && new_value === expected_after[k]) outcome = k;
++      if (outcome < 0) begin
 +        fail($sformatf("write racing two events at delay %0d answered %h and left %h", delay, old_value, new_value));
 +        outcome = last_outcome;
 +      end
 +      if (outcome < last_outcome)
-+        fail($sformatf("write racing two events: outcome %0d at delay %0d after outcome %0d", outcome, delay, last_outcome));
++        fail($sformatf("write racing two events: %s at delay %0d after %s", outcome_name[outcome], delay,
++                       outcome_name[last_outcome]));
 +      if (trace) $display("delay %0d: write answered %h, then %h", delay, old_value, new_value);
 +      outcome_seen[outcome]++;
 +      last_outcome = outcome;
 +      model.ue_location = new_value;
 +    end
-+    $display("write against two events: after both %0d, with the second %0d, before both %0d delays",
-+             outcome_seen[0], outcome_seen[1], outcome_seen[2]);
++    $display("write against two events: %s %0d, %s %0d, %s %0d delays", outcome_name[0], outcome_seen[0],
++             outcome_name[1], outcome_seen[1], outcome_name[2], outcome_seen[2]);
 +    if (outcome_seen[1] == 0) fail("no ring write of DATA_UE_LOC took effect in the cycle of a counted event");
 +    if (outcome_seen[0] == 0 || outcome_seen[2] == 0) fail("the delays did not bracket the ring write");
 +    expect_data_ue(data_ue, "after the racing writes");
@@ -958,7 +1009,7 @@ diff -ruN a/tb/l2_slice_tb.sv b/tb/l2_slice_tb.sv
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2411,6 +2754,7 @@
+@@ -2411,6 +2772,7 @@
        "reset":    test_reset();
        "ring":     test_ring();
        "sweep":    test_sweep();
