@@ -13,11 +13,30 @@ The reference model predicts DATA_UE and DATA_UE_LOC, and every ring read of eit
 - the first event held while DATA_UE counts on, a write that clears it, ``ring_rst_n`` that leaves it and ``rst_n`` that clears it,
 - a ring write to DATA_UE_LOC in the ``clk`` cycle of a counted event, and a read hit and a dirty eviction accepted on consecutive edges in both orders.
 
-For the write in the cycle of an event, two failing reads are accepted back to back and their delay is swept over 40 ``clk`` cycles against one ring write. The write answers with the value from before it, so an answer that holds the first read's location, followed by the second read's location in the register, can only come from a write in the cycle of the second event. The run fails unless that outcome is reached, and in ``signoff run signoff/l2_slice_eco.toml -j 4 --only lock,design,bench,coverage,mutants`` it was reached at one delay of the 40.
+For the write in the cycle of an event, two failing reads are accepted back to back and their delay is swept over 40 ``clk`` cycles against one ring write. DATA_UE_LOC follows DATA_UE by one ``clk`` cycle, for events and writes alike, and the write answers with the register's value in the cycle of its access. The reference model works out the answer and the value left behind for a write in each cycle around the two events, which gives three outcomes:
+
+- a write after both events answers with the first read's location and leaves 0,
+- a write in the cycle of the second event answers 0 and leaves the second read's location,
+- a write in or before the cycle of the first event answers 0 and leaves the first read's location. The register was empty before the first event, so a write in its cycle cannot be told from an earlier one.
+
+Only the second outcome shows a write and an event in the same cycle. The run fails on any other answer and value, on outcomes out of this order as the delay grows, if the model gives the second outcome the same answer and value as another, and unless all three are reached. The counts of each outcome are in the table below.
 
 The claim that a read event and a victim event never count in one cycle is checked through its consequence, that DATA_UE equals one count per failing read and per dirty victim with an uncorrectable word at every read of it, in every run. The sign-off bench does not reach inside the design, so the C stage itself is not observed, and the consecutive lookups are shown by acceptance on consecutive edges, an answer within 7 cycles and a miss sent within 5 cycles of acceptance.
 
-In that run every run passed, line coverage was 99.4% (972 of 978) and branch coverage 99.5% (365 of 367), with nothing uncovered in the new logic, and the mutant check caught 30 of 30 and 20 of 20. No drawn mutant fell in the new logic, so the faults below each damage one line of it in ``build/l2_slice_eco/src/rtl/``. All ten were caught in ``signoff run signoff/l2_slice_eco.toml -j 4 --only faults``.
+We ran ``make eco-sources`` and then ``signoff run signoff/l2_slice_eco.toml -j 4 --only lock,design,bench,coverage,mutants,faults --out build/signoff/eco_func``. Every run of the bench passed, and the figures are those of that run:
+
+=================================== ===================================================================
+Check                               Result
+=================================== ===================================================================
+Line coverage                       99.4% (982 of 988)
+Branch coverage                     99.5% (367 of 369)
+Mutants over all modules            30 of 30 caught, one more proved equivalent, three set aside
+Mutants in control logic            20 of 20 caught
+DATA_UE_LOC faults                  10 of 10 caught
+Sweep in ``+test=ue_loc``           after both 17, with the second 1, with or before the first 22 delays
+=================================== ===================================================================
+
+The six lines and two branches missed are in release 1.1's tag pipeline, none in the new logic. No drawn mutant fell in lines that the patch adds, so the faults below each damage one line of the new logic in ``build/l2_slice_eco/src/rtl/``. The failing runs are those whose logs in the same run end without ``BENCH PASS``.
 
 =================================== ============================================================ ==========================
 Fault                               Damage                                                       Failing runs
