@@ -133,18 +133,22 @@ eco-handoff:
 eco-signoff-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
+# The equivalence checker stands in for the sign-off's equivalence check, which leaves three registers undecided
+# (signoff/pending).
 eco-own-checks:
 	$(MAKE) -k own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECK_DEF=$(ECO_FINAL)/l2_slice.def CHECK_CHAINS=$(ECO_CHAINS) \
-	    CHECK_DESIGN=$(ECO_DESIGN) CHECK_OUT=build/checks_eco
+	    CHECK_DESIGN=$(ECO_DESIGN) CHECK_OUT=build/checks_eco; status=$$?; $(MAKE) eco-equivalence || status=1; \
+	exit $$status
 
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, as CI checks the placed netlist of release 1.1.
-ECO_EQUIV := $(ECO_BUILD)/equivalence
+ECO_EQUIV     ?= $(ECO_BUILD)/equivalence
+ECO_EQUIV_ODB ?= $(ECO_FINAL)/l2_slice.odb
 
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO_FINAL)/l2_slice.def
 	rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/in $(ECO_LOGS)
-	PLACED_ODB=$(ECO_FINAL)/l2_slice.odb NETLIST=$(ECO_EQUIV)/in/net.v \
+	PLACED_ODB=$(ECO_EQUIV_ODB) NETLIST=$(ECO_EQUIV)/in/net.v \
 	    $(call run-layout-script,flow/netlist.tcl) > $(ECO_LOGS)/netlist.log 2>&1
 	( $(call check-equivalence,$(ECO_EQUIV),$(ECO_RTL),$(ECO_SYNTH)/hints) ) > $(ECO_LOGS)/equivalence.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/equivalence.log; exit 1; }
