@@ -271,15 +271,6 @@ described in ``tools/``.
      - 6deef40
      - 09_closing_run
 
-Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
-its repair take about 50 s, and a global route about 25 s.
-
-Runs 7 to 14 were judged at global routing in scratch copies of the tree; run 15 went to the GDS and through the
-whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that of run 15 is the sign-off command's,
-on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off placement figures of run 15 are in its
-report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
-run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
-sessions were built as the sign-off builds its own.
    * - 24
      - GDS, ECO; sign-off slack and electrical, clock-slew check
      - +30.1 (SS)
@@ -360,3 +351,43 @@ sessions were built as the sign-off builds its own.
      - n/r
      - e307f8a
      - 13_eco_timing
+   * - 31
+     - functional ECO by hand on run 30's database, ECO stage (scratch)
+     - -57.6 (ECO stage)
+     - n/r
+     - +14.4 (ECO stage)
+     - n/r
+     - 0
+     - n/r
+     - working tree over 20fb2e6
+     - 14_functional_eco
+   * - 32
+     - functional ECO with registered flags (``make eco-layout``), sign-off slack and equivalence
+     - +1.0 (SS)
+     - 0
+     - +8.7 (FF)
+     - n/r
+     - 0
+     - n/r
+     - 9fcc9cd
+     - 14_functional_eco
+   * - 33
+     - functional ECO with hold loops, sign-off layout and timing checks
+     - +6.4 (SS)
+     - 0
+     - +8.7 (FF)
+     - n/r
+     - 0
+     - n/r
+     - c4108e2
+     - 14_functional_eco
+
+Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
+its repair take about 50 s, and a global route about 25 s.
+
+Runs 7 to 14 were judged at global routing in scratch copies of the tree; run 15 went to the GDS and through the
+whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that of run 15 is the sign-off command's,
+on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off placement figures of run 15 are in its
+report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
+run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
+sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database.
