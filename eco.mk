@@ -153,3 +153,10 @@ eco-equivalence: $(ECO_FINAL)/l2_slice.def
 	( $(call check-equivalence,$(ECO_EQUIV),$(ECO_RTL),$(ECO_SYNTH)/hints) ) > $(ECO_LOGS)/equivalence.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/equivalence.log; exit 1; }
 	@grep -h "Verdict" $(ECO_LOGS)/equivalence.log
+
+# PICTURE
+# Release 1.2's cells, drawn in red over the overview of its final layout.
+.PHONY: eco-pictures
+eco-pictures: $(ECO_FINAL)/l2_slice.def
+	python3 scripts/layout_picture.py --def $(ECO_FINAL)/l2_slice.def --added $(FINAL_DIR)/l2_slice.def \
+	    --png doc/eco_overview.png
