@@ -133,14 +133,18 @@ foreach inst $locked {
 # CLOCK AND SCAN OF THE NEW FLOPS
 # A flop's branch is the clock gate reached from its clock pin through buffers and inverters. The new flops join the
 # branch that synthesis gave them, at the leaf net of the nearest register already on it.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 proc branch_gate {net} {
     while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return ""
         }
@@ -189,12 +193,7 @@ proc scan_source {net} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return ""
         }
