@@ -133,12 +133,15 @@ eco-handoff:
 eco-signoff-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
-# The equivalence checker stands in for the sign-off's equivalence check, which leaves three registers undecided
-# (signoff/pending).
+# The parasitics are named outright, because this make exports release 1.1's to the one below. The equivalence
+# checker stands in for the sign-off's equivalence check, which leaves three registers undecided (signoff/pending).
+ECO_CHECK_SPEFS = $(foreach corner,slow:SS typical:TT fast:FF,\
+	CHECK_SPEF_$(word 1,$(subst :, ,$(corner)))=$(ECO_SIGNOFF_OUT)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
+
 eco-own-checks:
-	$(MAKE) -k own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECK_DEF=$(ECO_FINAL)/l2_slice.def CHECK_CHAINS=$(ECO_CHAINS) \
-	    CHECK_DESIGN=$(ECO_DESIGN) CHECK_OUT=build/checks_eco; status=$$?; $(MAKE) eco-equivalence || status=1; \
-	exit $$status
+	$(MAKE) -k own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $(ECO_CHECK_SPEFS) CHECK_DEF=$(ECO_FINAL)/l2_slice.def \
+	    CHECK_CHAINS=$(ECO_CHAINS) CHECK_DESIGN=$(ECO_DESIGN) CHECK_OUT=build/checks_eco; status=$$?; \
+	$(MAKE) eco-equivalence || status=1; exit $$status
 
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, as CI checks the placed netlist of release 1.1.
