@@ -381,6 +381,26 @@ described in ``tools/``.
      - n/r
      - c4108e2
      - 14_functional_eco
+   * - 34
+     - release 1.1 rebuilt to GDS, whole sign-off run (recorded, SIGNOFF PASS), own checks
+     - +19.3 (SS)
+     - 0
+     - +8.7 (FF)
+     - 352
+     - 0
+     - 14,678
+     - a988e91
+     - 15_release_1_2_run
+   * - 34
+     - release 1.2 functional ECO, whole sign-off run (recorded, SIGNOFF OPEN on equiv), own checks
+     - +6.4 (SS)
+     - 0
+     - +8.7 (FF)
+     - n/r
+     - 0
+     - 14,720
+     - a988e91
+     - 15_release_1_2_run
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
@@ -390,4 +410,4 @@ whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that 
 on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off placement figures of run 15 are in its
 report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
 run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
-sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database.
+sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and run 34 is the release run of both releases.

@@ -20,3 +20,24 @@ l2_slice,setup_slack_ns,0.019291
 l2_slice,synth_cells,56243
 l2_slice,timed_endpoints,58346
 l2_slice,wire_length_um,1.41774e+06
+l2_slice-eco,bench_idle_end_ns,2614
+l2_slice-eco,bench_idle_start_ns,413
+l2_slice-eco,bench_logged_write_extra_cycles,0
+l2_slice-eco,bench_read_beats_per_kcycle,1000
+l2_slice-eco,bench_read_latency_cycles,4
+l2_slice-eco,bench_workload_end_ns,5004
+l2_slice-eco,bench_workload_start_ns,909
+l2_slice-eco,cell_area_um2,14720.4
+l2_slice-eco,core_area_um2,83049.6
+l2_slice-eco,die_area_um2,84529.2
+l2_slice-eco,die_aspect,1.40022
+l2_slice-eco,excepted_endpoints,832
+l2_slice-eco,exceptions,10
+l2_slice-eco,hold_slack_ns,0.008682
+l2_slice-eco,max_delays_ns,1.25
+l2_slice-eco,period_ns,1.25
+l2_slice-eco,power_mw,136.774
+l2_slice-eco,setup_slack_ns,0.006443
+l2_slice-eco,synth_cells,55846
+l2_slice-eco,timed_endpoints,58456
+l2_slice-eco,wire_length_um,1.42617e+06
