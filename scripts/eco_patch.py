@@ -270,19 +270,26 @@ old_support = {}
 new_support = {}
 
 
+match_memo = {}
+
+
 def matches(net):
     """How a net of the new netlist is found in the database: const, same or inverted, with the candidates."""
+    if net in match_memo:
+        return match_memo[net]
     word = new_values.get(net)
-    if word in (None, CLOCK):
-        return None, []
-    wanted = support(new, net, new_support)
-    if word in (0, MASK):
-        return ("const", []) if wanted == 0 else (None, [])
-    for how, key in (("same", word), ("inverted", MASK ^ word)):
-        candidates = [n for n in by_function.get(key, []) if support(old, n, old_support) == wanted]
-        if candidates:
-            return how, candidates
-    return None, []
+    match_memo[net] = None, []
+    if word not in (None, CLOCK):
+        wanted = support(new, net, new_support)
+        if word in (0, MASK):
+            match_memo[net] = ("const", []) if wanted == 0 else (None, [])
+        else:
+            for how, key in (("same", word), ("inverted", MASK ^ word)):
+                candidates = [n for n in by_function.get(key, []) if support(old, n, old_support) == wanted]
+                if candidates:
+                    match_memo[net] = how, candidates
+                    break
+    return match_memo[net]
 
 
 # CHANGED REGISTERS
@@ -438,10 +445,6 @@ for register, net in sinks:
 # sources of its input cone instead, because that side carries the pipeline's late signals: at the mean over the
 # cone's inputs of the mean place of the nets that carry each. Of the nets that carry a function, the one whose
 # driver lies nearest to its users is then taken.
-users_of = defaultdict(set)
-for inst_name, users in copied.items():
-    for user in users:
-        users_of[inst_name].add(user)
 places = {}
 
 
@@ -485,7 +488,7 @@ def place(inst_name, trail=()):
         return places[inst_name]
     if inst_name in trail:
         return None
-    points = [place(user, trail + (inst_name,)) for user in users_of[inst_name]]
+    points = [place(user, trail + (inst_name,)) for user in copied.get(inst_name, ())]
     points = [point for point in points if point]
     if not points:
         return None
