@@ -50,12 +50,12 @@ ECO_CLOCK_GATE := u_cg_free.u_cell
 ECO_SS_LIBS    = $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SIMPLE,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib.gz)))
 
-$(ECO_PATCH_DIR)/old.txt: $(call hash,$(FINAL_DIR)/l2_slice.def flow/netlist_dump.tcl)
+$(ECO_PATCH_DIR)/old.txt: $(call hash,$(FINAL_DIR)/l2_slice.def flow/netlist_dump.tcl flow/read_netlist.tcl)
 	@mkdir -p $(ECO_PATCH_DIR) $(ECO_LOGS)
 	DUMP_ODB=$(FINAL_DIR)/l2_slice.odb DUMP_OUT=$@ $(call run-layout-script,flow/netlist_dump.tcl) \
 	    > $(ECO_LOGS)/dump_old.log 2>&1 || { tail -20 $(ECO_LOGS)/dump_old.log; exit 1; }
 
-$(ECO_PATCH_DIR)/new.txt: $(call hash,$(ECO_SYNTH)/l2_slice.v flow/netlist_dump.tcl)
+$(ECO_PATCH_DIR)/new.txt: $(call hash,$(ECO_SYNTH)/l2_slice.v flow/netlist_dump.tcl flow/read_netlist.tcl)
 	@mkdir -p $(ECO_PATCH_DIR) $(ECO_LOGS)
 	FLOW_HOME=$(FLOW_HOME) DUMP_VERILOG=$(ECO_SYNTH)/l2_slice.v DUMP_OUT=$@ $(call run-layout-script,flow/netlist_dump.tcl) \
 	    > $(ECO_LOGS)/dump_new.log 2>&1 || { tail -20 $(ECO_LOGS)/dump_new.log; exit 1; }
@@ -77,7 +77,7 @@ ECO_VARIANT    := release_1_2
 ECO_VARIANT_RESULTS := $(ORFS_DIR)/results/asap7/l2_slice/$(ECO_VARIANT)
 ECO_FINAL      := $(ECO_BUILD)/final
 ECO_CHAINS     := $(ECO_LAYOUT)/scan_chains.txt
-ECO_LAYOUT_INPUTS = flow/functional_eco.tcl flow/route_repair.tcl flow/libraries.tcl $(SYNTH_DIR)/l2_slice.sdc
+ECO_LAYOUT_INPUTS = flow/functional_eco.tcl flow/eco_edits.tcl flow/route_repair.tcl flow/libraries.tcl $(SYNTH_DIR)/l2_slice.sdc
 
 $(ECO_LAYOUT)/patched.odb: $(call hash,$(FINAL_DIR)/l2_slice.def $(ECO_PATCH_DIR)/edits.tcl $(ECO_LAYOUT_INPUTS))
 	@mkdir -p $(ECO_LAYOUT) $(ECO_LOGS)

@@ -4,18 +4,8 @@
 if {[info exists ::env(DUMP_ODB)] && $::env(DUMP_ODB) ne ""} {
     read_db $::env(DUMP_ODB)
 } else {
-    source flow/libraries.tcl
-    read_corner_libraries SS
-    set platform $::env(FLOW_HOME)/platforms/asap7
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro $::corner_library_macros {
-        read_lef $platform/lef/$macro.lef
-    }
-    read_verilog $::env(DUMP_VERILOG)
-    link_design l2_slice
+    source flow/read_netlist.tcl
+    read_netlist $::env(DUMP_VERILOG)
 }
 set block [ord::get_db_block]
 
