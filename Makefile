@@ -32,7 +32,7 @@ signoff-ci-eco: eco-sources
 # even when one before them fails, so that one run lists every miss, and any failure fails it.
 signoff:
 	$(MAKE) eco
-	$(MAKE) eco-layout
+	$(MAKE) eco-layout eco-synth
 	$(MAKE) -j 2 --output-sync=recurse signoff-release-1.1 signoff-release-1.2
 
 .PHONY: signoff-release-1.1 signoff-release-1.2
