@@ -94,16 +94,18 @@ own-checks-selftest:
 
 # BENCH WITH ASSERTIONS
 # The sign-off builds the bench without --assert, so the RTL's own assertions only run here. The RTL is copied
-# first, and BENCH_ASSERT_EDIT names a sed script that a self-test applies to the copy.
-BENCH_ASSERT_OUT  ?= build/bench_assert
-BENCH_ASSERT_EDIT ?=
-BENCH_ASSERT_JOBS ?= 4
+# first, and BENCH_ASSERT_EDIT names a sed script that a self-test applies to the copy. BENCH_ASSERT_DESIGN names
+# the design file, release 1.2's patched copy for bench-assert-eco.
+BENCH_ASSERT_OUT    ?= build/bench_assert
+BENCH_ASSERT_EDIT   ?=
+BENCH_ASSERT_JOBS   ?= 4
+BENCH_ASSERT_DESIGN ?= design.json
 
 # Writes the copy of the RTL, the simulator's file list and one line of plusargs for each run of design.json.
 define BENCH_ASSERT_LISTS
 import json, os, shutil, sys
 out = sys.argv[1]
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design["bench"]
 files = ["macros/%s.v" % name for name in design["macros"]]
 for name in design["files"]:
@@ -119,7 +121,7 @@ export BENCH_ASSERT_LISTS
 
 bench-assert:
 	rm -rf $(BENCH_ASSERT_OUT) && mkdir -p $(BENCH_ASSERT_OUT)/rtl
-	python3 -c "$$BENCH_ASSERT_LISTS" $(BENCH_ASSERT_OUT)
+	python3 -c "$$BENCH_ASSERT_LISTS" $(BENCH_ASSERT_OUT) $(BENCH_ASSERT_DESIGN)
 	$(if $(BENCH_ASSERT_EDIT),sed -i -f $(BENCH_ASSERT_EDIT) $(BENCH_ASSERT_OUT)/rtl/*.sv && \
 	    if diff -rq rtl $(BENCH_ASSERT_OUT)/rtl > /dev/null; then echo "FAIL $(BENCH_ASSERT_EDIT) changed no RTL line"; exit 1; fi)
 	verilator --binary --timing --assert -j $(BENCH_ASSERT_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

@@ -150,6 +150,12 @@ $(call hash,$(ECO_FINAL)/l2_slice.def): $(ECO_FINAL)/l2_slice.def
 eco-synth: $(ECO_SYNTH)/l2_slice.v $(ECO_SYNTH_PATCHED)/l2_slice.v
 eco-layout: $(ECO_FINAL)/l2_slice.def
 
+# BENCH WITH ASSERTIONS
+# The patched RTL's bench runs with the RTL's assertions, the new one in the tag pipeline among them.
+.PHONY: bench-assert-eco
+bench-assert-eco: eco-sources
+	$(MAKE) bench-assert BENCH_ASSERT_DESIGN=$(ECO_DESIGN) BENCH_ASSERT_OUT=build/bench_assert_eco
+
 # HAND-OFF, SIGN-OFF AND OWN CHECKS OF RELEASE 1.2
 # The same targets as release 1.1's, on the ECO's database, its scan chains and the patched design.
 ECO_SIGNOFF_CONFIG := signoff/l2_slice_eco.toml
