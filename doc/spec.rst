@@ -601,6 +601,7 @@ Release 1.2 is release 1.1's final database with DATA_UE_LOC added by a function
 - Each copied cell is placed at the mean place of the registers that it feeds. A new register is placed among the sources of its input cone instead, because that side carries the C stage's late flags. The legalizer moves only the new cells, since every other cell is locked. The long new connections are then buffered on placement estimates, with every other net and cell held.
 - The new flops take the scan twin of their cell and join the clock leaf net of the nearest register on ``u_cg_free``'s branch. Synthesis of the patched RTL put them on that branch, because the ring node runs on ``clk_free``. It gave the 16 location flops two clock gates of their own below ``u_cg_free``, and the patch turns each gate's enable into a hold loop at the flop's input (a NOR2 and an AO21 a flop), since a new gate would add a leaf level and its own latency to the tree. Their loads come from a ring write or a data error at any time, and no narrower gate's enable covers both. Each one enters the chain of that same register, just ahead of it, so the shift between the two has no skew. Chains 5, 9, 15 and 16 grow to 667, 661, 656 and 664 flops, within the 700 of the Test section.
 - The touched nets are routed again. Release 1.1's ECO stage then mends what remains, in a session timed as the sign-off times the layout (runs record 13): both modes at SS and FF, each corner in its role, with the parasitics read ahead of the constraints and 5 ps of setup in hand for our extraction.
+- Release 1.2's synthesized netlist is release 1.1's synthesized netlist with the same patch, made by the same script against that netlist's own names, its new flops plain and on ``u_cg_free``'s output, as synthesis maps them. It is the reference of the sign-off's equivalence check. The resynthesis of the whole patched RTL only supplies the new cones: its XOR trees of the unchanged SEC-DED decoders differ from release 1.1's, and registers behind them are then hard to prove against the layout.
 
 The ECO's size is bounded as follows. The [frozen] table of the ECO's sign-off configuration keeps ports, pins, outline, every start cell's place and the clock tree, with the 27 new registers as its only new sinks.
 
