@@ -1,8 +1,6 @@
 # NETLIST SESSION
-# A Verilog netlist linked against the slow libraries and the kit's LEFs, without a layout.
-proc read_netlist {verilog} {
-    source flow/libraries.tcl
-    read_corner_libraries SS
+# The kit's LEFs, and a Verilog netlist linked against the slow libraries without a layout.
+proc read_kit_lefs {} {
     set platform $::env(FLOW_HOME)/platforms/asap7
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {R L SL} {
@@ -11,6 +9,12 @@ proc read_netlist {verilog} {
     foreach macro $::corner_library_macros {
         read_lef $platform/lef/$macro.lef
     }
+}
+
+proc read_netlist {verilog} {
+    source flow/libraries.tcl
+    read_corner_libraries SS
+    read_kit_lefs
     read_verilog $verilog
     link_design l2_slice
 }

@@ -11,13 +11,8 @@ read_corner_libraries $tag
 
 # LAYOUT
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::corner_library_macros {
-    read_lef $platform/lef/$macro.lef
-}
+source flow/read_netlist.tcl
+read_kit_lefs
 if {![file exists $::env(CHECK_DEF)]} {
     error "no layout $::env(CHECK_DEF)"
 }
