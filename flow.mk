@@ -390,6 +390,29 @@ $(EQUIV_DIR)/pass: $(call hash,$(DEF_DIR)/3_place.def $(RTL_FILES) $(EQUIVALENCE
 	@grep -h "Verdict" $(LOG_DIR)/equivalence.log
 	touch $@
 
+# The same check on a copy of the placed netlist whose cl_req_ready buffer is an inverter must fail.
+EQUIV_TEST_DIR := $(L2_BUILD)/equivalence_test
+EQUIV_TEST_EDIT := tests/cases/equivalence_inverted_output.sed
+
+.PHONY: test-equivalence
+test-equivalence: place
+	rm -rf $(EQUIV_TEST_DIR) && mkdir -p $(EQUIV_TEST_DIR)/in
+	PLACED_ODB=$(ORFS_RESULTS)/3_place.odb NETLIST=$(EQUIV_TEST_DIR)/placed.v \
+	    $(call run-layout-script,flow/netlist.tcl) > $(LOG_DIR)/netlist_test.log 2>&1
+	sed -f $(EQUIV_TEST_EDIT) $(EQUIV_TEST_DIR)/placed.v > $(EQUIV_TEST_DIR)/in/net.v
+	@if cmp -s $(EQUIV_TEST_DIR)/placed.v $(EQUIV_TEST_DIR)/in/net.v; then \
+	    echo "FAIL $(EQUIV_TEST_EDIT) changed no line of the placed netlist"; exit 1; fi
+	@if ( $(call check-equivalence,$(EQUIV_TEST_DIR),$(RTL_FILES),$(SYNTH_DIR)/hints) ) \
+	        > $(LOG_DIR)/equivalence_test.log 2>&1; then \
+	    echo "FAIL the equivalence check passed a netlist with an inverted output"; exit 1; \
+	elif ! grep -q "Verdict: NOT-EQUIVALENT" $(LOG_DIR)/equivalence_test.log; then \
+	    echo "FAIL the equivalence check failed on the inverted output without a NOT-EQUIVALENT verdict"; \
+	    tail -5 $(LOG_DIR)/equivalence_test.log; exit 1; \
+	else \
+	    echo "selftest: the equivalence check fails on the inverted output of cl_req_ready"; \
+	    grep -h "Found difference" $(LOG_DIR)/equivalence_test.log; \
+	fi
+
 ci-flow: place $(REPORT_DIR)/checks/pass $(EQUIV_DIR)/pass
 	@if [ -f signoff/l2_slice.toml ] && [ -f design.json ]; then \
 	    signoff run signoff/l2_slice.toml --early $(DEF_DIR)/3_place.def --out build/signoff/early; \
