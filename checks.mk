@@ -121,7 +121,7 @@ export BENCH_ASSERT_LISTS
 
 bench-assert:
 	rm -rf $(BENCH_ASSERT_OUT) && mkdir -p $(BENCH_ASSERT_OUT)/rtl
-	python3 -c "$$BENCH_ASSERT_LISTS" $(BENCH_ASSERT_OUT) $(BENCH_ASSERT_DESIGN)
+	FLOW_HOME=$(FLOW_HOME) python3 -c "$$BENCH_ASSERT_LISTS" $(BENCH_ASSERT_OUT) $(BENCH_ASSERT_DESIGN)
 	$(if $(BENCH_ASSERT_EDIT),sed -i -f $(BENCH_ASSERT_EDIT) $(BENCH_ASSERT_OUT)/rtl/*.sv && \
 	    if diff -rq rtl $(BENCH_ASSERT_OUT)/rtl > /dev/null; then echo "FAIL $(BENCH_ASSERT_EDIT) changed no RTL line"; exit 1; fi)
 	verilator --binary --timing --assert -j $(BENCH_ASSERT_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
