@@ -38,6 +38,6 @@ l2_slice-eco,max_delays_ns,1.25
 l2_slice-eco,period_ns,1.25
 l2_slice-eco,power_mw,136.774
 l2_slice-eco,setup_slack_ns,0.006443
-l2_slice-eco,synth_cells,55846
+l2_slice-eco,synth_cells,56476
 l2_slice-eco,timed_endpoints,58456
 l2_slice-eco,wire_length_um,1.42617e+06
