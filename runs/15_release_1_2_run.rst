@@ -63,7 +63,8 @@ What failed or went unchecked:
 - The sign-off's equivalence check of release 1.2 left three registers undecided, and its verdict is SIGNOFF OPEN on
   that row alone (``signoff/pending``). The equivalence checker proved the same netlist equal to the patched RTL
   (``make eco-equivalence``), but its failing case did not finish (runs record 14).
-- ``signoff run --release`` was not run on release 1.2, since the open row bars it.
+- ``signoff run --release`` was not run on release 1.2, since the open row bars it. (Runs record 16 gives the
+  cause of the undecided registers and run 35, which signed release 1.2 off.)
 - Release 1.1's own checks all passed. Release 1.2's scan shift, four-state reset, SLVT and trunk checks and its
   equivalence proof passed, but its skew, clock-slew, grade and idle-power checks read release 1.1's parasitics: make
   exported release 1.1's SPEF paths to the checks that ``eco-own-checks`` starts, and the command line named only

@@ -401,6 +401,26 @@ described in ``tools/``.
      - 14,720
      - a988e91
      - 15_release_1_2_run
+   * - 35
+     - release 1.1 rebuilt to GDS, whole sign-off run (recorded, SIGNOFF PASS), own checks
+     - +19.3 (SS)
+     - 0
+     - +8.7 (FF)
+     - 352
+     - 0
+     - 14,678
+     - c760eb0
+     - 16_release_1_2_signed_off
+   * - 35
+     - release 1.2 rebuilt, patched synthesized netlist, whole sign-off run (recorded, SIGNOFF PASS), own checks
+     - +6.4 (SS)
+     - 0
+     - +8.7 (FF)
+     - n/r
+     - 0
+     - 14,720
+     - c760eb0
+     - 16_release_1_2_signed_off
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
@@ -410,4 +430,4 @@ whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that 
 on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off placement figures of run 15 are in its
 report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
 run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
-sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and run 34 is the release run of both releases.
+sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both.
