@@ -90,4 +90,9 @@ Release run
 -----------
 
 ``signoff run --release`` on run 35's database, with its own output folder, is the bar for the tag ``release-1.2``.
-It was started at commit 6f62b71, with run 35's record committed, and had not ended when this record was written.
+It ran at commit 6f62b71, with run 35's record committed, at ``-j 3`` alone on the machine, and took 147
+minutes. Its record check compared the figures with run 35's row.
+
+::
+
+   SIGNOFF PASS l2_slice-eco: 31 passed; not applicable: antenna, rebuilt, levels
