@@ -13,7 +13,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: ci bench signoff-ci signoff signoff-run
 
 # CHECKS RUN ON EVERY LANDING
-ci: signoff-ci signoff-ci-eco ci-flow test-equivalence test-floorplan-check test-pdn-spread bench-assert bench-assert-selftest bench-assert-eco
+ci: signoff-ci signoff-ci-eco ci-flow test-leakage-check test-equivalence test-floorplan-check test-pdn-spread bench-assert bench-assert-selftest bench-assert-eco
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench

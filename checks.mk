@@ -30,7 +30,7 @@ export CHECK_DEF CHECK_PARASITICS CHECK_SPEF_slow CHECK_SPEF_typical CHECK_SPEF_
 	CHECK_JOBS CHECK_SDC_EXTRA
 
 .PHONY: own-checks own-checks-selftest check-scan check-xprop check-skew check-clock-slew check-grade \
-	check-layout check-idle-power bench-assert bench-assert-selftest
+	check-layout check-idle-power check-leakage bench-assert bench-assert-selftest
 
 own-checks: check-scan check-xprop check-skew check-clock-slew check-grade check-layout check-idle-power
 
@@ -57,8 +57,18 @@ check-layout:
 
 check-idle-power:
 	python3 scripts/idle_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --simulator $(CHECK_SIMULATOR) \
-	    $(if $(filter extracted,$(CHECK_PARASITICS)),--spef $(CHECK_SPEF_typical)) \
+	    $(if $(filter extracted,$(CHECK_PARASITICS)),--spef $(CHECK_SPEF_typical) --spef-slow $(CHECK_SPEF_slow)) \
 	    $(if $(CHECK_IDLE_ARGS),--idle-args $(CHECK_IDLE_ARGS)) --out $(CHECK_OUT)/power
+
+# Standard-cell leakage at SS 100 C over the idle window, from the figures of check-idle-power, against a reference
+LEAKAGE_REFERENCE_MW ?=
+LEAKAGE_LIMIT_PCT    ?= 60
+LEAKAGE_FIGURES      ?= $(CHECK_OUT)/power/figures.txt
+
+check-leakage:
+	@test -n "$(LEAKAGE_REFERENCE_MW)" || { echo "FAIL no LEAKAGE_REFERENCE_MW"; exit 1; }
+	python3 scripts/leakage_check.py --figures $(LEAKAGE_FIGURES) --reference-mw $(LEAKAGE_REFERENCE_MW) \
+	    --limit-pct $(LEAKAGE_LIMIT_PCT)
 
 # SELF-TESTS
 # Each check runs once on a bad input and must fail with the symptom given.
@@ -91,6 +101,12 @@ own-checks-selftest:
 	$(call expect-failure,check-grade $(missing_nets),FAIL typical func: [0-9]* loaded nets without parasitics)
 	$(call expect-failure,check-layout CHECK_DEF=tests/cases/slvt_heavy.def,SLVT share)
 	$(call expect-failure,check-idle-power CHECK_IDLE_ARGS=tests/cases/idle_runs_workload.args CHECK_OUT=$(CHECK_OUT)/selftest,prints no FIGURE idle_start_ns)
+	$(MAKE) --no-print-directory test-leakage-check
+
+# Release 1.2's own figures must fail the leakage target of release 1.3.
+.PHONY: test-leakage-check
+test-leakage-check:
+	$(call expect-failure,check-leakage LEAKAGE_FIGURES=tests/cases/leakage_release_1_2.txt LEAKAGE_REFERENCE_MW=4.050,FAIL standard-cell leakage is 100.0%)
 
 # BENCH WITH ASSERTIONS
 # The sign-off builds the bench without --assert, so the RTL's own assertions only run here. The RTL is copied
