@@ -6,7 +6,8 @@ import re
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
-parser.add_argument("--leakage", nargs="+", required=True, help="per-cell leakage files of check-idle-power")
+parser.add_argument("--leakage", nargs="*", default=[], help="per-cell leakage files of check-idle-power")
+parser.add_argument("--swaps", help="swaps.txt of the leakage ECO: instance, old cell, new cell")
 args = parser.parse_args()
 
 # PIN DIRECTIONS
@@ -103,3 +104,17 @@ for leakage in args.leakage:
         row = by_owner[name]
         print(f"  {name:32s} {1e3 * row['SL']:7.3f} {1e3 * row['L']:7.3f} {1e3 * row['R']:7.3f} "
               f"{1e3 * sum(row.values()):7.3f}")
+
+# SWAPS BY UNIT
+if args.swaps:
+    by_owner = collections.defaultdict(collections.Counter)
+    with open(args.swaps) as source:
+        for line in source:
+            name, old, new = line.split()
+            kinds = [re.search(r"_ASAP7_75t_(SL|L|R)$", cell).group(1) for cell in (old, new)]
+            by_owner[owner(name.replace("\\", ""))][" to ".join(kinds)] += 1
+    kinds = sorted({kind for counts in by_owner.values() for kind in counts})
+    print(f"SWAPS BY UNIT {args.swaps} ({', '.join(kinds)}, total)")
+    for name in sorted(by_owner, key=lambda name: -sum(by_owner[name].values())):
+        counts = by_owner[name]
+        print(f"  {name:32s} " + " ".join(f"{counts[kind]:6d}" for kind in kinds) + f" {sum(counts.values()):6d}")

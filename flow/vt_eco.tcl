@@ -1,0 +1,331 @@
+# LIBRARIES AND DATABASE
+# Release 1.2's final database, timed as the sign-off times it: both modes at SS and FF, each corner in its own role.
+# The swaps move no cell and no wire, so the extraction of the start serves every round.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set reports $::env(REPORT_DIR)
+source flow/libraries.tcl
+foreach tag {SS FF} {
+    read_corner_libraries $tag
+}
+read_db $::env(START_ODB)
+set block [ord::get_db_block]
+
+source $platform/setRC.tcl
+source flow/eco_timing.tcl
+set scenes [eco_timing::session [eco_timing::own_parasitics $reports/routed.spef]]
+
+# MARGINS
+# A swapped cell keeps its worst setup path 25 ps above zero at SS, and the nets that it drives 5 ps inside the
+# 90 ps limit, at SS and FF. The worst setup and hold of each scene may not fall below the start's.
+set setup_margin $::env(VT_SETUP_MARGIN)
+set slew_limit $::env(VT_SLEW_LIMIT)
+set rounds $::env(VT_ROUNDS)
+set single_passes $::env(VT_SINGLE_PASSES)
+set upswap_paths $::env(VT_UPSWAP_PATHS)
+
+# CANDIDATES
+# Data cells of the SL and L implants. Cells on a clock net (the tree's buffers and gates, and every register, whose
+# clock pin loads the tree) keep their implant, as do fill, decap and tap cells.
+proc vt_of {master} {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt]} {
+        return $vt
+    }
+    return ""
+}
+
+proc with_vt {master vt} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master _ASAP7_75t_$vt
+}
+
+proc on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set start_masters {}
+set candidates {}
+set outputs {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    dict set start_masters [$inst getName] $master
+    if {[vt_of $master] eq "" || [regexp {^(FILLER|DECAP|TAP)} $master] || [$inst isDoNotTouch] || [on_clock_net $inst]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $pins]} {
+        dict set candidates [$inst getName] $inst
+        dict set outputs [$inst getName] $pins
+    }
+}
+
+# TIMING OF ONE CELL
+# Worst setup slack in ps over the cell's outputs, and the worst slew in ps on the nets that they drive
+proc cell_slack {name} {
+    set worst 1e30
+    foreach pin [dict get $::outputs $name] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc cell_slew {name} {
+    set worst 0.0
+    foreach pin [dict get $::outputs $name] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+            set slew [get_property $load slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
+proc master_of {name} {
+    [[dict get $::candidates $name] getMaster] getName
+}
+
+proc swap {name vt} {
+    set inst [dict get $::candidates $name]
+    replace_cell [get_cells $name] [with_vt [[$inst getMaster] getName] $vt]
+}
+
+proc slower {vt} {
+    dict get {SL L L R R ""} $vt
+}
+
+proc faster {vt} {
+    dict get {R L L SL SL ""} $vt
+}
+
+proc scene_state {} {
+    set state {}
+    foreach scene $::scenes {
+        dict set state $scene [list [eco_timing::worst max $scene] [eco_timing::worst min $scene]]
+    }
+    dict set state slew [sta::max_slew_violation_count]
+    dict set state capacitance [sta::max_capacitance_violation_count]
+    return $state
+}
+
+proc state_line {state} {
+    set parts {}
+    foreach scene $::scenes {
+        lassign [dict get $state $scene] setup hold
+        lappend parts [format "%s %.1f/%.1f" $scene $setup $hold]
+    }
+    lappend parts "[dict get $state slew] slew and [dict get $state capacitance] capacitance misses"
+    join $parts ", "
+}
+
+set start [scene_state]
+set summary [open $reports/summary.txt w]
+puts $summary "start (setup/hold ps): [state_line $start]"
+
+# ANALYSIS
+# Each candidate alone is taken to its slower variant and retimed, and the slack of its worst path is written beside
+# its start slack. The specification derives from this list how much leakage the slack allows to be recovered.
+set analysis [open $reports/alone.txt w]
+dict for {name inst} $candidates {
+    set master [[$inst getMaster] getName]
+    set vt [vt_of $master]
+    set before [cell_slack $name]
+    if {[slower $vt] eq ""} {
+        puts $analysis [format "%s %s %.2f - -" $name $master $before]
+        continue
+    }
+    swap $name [slower $vt]
+    set after [cell_slack $name]
+    set slew [cell_slew $name]
+    swap $name $vt
+    puts $analysis [format "%s %s %.2f %.2f %.2f" $name $master $before $after $slew]
+}
+close $analysis
+
+# RECOVERY ROUNDS
+# Each round takes every candidate whose worst path has at least its threshold to the next slower implant, retimes,
+# and takes back the cells of the round whose path fell below the margin or whose nets went over the slew limit,
+# until none is left. A cell taken back can come again in a later round, at a lower threshold.
+set swapped {}
+foreach threshold $rounds {
+    set batch {}
+    dict for {name inst} $candidates {
+        if {[slower [vt_of [[$inst getMaster] getName]]] ne "" && [cell_slack $name] >= $threshold} {
+            lappend batch $name
+        }
+    }
+    foreach name $batch {
+        swap $name [slower [vt_of [master_of $name]]]
+    }
+    set taken_back 0
+    for {set pass 1} {$pass <= 20} {incr pass} {
+        set misses {}
+        foreach name $batch {
+            if {[cell_slack $name] < $setup_margin || [cell_slew $name] > $slew_limit} {
+                lappend misses $name
+            }
+        }
+        if {![llength $misses]} {
+            break
+        }
+        foreach name $misses {
+            swap $name [faster [vt_of [master_of $name]]]
+        }
+        set kept {}
+        foreach name $batch {
+            if {$name ni $misses} {
+                lappend kept $name
+            }
+        }
+        set batch $kept
+        incr taken_back [llength $misses]
+    }
+    foreach name $batch {
+        dict set swapped $name 1
+    }
+    set state [scene_state]
+    puts $summary [format "round %g ps: %d cells swapped, %d taken back; %s" $threshold \
+        [expr {[llength $batch]}] $taken_back [state_line $state]]
+    flush $summary
+}
+
+# ONE BY ONE
+# Below the last round, most cells that a round takes share their paths with others of the round, and nearly all come
+# back. The rest are therefore taken one at a time, most slack first, each kept only where its own worst path keeps
+# the margin and its nets the slew limit. Each pass takes a cell one implant further.
+for {set pass 1} {$pass <= $single_passes} {incr pass} {
+    set order {}
+    dict for {name inst} $candidates {
+        if {[slower [vt_of [master_of $name]]] ne ""} {
+            set slack [cell_slack $name]
+            if {$slack >= $setup_margin} {
+                lappend order [list $name $slack]
+            }
+        }
+    }
+    set kept 0
+    foreach entry [lsort -real -decreasing -index 1 $order] {
+        set name [lindex $entry 0]
+        set vt [vt_of [master_of $name]]
+        swap $name [slower $vt]
+        if {[cell_slack $name] < $setup_margin || [cell_slew $name] > $slew_limit} {
+            swap $name $vt
+        } else {
+            dict set swapped $name 1
+            incr kept
+        }
+    }
+    puts $summary [format "one by one, pass %d: %d of %d cells swapped; %s" $pass $kept [llength $order] \
+        [state_line [scene_state]]]
+    flush $summary
+}
+
+# LAST LOOK
+# A swap also changes the load on its drivers. Every swapped cell whose path has since fallen below the margin goes
+# back one implant.
+set misses {}
+foreach name [dict keys $swapped] {
+    if {[master_of $name] ne [dict get $start_masters $name]
+        && ([cell_slack $name] < $setup_margin || [cell_slew $name] > $slew_limit)} {
+        lappend misses $name
+    }
+}
+foreach name $misses {
+    swap $name [faster [vt_of [master_of $name]]]
+}
+puts $summary "last look: [llength $misses] cells taken back"
+
+# WORST PATHS
+# Where a data cell of R or L lies on one of the worst setup paths at SS, the SL variant is tried, and kept where it
+# raises that path's slack without lowering the worst hold of any scene.
+proc path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $::candidates $cell] && $cell ni $cells} {
+            lappend cells $cell
+        }
+    }
+    return $cells
+}
+
+set upswapped 0
+foreach path [find_timing_paths -path_delay max -group_path_count $upswap_paths -slack_max $setup_margin -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    foreach name [path_cells $path] {
+        set vt [vt_of [master_of $name]]
+        if {$vt eq "SL" || [cell_slack $name] >= $setup_margin} {
+            continue
+        }
+        set before [scene_state]
+        set slack [expr {1e12 * [sta::worst_slack_cmd max]}]
+        set path_slack [cell_slack $name]
+        swap $name SL
+        set after [scene_state]
+        set kept [expr {[cell_slack $name] > $path_slack + 0.5}]
+        foreach scene $scenes {
+            if {[lindex [dict get $after $scene] 1] < [lindex [dict get $before $scene] 1]
+                || [lindex [dict get $after $scene] 0] < [lindex [dict get $before $scene] 0]} {
+                set kept 0
+            }
+        }
+        if {[dict get $after slew] > [dict get $before slew]} {
+            set kept 0
+        }
+        if {$kept} {
+            dict set swapped $name 1
+            incr upswapped
+            puts $summary [format "to SL on the path to %s: %s (%s, was %s), path slack %.1f to %.1f ps" $endpoint $name \
+                [master_of $name] $vt $path_slack [cell_slack $name]]
+        } else {
+            swap $name $vt
+        }
+    }
+}
+
+# RESULT
+# A cell swapped down and up again counts as unchanged.
+set changes [open $reports/swaps.txt w]
+set counts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set old [dict get $start_masters $name]
+    if {$old ne $master} {
+        puts $changes "$name $old $master"
+        dict incr counts "[vt_of $old] to [vt_of $master]"
+    }
+}
+close $changes
+set end [scene_state]
+puts $summary "end (setup/hold ps): [state_line $end]"
+puts $summary "swaps: [join [lmap {kind count} $counts {format "%s %d" $kind $count}] {, }]"
+foreach scene $scenes {
+    lassign [dict get $start $scene] setup_start hold_start
+    lassign [dict get $end $scene] setup_end hold_end
+    if {$setup_end < min($setup_start, $setup_margin) || $hold_end < $hold_start} {
+        puts $summary "FAIL $scene: setup $setup_start to $setup_end ps, hold $hold_start to $hold_end ps"
+    }
+}
+if {[dict get $end slew] > [dict get $start slew] || [dict get $end capacitance] > [dict get $start capacitance]} {
+    puts $summary "FAIL electrical: [state_line $end]"
+}
+close $summary
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $reports/setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $reports/hold_ends.txt
+
+write_db $::env(ECO_ODB)

@@ -1,0 +1,86 @@
+# RELEASE 1.3 LEAKAGE ECO
+# Release 1.2's final database with data cells taken to a higher Vt implant where their slack covers it. The R, L and
+# SL cells of one name differ only in their implant layers, so no cell moves and no wire changes.
+VT_BUILD    := build/l2_slice_vt
+VT_VARIANT  := release_1_3
+VT_VARIANT_RESULTS := $(ORFS_DIR)/results/asap7/l2_slice/$(VT_VARIANT)
+VT_FINAL    := $(VT_BUILD)/final
+VT_SWAPS    := $(VT_BUILD)/swap
+VT_LOGS     := $(VT_BUILD)/logs
+VT_INPUTS   := flow/vt_eco.tcl flow/eco_timing.tcl flow/extraction.tcl flow/libraries.tcl constraints/func.sdc \
+	constraints/shift.sdc
+
+# Margins derived in the specification, section Release 1.3 leakage ECO
+VT_SETUP_MARGIN := 25
+VT_SLEW_LIMIT   := 85
+VT_ROUNDS       := 400 250 160 110
+VT_SINGLE_PASSES := 2
+VT_UPSWAP_PATHS := 10
+
+$(VT_FINAL)/l2_slice.def: $(call hash,$(ECO_FINAL)/l2_slice.def $(VT_INPUTS))
+	@mkdir -p $(VT_FINAL) $(VT_SWAPS) $(VT_LOGS) $(VT_VARIANT_RESULTS)
+	@echo "leakage ECO"
+	FLOW_HOME=$(FLOW_HOME) START_ODB=$(ECO_FINAL)/l2_slice.odb REPORT_DIR=$(VT_SWAPS) \
+	    ECO_ODB=$(VT_VARIANT_RESULTS)/6_1_fill.odb VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) \
+	    VT_ROUNDS="$(VT_ROUNDS)" VT_SINGLE_PASSES=$(VT_SINGLE_PASSES) VT_UPSWAP_PATHS=$(VT_UPSWAP_PATHS) \
+	    $(call run-layout-script,flow/vt_eco.tcl) > $(VT_LOGS)/vt_eco.log 2>&1 || { tail -30 $(VT_LOGS)/vt_eco.log; exit 1; }
+	@cat $(VT_SWAPS)/summary.txt
+	@! grep -q "^FAIL" $(VT_SWAPS)/summary.txt
+	cp $(ORFS_RESULTS)/5_route.sdc $(VT_VARIANT_RESULTS)/5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.sdc $(VT_VARIANT_RESULTS)/6_1_fill.sdc
+	@for step in 6_final.sdc 6_report gds; do \
+	    FLOW_VARIANT=$(VT_VARIANT) $(call run-layout-step,$$step) RCX_RULES= > $(VT_LOGS)/$$step.log 2>&1 \
+	        || { tail -30 $(VT_LOGS)/$$step.log; exit 1; }; \
+	done
+	cp $(VT_VARIANT_RESULTS)/6_final.odb $(VT_FINAL)/l2_slice.odb
+	cp $(VT_VARIANT_RESULTS)/6_final.gds $(VT_FINAL)/l2_slice.gds
+	cp $(VT_VARIANT_RESULTS)/6_final.v $(VT_FINAL)/l2_slice.v
+	cp $(VT_VARIANT_RESULTS)/6_final.def $(VT_FINAL)/l2_slice.def
+
+$(VT_FINAL)/l2_slice.odb $(VT_FINAL)/l2_slice.gds: $(VT_FINAL)/l2_slice.def ;
+$(call hash,$(VT_FINAL)/l2_slice.def): $(VT_FINAL)/l2_slice.def
+
+.PHONY: vt-layout vt-handoff vt-signoff-run vt-own-checks vt-equivalence
+vt-layout: $(VT_FINAL)/l2_slice.def
+
+# HAND-OFF, SIGN-OFF AND OWN CHECKS OF RELEASE 1.3
+# The targets of release 1.2 on the leakage ECO's database. Its scan chains, function and design are release 1.2's.
+VT_SIGNOFF_CONFIG := signoff/l2_slice_vt.toml
+VT_SIGNOFF_OUT    := build/signoff/l2_slice-vt
+VT_HANDOFF        := $(VT_BUILD)/handoff
+
+vt-handoff:
+	$(MAKE) handoff FINAL_ODB=$(VT_FINAL)/l2_slice.odb HANDOFF_DIR=$(VT_HANDOFF) \
+	    HANDOFF_SOURCES=$(VT_BUILD)/handoff_sources.txt LOG_DIR=$(VT_LOGS)
+
+vt-signoff-run:
+	signoff run $(VT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# Standard-cell leakage at SS 100 C over the idle window of release 1.2's final database (runs record 17)
+VT_LEAKAGE_REFERENCE_MW := 4.050
+
+VT_CHECK_SPEFS = $(foreach corner,slow:SS typical:TT fast:FF,\
+	CHECK_SPEF_$(word 1,$(subst :, ,$(corner)))=$(VT_SIGNOFF_OUT)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
+
+vt-own-checks:
+	$(MAKE) -k own-checks check-leakage SIGNOFF_OUT=$(VT_SIGNOFF_OUT) $(VT_CHECK_SPEFS) \
+	    CHECK_DEF=$(VT_FINAL)/l2_slice.def CHECK_CHAINS=$(ECO_CHAINS) CHECK_DESIGN=$(ECO_DESIGN) CHECK_OUT=build/checks_vt \
+	    LEAKAGE_REFERENCE_MW=$(VT_LEAKAGE_REFERENCE_MW); status=$$?; \
+	$(MAKE) vt-equivalence || status=1; exit $$status
+
+vt-equivalence:
+	$(MAKE) eco-equivalence ECO_EQUIV=$(VT_BUILD)/equivalence ECO_EQUIV_ODB=$(VT_FINAL)/l2_slice.odb ECO_LOGS=$(VT_LOGS)
+
+# HEADROOM AND SPLITS
+# Release 1.2's cells that keep both margins alone with their slower implant, and the leakage they carry, from the
+# stage's analysis and release 1.2's own power check; then the swaps by unit and both releases' leakage by unit.
+VT_START_POWER := build/checks_eco/power
+VT_END_POWER   := build/checks_vt/power
+VT_CELL_LEFS    = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+.PHONY: vt-headroom
+vt-headroom:
+	python3 scripts/vt_headroom.py --alone $(VT_SWAPS)/alone.txt --leakage $(VT_START_POWER)/SS_idle_leakage.txt \
+	    --setup-margin $(VT_SETUP_MARGIN) --slew-limit $(VT_SLEW_LIMIT)
+	python3 scripts/leakage_split.py --def $(VT_FINAL)/l2_slice.def --lef $(VT_CELL_LEFS) --swaps $(VT_SWAPS)/swaps.txt \
+	    --leakage $(VT_START_POWER)/SS_idle_leakage.txt $(VT_END_POWER)/SS_idle_leakage.txt
