@@ -268,7 +268,7 @@ Hand-off views
    * - ``l2_slice.lef``
      - Abstract with an outline of 344.034 x 245.7 um, signal pins on M4 and M5 as in the pin map, VDD and VSS on the M9 straps, obstructions over the outline. Read it after the kit's technology LEF.
    * - ``l2_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing model of each corner, written in the functional mode under that corner role's derates, each in a session of its own. The setup and hold arcs, the clock-to-output arcs and the clock pins' latencies all carry the derates, and the SS model is the aged one. Read one corner in a session and time it with clocks propagated (see below). Its library comment says that the macros' arcs rest on typical-only views and which derates the output arcs and latencies carry.
+     - Timing model of each corner, written in the functional mode under that corner role's derates, each in a session of its own. The setup and hold arcs, the clock-to-output arcs and the clock pins' latencies all carry the derates, and the SS model is the aged one. Read one corner in a session and time it with clocks propagated (see below). Its library comment says that the macros' arcs rest on typical-only views and which derates the output arcs and latencies carry. The cell's ``cell_leakage_power`` is the layout's leakage at that corner, standard cells and macros, with each cell's state-dependent leakage weighted by the timer's default activity. The macros' part (2.45 mW) comes from their typical-only views and is an estimate. The idle and workload figures of the Specification, section Sizes and margins, come from simulated activity instead.
    * - ``l2_slice.v``
      - Routed netlist with the 19 scan chains and the ``scan_in``, ``scan_out`` and ``scan_en`` ports. Read it with the kit's cell LEFs and Liberty. Fill, tap and decap cells have no Liberty.
    * - ``l2_slice_rc0.spef``

@@ -242,8 +242,21 @@ switch $step {
         set note "l2_slice at $tag, role $corner, from [file tail $spef]. Arcs through the 19 fakeram macros rest on\
             their typical-only views (0.7 V, 25 C, derated 10%) at every corner and are estimates."
         lassign [dict get $role_derates $corner] late early clock_late
+
+        # CELL LEAKAGE
+        # The layout's leakage at this corner, standard cells and macros, each cell's state-dependent leakage weighted
+        # by the timer's default activity. The macros' part rests on their typical-only views.
+        sta::redirect_string_begin
+        report_power -digits 6
+        set report [sta::redirect_string_end]
+        if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s+\S+} $report -> leakage]
+            || ![regexp -line {^Macro\s+\S+\s+\S+\s+(\S+)\s+\S+} $report -> macro_leakage]} {
+            error "cannot read the leakage of report_power: [string range $report 0 300]"
+        }
+        set note [format "%s Cell leakage %.3f mW, %.3f mW of it in the macros (estimate)." $note [expr {1e3 * $leakage}] \
+            [expr {1e3 * $macro_leakage}]]
         puts [exec python3 scripts/derate_model.py --late $late --early $early --clock-late $clock_late \
-            --comment $note $written $lib]
+            --comment $note --leakage-pw [expr {1e12 * $leakage}] $written $lib]
 
         # ABSTRACT AND NETLIST
         if {$tag eq "SS"} {

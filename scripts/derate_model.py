@@ -305,6 +305,7 @@ def main():
     parser.add_argument("--early", type=float, required=True, help="early cell derate of the corner role")
     parser.add_argument("--clock-late", type=float, required=True, help="late derate of clock cells")
     parser.add_argument("--comment", required=True, help="library comment to write")
+    parser.add_argument("--leakage-pw", type=float, help="cell leakage of the block, in the library's pW")
     parser.add_argument("model", help="timing model as written by the timer")
     parser.add_argument("out")
     args = parser.parse_args()
@@ -410,6 +411,18 @@ def main():
         note += (f" The clock pins' min tree-path latency carries the early derate and the max one the clock tree's late "
                  f"derate of {args.clock_late:.4g}.")
     edits.append((comments[0].start(2) - 1, comments[0].end(2) + 1, f'"{args.comment} {note}"'))
+
+    # CELL LEAKAGE
+    if args.leakage_pw is not None:
+        if '"1pW"' not in text.replace(" ", "") and ":1pW;" not in text.replace(" ", ""):
+            fail(f"{args.model} does not state its leakage in pW")
+        if "cell_leakage_power" in cell.attributes:
+            fail(f"{args.model} already gives a cell leakage")
+        opening = re.search(r'^\s*cell\s*\(\s*"?\w+"?\s*\)\s*\{[^\n]*\n', text[cell.start:], re.M)
+        if not opening or opening.start() != 0:
+            fail(f"{args.model}: the cell group does not open on a line of its own")
+        position = cell.start + opening.end()
+        edits.append((position, position, f"    cell_leakage_power : {args.leakage_pw:.1f};\n"))
 
     pieces = []
     position = 0
