@@ -7,8 +7,8 @@ VT_VARIANT_RESULTS := $(ORFS_DIR)/results/asap7/l2_slice/$(VT_VARIANT)
 VT_FINAL    := $(VT_BUILD)/final
 VT_SWAPS    := $(VT_BUILD)/swap
 VT_LOGS     := $(VT_BUILD)/logs
-VT_INPUTS   := flow/vt_eco.tcl flow/eco_timing.tcl flow/extraction.tcl flow/libraries.tcl constraints/func.sdc \
-	constraints/shift.sdc
+VT_INPUTS   := flow/vt_eco.tcl flow/vt_session.tcl flow/eco_timing.tcl flow/extraction.tcl flow/libraries.tcl \
+	constraints/func.sdc constraints/shift.sdc
 
 # Margins derived in the specification, section Release 1.3 leakage ECO
 VT_SETUP_MARGIN := 25
@@ -72,15 +72,25 @@ vt-equivalence:
 	$(MAKE) eco-equivalence ECO_EQUIV=$(VT_BUILD)/equivalence ECO_EQUIV_ODB=$(VT_FINAL)/l2_slice.odb ECO_LOGS=$(VT_LOGS)
 
 # HEADROOM AND SPLITS
-# Release 1.2's cells that keep both margins alone with their slower implant, and the leakage they carry, from the
-# stage's analysis and release 1.2's own power check; then the swaps by unit and both releases' leakage by unit.
+# Each candidate of release 1.2 alone taken to its slower implant and retimed. The cells that keep both margins so,
+# and the leakage they carry in release 1.2's own power check, are the headroom; then the swaps by unit and both
+# releases' leakage by unit.
+VT_ALONE := $(VT_BUILD)/alone
+
+$(VT_ALONE)/alone.txt: $(call hash,$(ECO_FINAL)/l2_slice.def flow/vt_alone.tcl flow/vt_session.tcl flow/eco_timing.tcl \
+	flow/extraction.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc)
+	@mkdir -p $(VT_ALONE) $(VT_LOGS)
+	FLOW_HOME=$(FLOW_HOME) START_ODB=$(ECO_FINAL)/l2_slice.odb REPORT_DIR=$(VT_ALONE) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
+	    VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) $(call run-layout-script,flow/vt_alone.tcl) > $(VT_LOGS)/vt_alone.log 2>&1 \
+	    || { tail -30 $(VT_LOGS)/vt_alone.log; exit 1; }
+
 VT_START_POWER := build/checks_eco/power
 VT_END_POWER   := build/checks_vt/power
 VT_CELL_LEFS    = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 
 .PHONY: vt-headroom
-vt-headroom:
-	python3 scripts/vt_headroom.py --alone $(VT_SWAPS)/alone.txt --leakage $(VT_START_POWER)/SS_idle_leakage.txt \
+vt-headroom: $(VT_ALONE)/alone.txt
+	python3 scripts/vt_headroom.py --alone $(VT_ALONE)/alone.txt --leakage $(VT_START_POWER)/SS_idle_leakage.txt \
 	    --setup-margin $(VT_SETUP_MARGIN) --slew-limit $(VT_SLEW_LIMIT)
 	python3 scripts/leakage_split.py --def $(VT_FINAL)/l2_slice.def --lef $(VT_CELL_LEFS) --swaps $(VT_SWAPS)/swaps.txt \
 	    --leakage $(VT_START_POWER)/SS_idle_leakage.txt $(VT_END_POWER)/SS_idle_leakage.txt
