@@ -7,8 +7,8 @@ VT_VARIANT_RESULTS := $(ORFS_DIR)/results/asap7/l2_slice/$(VT_VARIANT)
 VT_FINAL    := $(VT_BUILD)/final
 VT_SWAPS    := $(VT_BUILD)/swap
 VT_LOGS     := $(VT_BUILD)/logs
-VT_INPUTS   := flow/vt_eco.tcl flow/vt_session.tcl flow/eco_timing.tcl flow/extraction.tcl flow/libraries.tcl \
-	constraints/func.sdc constraints/shift.sdc
+VT_INPUTS   := flow/vt_eco.tcl flow/vt_session.tcl flow/eco_timing.tcl flow/libraries.tcl constraints/func.sdc \
+	constraints/shift.sdc
 
 # Margins derived in the specification, section Release 1.3 leakage ECO
 VT_SETUP_MARGIN := 25
@@ -17,10 +17,22 @@ VT_ROUNDS       := 400 250 160 110
 VT_SINGLE_PASSES := 2
 VT_UPSWAP_PATHS := 10
 
-$(VT_FINAL)/l2_slice.def: $(call hash,$(ECO_FINAL)/l2_slice.def $(VT_INPUTS))
+# The open timer's extraction of release 1.2's DEF, which every session of the stage reads
+VT_SPEF := $(VT_BUILD)/parasitics/rc.spef
+
+$(VT_SPEF): $(call hash,$(ECO_FINAL)/l2_slice.def flow/extract_def.tcl flow/extraction.tcl flow/read_netlist.tcl)
+	@mkdir -p $(@D) $(VT_LOGS)
+	FLOW_HOME=$(FLOW_HOME) EXTRACT_DEF=$(ECO_FINAL)/l2_slice.def EXTRACT_SPEF=$@.tmp \
+	    openroad -exit -no_init -threads 4 flow/extract_def.tcl > $(VT_LOGS)/extract.log 2>&1 \
+	    || { tail -20 $(VT_LOGS)/extract.log; exit 1; }
+	mv $@.tmp $@
+
+$(call hash,$(VT_SPEF)): $(VT_SPEF)
+
+$(VT_FINAL)/l2_slice.def: $(call hash,$(ECO_FINAL)/l2_slice.def $(VT_SPEF) $(VT_INPUTS))
 	@mkdir -p $(VT_FINAL) $(VT_SWAPS) $(VT_LOGS) $(VT_VARIANT_RESULTS)
 	@echo "leakage ECO"
-	FLOW_HOME=$(FLOW_HOME) START_ODB=$(ECO_FINAL)/l2_slice.odb REPORT_DIR=$(VT_SWAPS) \
+	FLOW_HOME=$(FLOW_HOME) START_ODB=$(ECO_FINAL)/l2_slice.odb VT_SPEF=$(VT_SPEF) REPORT_DIR=$(VT_SWAPS) \
 	    ECO_ODB=$(VT_VARIANT_RESULTS)/6_1_fill.odb VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) \
 	    VT_ROUNDS="$(VT_ROUNDS)" VT_SINGLE_PASSES=$(VT_SINGLE_PASSES) VT_UPSWAP_PATHS=$(VT_UPSWAP_PATHS) \
 	    $(call run-layout-script,flow/vt_eco.tcl) > $(VT_LOGS)/vt_eco.log 2>&1 || { tail -30 $(VT_LOGS)/vt_eco.log; exit 1; }
@@ -77,10 +89,10 @@ vt-equivalence:
 # releases' leakage by unit.
 VT_ALONE := $(VT_BUILD)/alone
 
-$(VT_ALONE)/alone.txt: $(call hash,$(ECO_FINAL)/l2_slice.def flow/vt_alone.tcl flow/vt_session.tcl flow/eco_timing.tcl \
-	flow/extraction.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc)
+$(VT_ALONE)/alone.txt: $(call hash,$(ECO_FINAL)/l2_slice.def $(VT_SPEF) flow/vt_alone.tcl flow/vt_session.tcl flow/eco_timing.tcl \
+	flow/libraries.tcl constraints/func.sdc constraints/shift.sdc)
 	@mkdir -p $(VT_ALONE) $(VT_LOGS)
-	FLOW_HOME=$(FLOW_HOME) START_ODB=$(ECO_FINAL)/l2_slice.odb REPORT_DIR=$(VT_ALONE) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
+	FLOW_HOME=$(FLOW_HOME) START_ODB=$(ECO_FINAL)/l2_slice.odb VT_SPEF=$(VT_SPEF) REPORT_DIR=$(VT_ALONE) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
 	    VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) $(call run-layout-script,flow/vt_alone.tcl) > $(VT_LOGS)/vt_alone.log 2>&1 \
 	    || { tail -30 $(VT_LOGS)/vt_alone.log; exit 1; }
 

@@ -10,6 +10,28 @@ set summary [open $reports/summary.txt w]
 puts $summary "start (setup/hold ps): [state_line $start]"
 puts $summary "candidates: [dict size $candidates], and $constant with constant outputs left out"
 
+# Worst slew in ps on every signal net with a load, to compare the end with
+proc net_slews {} {
+    set slews {}
+    foreach net [get_nets *] {
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst > 0.0} {
+            lappend slews $net $worst
+        }
+    }
+    return $slews
+}
+set start_slews {}
+foreach {net slew} [net_slews] {
+    dict set start_slews [get_full_name $net] $slew
+}
+
 # RECOVERY ROUNDS
 # Each round takes every candidate whose worst path has at least its threshold to the next slower implant, retimes,
 # and takes back the cells of the round whose path fell below the margin or whose nets went over the slew limit,
@@ -102,6 +124,53 @@ foreach name $misses {
     swap $name [faster [vt_of [master_of $name]]]
 }
 puts $summary "last look: [llength $misses] cells taken back"
+
+# SLOWER EDGES NEARBY
+# A cell of another implant also loads its driver otherwise and hands its loads another edge, so a net that no swap
+# drives can go over the limit too (run 36: rebuffer76732/A read 90.1 ps at the sign-off). On every net now over the
+# slew limit that was within it at the start, the swapped cells among its driver, its loads and the drivers of its
+# driver go back one implant, until no such net is left.
+proc swapped_cell {pin} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $::candidates $name] && [master_of $name] ne [dict get $::start_masters $name]} {
+        return $name
+    }
+    return ""
+}
+
+for {set pass 1} {$pass <= 5} {incr pass} {
+    set back {}
+    foreach {net slew} [net_slews] {
+        set name [get_full_name $net]
+        if {$slew <= $slew_limit || ([dict exists $start_slews $name] && $slew <= [dict get $start_slews $name])} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set cell [swapped_cell $pin]
+            if {$cell ne "" && $cell ni $back} {
+                lappend back $cell
+            }
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+                foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+                    set cell [swapped_cell $driver]
+                    if {$cell ne "" && $cell ni $back} {
+                        lappend back $cell
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $back]} {
+        break
+    }
+    foreach name $back {
+        swap $name [faster [vt_of [master_of $name]]]
+    }
+    puts $summary "slower edges nearby, pass $pass: [llength $back] cells taken back"
+}
 
 # WORST PATHS
 # Where a data cell of R or L lies on one of the worst setup paths at SS, the SL variant is tried, and kept where it

@@ -1,7 +1,7 @@
 # LIBRARIES AND DATABASE
-# Release 1.2's final database, timed as the sign-off times it: both modes at SS and FF, each corner in its own role.
-# A change of implant moves no cell and no wire, so the extraction of the start serves every round.
-set platform $::env(FLOW_HOME)/platforms/asap7
+# Release 1.2's final database, timed as the sign-off times it: both modes at SS and FF, each corner in its own role,
+# with the parasitics of the open timer's extraction of its DEF, which are the sign-off's. A change of implant moves no
+# cell and no wire, so they serve every round.
 set reports $::env(REPORT_DIR)
 source flow/libraries.tcl
 foreach tag {SS FF} {
@@ -10,9 +10,8 @@ foreach tag {SS FF} {
 read_db $::env(START_ODB)
 set block [ord::get_db_block]
 
-source $platform/setRC.tcl
 source flow/eco_timing.tcl
-set scenes [eco_timing::session [eco_timing::own_parasitics $reports/routed.spef]]
+set scenes [eco_timing::session [dict create SS $::env(VT_SPEF) FF $::env(VT_SPEF)]]
 
 # MARGINS
 # A swapped cell keeps its worst setup path 25 ps above zero at SS, and the nets that it drives 5 ps inside the

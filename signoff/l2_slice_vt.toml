@@ -39,4 +39,4 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 32779
+max = 32604
