@@ -106,3 +106,10 @@ vt-headroom: $(VT_ALONE)/alone.txt
 	    --setup-margin $(VT_SETUP_MARGIN) --slew-limit $(VT_SLEW_LIMIT)
 	python3 scripts/leakage_split.py --def $(VT_FINAL)/l2_slice.def --lef $(VT_CELL_LEFS) --swaps $(VT_SWAPS)/swaps.txt \
 	    --leakage $(VT_START_POWER)/SS_idle_leakage.txt $(VT_END_POWER)/SS_idle_leakage.txt
+
+# PICTURE
+# Release 1.3's changed cells, drawn by their new implant over the overview of its final layout.
+.PHONY: vt-pictures
+vt-pictures: $(VT_FINAL)/l2_slice.def
+	python3 scripts/layout_picture.py --def $(VT_FINAL)/l2_slice.def --implants $(ECO_FINAL)/l2_slice.def \
+	    --png doc/vt_overview.png

@@ -27,6 +27,7 @@ OUTLINE = (150, 200, 255)
 TRUNK = (255, 210, 0)
 TEXT = (255, 255, 255)
 ADDED = (255, 80, 60)
+IMPLANTS = {"L": (90, 200, 90), "R": (80, 170, 255), "SL": (255, 80, 60)}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
@@ -34,6 +35,7 @@ parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=600)
 parser.add_argument("--root", default="clk_root", help="name prefix of the clock root buffer")
 parser.add_argument("--added", help="start DEF of an ECO: cells that it lacks are drawn in red")
+parser.add_argument("--implants", help="start DEF of an implant ECO: cells of another Vt are drawn by their new one")
 args = parser.parse_args()
 
 text = open(args.def_file).read()
@@ -173,7 +175,28 @@ if args.added:
     if not added:
         sys.exit(f"FAIL {args.def_file} adds no cell to {args.added}")
 
+# IMPLANT ECO CELLS
+# A cell whose Vt differs from the start's takes the colour of its new implant: L green, R blue, SL red.
+changed = {}
+if args.implants:
+    start = open(args.implants).read()
+    start = start[start.find("\nCOMPONENTS"):start.find("\nEND COMPONENTS")]
+    before = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+", start, re.M))
+    if not before:
+        sys.exit(f"FAIL no components in {args.implants}")
+    for name, master, x, y in re.findall(
+            r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:SOURCE\s+\w+\s+\+\s+)?(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components, re.M):
+        implant = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+        if before.get(name, master) != master and implant:
+            column, row = pixel(int(x) / dbu, int(y) / dbu)
+            if 0 <= row < height and 0 <= column < width:
+                image[row][column] = IMPLANTS[implant.group(1)]
+            changed[implant.group(1)] = changed.get(implant.group(1), 0) + 1
+    if not changed:
+        sys.exit(f"FAIL {args.def_file} changes no implant of {args.implants}")
+
 rows = b"".join(b"\x00" + bytes(value for colour in line for value in colour) for line in image)
 write_png(args.png, width, height, rows)
 print(f"{len(macros)} macros, {cells} cells, {len(trunk)} trunk nets, {segments} trunk segments"
-      + (f", {added} cells added" if args.added else ""))
+      + (f", {added} cells added" if args.added else "")
+      + "".join(f", {count} cells to {implant}" for implant, count in sorted(changed.items())))
