@@ -427,13 +427,13 @@ The 15-year grade is applied in the SDC by corner role. It only tightens the ins
      - Check
      - Derate
    * - Slow (SS, 0.63 V, 100 C)
-     - Setup
+     - Setup, power at 100 C
      - Late cell derate 1.05 x 1.06 = 1.113 (on-chip variation and end of life), late net derate 1.05
    * - Fast (FF)
      - Hold
      - Capture clock derated 4% late against launch, because gated and free branches age unevenly
    * - Typical
-     - IR drop, power
+     - IR drop, power at 25 C
      - None
 
 The SDC limits transitions to 90 ps on data and 60 ps on clock paths at all corners. The tree is built to meet 60 ps at the slow corner, and our clock-slew script reads the slew at every pin of the tree at each corner and mode. Root-to-gate trunks use M6 and M7 only. The hand-off Liberty is the aged SS model.
@@ -571,7 +571,8 @@ Power:
 - Static IR drop is held to 2.5% of 0.7 V = 17.5 mV per rail at the typical corner.
 - The macros draw 8 x 6 + 3 x 3 + 4 x 2 + 4 x 1.5 = 71 mW at full load (estimate), which is 71 / 0.7 = 101 mA on each rail before the standard cells.
 - With the clock running and no traffic, standard-cell power must stay below 15% of the sustained-workload figure. This requirement puts the clock gates near the root and gates the wide capture registers by their valid.
-- The idle ratio is measured on the final routed netlist with its extracted typical parasitics: the standard-cell power over the idle window of the ``test=idle`` run (clock running, no traffic) divided by that over the sustained window of the ``test=workload`` run, each from the netlist's simulated activity (``make check-idle-power``). The macros are left out of both. Run 23 gave 2.14 / 29.75 mW = 7.2% (estimate).
+- The limit holds at TT 25 C and at SS 100 C. It comes from the zonal module's thermal budget, which binds when the module is hot, and SS is the kit's only corner at 100 C. There leakage is most of the idle power but a small part of the workload's.
+- The idle ratio is measured on the final routed netlist with each corner's extracted parasitics: the standard-cell power over the idle window of the ``test=idle`` run (clock running, no traffic) divided by that over the sustained window of the ``test=workload`` run, each from the netlist's simulated activity (``make check-idle-power``). The macros are left out of both. Run 23 gave 2.14 / 29.75 mW = 7.2% at TT (estimate). Release 1.2 gives 7.2% at TT and 19.5% at SS (runs record 17), which release 1.3 mends.
 - SLVT cells are limited to 28% of instances.
 
 Targets that the sign-off command does not measure (skew, clock slew at every tree pin, utilization, SLVT share, idle power ratio, trunk layers and aged timing at all corners) are measured by short scripts in the project.
@@ -615,3 +616,54 @@ cells resized     50    the repair resizes only cells on the few paths that the 
 nets rerouted     900   the new cells' own nets (at most 400) and the old nets that they tap, at most one for each new cell input beyond the first (about 500)
 ================= ===== ================================================================================
 
+
+Release 1.3 leakage ECO
+-----------------------
+
+Release 1.3 is release 1.2's final database with data cells taken to a higher Vt implant where their slack covers it. The kit's R, L and SL cells of one name have the same footprint, pins and metal and differ only in their implant layers, so no cell moves and no wire changes. Function, netlist connections, scan chains and clock tree stay release 1.2's.
+
+Release 1.2 reads 4.050 mW of standard-cell leakage at SS 100 C over the idle window, 76% of its idle standard-cell power, and misses the idle ratio there at 19.5% (runs record 17). SLVT cells carry 3.705 mW of it. The clock tree's buffers and gates, all SLVT, carry 0.998 mW and keep their implant, since the tree's latency, skew and slew are frozen. The registers keep theirs too, because their clock pins load the tree. So do the 1,933 cells whose outputs the constraints hold constant in both modes, ``scan_en``'s buffer tree among them, because the timer reads no slew on a constant net while the sign-off's electrical check does. What remains to recover is in the other data cells.
+
+Margins:
+
+- A swapped cell keeps 25 ps of setup slack, 2% of the period, on its worst path at the aged SS corner, in both modes. The stage reads the sign-off's parasitics but times all four scenes in one session, which reads release 1.2's worst setup 0.2 ps off the sign-off's (6.2 against 6.4 ps), and the rest leaves a later functional ECO room on the same paths: release 1.2's cost 13 ps on the victim-flag path.
+- The nets that a swapped cell drives keep their slew within 85 ps at SS and FF, 5 ps inside the 90 ps limit, for the same reason. A net that no swap drives can still slow down, since its loads or its driver's input edge changed, so every net over 85 ps at the end that was within it at the start takes back the swapped cells around it.
+- No scene's worst setup falls below the start's, nor its worst hold. Slower data cells only add hold slack, since no clock cell changes.
+
+Headroom on release 1.2. Each candidate alone was taken to its slower implant and retimed (``make vt-headroom``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Implant
+     - Cells that keep both margins alone
+     - Their leakage at SS 100 C, idle window
+   * - SL to L
+     - 22,641 of 23,150
+     - 2.632 of 2.694 mW
+   * - L to R
+     - 9,976 of 10,001
+     - 0.149 of 0.150 mW
+
+A path shares its slack among its cells, so together fewer of them can move than alone, and some go two steps (SL to R) where the slack is large. The SL data cells alone bound the recovery at about 84% of their leakage, since an L cell leaks about a sixth of its SL twin at SS. That is enough for the target below with margin to spare.
+
+The stage (``flow/vt_eco.tcl``, ``make vt-layout``) times both modes at SS and FF, each corner in its role, as the sign-off does, on the open timer's extraction of release 1.2's DEF, which is the sign-off's SPEF to the byte. It first takes every candidate whose worst path has at least 400, 250, 160 and then 110 ps to the next slower implant, a round at a time, and takes back those of the round that broke a margin. Below 110 ps most cells of a round share their paths, so the rest are taken one at a time, most slack first, in two passes. Where a data cell of R or L lies on one of the ten worst setup paths at SS with less than 25 ps, the SL variant is tried and kept if it raises that path without lowering any scene's worst setup or hold.
+
+The [frozen] table of release 1.3's sign-off configuration starts from release 1.2's final database and keeps ports, pins, pin order, outline, placement, clock tree, logic and every routing and via layer with its fill, so that the change is shown to be implant-only.
+
+================= ======= ================================================================================
+Figure            Bound   Derivation
+================= ======= ================================================================================
+cells added       0       a swap replaces a cell's master in place
+cells removed     0       as above
+cells moved       0       the variants share their footprint
+nets rerouted     0       the variants share their pins and metal
+cells resized     32,604  the data cells that keep both margins alone, and at most 100 cells taken to SL on the ten worst paths: 32,504 and 100 on the layout tool's own extraction, which the stage read at first. On the sign-off's parasitics 32,617 cells keep both margins alone. The bound stays at the lower figure, since the stage changes 27,826 cells.
+================= ======= ================================================================================
+
+Targets, measured by our own checks on release 1.3's database:
+
+- Standard-cell leakage at SS 100 C over the idle window at most 60% of release 1.2's 4.050 mW (``make check-leakage``).
+- Idle ratio at most 15% at TT and at SS 100 C (``make check-idle-power``).
+- Setup at aged SS and hold at derated FF met in both modes, the worst setup no worse than release 1.2's +6.4 ps and the worst hold no less than its +8.7 ps. Skew, clock slew, SLVT share and trunk layers as for release 1.2.
