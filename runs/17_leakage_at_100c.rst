@@ -73,8 +73,8 @@ Release 1.3 leakage ECO).
 Checks
 ------
 
-- The SS ratio fails on release 1.2, which is the check's failing case on a real database. Releases 1.1 and 1.2
-  therefore miss the idle ratio at SS 100 C, which was not measured when they were released.
+- The SS ratio fails on release 1.2, which is the check's failing case on a real database. Release 1.2 therefore
+  misses the idle ratio at SS 100 C, which was not measured when it was released.
 - ``make test-leakage-check`` runs the leakage check on these figures (tests/cases/leakage_release_1_2.txt) against
   a reference of 4.050 mW and a limit of 60%, and fails with 100.0%, as it must. It runs in CI.
 - Not measured: release 1.1 at SS with the new check (its layout differs from release 1.2's in 372 cells only, and
