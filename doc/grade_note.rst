@@ -29,28 +29,28 @@ Grade changes
 Figures
 -------
 
-The figures of the release run, run 30, come from the sign-off command's run on it, which gave SIGNOFF PASS, and from ``make check-grade``, ``make check-clock-slew`` and ``make check-layout`` on the same database and parasitics.
+This note ships with release 1.3. Its figures come from run 36: the sign-off command's run on release 1.3's database, which gave SIGNOFF PASS (29 checks passed, the others not applicable), and ``make check-grade``, ``make check-clock-slew`` and ``make check-layout`` on the same database and parasitics.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (run 30)
+   * - Figure (release 1.3, run 36)
      - SS
      - TT
      - FF
    * - Setup slack, functional mode (estimate)
-     - +19.3 ps
-     - +185.2 ps
-     - +239.4 ps
+     - +16.0 ps
+     - +185.4 ps
+     - +239.9 ps
    * - Hold slack, both modes (estimate)
-     - +39.4 ps
+     - +41.5 ps
      - +27.3 ps
      - +8.7 ps
    * - Data pins over 90 ps, worst transition
-     - 0, 82.8 ps
-     - 0, 79.4 ps
-     - 0, 77.9 ps
+     - 0, 84.8 ps
+     - 0, 80.2 ps
+     - 0, 78.2 ps
    * - Clock tree pins over 60 ps, worst transition
      - 0, 56.6 ps
      - 0, 53.5 ps
@@ -60,7 +60,29 @@ The figures of the release run, run 30, come from the sign-off command's run on 
      - 0 of 18
      - 0 of 18
 
-The closing run before it, run 23, had met setup and hold but left 126, 46 and 18 data pins over 90 ps and 25, 11 and 1 clock tree pins over 60 ps (worst 84.0 ps at SS). The runs records Port buffers, east band and clock leaves and Release run give the causes and the fixes.
+Release 1.3 differs from release 1.2 only in the Vt implants of data cells, which the leakage ECO took higher where their slack allowed (Specification, section Release 1.3 leakage ECO). The earlier releases' figures are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 30)
+     - Release 1.2 (run 35)
+   * - Setup slack at SS, functional mode (estimate)
+     - +19.3 ps
+     - +6.4 ps
+   * - Hold slack at FF, both modes (estimate)
+     - +8.7 ps
+     - +8.7 ps
+   * - Worst data transition (SS)
+     - 82.8 ps
+     - 82.8 ps
+   * - Worst clock tree pin (SS)
+     - 56.6 ps
+     - 56.6 ps
+
+Release 1.1's closing run before the release, run 23, had met setup and hold but left 126, 46 and 18 data pins over 90 ps and 25, 11 and 1 clock tree pins over 60 ps (worst 84.0 ps at SS). The runs records Port buffers, east band and clock leaves and Release run give the causes and the fixes.
 
 The macros have a typical-only Liberty (0.7 V, 25 C) and no layout, so the slack figures and every arc of the hand-off Liberty that passes a macro are estimates. Transition counts and trunk layers do not depend on the macro views.
 

@@ -421,6 +421,16 @@ described in ``tools/``.
      - 14,720
      - c760eb0
      - 16_release_1_2_signed_off
+   * - 36
+     - release 1.3 leakage ECO on run 35's release 1.2 database, sign-off run (recorded, SIGNOFF PASS), own checks
+     - +16.0 (SS)
+     - 0
+     - +8.7 (FF)
+     - n/r
+     - 0
+     - 14,720
+     - 790c99d
+     - 17_leakage_at_100c, 18_leakage_eco
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
@@ -430,4 +440,4 @@ whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that 
 on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off placement figures of run 15 are in its
 report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
 run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
-sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both.
+sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both. Run 36 is release 1.3's leakage ECO on run 35's release 1.2 database; its area is the same cells' area, since the implants share their footprint.

@@ -41,3 +41,24 @@ l2_slice-eco,setup_slack_ns,0.006443
 l2_slice-eco,synth_cells,56476
 l2_slice-eco,timed_endpoints,58456
 l2_slice-eco,wire_length_um,1.42617e+06
+l2_slice-vt,bench_idle_end_ns,2614
+l2_slice-vt,bench_idle_start_ns,413
+l2_slice-vt,bench_logged_write_extra_cycles,0
+l2_slice-vt,bench_read_beats_per_kcycle,1000
+l2_slice-vt,bench_read_latency_cycles,4
+l2_slice-vt,bench_workload_end_ns,5004
+l2_slice-vt,bench_workload_start_ns,909
+l2_slice-vt,cell_area_um2,14720.4
+l2_slice-vt,core_area_um2,83049.6
+l2_slice-vt,die_area_um2,84529.2
+l2_slice-vt,die_aspect,1.40022
+l2_slice-vt,excepted_endpoints,832
+l2_slice-vt,exceptions,10
+l2_slice-vt,hold_slack_ns,0.008682
+l2_slice-vt,max_delays_ns,1.25
+l2_slice-vt,period_ns,1.25
+l2_slice-vt,power_mw,135.662
+l2_slice-vt,setup_slack_ns,0.016048
+l2_slice-vt,synth_cells,56476
+l2_slice-vt,timed_endpoints,58456
+l2_slice-vt,wire_length_um,1.42617e+06
