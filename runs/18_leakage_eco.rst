@@ -86,7 +86,15 @@ Run 36
 
 Run 36 is the stage above at commit 790c99d on run 35's release 1.2 database, then the sign-off command on the result
 (``signoff run signoff/l2_slice_vt.toml -j 3 --record``), the hand-off views and the own checks, in the working
-build folder. The release run (``--release``) ran beside it from 14:08 UTC.
+build folder. The release run (``signoff run signoff/l2_slice_vt.toml -j 3 --release --out build/signoff/release_1_3``)
+ran beside it from 14:08 UTC and compared its figures with the record that the first run wrote at 17:02:
+
+::
+
+   SIGNOFF PASS l2_slice-vt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The recorded run took 3 hours 9 minutes and the release run 3 hours 1 minute, side by side with the own checks, most
+of it in the clock audits at SS (77 and 73 minutes for the two modes of the recorded run). The recorded run:
 
 ::
 

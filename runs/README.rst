@@ -422,7 +422,7 @@ described in ``tools/``.
      - c760eb0
      - 16_release_1_2_signed_off
    * - 36
-     - release 1.3 leakage ECO on run 35's release 1.2 database, sign-off run (recorded, SIGNOFF PASS), own checks
+     - release 1.3 leakage ECO on run 35's release 1.2 database, sign-off run (recorded, SIGNOFF PASS), release run (SIGNOFF PASS), own checks
      - +16.0 (SS)
      - 0
      - +8.7 (FF)
