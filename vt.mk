@@ -89,22 +89,21 @@ vt-equivalence:
 # releases' leakage by unit.
 VT_ALONE := $(VT_BUILD)/alone
 
-$(VT_ALONE)/alone.txt: $(call hash,$(ECO_FINAL)/l2_slice.def $(VT_SPEF) flow/vt_alone.tcl flow/vt_session.tcl flow/eco_timing.tcl \
-	flow/libraries.tcl constraints/func.sdc constraints/shift.sdc)
+$(VT_ALONE)/alone.txt: $(call hash,$(ECO_FINAL)/l2_slice.def $(VT_SPEF) flow/vt_alone.tcl flow/vt_session.tcl \
+	flow/eco_timing.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc)
 	@mkdir -p $(VT_ALONE) $(VT_LOGS)
-	FLOW_HOME=$(FLOW_HOME) START_ODB=$(ECO_FINAL)/l2_slice.odb VT_SPEF=$(VT_SPEF) REPORT_DIR=$(VT_ALONE) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
-	    VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) $(call run-layout-script,flow/vt_alone.tcl) > $(VT_LOGS)/vt_alone.log 2>&1 \
+	FLOW_HOME=$(FLOW_HOME) START_ODB=$(ECO_FINAL)/l2_slice.odb VT_SPEF=$(VT_SPEF) REPORT_DIR=$(VT_ALONE) \
+	    VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) $(call run-layout-script,flow/vt_alone.tcl) > $(VT_LOGS)/vt_alone.log 2>&1 \
 	    || { tail -30 $(VT_LOGS)/vt_alone.log; exit 1; }
 
 VT_START_POWER := build/checks_eco/power
 VT_END_POWER   := build/checks_vt/power
-VT_CELL_LEFS    = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 
 .PHONY: vt-headroom
 vt-headroom: $(VT_ALONE)/alone.txt
 	python3 scripts/vt_headroom.py --alone $(VT_ALONE)/alone.txt --leakage $(VT_START_POWER)/SS_idle_leakage.txt \
 	    --setup-margin $(VT_SETUP_MARGIN) --slew-limit $(VT_SLEW_LIMIT)
-	python3 scripts/leakage_split.py --def $(VT_FINAL)/l2_slice.def --lef $(VT_CELL_LEFS) --swaps $(VT_SWAPS)/swaps.txt \
+	python3 scripts/leakage_split.py --def $(VT_FINAL)/l2_slice.def --lef $(CHECK_LEFS) --swaps $(VT_SWAPS)/swaps.txt \
 	    --leakage $(VT_START_POWER)/SS_idle_leakage.txt $(VT_END_POWER)/SS_idle_leakage.txt
 
 # PICTURE

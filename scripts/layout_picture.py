@@ -58,14 +58,21 @@ def fill(x0, y0, x1, y1, colour):
             image[row][column] = colour
 
 
+# The COMPONENTS section of a DEF's text, and the master of each component by name
+def component_masters(def_text):
+    section = def_text[def_text.find("\nCOMPONENTS"):def_text.find("\nEND COMPONENTS")]
+    return section, dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+", section, re.M))
+
+
 # STANDARD CELLS
 # Each pixel is shaded by the count of cell origins in it.
 density = [[0] * width for _ in range(height)]
-components = text[text.find("\nCOMPONENTS"):text.find("\nEND COMPONENTS")]
+components, masters = component_masters(text)
+placed = re.findall(
+    r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:SOURCE\s+\w+\s+\+\s+)?(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components, re.M)
 cells = 0
 macros = []
-for name, master, x, y in re.findall(
-        r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:SOURCE\s+\w+\s+\+\s+)?(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components, re.M):
+for name, master, x, y in placed:
     if master in MACRO_SIZES:
         macros.append((name, master, int(x) / dbu, int(y) / dbu))
     elif not master.startswith(("FILLER", "DECAP", "TAPCELL")):
@@ -94,7 +101,6 @@ for name, master, x, y in macros:
 # CLOCK TRUNK
 # The nets from the root buffer through buffers and inverters to the first other cells, as the flow holds them to M6
 # and M7.
-masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+", components, re.M))
 nets = text[text.find("\nNETS"):text.find("\nEND NETS")]
 net_blocks = {}
 driven_by = {}
@@ -162,13 +168,10 @@ for name, master, x, y in macros:
 # ECO CELLS
 added = 0
 if args.added:
-    start = open(args.added).read()
-    start = start[start.find("\nCOMPONENTS"):start.find("\nEND COMPONENTS")]
-    before = set(re.findall(r"^\s*-\s+(\S+)\s+\S+\s+\+", start, re.M))
+    _, before = component_masters(open(args.added).read())
     if not before:
         sys.exit(f"FAIL no components in {args.added}")
-    for name, master, x, y in re.findall(
-            r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:SOURCE\s+\w+\s+\+\s+)?(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components, re.M):
+    for name, master, x, y in placed:
         if name not in before and not master.startswith(("FILLER", "DECAP", "TAPCELL")):
             fill(int(x) / dbu - 0.8, int(y) / dbu - 0.8, int(x) / dbu + 0.8, int(y) / dbu + 0.8, ADDED)
             added += 1
@@ -179,13 +182,10 @@ if args.added:
 # A cell whose Vt differs from the start's takes the colour of its new implant: L green, R blue, SL red.
 changed = {}
 if args.implants:
-    start = open(args.implants).read()
-    start = start[start.find("\nCOMPONENTS"):start.find("\nEND COMPONENTS")]
-    before = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+", start, re.M))
+    _, before = component_masters(open(args.implants).read())
     if not before:
         sys.exit(f"FAIL no components in {args.implants}")
-    for name, master, x, y in re.findall(
-            r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:SOURCE\s+\w+\s+\+\s+)?(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components, re.M):
+    for name, master, x, y in placed:
         implant = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
         if before.get(name, master) != master and implant:
             column, row = pixel(int(x) / dbu, int(y) / dbu)
