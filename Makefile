@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 4
 -include vt.mk
 -include model/model.mk
 
-.PHONY: ci bench signoff-ci signoff signoff-run
+.PHONY: ci bench signoff-ci signoff signoff-run signoff-memory
 
 # CHECKS RUN ON EVERY LANDING
 ci: signoff-ci signoff-ci-eco ci-flow test-leakage-check test-equivalence test-floorplan-check test-pdn-spread bench-assert bench-assert-selftest bench-assert-eco
@@ -32,7 +32,18 @@ signoff-ci-eco: eco-sources
 # releases side by side. Without a GDS nothing can be judged, so those steps stop the target; the hand-off views, the
 # sign-off and the checks each run even when one before them fails, so that one run lists every miss, and any failure
 # fails it.
-signoff:
+# Three sign-off runs at once, each with two jobs, held 49 GB together (each run's own process keeps 7 to 10 GB for
+# the whole run, and its tools up to 6 GB each); on a machine with 47 GB and no swap the kernel killed one of them.
+# Memory and swap together must reach SIGNOFF_MEMORY_GB before anything is built.
+SIGNOFF_MEMORY_GB ?= 72
+signoff-memory:
+	@total=$$(awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {printf "%d", kb / 1048576}' /proc/meminfo); \
+	if [ -z "$$total" ] || [ "$$total" -lt $(SIGNOFF_MEMORY_GB) ]; then \
+	    echo "make signoff: memory and swap give $${total:-no} GB, and three sign-off runs side by side need" \
+	         "$(SIGNOFF_MEMORY_GB) GB; add swap (about 32 GB on a 47 GB machine)" >&2; exit 1; \
+	else echo "make signoff: memory and swap give $$total GB (at least $(SIGNOFF_MEMORY_GB) GB needed)"; fi
+
+signoff: signoff-memory
 	$(MAKE) eco
 	$(MAKE) eco-layout eco-synth
 	$(MAKE) vt-layout
