@@ -74,10 +74,14 @@ VT_LEAKAGE_REFERENCE_MW := 4.050
 VT_CHECK_SPEFS = $(foreach corner,slow:SS typical:TT fast:FF,\
 	CHECK_SPEF_$(word 1,$(subst :, ,$(corner)))=$(VT_SIGNOFF_OUT)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
 
+VT_CHECK_VARS = SIGNOFF_OUT=$(VT_SIGNOFF_OUT) $(VT_CHECK_SPEFS) CHECK_DEF=$(VT_FINAL)/l2_slice.def \
+	CHECK_CHAINS=$(ECO_CHAINS) CHECK_DESIGN=$(ECO_DESIGN) CHECK_OUT=build/checks_vt
+
+# The leakage check reads the figures that check-idle-power writes, so it runs after the own checks, not beside them
+# (under make -j the two goals of one command run at once).
 vt-own-checks:
-	$(MAKE) -k own-checks check-leakage SIGNOFF_OUT=$(VT_SIGNOFF_OUT) $(VT_CHECK_SPEFS) \
-	    CHECK_DEF=$(VT_FINAL)/l2_slice.def CHECK_CHAINS=$(ECO_CHAINS) CHECK_DESIGN=$(ECO_DESIGN) CHECK_OUT=build/checks_vt \
-	    LEAKAGE_REFERENCE_MW=$(VT_LEAKAGE_REFERENCE_MW); status=$$?; \
+	$(MAKE) -k own-checks $(VT_CHECK_VARS); status=$$?; \
+	$(MAKE) check-leakage $(VT_CHECK_VARS) LEAKAGE_REFERENCE_MW=$(VT_LEAKAGE_REFERENCE_MW) || status=1; \
 	$(MAKE) vt-equivalence || status=1; exit $$status
 
 vt-equivalence:
