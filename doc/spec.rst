@@ -622,7 +622,7 @@ Release 1.3 leakage ECO
 
 Release 1.3 is release 1.2's final database with data cells taken to a higher Vt implant where their slack covers it. The kit's R, L and SL cells of one name have the same footprint, pins and metal and differ only in their implant layers, so no cell moves and no wire changes. Function, netlist connections, scan chains and clock tree stay release 1.2's.
 
-Release 1.2 reads 4.050 mW of standard-cell leakage at SS 100 C over the idle window, 76% of its idle standard-cell power, and misses the idle ratio there at 19.5% (runs record 17). SLVT cells carry 3.705 mW of it. The clock tree's buffers and gates, all SLVT, carry 0.998 mW and keep their implant, since the tree's latency, skew and slew are frozen. The registers keep theirs too, because their clock pins load the tree. So do the 1,933 cells whose outputs the constraints hold constant in both modes, ``scan_en``'s buffer tree among them, because the timer reads no slew on a constant net while the sign-off's electrical check does. What remains to recover is in the other data cells.
+Release 1.2 reads 4.050 mW of standard-cell leakage at SS 100 C over the idle window, 76% of its idle standard-cell power, and misses the idle ratio there at 19.5% (runs record 17); release 1.1 reads 4.047 mW and 19.4% (runs record 19). SLVT cells carry 3.705 mW of it. The clock tree's buffers and gates, all SLVT, carry 0.998 mW and keep their implant, since the tree's latency, skew and slew are frozen. The registers keep theirs too, because their clock pins load the tree. So do the 1,933 cells whose outputs the constraints hold constant in both modes, ``scan_en``'s buffer tree among them, because the timer reads no slew on a constant net while the sign-off's electrical check does. What remains to recover is in the other data cells.
 
 Margins:
 

@@ -431,6 +431,36 @@ described in ``tools/``.
      - 14,720
      - 790c99d
      - 17_leakage_at_100c, 18_leakage_eco
+   * - 37
+     - release 1.1 rebuilt to GDS by one ``make signoff`` of three releases from an empty build folder, sign-off run (recorded, SIGNOFF PASS), own checks (idle ratio at SS fails)
+     - +19.3 (SS)
+     - 0
+     - +8.7 (FF)
+     - 352
+     - 0
+     - 14,678
+     - 5602892
+     - 19_three_releases_run
+   * - 37
+     - release 1.2 rebuilt in the same run, sign-off run (recorded, SIGNOFF PASS), own checks (idle ratio at SS fails)
+     - +6.4 (SS)
+     - 0
+     - +8.7 (FF)
+     - n/r
+     - 0
+     - 14,720
+     - 5602892
+     - 19_three_releases_run
+   * - 37
+     - release 1.3 rebuilt in the same run, sign-off run (recorded, SIGNOFF PASS), own checks (leakage check rerun after 17c9d6b)
+     - +16.0 (SS)
+     - 0
+     - +8.7 (FF)
+     - n/r
+     - 0
+     - 14,720
+     - 5602892
+     - 19_three_releases_run
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
@@ -440,4 +470,4 @@ whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that 
 on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off placement figures of run 15 are in its
 report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
 run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
-sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both. Run 36 is release 1.3's leakage ECO on run 35's release 1.2 database; its area is the same cells' area, since the implants share their footprint.
+sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both. Run 36 is release 1.3's leakage ECO on run 35's release 1.2 database; its area is the same cells' area, since the implants share their footprint. Run 37 is one ``make signoff`` of all three releases from a fresh clone and an empty build folder (3 h 46 min); its DEFs and databases are run 35's and 36's byte for byte.
