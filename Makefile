@@ -11,10 +11,10 @@ SIGNOFF_JOBS ?= 4
 -include vt.mk
 -include model/model.mk
 
-.PHONY: ci bench signoff-ci signoff signoff-run signoff-memory
+.PHONY: ci bench signoff-ci signoff signoff-run signoff-memory test-signoff-memory
 
 # CHECKS RUN ON EVERY LANDING
-ci: signoff-ci signoff-ci-eco ci-flow test-leakage-check test-equivalence test-floorplan-check test-pdn-spread bench-assert bench-assert-selftest bench-assert-eco
+ci: signoff-ci signoff-ci-eco ci-flow test-signoff-memory test-leakage-check test-equivalence test-floorplan-check test-pdn-spread bench-assert bench-assert-selftest bench-assert-eco
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -42,6 +42,10 @@ signoff-memory:
 	    echo "make signoff: memory and swap give $${total:-no} GB, and three sign-off runs side by side need" \
 	         "$(SIGNOFF_MEMORY_GB) GB; add swap (about 32 GB on a 47 GB machine)" >&2; exit 1; \
 	else echo "make signoff: memory and swap give $$total GB (at least $(SIGNOFF_MEMORY_GB) GB needed)"; fi
+
+# Its failing case: a bound that no machine reaches
+test-signoff-memory:
+	$(call expect-failure,signoff-memory SIGNOFF_MEMORY_GB=100000,add swap)
 
 signoff: signoff-memory
 	$(MAKE) eco
