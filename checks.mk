@@ -22,6 +22,10 @@ CHECK_SDC_EXTRA  ?=
 CHECK_XPROP_ARGS ?=
 CHECK_IDLE_ARGS  ?=
 
+# Each corner's parasitics as a sign-off run wrote them, named outright: $(call check-spefs,sign-off folder)
+check-spefs = $(foreach corner,slow:SS typical:TT fast:FF,\
+	CHECK_SPEF_$(word 1,$(subst :, ,$(corner)))=$(1)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
+
 CHECK_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x34.lef fakeram7_256x256.lef \
 	fakeram_256x64.lef fakeram7_64x256.lef)

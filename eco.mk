@@ -173,8 +173,7 @@ eco-signoff-run:
 # The parasitics are named outright, because this make exports release 1.1's to the one below. The equivalence
 # checker proves the final netlist equal to the patched RTL in full, where the sign-off's rtl check rests part of its
 # compare points on random cycles.
-ECO_CHECK_SPEFS = $(foreach corner,slow:SS typical:TT fast:FF,\
-	CHECK_SPEF_$(word 1,$(subst :, ,$(corner)))=$(ECO_SIGNOFF_OUT)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
+ECO_CHECK_SPEFS = $(call check-spefs,$(ECO_SIGNOFF_OUT))
 
 eco-own-checks:
 	$(MAKE) -k own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $(ECO_CHECK_SPEFS) CHECK_DEF=$(ECO_FINAL)/l2_slice.def \

@@ -71,8 +71,7 @@ vt-signoff-run:
 # Standard-cell leakage at SS 100 C over the idle window of release 1.2's final database (runs record 17)
 VT_LEAKAGE_REFERENCE_MW := 4.050
 
-VT_CHECK_SPEFS = $(foreach corner,slow:SS typical:TT fast:FF,\
-	CHECK_SPEF_$(word 1,$(subst :, ,$(corner)))=$(VT_SIGNOFF_OUT)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
+VT_CHECK_SPEFS = $(call check-spefs,$(VT_SIGNOFF_OUT))
 
 VT_CHECK_VARS = SIGNOFF_OUT=$(VT_SIGNOFF_OUT) $(VT_CHECK_SPEFS) CHECK_DEF=$(VT_FINAL)/l2_slice.def \
 	CHECK_CHAINS=$(ECO_CHAINS) CHECK_DESIGN=$(ECO_DESIGN) CHECK_OUT=build/checks_vt
