@@ -432,6 +432,16 @@ described in ``tools/``.
      - 790c99d
      - 17_leakage_at_100c, 18_leakage_eco
    * - 37
+     - first try at 4321710, the same ``make signoff`` on the machine without swap: the three databases rebuilt, then release 1.3's sign-off run killed by the kernel for want of memory 21 minutes in; stopped
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 4321710
+     - 19_three_releases_run
+   * - 37
      - release 1.1 rebuilt to GDS by one ``make signoff`` of three releases from an empty build folder, sign-off run (recorded, SIGNOFF PASS), own checks (idle ratio at SS fails)
      - +19.3 (SS)
      - 0
