@@ -175,22 +175,26 @@ eco-signoff-run:
 # compare points on random cycles.
 ECO_CHECK_SPEFS = $(call check-spefs,$(ECO_SIGNOFF_OUT))
 
+ECO_OWN_CHECK_VARS = SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $(ECO_CHECK_SPEFS) CHECK_DEF=$(ECO_FINAL)/l2_slice.def \
+	CHECK_CHAINS=$(ECO_CHAINS) CHECK_DESIGN=$(ECO_DESIGN) CHECK_OUT=build/checks_eco
+
 eco-own-checks:
-	$(MAKE) -k own-checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $(ECO_CHECK_SPEFS) CHECK_DEF=$(ECO_FINAL)/l2_slice.def \
-	    CHECK_CHAINS=$(ECO_CHAINS) CHECK_DESIGN=$(ECO_DESIGN) CHECK_OUT=build/checks_eco; status=$$?; \
+	$(MAKE) -k own-checks $(ECO_OWN_CHECK_VARS); status=$$?; \
 	$(MAKE) eco-equivalence || status=1; exit $$status
 
 # EQUIVALENCE
 # The ECO's final netlist against the patched RTL, as CI checks the placed netlist of release 1.1.
-ECO_EQUIV     ?= $(ECO_BUILD)/equivalence
-ECO_EQUIV_ODB ?= $(ECO_FINAL)/l2_slice.odb
+ECO_EQUIV       ?= $(ECO_BUILD)/equivalence
+ECO_EQUIV_ODB   ?= $(ECO_FINAL)/l2_slice.odb
+ECO_EQUIV_NEEDS ?= $(ECO_FINAL)/l2_slice.def
+ECO_EQUIV_HINTS ?= $(ECO_SYNTH)/hints
 
 .PHONY: eco-equivalence
-eco-equivalence: $(ECO_FINAL)/l2_slice.def
+eco-equivalence: $(ECO_EQUIV_NEEDS)
 	rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/in $(ECO_LOGS)
 	PLACED_ODB=$(ECO_EQUIV_ODB) NETLIST=$(ECO_EQUIV)/in/net.v \
 	    $(call run-layout-script,flow/netlist.tcl) > $(ECO_LOGS)/netlist.log 2>&1
-	( $(call check-equivalence,$(ECO_EQUIV),$(ECO_RTL),$(ECO_SYNTH)/hints) ) > $(ECO_LOGS)/equivalence.log 2>&1 \
+	( $(call check-equivalence,$(ECO_EQUIV),$(ECO_RTL),$(ECO_EQUIV_HINTS)) ) > $(ECO_LOGS)/equivalence.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/equivalence.log; exit 1; }
 	@grep -h "Verdict" $(ECO_LOGS)/equivalence.log
 

@@ -1,6 +1,6 @@
 # PATHS
 FLOW_HOME    ?= /opt/orfs/flow
-L2_BUILD     := build/l2_slice
+L2_BUILD     ?= build/l2_slice
 SYNTH_DIR    := $(L2_BUILD)/synth
 ORFS_DIR     := $(L2_BUILD)/flow
 ORFS_RESULTS := $(ORFS_DIR)/results/asap7/l2_slice/base
@@ -13,9 +13,19 @@ EQUIV_DIR    := $(L2_BUILD)/equivalence
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC  ?= constraints/func.sdc
 
-FLOORPLAN_INPUTS = flow/config.mk flow/libraries.tcl flow/liberty_copies.tcl flow/outline.py flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_spread.tcl flow/scan_swap.tcl
-PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/release_regions.tcl flow/port_buffers.tcl flow/place_repair.tcl
-CTS_INPUTS       = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_SDC)
+# LEVEL
+# The level's outline, macro plan, densities and spare cells, which the flow's settings read too
+export LEVEL     ?= l2_slice
+export BUILD_DIR := $(CURDIR)/$(L2_BUILD)
+LEVEL_SETTINGS   := flow/levels/$(LEVEL).mk
+include $(LEVEL_SETTINGS)
+LEVEL_SIGNOFF_CONFIG ?= signoff/l2_slice.toml
+LEVEL_SOURCES        ?= $(SIGNOFF_SOURCES)
+LEVEL_EARLY_OUT      ?= build/signoff/early
+
+FLOORPLAN_INPUTS = flow/config.mk $(LEVEL_SETTINGS) flow/libraries.tcl flow/liberty_copies.tcl flow/outline.py flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_spread.tcl flow/scan_swap.tcl
+PLACE_INPUTS     = flow/config.mk $(LEVEL_SETTINGS) flow/scan_stitch.tcl flow/release_regions.tcl flow/spare_cells.tcl flow/port_buffers.tcl flow/place_repair.tcl
+CTS_INPUTS       = flow/config.mk $(LEVEL_SETTINGS) flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_SDC)
 ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl
 FINAL_INPUTS     = flow/config.mk flow/final_report.tcl
 ECO_INPUTS       = flow/config.mk flow/eco.tcl flow/extraction.tcl flow/port_buffers.tcl flow/route_repair.tcl $(SYNTH_DIR)/l2_slice.sdc
@@ -104,7 +114,8 @@ $(SYNTH_DIR)/l2_slice.sdc: $(call hash,$(FLOW_SDC)) $(SYNTH_DIR)/l2_slice.v
 $(DEF_DIR)/2_floorplan.def: $(call hash,$(SYNTH_DIR)/l2_slice.v $(SYNTH_DIR)/l2_slice.sdc $(FLOORPLAN_INPUTS))
 	@mkdir -p $(L2_BUILD)/floorplan $(ORFS_RESULTS)
 	FLOW_HOME=$(FLOW_HOME) tclsh flow/liberty_copies.tcl > /dev/null
-	python3 flow/outline.py $(SYNTH_DIR)/cells.txt $(L2_BUILD)/floorplan/outline.mk
+	python3 flow/outline.py $(SYNTH_DIR)/cells.txt $(L2_BUILD)/floorplan/outline.mk --core $(CORE_WIDTH) $(CORE_HEIGHT) \
+	    --utilization $(FLOORPLAN_UTILIZATION)
 	cp $(SYNTH_DIR)/l2_slice.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(SYNTH_DIR)/l2_slice.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(call run-steps,1_synth $(FLOORPLAN_STEPS))
@@ -354,10 +365,10 @@ $(REPORT_DIR)/place/congestion.rpt: $(call hash,$(DEF_DIR)/3_place.def flow/cong
 
 # STATIC DROP
 $(REPORT_DIR)/place/ir_VDD.csv: $(call hash,$(DEF_DIR)/3_place.def $(FLOW_SDC) flow/ir.tcl signoff/l2_slice.limits.toml \
-	signoff/l2_slice.common.toml)
+	$(LEVEL_SOURCES))
 	@mkdir -p $(REPORT_DIR)/place
 	FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/place PLACED_ODB=$(ORFS_RESULTS)/3_place.odb TIMING_SDC=$(FLOW_SDC) \
-	    LIMITS_TOML=signoff/l2_slice.limits.toml SIGNOFF_CONFIG=$(SIGNOFF_COMMON) $(call run-layout-script,flow/ir.tcl) > $(LOG_DIR)/ir.log 2>&1 \
+	    LIMITS_TOML=signoff/l2_slice.limits.toml SIGNOFF_CONFIG=$(LEVEL_SOURCES) $(call run-layout-script,flow/ir.tcl) > $(LOG_DIR)/ir.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/ir.log; exit 1; }
 	@grep -h "^Net  \|Percentage drop" $(LOG_DIR)/ir.log
 
@@ -414,15 +425,12 @@ test-equivalence: place
 	fi
 
 ci-flow: place $(REPORT_DIR)/checks/pass $(EQUIV_DIR)/pass
-	@if [ -f signoff/l2_slice.toml ] && [ -f design.json ]; then \
-	    signoff run signoff/l2_slice.toml --early $(DEF_DIR)/3_place.def --out build/signoff/early; \
-	else \
-	    echo "early sign-off skipped: signoff/l2_slice.toml or design.json is missing"; \
-	fi
-	python3 scripts/check_floorplan.py --floorplan $(DEF_DIR)/2_floorplan.def --placed $(DEF_DIR)/3_place.def
+	signoff run $(LEVEL_SIGNOFF_CONFIG) --early $(DEF_DIR)/3_place.def --out $(LEVEL_EARLY_OUT)
+	python3 scripts/check_floorplan.py --floorplan $(DEF_DIR)/2_floorplan.def --placed $(DEF_DIR)/3_place.def \
+	    --level $(LEVEL_SETTINGS)
 	python3 flow/power_sources.py $(DEF_DIR)/2_floorplan.def | sed 1d > $(L2_BUILD)/floorplan/sources.toml
-	sed -n '/^sources\.V[DS][DS] = \[/,/^\]/p' $(SIGNOFF_COMMON) | diff - $(L2_BUILD)/floorplan/sources.toml \
-	    || { echo "the bump points in $(SIGNOFF_COMMON) do not match the M9 straps: run flow/power_sources.py"; exit 1; }
+	sed -n '/^sources\.V[DS][DS] = \[/,/^\]/p' $(LEVEL_SOURCES) | diff - $(L2_BUILD)/floorplan/sources.toml \
+	    || { echo "the bump points in $(LEVEL_SOURCES) do not match the M9 straps: run flow/power_sources.py"; exit 1; }
 
 # TESTS
 # The floorplan check must fail on a DEF with a cluster port on the east edge, and on one whose supply straps run
@@ -445,6 +453,32 @@ test-floorplan-check:
 	    echo "floorplan check fails on supply straps across the M5 tracks, as it must"; \
 	else \
 	    cat $(LOG_DIR)/floorplan_wide_stacks.log; echo "floorplan check did not fail as expected (exit $$status)"; exit 1; \
+	fi
+
+# The derivative's level must fail release 1.1's floorplan on its utilization and die, and the outline script must
+# refuse release 1.1's core under the derivative's utilization band.
+COMPACT_LEVEL_SETTINGS := flow/levels/l2_slice_compact.mk
+COMPACT_BAND           := $(shell sed -n 's/^export FLOORPLAN_UTILIZATION *= *//p' $(COMPACT_LEVEL_SETTINGS))
+
+.PHONY: test-floorplan-level
+test-floorplan-level: place
+	@python3 scripts/check_floorplan.py --floorplan $(DEF_DIR)/2_floorplan.def --placed $(DEF_DIR)/3_place.def \
+	    --level $(COMPACT_LEVEL_SETTINGS) > $(LOG_DIR)/floorplan_level.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^MISS utilization .* at the floorplan (limits $(word 1,$(COMPACT_BAND)) to" \
+	        $(LOG_DIR)/floorplan_level.log && grep -q "^MISS die " $(LOG_DIR)/floorplan_level.log; then \
+	    echo "floorplan check fails on release 1.1's floorplan under the derivative's level, as it must"; \
+	else \
+	    cat $(LOG_DIR)/floorplan_level.log; echo "floorplan check did not fail as expected (exit $$status)"; exit 1; \
+	fi
+	@python3 flow/outline.py $(SYNTH_DIR)/cells.txt $(LOG_DIR)/outline_level.mk --core $(CORE_WIDTH) $(CORE_HEIGHT) \
+	    --utilization $(COMPACT_BAND) > $(LOG_DIR)/outline_level.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "outline: utilization .* lies outside $(word 1,$(COMPACT_BAND)) to" \
+	        $(LOG_DIR)/outline_level.log; then \
+	    echo "outline script refuses release 1.1's core under the derivative's band, as it must"; \
+	else \
+	    cat $(LOG_DIR)/outline_level.log; echo "outline script did not fail as expected (exit $$status)"; exit 1; \
 	fi
 
 # The supply script must stop on a rail left without a via stack. The case holds two VDD rails on M2, one of them

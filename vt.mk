@@ -17,37 +17,68 @@ VT_ROUNDS       := 400 250 160 110
 VT_SINGLE_PASSES := 2
 VT_UPSWAP_PATHS := 10
 
-# The open timer's extraction of release 1.2's DEF, which every session of the stage reads
+# $(call vt-parasitics,routed DEF,parasitics,logs): the open timer's extraction, which every session of the stage reads
+define vt-parasitics
+	@mkdir -p $(dir $(2)) $(3)
+	FLOW_HOME=$(FLOW_HOME) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2).tmp \
+	    openroad -exit -no_init -threads 4 flow/extract_def.tcl > $(3)/extract.log 2>&1 \
+	    || { tail -20 $(3)/extract.log; exit 1; }
+	mv $(2).tmp $(2)
+endef
+
+# $(call vt-recovery,routed database,parasitics,swap reports,variant,final folder,logs): the swaps on the routed
+# database, written as the filled database of a variant whose final report and GDS merge the flow then redoes
+define vt-recovery
+	@mkdir -p $(5) $(3) $(6) $(ORFS_DIR)/results/asap7/l2_slice/$(4)
+	@echo "leakage ECO"
+	FLOW_HOME=$(FLOW_HOME) START_ODB=$(1) VT_SPEF=$(2) REPORT_DIR=$(3) \
+	    ECO_ODB=$(ORFS_DIR)/results/asap7/l2_slice/$(4)/6_1_fill.odb VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) \
+	    VT_ROUNDS="$(VT_ROUNDS)" VT_SINGLE_PASSES=$(VT_SINGLE_PASSES) VT_UPSWAP_PATHS=$(VT_UPSWAP_PATHS) \
+	    $(call run-layout-script,flow/vt_eco.tcl) > $(6)/vt_eco.log 2>&1 || { tail -30 $(6)/vt_eco.log; exit 1; }
+	@cat $(3)/summary.txt
+	@! grep -q "^FAIL" $(3)/summary.txt
+	cp $(ORFS_RESULTS)/5_route.sdc $(ORFS_DIR)/results/asap7/l2_slice/$(4)/5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.sdc $(ORFS_DIR)/results/asap7/l2_slice/$(4)/6_1_fill.sdc
+	@for step in 6_final.sdc 6_report gds; do \
+	    FLOW_VARIANT=$(4) $(call run-layout-step,$$step) RCX_RULES= > $(6)/$$step.log 2>&1 \
+	        || { tail -30 $(6)/$$step.log; exit 1; }; \
+	done
+	cp $(ORFS_DIR)/results/asap7/l2_slice/$(4)/6_final.odb $(5)/l2_slice.odb
+	cp $(ORFS_DIR)/results/asap7/l2_slice/$(4)/6_final.gds $(5)/l2_slice.gds
+	cp $(ORFS_DIR)/results/asap7/l2_slice/$(4)/6_final.v $(5)/l2_slice.v
+	cp $(ORFS_DIR)/results/asap7/l2_slice/$(4)/6_final.def $(5)/l2_slice.def
+endef
+
+# The open timer's extraction of release 1.2's DEF
 VT_SPEF := $(VT_BUILD)/parasitics/rc.spef
 
 $(VT_SPEF): $(call hash,$(ECO_FINAL)/l2_slice.def flow/extract_def.tcl flow/extraction.tcl flow/read_netlist.tcl)
-	@mkdir -p $(@D) $(VT_LOGS)
-	FLOW_HOME=$(FLOW_HOME) EXTRACT_DEF=$(ECO_FINAL)/l2_slice.def EXTRACT_SPEF=$@.tmp \
-	    openroad -exit -no_init -threads 4 flow/extract_def.tcl > $(VT_LOGS)/extract.log 2>&1 \
-	    || { tail -20 $(VT_LOGS)/extract.log; exit 1; }
-	mv $@.tmp $@
+	$(call vt-parasitics,$(ECO_FINAL)/l2_slice.def,$@,$(VT_LOGS))
 
 $(call hash,$(VT_SPEF)): $(VT_SPEF)
 
 $(VT_FINAL)/l2_slice.def: $(call hash,$(ECO_FINAL)/l2_slice.def $(VT_SPEF) $(VT_INPUTS))
-	@mkdir -p $(VT_FINAL) $(VT_SWAPS) $(VT_LOGS) $(VT_VARIANT_RESULTS)
-	@echo "leakage ECO"
-	FLOW_HOME=$(FLOW_HOME) START_ODB=$(ECO_FINAL)/l2_slice.odb VT_SPEF=$(VT_SPEF) REPORT_DIR=$(VT_SWAPS) \
-	    ECO_ODB=$(VT_VARIANT_RESULTS)/6_1_fill.odb VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) \
-	    VT_ROUNDS="$(VT_ROUNDS)" VT_SINGLE_PASSES=$(VT_SINGLE_PASSES) VT_UPSWAP_PATHS=$(VT_UPSWAP_PATHS) \
-	    $(call run-layout-script,flow/vt_eco.tcl) > $(VT_LOGS)/vt_eco.log 2>&1 || { tail -30 $(VT_LOGS)/vt_eco.log; exit 1; }
-	@cat $(VT_SWAPS)/summary.txt
-	@! grep -q "^FAIL" $(VT_SWAPS)/summary.txt
-	cp $(ORFS_RESULTS)/5_route.sdc $(VT_VARIANT_RESULTS)/5_route.sdc
-	cp $(ORFS_RESULTS)/5_route.sdc $(VT_VARIANT_RESULTS)/6_1_fill.sdc
-	@for step in 6_final.sdc 6_report gds; do \
-	    FLOW_VARIANT=$(VT_VARIANT) $(call run-layout-step,$$step) RCX_RULES= > $(VT_LOGS)/$$step.log 2>&1 \
-	        || { tail -30 $(VT_LOGS)/$$step.log; exit 1; }; \
-	done
-	cp $(VT_VARIANT_RESULTS)/6_final.odb $(VT_FINAL)/l2_slice.odb
-	cp $(VT_VARIANT_RESULTS)/6_final.gds $(VT_FINAL)/l2_slice.gds
-	cp $(VT_VARIANT_RESULTS)/6_final.v $(VT_FINAL)/l2_slice.v
-	cp $(VT_VARIANT_RESULTS)/6_final.def $(VT_FINAL)/l2_slice.def
+	$(call vt-recovery,$(ECO_FINAL)/l2_slice.odb,$(VT_SPEF),$(VT_SWAPS),$(VT_VARIANT),$(VT_FINAL),$(VT_LOGS))
+
+# VT RECOVERY STAGE OF A LEVEL
+# The same swaps with the same margins, as the last stage of a level's own flow, on its ECO stage's database
+LEVEL_VT       := $(L2_BUILD)/vt
+LEVEL_VT_SPEF  := $(LEVEL_VT)/parasitics/rc.spef
+LEVEL_VT_FINAL := $(LEVEL_VT)/final
+
+$(LEVEL_VT_SPEF): $(call hash,$(FINAL_DIR)/l2_slice.def flow/extract_def.tcl flow/extraction.tcl flow/read_netlist.tcl)
+	$(call vt-parasitics,$(FINAL_DIR)/l2_slice.def,$@,$(LOG_DIR))
+
+$(call hash,$(LEVEL_VT_SPEF)): $(LEVEL_VT_SPEF)
+
+$(LEVEL_VT_FINAL)/l2_slice.def: $(call hash,$(FINAL_DIR)/l2_slice.def $(LEVEL_VT_SPEF) $(VT_INPUTS))
+	$(call vt-recovery,$(FINAL_DIR)/l2_slice.odb,$(LEVEL_VT_SPEF),$(LEVEL_VT)/swap,vt_recovery,$(LEVEL_VT_FINAL),$(LOG_DIR))
+
+$(LEVEL_VT_FINAL)/l2_slice.odb $(LEVEL_VT_FINAL)/l2_slice.gds: $(LEVEL_VT_FINAL)/l2_slice.def ;
+$(call hash,$(LEVEL_VT_FINAL)/l2_slice.def): $(LEVEL_VT_FINAL)/l2_slice.def
+
+.PHONY: vt-stage
+vt-stage: $(LEVEL_VT_FINAL)/l2_slice.def
 
 $(VT_FINAL)/l2_slice.odb $(VT_FINAL)/l2_slice.gds: $(VT_FINAL)/l2_slice.def ;
 $(call hash,$(VT_FINAL)/l2_slice.def): $(VT_FINAL)/l2_slice.def

@@ -57,6 +57,21 @@ proc leaf_parts {pins dbu} {
     return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $dbu] [leaf_parts [lrange $sorted $half end] $dbu]]
 }
 
+proc part_groups {pins dbu limit} {
+    lassign [pin_spread $pins $dbu] span x y wide xs ys
+    if {$span <= $limit || [llength $pins] <= 2} {
+        return [list $pins]
+    }
+    set keyed {}
+    foreach pin $pins px $xs py $ys {
+        lappend keyed [list [expr {$wide ? $px : $py}] $pin]
+    }
+    set sorted [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [part_groups [lrange $sorted 0 [expr {$half - 1}]] $dbu $limit] \
+        [part_groups [lrange $sorted $half end] $dbu $limit]]
+}
+
 set leaf_buffers 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -77,6 +92,27 @@ foreach inst [$block getInsts] {
             -buffer_name gated_leaf -net_name gated_leaf]
         set_dont_touch $buffer
         incr leaf_buffers
+    }
+
+    # Where the level bounds their spread, part buffers that lie further apart are driven in groups, halved until
+    # each spans no more than the bound or holds two, and each group from a buffer at its middle.
+    set parts [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    set part_span $::env(CLOCK_PART_SPAN)
+    if {$part_span ne "" && [llength $parts] > 2 && [lindex [pin_spread $parts $dbu] 0] > $part_span} {
+        foreach group [part_groups $parts $dbu $part_span] {
+            if {[llength $group] < 2} {
+                continue
+            }
+            lassign [pin_spread $group $dbu] span x y
+            set names [lmap pin $group {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}]
+            set loads [get_cells [lmap pin $group {[$pin getInst] getName}]]
+            unset_dont_touch $loads
+            set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins $names] \
+                -location [list $x $y] -buffer_name gated_leaf -net_name gated_leaf]
+            set_dont_touch $loads
+            set_dont_touch $buffer
+            incr leaf_buffers
+        }
     }
 
     # The gate then drives the part buffers, from a buffer at their middle when they lie far apart.

@@ -36,11 +36,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # without a scan twin stay barred for every repair.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFHQNx3_* DFFL* DFFASRHQNx1_* DHL* DLL*
 
+# LEVEL
+# Outline, macro plan, densities and spare cells of the level that is built
+export LEVEL ?= l2_slice
+include $(FLOW_DIR)/levels/$(LEVEL).mk
+
 # FLOORPLAN
 include $(BUILD_DIR)/floorplan/outline.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 1
+export SPARE_KEEPOUT       = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 
 # The stock macro step lays soft blockages of this size around every macro, which would close the corridor between
 # the macro rows to the placer.
@@ -62,9 +68,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # PLACEMENT
-# The logic packs against the data macros' pin edges. At 0.55 the way-mux channel of the second half overflowed in
-# global routing where it meets the corridor, so the cells are spread further. At 0.40 the overflow grew again.
-export PLACE_DENSITY                 = 0.45
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -214,8 +214,13 @@ for {set eco_round 1} {$eco_round <= 2 && $parasitics_before eq "extracted" && !
         if {[llength $driver] != 1} {
             continue
         }
+        # A dont_touch load, such as a gated leaf buffer of the clock tree, takes no buffer in front of it.
+        set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+        if {[$load_inst isDoNotTouch]} {
+            continue
+        }
         set from [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
-        set to [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation]
+        set to [$load_inst getLocation]
         set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / 1000.0}]
         if {$distance < 25.0} {
             continue

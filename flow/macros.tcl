@@ -30,8 +30,16 @@ set log_height 46.8
 # control and ring node.
 set corridor 20.0
 
-set fixed [expr {$request_band + $tag_width + 4 * $data_width + 2 * $channel + $east_channel + 2 * $check_width \
-    + $channel + $log_width}]
+# The released plan has a check column on each side of the corrector channel. The stacked plan puts all four check
+# macros in one column west of it, with two in each macro row.
+set plan $::env(MACRO_PLAN)
+switch -- $plan {
+    split_checks   { set check_columns 2 }
+    stacked_checks { set check_columns 1 }
+    default        { utl::error FLW 907 "unknown macro plan $plan" }
+}
+set fixed [expr {$request_band + $tag_width + 4 * $data_width + 2 * $channel + $east_channel \
+    + $check_columns * $check_width + $channel + $log_width}]
 set spare [expr {$core_right - $core_left - $fixed}]
 if {$spare < 2 * $channel} {
     utl::error FLW 901 "core is [expr {$core_right - $core_left}] um wide; the macro plan needs [expr {$fixed + 2 * $channel}]"
@@ -92,18 +100,27 @@ set x [expr {$x + $data_width + $channel}]
 place {^u_data_banks\.u_data_ram_w1_h0\.u_macro$} fakeram7_256x256 $x $bottom_row R0
 place {^u_data_banks\.u_data_ram_w3_h0\.u_macro$} fakeram7_256x256 $x $top_row R0
 
-# CHECK COLUMN
+# CHECK COLUMNS
 # Each half abuts the data macros beside it on their pinless edges, and the check macros sit next to the corridor.
 set x [expr {$x + $data_width}]
-set lower [expr {$bottom_row + $data_height - $check_height}]
-place {^u_data_banks\.u_check_ram_w0\.u_macro$} fakeram_256x64 $x $lower MY
-place {^u_data_banks\.u_check_ram_w2\.u_macro$} fakeram_256x64 $x $top_row MY
-set x [expr {$x + $check_width + $channel}]
-place {^u_data_banks\.u_check_ram_w1\.u_macro$} fakeram_256x64 $x $lower R0
-place {^u_data_banks\.u_check_ram_w3\.u_macro$} fakeram_256x64 $x $top_row R0
+if {$plan eq "split_checks"} {
+    set lower [expr {$bottom_row + $data_height - $check_height}]
+    place {^u_data_banks\.u_check_ram_w0\.u_macro$} fakeram_256x64 $x $lower MY
+    place {^u_data_banks\.u_check_ram_w2\.u_macro$} fakeram_256x64 $x $top_row MY
+    set x [expr {$x + $check_width + $channel}]
+    place {^u_data_banks\.u_check_ram_w1\.u_macro$} fakeram_256x64 $x $lower R0
+    place {^u_data_banks\.u_check_ram_w3\.u_macro$} fakeram_256x64 $x $top_row R0
+    set x [expr {$x + $check_width}]
+} else {
+    # Stacked as the tag column is, two to a macro row with a seam between them
+    place {^u_data_banks\.u_check_ram_w0\.u_macro$} fakeram_256x64 $x $bottom_row MY
+    place {^u_data_banks\.u_check_ram_w1\.u_macro$} fakeram_256x64 $x [expr {$bottom_row + $check_height + $seam}] MY
+    place {^u_data_banks\.u_check_ram_w2\.u_macro$} fakeram_256x64 $x [expr {$top_row - $seam}] MY
+    place {^u_data_banks\.u_check_ram_w3\.u_macro$} fakeram_256x64 $x [expr {$top_row + $check_height}] MY
+    set x [expr {$x + $check_width + $channel}]
+}
 
 # DATA HALF 1
-set x [expr {$x + $check_width}]
 place {^u_data_banks\.u_data_ram_w0_h1\.u_macro$} fakeram7_256x256 $x $bottom_row MY
 place {^u_data_banks\.u_data_ram_w2_h1\.u_macro$} fakeram7_256x256 $x $top_row MY
 set x [expr {$x + $data_width + $east_channel}]
@@ -113,10 +130,25 @@ place {^u_data_banks\.u_data_ram_w3_h1\.u_macro$} fakeram7_256x256 $x $top_row R
 # LOG COLUMN
 # Pins face west, towards the corrector that fills the staging entries.
 set x [expr {$x + $data_width + $channel}]
-set y [expr {floor(($core_top - $log_height) / $pin_grid + 1e-6) * $pin_grid}]
-place {^u_log_queue\.u_log_ram_0\.u_macro$} fakeram7_64x256 $x $y R0
-place {^u_log_queue\.u_log_ram_1\.u_macro$} fakeram7_64x256 $x [expr {$y - $log_height - $seam}] R0
-place {^u_log_queue\.u_log_ram_2\.u_macro$} fakeram7_64x256 $x [expr {$y - 2 * ($log_height + $seam)}] R0
+switch -- $::env(LOG_COLUMN) {
+    north {
+        set y [expr {floor(($core_top - $log_height) / $pin_grid + 1e-6) * $pin_grid}]
+        place {^u_log_queue\.u_log_ram_0\.u_macro$} fakeram7_64x256 $x $y R0
+        place {^u_log_queue\.u_log_ram_1\.u_macro$} fakeram7_64x256 $x [expr {$y - $log_height - $seam}] R0
+        place {^u_log_queue\.u_log_ram_2\.u_macro$} fakeram7_64x256 $x [expr {$y - 2 * ($log_height + $seam)}] R0
+    }
+    split {
+        # The column leaves the corridor open, so that its east-west buses reach the east band on every layer
+        # rather than crossing the column on M6 alone.
+        set y [expr {floor(($bottom_row + $data_height - $log_height) / $pin_grid + 1e-6) * $pin_grid}]
+        place {^u_log_queue\.u_log_ram_0\.u_macro$} fakeram7_64x256 $x $top_row R0
+        place {^u_log_queue\.u_log_ram_1\.u_macro$} fakeram7_64x256 $x $y R0
+        place {^u_log_queue\.u_log_ram_2\.u_macro$} fakeram7_64x256 $x [expr {$y - $log_height - $seam}] R0
+    }
+    default {
+        utl::error FLW 908 "unknown log column $::env(LOG_COLUMN)"
+    }
+}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -154,7 +186,8 @@ proc register_region {name x_min x_max patterns} {
 
 set halo_dbu [expr {int($halo_x * $dbu)}]
 set corrector_left [expr {[[[$block findInst u_data_banks.u_check_ram_w2.u_macro] getBBox] xMax] + $halo_dbu}]
-set corrector_right [expr {[[[$block findInst u_data_banks.u_check_ram_w3.u_macro] getBBox] xMin] - $halo_dbu}]
+set corrector_east [expr {$plan eq "split_checks" ? "u_data_banks.u_check_ram_w3.u_macro" : "u_data_banks.u_data_ram_w0_h1.u_macro"}]
+set corrector_right [expr {[[[$block findInst $corrector_east] getBBox] xMin] - $halo_dbu}]
 register_region corrector $corrector_left $corrector_right \
     {u_data_banks.w_merged* u_data_banks.retire_merged* u_data_banks.w_check* u_data_banks.retire_check*}
 

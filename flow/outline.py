@@ -3,9 +3,6 @@ import argparse
 import re
 import sys
 
-# Frozen at RTL freeze: the 1.4:1 core that 48% utilization gave the frozen netlist.
-CORE_WIDTH = 341.010
-CORE_HEIGHT = 243.540
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 MARGIN_X = 28 * SITE_WIDTH  # 1.512 um, so that the die keeps the core's ratio
@@ -52,21 +49,28 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="cell usage report of synthesis")
     parser.add_argument("output", help="make include to write")
+    parser.add_argument("--core", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="core of the level in um")
+    parser.add_argument("--utilization", nargs=2, type=float, required=True, metavar=("MIN", "MAX"),
+                        help="band of the starting utilization in percent")
     args = parser.parse_args()
 
     cells, macros, flops = read_areas(args.report)
     cells += flops * SCAN_GROWTH
-    width = CORE_WIDTH
-    height = CORE_HEIGHT
+    width, height = args.core
     if abs(snap(width, SITE_WIDTH) - width) > 1e-6 or abs(snap(height, ROW_HEIGHT) - height) > 1e-6:
         sys.exit(f"outline: core {width} x {height} um is off the site grid")
+    utilization = 100 * (cells + macros) / (width * height)
+    if not args.utilization[0] <= utilization <= args.utilization[1]:
+        sys.exit(f"outline: utilization {utilization:.2f}% of the {width} x {height} um core lies outside "
+                 f"{args.utilization[0]} to {args.utilization[1]}%")
     die_width = width + 2 * MARGIN_X
     die_height = height + 2 * MARGIN_Y
 
     with open(args.output, "w") as out:
         out.write(f"# written by flow/outline.py from {args.report}\n")
         out.write(f"# cells {cells:.1f} um2 with {flops} scan flops, macros {macros:.1f} um2, utilization "
-                  f"{100 * (cells + macros) / (width * height):.2f}%, aspect {width / height:.3f}\n")
+                  f"{utilization:.2f}%, aspect {width / height:.3f}\n")
         out.write(f"export CORE_AREA = {MARGIN_X:.3f} {MARGIN_Y:.3f} {MARGIN_X + width:.3f} {MARGIN_Y + height:.3f}\n")
         out.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
     print(f"outline: core {width:.3f} x {height:.3f} um for {cells:.0f} um2 of cells and {macros:.0f} um2 of macros")

@@ -18,3 +18,8 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# SPARE CELLS
+if {$::env(SPARE_GROUPS) ne ""} {
+    source $::env(FLOW_DIR)/spare_cells.tcl
+}

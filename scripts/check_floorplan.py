@@ -5,10 +5,8 @@ import os
 import re
 import sys
 
-UTILIZATION = (46.0, 50.0)
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
-DIE = (344.034, 245.700)  # frozen at RTL freeze
 SCAN_CHAINS = 19
 SCAN_MAX_LENGTH = 700
 SIGNAL_LAYERS = ("M1", "M7")  # the plan's range; the router may start above M1
@@ -28,15 +26,24 @@ GRID_TRACK_BUDGET = {
 SIDES = [("cl_", "west"), ("mu_", "east"), ("log_", "east")]
 DEFAULT_SIDE = "south"
 
-# Orientation of each macro, by instance name (DEF: N is R0, FN is MY).
-ORIENTATIONS = [
-    (r"^u_tag_pipe\.u_tag_ram_w[0-3]\.u_macro$", "FN"),
-    (r"^u_data_banks\.u_data_ram_w[02]_h[01]\.u_macro$", "FN"),
-    (r"^u_data_banks\.u_data_ram_w[13]_h[01]\.u_macro$", "N"),
-    (r"^u_data_banks\.u_check_ram_w[02]\.u_macro$", "FN"),
-    (r"^u_data_banks\.u_check_ram_w[13]\.u_macro$", "N"),
-    (r"^u_log_queue\.u_log_ram_[0-2]\.u_macro$", "N"),
-]
+# Orientation of each macro in each macro plan, by instance name (DEF: N is R0, FN is MY).
+ORIENTATIONS = {
+    "split_checks": [
+        (r"^u_tag_pipe\.u_tag_ram_w[0-3]\.u_macro$", "FN"),
+        (r"^u_data_banks\.u_data_ram_w[02]_h[01]\.u_macro$", "FN"),
+        (r"^u_data_banks\.u_data_ram_w[13]_h[01]\.u_macro$", "N"),
+        (r"^u_data_banks\.u_check_ram_w[02]\.u_macro$", "FN"),
+        (r"^u_data_banks\.u_check_ram_w[13]\.u_macro$", "N"),
+        (r"^u_log_queue\.u_log_ram_[0-2]\.u_macro$", "N"),
+    ],
+    "stacked_checks": [
+        (r"^u_tag_pipe\.u_tag_ram_w[0-3]\.u_macro$", "FN"),
+        (r"^u_data_banks\.u_data_ram_w[02]_h[01]\.u_macro$", "FN"),
+        (r"^u_data_banks\.u_data_ram_w[13]_h[01]\.u_macro$", "N"),
+        (r"^u_data_banks\.u_check_ram_w[0-3]\.u_macro$", "FN"),
+        (r"^u_log_queue\.u_log_ram_[0-2]\.u_macro$", "N"),
+    ],
+}
 
 
 class Failure(Exception):
@@ -209,7 +216,21 @@ class Report:
             self.misses.append(text)
 
 
-def check_floorplan(design, sizes, classes, report):
+def read_level(path):
+    values = read_config(path)
+    try:
+        utilization = tuple(float(value) for value in values["FLOORPLAN_UTILIZATION"].split())
+        die = tuple(float(value) for value in values["FLOORPLAN_DIE"].split())
+        plan = values["MACRO_PLAN"]
+    except KeyError as key:
+        raise Failure(f"{path} sets no {key}")
+    if len(utilization) != 2 or len(die) != 2 or plan not in ORIENTATIONS:
+        raise Failure(f"{path}: FLOORPLAN_UTILIZATION and FLOORPLAN_DIE need two numbers, MACRO_PLAN one of "
+                      f"{', '.join(ORIENTATIONS)}")
+    return {"utilization": utilization, "die": die, "orientations": ORIENTATIONS[plan]}
+
+
+def check_floorplan(design, sizes, classes, level, report):
     units = design["units"]
     (die_x0, die_y0), (die_x1, die_y1) = design["die"]
     site_width, site_height = sizes["asap7sc7p5t"]
@@ -229,12 +250,14 @@ def check_floorplan(design, sizes, classes, report):
         width, height = sizes[master]
         cell_area += width * height
     utilization = 100.0 * cell_area / core_area
-    report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                 f"utilization {utilization:.2f}% of the core at the floorplan (limits {UTILIZATION[0]} to {UTILIZATION[1]})")
+    low, high = level["utilization"]
+    report.check(low <= utilization <= high,
+                 f"utilization {utilization:.2f}% of the core at the floorplan (limits {low} to {high})")
 
     die_size = ((die_x1 - die_x0) / units, (die_y1 - die_y0) / units)
-    report.check(all(abs(size - frozen) < 0.001 for size, frozen in zip(die_size, DIE)),
-                 f"die {die_size[0]:.3f} x {die_size[1]:.3f} um (frozen {DIE[0]:.3f} x {DIE[1]:.3f})")
+    die = level["die"]
+    report.check(all(abs(size - planned) < 0.001 for size, planned in zip(die_size, die)),
+                 f"die {die_size[0]:.3f} x {die_size[1]:.3f} um (planned {die[0]:.3f} x {die[1]:.3f})")
 
     for label, (x0, y0, x1, y1) in (("core", core), ("die", (die_x0, die_y0, die_x1, die_y1))):
         aspect = (x1 - x0) / (y1 - y0)
@@ -257,11 +280,12 @@ def macro_boxes(design, sizes, classes):
     return boxes
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def overlaps(a, b, tolerance=1e-6):
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance and a[1] < b[3] - tolerance
+            and b[1] < a[3] - tolerance)
 
 
-def check_macros(design, sizes, classes, config, core, report):
+def check_macros(design, sizes, classes, config, level, core, report):
     units = design["units"]
     halo_x = float(config["MACRO_ROWS_HALO_X"])
     halo_y = float(config["MACRO_ROWS_HALO_Y"])
@@ -301,7 +325,7 @@ def check_macros(design, sizes, classes, config, core, report):
     for name, (master, location, orient) in design["components"].items():
         if name not in boxes:
             continue
-        expected = [want for pattern, want in ORIENTATIONS if re.match(pattern, name)]
+        expected = [want for pattern, want in level["orientations"] if re.match(pattern, name)]
         if len(expected) != 1 or orient != expected[0]:
             wrong.append(f"{name} {orient} (plan {expected[0] if expected else 'none'})")
     report.check(not wrong, f"macro orientations as planned{': ' + '; '.join(wrong) if wrong else ''}")
@@ -587,6 +611,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the power grid")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--level", default="flow/levels/l2_slice.mk", help="the level's outline and macro plan")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the platform's)")
     args = parser.parse_args()
 
@@ -598,13 +623,14 @@ def main():
         for key in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
             if key not in config:
                 raise Failure(f"{args.config} sets no {key}")
+        level = read_level(args.level)
         report = Report()
         floorplan = read_def(args.floorplan)
-        core = check_floorplan(floorplan, sizes, classes, report)
+        core = check_floorplan(floorplan, sizes, classes, level, report)
         check_grid_tracks(args.floorplan, lefs, macro_boxes(floorplan, sizes, classes),
                           tuple(value for value in core), report)
         placed = read_def(args.placed)
-        check_macros(placed, sizes, classes, config, core, report)
+        check_macros(placed, sizes, classes, config, level, core, report)
         check_pins(placed, report)
         check_scan(placed, report)
         check_layers(placed, config, report)

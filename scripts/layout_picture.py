@@ -27,6 +27,7 @@ OUTLINE = (150, 200, 255)
 TRUNK = (255, 210, 0)
 TEXT = (255, 255, 255)
 ADDED = (255, 80, 60)
+SPARE = (0, 255, 255)
 IMPLANTS = {"L": (90, 200, 90), "R": (80, 170, 255), "SL": (255, 80, 60)}
 
 parser = argparse.ArgumentParser()
@@ -36,6 +37,7 @@ parser.add_argument("--width", type=int, default=600)
 parser.add_argument("--root", default="clk_root", help="name prefix of the clock root buffer")
 parser.add_argument("--added", help="start DEF of an ECO: cells that it lacks are drawn in red")
 parser.add_argument("--implants", help="start DEF of an implant ECO: cells of another Vt are drawn by their new one")
+parser.add_argument("--spares", action="store_true", help="mark each group of spare cells (spare_NNN_*)")
 args = parser.parse_args()
 
 text = open(args.def_file).read()
@@ -195,8 +197,24 @@ if args.implants:
     if not changed:
         sys.exit(f"FAIL {args.def_file} changes no implant of {args.implants}")
 
+# SPARE GROUPS
+# A square about the cells of each group
+groups = {}
+if args.spares:
+    for name, master, x, y in placed:
+        group = re.match(r"^spare_(\d+)_", name)
+        if group:
+            groups.setdefault(group.group(1), []).append((int(x) / dbu, int(y) / dbu))
+    if not groups:
+        sys.exit(f"FAIL no spare cells in {args.def_file}")
+    for points in groups.values():
+        centre_x = sum(x for x, _ in points) / len(points)
+        centre_y = sum(y for _, y in points) / len(points)
+        fill(centre_x - 1.6, centre_y - 1.6, centre_x + 1.6, centre_y + 1.6, SPARE)
+
 rows = b"".join(b"\x00" + bytes(value for colour in line for value in colour) for line in image)
 write_png(args.png, width, height, rows)
 print(f"{len(macros)} macros, {cells} cells, {len(trunk)} trunk nets, {segments} trunk segments"
       + (f", {added} cells added" if args.added else "")
+      + (f", {len(groups)} spare groups" if args.spares else "")
       + "".join(f", {count} cells to {implant}" for implant, count in sorted(changed.items())))

@@ -33,9 +33,14 @@ if sorted(lengths) != list(range(CHAINS)):
 os.makedirs(args.out, exist_ok=True)
 netlist = os.path.join(args.out, "netlist.v")
 text = rvt_netlist(args.netlist, netlist)
-scan_flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.MULTILINE))
+# Spare flops (spare_*) are in no chain.
+flops = re.findall(r"^\s*SDFH\w+\s+(\S+)", text, re.MULTILINE)
+spares = [name for name in flops if name.startswith("spare_")]
+scan_flops = len(flops) - len(spares)
 if scan_flops != sum(lengths.values()):
     fail(f"the netlist has {scan_flops} scan flops and the chains {sum(lengths.values())}")
+if spares:
+    print(f"{len(spares)} spare scan flops are left out of the chains")
 
 # SHIFT
 lengths_file = os.path.join(args.out, "lengths.hex")

@@ -1,4 +1,4 @@
-include = ["signoff/l2_slice.limits.toml", "signoff/l2_slice.common.toml"]
+include = ["signoff/l2_slice.limits.toml", "signoff/l2_slice.common.toml", "signoff/l2_slice.sources.toml"]
 design = "design.json"
 patience = 3
 

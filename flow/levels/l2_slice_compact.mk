@@ -1,0 +1,25 @@
+# OUTLINE
+# At most 90% of the die of l2_slice at 1.4:1, 5973 sites by 853 rows (Release 2.0 in the specification)
+export CORE_WIDTH            = 322.542
+export CORE_HEIGHT           = 230.310
+export FLOORPLAN_UTILIZATION = 52.0 56.0
+export FLOORPLAN_DIE         = 325.566 232.470
+
+# MACROS
+# The four check macros stand in one column beside the corrector channel, which saves a check column's width
+export MACRO_PLAN = stacked_checks
+# The log column is split at the corridor, which it would otherwise close at its east end
+export LOG_COLUMN = split
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+
+# SPARE CELLS
+# A group every SPARE_PITCH um in both directions over the standard-cell area
+export SPARE_GROUPS = 1
+export SPARE_PITCH  = 20.0
+
+# CLOCK TREE
+# The part buffers of a gated group that spread over more than this are driven in groups of their own. In the first
+# layout, four parts in the log channel spread over 105 um read 65 ps at their inputs from one middle buffer.
+export CLOCK_PART_SPAN = 40.0
