@@ -25,7 +25,7 @@ ci-layouts:
 	$(MAKE) compact-ci-flow
 	$(MAKE) test-floorplan-level
 
-ci-checks: signoff-ci-eco test-signoff-memory test-listed-misses test-leakage-check test-equivalence test-floorplan-check test-pdn-spread bench-assert bench-assert-selftest bench-assert-eco
+ci-checks: signoff-ci-eco test-signoff-memory test-listed-misses test-checks-unclocked test-leakage-check test-equivalence test-floorplan-check test-pdn-spread bench-assert bench-assert-selftest bench-assert-eco
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench

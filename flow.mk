@@ -455,6 +455,20 @@ test-floorplan-check:
 	    cat $(LOG_DIR)/floorplan_wide_stacks.log; echo "floorplan check did not fail as expected (exit $$status)"; exit 1; \
 	fi
 
+# The layout checks must fail on registers without a clock that are not spare flops.
+.PHONY: test-checks-unclocked
+test-checks-unclocked: place
+	@mkdir -p $(REPORT_DIR)/checks_test
+	@FLOW_HOME=$(FLOW_HOME) REPORT_DIR=$(REPORT_DIR)/checks_test PLACED_ODB=$(ORFS_RESULTS)/3_place.odb \
+	    TIMING_SDC=tests/cases/checks_unclocked.sdc $(call run-layout-script,flow/checks.tcl) \
+	    > $(LOG_DIR)/checks_unclocked.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL check_setup (see check_setup.txt): .*CLK" $(LOG_DIR)/checks_unclocked.log; then \
+	    echo "layout checks fail on unclocked registers outside the spare cells, as they must"; \
+	else \
+	    tail -5 $(LOG_DIR)/checks_unclocked.log; echo "layout checks did not fail as expected (exit $$status)"; exit 1; \
+	fi
+
 # The derivative's level must fail release 1.1's floorplan on its utilization and die, and the outline script must
 # refuse release 1.1's core under the derivative's utilization band.
 COMPACT_LEVEL_SETTINGS := flow/levels/l2_slice_compact.mk

@@ -27,9 +27,38 @@ set failures {}
 if {[llength $unmatched] > 0} {
     lappend failures "constraints that match nothing: [join $unmatched {; }]"
 }
-# check_setup answers 1 when it finds nothing; unconstrained endpoints are among its checks.
+# check_setup answers 1 when it finds nothing; unconstrained endpoints are among its checks. The clock pins of spare
+# flops are tied low by their group's own tie cell, so those alone may stand unclocked.
 if {![check_setup -verbose > $reports/check_setup.txt]} {
-    lappend failures "check_setup (see check_setup.txt)"
+    set report [open $reports/check_setup.txt]
+    set lines [split [string trim [read $report]] "\n"]
+    close $report
+    set block [ord::get_db_block]
+    set spares 0
+    set others {}
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} [lindex $lines 0] -> count]} {
+        foreach line [lrange $lines 1 end] {
+            set pin [string trim $line]
+            if {[regexp {^(spare_\d+)_flop/CLK$} $pin -> group]} {
+                set net [[[$block findInst ${group}_flop] findITerm CLK] getNet]
+                if {$net ne "NULL" && [$net getName] eq "${group}_low"} {
+                    incr spares
+                    continue
+                }
+            }
+            lappend others $pin
+        }
+        if {$spares + [llength $others] != $count} {
+            lappend others "[expr {$count - $spares - [llength $others]}] pins not listed"
+        }
+    } else {
+        set others [list [lindex $lines 0]]
+    }
+    if {[llength $others] > 0} {
+        lappend failures "check_setup (see check_setup.txt): [lrange $others 0 4]"
+    } else {
+        puts "check_setup: only the clock pins of $spares spare flops, tied low in their groups, are unclocked"
+    }
 }
 
 # PLACEMENT AND SUPPLY
