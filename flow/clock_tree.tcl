@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
     foreach part [leaf_parts $sinks $dbu] {
         lassign [pin_spread $part $dbu] span x y
         set names [lmap pin $part {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}]
-        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $names] -location [list $x $y] \
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_PART_BUFFER) -load_pins [get_pins $names] -location [list $x $y] \
             -buffer_name gated_leaf -net_name gated_leaf]
         set_dont_touch $buffer
         incr leaf_buffers
@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
             set names [lmap pin $group {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}]
             set loads [get_cells [lmap pin $group {[$pin getInst] getName}]]
             unset_dont_touch $loads
-            set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins $names] \
+            set buffer [insert_buffer -buffer_cell $::env(CLOCK_GROUP_BUFFER) -load_pins [get_pins $names] \
                 -location [list $x $y] -buffer_name gated_leaf -net_name gated_leaf]
             set_dont_touch $loads
             set_dont_touch $buffer
@@ -119,7 +119,7 @@ foreach inst [$block getInsts] {
     set parts [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
     lassign [pin_spread $parts $dbu] span x y
     if {[llength $parts] > 1 && $span > 12.0} {
-        set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [get_nets [$net getName]] -location [list $x $y] \
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_GROUP_BUFFER) -net [get_nets [$net getName]] -location [list $x $y] \
             -buffer_name gated_leaf -net_name gated_leaf]
         set_dont_touch $buffer
         incr leaf_buffers

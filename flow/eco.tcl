@@ -95,12 +95,14 @@ proc report_state {name} {
 
 # CLOCK TREE PINS
 # The tree is built to 50 ps on estimated wires, and its routed nets read up to 62 ps at the slow corner against the
-# 60 ps limit. The buffer or gate that drives a clock net with a pin over 55 ps is taken one size up, which leaves
-# the sign-off's own extraction a few ps.
+# 60 ps limit. The buffer or gate that drives a clock net with a pin over 55 ps is taken one size up, or an LVT leaf
+# buffer to SLVT, which leaves the sign-off's own extraction a few ps.
 set clock_slew_limit 55.0
 set clock_sizes {
     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
     {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+    {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
+    {BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL}
 }
 proc next_size {master} {
     foreach sizes $::clock_sizes {

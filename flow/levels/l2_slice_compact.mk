@@ -23,3 +23,6 @@ export SPARE_PITCH  = 20.0
 # The part buffers of a gated group that spread over more than this are driven in groups of their own. In the first
 # layout, four parts in the log channel spread over 105 um read 65 ps at their inputs from one middle buffer.
 export CLOCK_PART_SPAN = 40.0
+# Buffers of the gated groups' parts and of groups of parts
+export CLOCK_PART_BUFFER  = BUFx4_ASAP7_75t_SL
+export CLOCK_GROUP_BUFFER = BUFx6f_ASAP7_75t_SL
