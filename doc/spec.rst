@@ -667,3 +667,585 @@ Targets, measured by our own checks on release 1.3's database:
 - Standard-cell leakage at SS 100 C over the idle window at most 60% of release 1.2's 4.050 mW (``make check-leakage``).
 - Idle ratio at most 15% at TT and at SS 100 C (``make check-idle-power``).
 - Setup at aged SS and hold at derated FF met in both modes, the worst setup no worse than release 1.2's +6.4 ps and the worst hold no less than its +8.7 ps. Skew, clock slew, SLVT share and trunk layers as for release 1.2.
+
+
+Release 2.0 compact derivative
+------------------------------
+
+Release 2.0 is a cost-down derivative, the level ``l2_slice_compact``. It has release 1.2's function, synthesized whole from the patched RTL, and the same 19 macros and limits, laid out anew in a die of at most 76,000 um2 (90% of release 1.1's 84,529 um2) at an aspect of 1.39 to 1.41. Every other target stands as for release 1.3:
+
+- static drop at most 2.5% on each rail, clock skew at most 80 ps, clock slew at most 60 ps, SLVT cells at most 28% of instances, trunks on M6 and M7
+- idle ratio at most 15% at TT and at SS 100 C
+- standard-cell leakage at SS 100 C over the idle window at most release 1.3's 1.926 mW, spare cells included
+
+The derivative also carries spare cells for later metal-only changes, and it runs release 1.3's Vt recovery as the last stage of its own flow, after routing and the ECO stage.
+
+This section was written as the plan before the layout and revised after the first three layout runs (runs record 20). Run 38 had the log column flush with the north edge. Run 39 split it at the corridor and drove far-apart part buffers in groups, and run 40 halves those groups down to pairs. Run 40 is the released layout, and run 41 is its sign-off run (SIGNOFF PASS) with the project's own checks. Figures are derived from the released derivation, the run records and the kit's views unless a run is named.
+
+Each level has its own settings file under flow/levels/:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Setting
+     - ``l2_slice`` (releases 1.1 to 1.3)
+     - ``l2_slice_compact`` (release 2.0)
+   * - Core
+     - 341.010 x 243.540 um
+     - 322.542 x 230.310 um (5973 sites by 853 rows)
+   * - Die
+     - 344.034 x 245.700 um (84,529 um2)
+     - 325.566 x 232.470 um (75,684 um2, aspect 1.4005)
+   * - Starting utilization band
+     - 46 to 50%
+     - 52 to 56%
+   * - Macro plan
+     - ``split_checks``
+     - ``stacked_checks``
+   * - Log column
+     - ``north``, flush with the north edge
+     - ``split`` at the corridor
+   * - Placement density
+     - 0.45
+     - 0.45
+   * - Spare cells
+     - none
+     - a group every 20 um
+   * - Spread bound of part buffers (``CLOCK_PART_SPAN``)
+     - none
+     - 40 um
+
+Macro plan
+~~~~~~~~~~
+
+The released macro row cannot shrink. The floorplan script lays out a fixed width from west to east:
+
+16.0 (request band) + 8.93 (tag column) + 4 x 33.25 (data columns) + 2 x 18.0 (way-mux channel of half 0, corrector channel) + 24.0 (way-mux channel of half 1) + 2 x 16.72 (check columns) + 18.0 (log channel) + 33.25 (log column) = 302.62 um
+
+It stops (FLW-901) unless at least two channel widths, 36 um, are left for the tag-logic band and the east band. The released plan thus needs a core 338.6 um wide. At an aspect of 1.41 its smallest die is 341.658 x 242.460 um (82,838 um2, 2.0% below release 1.1's), and at 1.40 it is 83,392 um2. At 1.40 a die of 75% of release 1.1's has a core about 294.9 um wide and a die of 90% one of 323.3 um, and neither holds the released row.
+
+The stacked plan puts the four check macros in one column west of the corrector channel, two in each macro row, stacked as the tag column is with a 0.96 um seam. One check column (16.72 um) goes, so the fixed width is 285.90 um and the core must be 321.9 um wide. The smallest die is then 324.972 x 232.200 um at 1.40 (75,458 um2, 89.3%) and 74,932 um2 at 1.41. We take 5973 sites by 853 rows with release 1.1's margins of 1.512 and 1.080 um. This core, 322.542 um wide, lies on the site grid and below the 323.3 um of a 90% die, and it leaves 36.64 um for the two bands, 0.64 um over the script's minimum. The width binds, so this plan cannot go much below 89% of release 1.1's die, and a die of 75% would need the row itself to change (see the Design review, rows C1 to C5).
+
+The columns keep the order of the data flow: the cluster on the west, the tag logic, data half 0, the check rows and the corrector, data half 1, then the log and the miss unit on the east. Positions are those of run 40's floorplan, whose columns are those of runs 38 and 39:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 12 38
+
+   * - Column
+     - x (um)
+     - Width (um)
+     - Contents
+   * - Request band
+     - 1.512 to 17.512
+     - 16.00
+     - Cluster port buffers, request arbitration
+   * - Tag column
+     - 17.512 to 26.442
+     - 8.93
+     - Tag ways 0 to 3, MY, pins east
+   * - Tag-logic band
+     - 26.442 to 48.427
+     - 21.99
+     - Tag decoders and compare, epoch state
+   * - Half 0, ways 0 and 2
+     - 48.427 to 81.677
+     - 33.25
+     - MY
+   * - Way-mux channel of half 0
+     - 81.677 to 99.677
+     - 18.00
+     - Way mux, L register, write data
+   * - Half 0, ways 1 and 3
+     - 99.677 to 132.927
+     - 33.25
+     - R0
+   * - Check column
+     - 132.927 to 149.647
+     - 16.72
+     - Check ways 0 to 3, MY, pins east
+   * - Corrector channel
+     - 149.647 to 167.647
+     - 18.00
+     - Word decoders, forwarding, merge, re-encode
+   * - Half 1, ways 0 and 2
+     - 167.647 to 200.897
+     - 33.25
+     - MY
+   * - Way-mux channel of half 1
+     - 200.897 to 224.897
+     - 24.00
+     - Way mux, L register, buses to the east
+   * - Half 1, ways 1 and 3
+     - 224.897 to 258.147
+     - 33.25
+     - R0
+   * - Log channel
+     - 258.147 to 276.147
+     - 18.00
+     - Staging entry capture
+   * - Log column
+     - 276.147 to 309.397
+     - 33.25
+     - Log macros 0 to 2, R0, pins west
+   * - East band
+     - 309.397 to 324.054
+     - 14.66
+     - AXI4 master, fill and victim buffers, east port buffers
+
+The data macros stand in two rows, y 43.344 to 127.344 and 147.360 to 231.360, the upper one as close to the core's north edge as the 0.048 um pin grid allows. Check ways 0 and 1 stand at y 43.344 and 86.304 and ways 2 and 3 at 146.400 and 189.360, as the tag ways do, so each pair is 0.96 um taller than a data macro. The column abuts half 0's ways 1 and 3 on their pinless edge. The check rows of ways 1 and 3, which the released plan kept east of the corrector, now reach it from the west like those of ways 0 and 2, and the corrector's placement region runs from the check column to half 1.
+
+The log column is split at the corridor (``LOG_COLUMN = split``). Log macro 0 stands in the upper macro row at y 147.360, and macros 1 and 2 below the corridor at y 80.544 and 32.784 with a 0.96 um seam, so that macro 1 ends level with the lower data row at 127.344 um. We first planned the column flush with the north edge, at y 184.560, 136.800 and 89.040 (run 38). There it closed the corridor's east end, the buses from the corridor to the east band crossed it on M6 alone, and 27 slew misses were left after the ECO stage (runs record 20). Split, the column leaves the corridor open to the east band on every layer, but log macro 2 reaches 10.56 um into the south band.
+
+The edges stay as the requirements fix them (``flow/pins.tcl``): ``cl_*`` on the west, ``mu_*`` and ``log_*`` on the east, all other ports on the south.
+
+Channels, corridor and south band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every channel keeps its released width, since each holds the same logic. Only the two bands that take the spare width, and the south band, which takes the spare height, get narrower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Band
+     - Width, release 1.1 / 2.0 (um)
+     - Holds, and what sets the width
+   * - Way-mux channels, corrector channel, log channel
+     - 18.0 / 18.0
+     - Rows of 14 um after the 2 um halos, so that every channel gets taps. The corrector channel holds the merged halves and their check rows during global placement (640 instances, runs record 03).
+   * - Way-mux channel of half 1
+     - 24.0 / 24.0
+     - Also the buses to the log column and the east side. At 18 um its mouth at the corridor needed 1,481 nets across against 1,433 tracks (runs record 02, run 3).
+   * - Request band
+     - 16.0 / 16.0
+     - 14 um of rows and a halo, for the cluster port buffers and the request arbitration
+   * - Tag-logic band
+     - 23.03 / 21.99
+     - Three fifths of the spare width, for the tag compare and the epoch state flops
+   * - East band
+     - 15.36 / 14.66
+     - Two fifths of the spare width, for the AXI4 master, the 832 fill and victim flops held there during global placement and the east port buffers. Run 23's band held 50 to 110 um2 of cells in each 20 um of height (runs record 10).
+   * - Corridor
+     - 20.02 / 20.02
+     - East-west buses between the macro rows. At 30 um the placer filled it with logic and global routing got worse (runs record 02, run 2).
+   * - South band
+     - 55.51 / 42.26
+     - The clock entry, root buffer and root gates, epoch control, the ring node and the 193 south pins. The floorplan script asks for at least 30 um (FLW-902). It gets what the core height leaves after two 84 um rows and the corridor (230.31 - 188.05 um). Under the log column it is 31.70 um tall (30.5 um of rows below the macro's 1 um halo), and FLW-902 checks only the data rows. There log macro 2 blocks the bus route along the band's top from x 276 to 309 um.
+
+Pins
+~~~~
+
+We count the ports of the synthesized netlist by the rules of ``flow/pins.tcl``. The patch adds no port.
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 12 24
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Spacing
+   * - West
+     - Cluster request and response
+     - 603
+     - 232.5 / 603 = 0.39 um
+   * - East
+     - Miss unit (597), AXI4 log (366)
+     - 963
+     - 232.5 / 963 = 0.24 um
+   * - South
+     - Clocks, resets and scan (43), epoch control (20), register ring (130)
+     - 193
+     - 325.6 / 193 = 1.7 um
+
+The east edge still needs only one pin every five M4 tracks (0.24 / 0.048). The south count is four more than the Floorplan section's 189, since the 19 chains give 19 ``scan_in`` and 19 ``scan_out`` pins beside the five clock and reset pins.
+
+East-west tracks
+~~~~~~~~~~~~~~~~
+
+Over a macro only M6 runs east to west, so a cut from the south band to the north edge crosses M6 over both macro rows and M2, M4 and M6 in the corridor. We read run 4's 3,402 tracks across the corridor of half 1 as this cut. With run 4's reserves (0.25 on M2 to M4, 0.10 on M5 to M7) it gives 3,373 tracks, within 1% of the router's figure. The table uses the reserves of today's flow (0.15 and 0.10). Its last column counts the wires that cross each cut in run 40's routed layout, at x 241.5 um (half 1's ways 1 and 3), 141.3 um (check column) and 292.8 um (log column).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cut
+     - Release 1.1 (tracks)
+     - Release 2.0 (tracks)
+     - Wires across, run 40
+   * - M6 over the two rows of a data column (168.0 um)
+     - 2,362
+     - 2,362
+     - 785
+   * - M2, M4 and M6 in the corridor at a data column (20.02 um)
+     - 1,109
+     - 1,109
+     - 761
+   * - Through a data column
+     - 3,471
+     - 3,471
+     - 1,546
+   * - Through the check column (169.92 um of macros, 18.10 um of corridor)
+     - more, the 42 um macros leave rows beside them
+     - 3,392
+     - 1,158
+   * - Through the log column (split: 130.8 um of macros, 20.02 um of corridor, 37.2 um of rows north of log macro 0)
+     - 4,532 (flush north, only 281 M6 tracks at the corridor's height)
+     - 5,008
+     - 1,230
+   * - South band at a data column, M2, M4 and M6
+     - 3,074 (55.51 um)
+     - 2,341 (42.26 um)
+     - 755
+   * - South band under the log column, M2, M4 and M6 (31.70 um)
+     - 3,074
+     - 1,756 (748.6 on M2, 561.4 on M4, 445.8 on M6)
+     - 383
+
+The macro heights and the corridor do not change, and the netlist and the order of the columns give the same wires across each data column, so the released budget holds there. Run 40 uses 45% of the data column's tracks. Its fullest cut is the corridor at a data column, at 69%. Run 4 counted 3,424 nets on the data-column cut, but that was before the placement regions of run 10 took 1,280 flops out of half 1's channel. The stacked check column loses 79 tracks (2.3%), because its pairs stand 0.96 um into the corridor, and run 40 uses 34% of them.
+
+The split log column offers more tracks than a data column, since the corridor and the rows north of log macro 0 carry every layer, and run 40 uses 25% of them. Flush north, the column offered only its 281 M6 tracks at the corridor's height, and 174 wires of run 38 crossed there. Run 38's placement estimate put 936 of its 3,427 tracks of overflow over the log column (2,914 gcell edges over the adjusted capacity, none over the full capacity, 98% east-west). Its global route read 321 of total congestion, and with the split column run 39 read 246 and run 40 231, against 352 for release 1.1.
+
+The south band loses 733 tracks (24%) of the room that the Floorplan section keeps for buses along its top, and under the log column it loses 1,318 (43%). Buses there pass below log macro 2, or over it on M6. Run 40 routes 383 wires across that cut, 22% of its tracks.
+
+Standard-cell density
+~~~~~~~~~~~~~~~~~~~~~
+
+The rows outside the macros and their halos cover 38,189 um2 of run 38's core against 46,912 um2 of release 1.1's (19% less), for the same logic. We count each placed cell (tap and spare cells included) in the zone of its centre. The figures are run 38's, and those of release 1.1 come from its placement rebuilt by today's flow beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Zone
+     - Release 1.1, rows / cells (um2)
+     - Run 38, rows / cells (um2)
+     - Density, 1.1 / 2.0
+   * - Request band
+     - 2,660 / 220
+     - 2,660 / 917
+     - 0.08 / 0.34
+   * - Tag-logic band
+     - 3,639 / 1,114
+     - 3,437 / 1,515
+     - 0.31 / 0.44
+   * - Way-mux channel of half 0
+     - 2,699 / 1,117
+     - 2,690 / 1,022
+     - 0.41 / 0.38
+   * - Corrector channel
+     - 3,021 / 561
+     - 2,687 / 571
+     - 0.19 / 0.21
+   * - Way-mux channel of half 1
+     - 3,818 / 1,312
+     - 3,818 / 1,547
+     - 0.34 / 0.41
+   * - Log channel
+     - 2,745 / 790
+     - 2,746 / 915
+     - 0.29 / 0.33
+   * - East band
+     - 2,595 / 603
+     - 2,464 / 649
+     - 0.23 / 0.26
+   * - Corridor over the macro columns
+     - 3,110 / 1,133
+     - 2,774 / 1,086
+     - 0.36 / 0.39
+   * - Rows beside a macro in its column (below the log column, beside the released check macros)
+     - 3,877 / 987
+     - 1,482 / 452
+     - 0.25 / 0.30
+   * - South band
+     - 18,748 / 5,493
+     - 13,431 / 5,135
+     - 0.29 / 0.38
+   * - All rows
+     - 46,912 / 13,330
+     - 38,189 / 13,809
+     - 0.28 / 0.36
+
+At the floorplan the cells fill 24% of the rows (9,262 um2 with the tap cells), and after placement and its repairs 36%. The flow keeps a placement density of 0.45: runs 1 and 7c overflowed the way-mux channel of half 1 at 0.55 and 0.50, and run 6 did worse at 0.40. The average now lies 0.09 below the target instead of 0.17, and the tag-logic band, at 0.44, is full. The placer has moved logic west into the request band instead, which release 1.1 left nearly empty. Run 40 places 13,371 um2 of cells in 38,099 um2 of rows (35%). Its zones were not counted again.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The outline script sums the synthesized cells, with 0.0729 um2 for each scan swap, and the macros' Liberty areas: 9,068.8 + 30,781.1 um2 for the netlist of 11,959 flops that runs 38 to 40 share, 53.64% of the core. Release 1.1's 48% cannot hold in a smaller die, because neither term shrinks. The same netlist starts at 53.6% in 90% of the die and at 64.2% in 75%.
+
+- The script refuses a core whose starting utilization lies outside the level's band of 52 to 56%. In this core the band admits 7,850 to 10,820 um2 of cells.
+- The floorplan check (``--level``) counts the LEF footprints with the tap cells, which gives 54.63% on run 38's floorplan, and holds that count to the same band, the die to the level's plan and the macro orientations to its plan. Release 1.1's floorplan read against the derivative's level fails on utilization (48.91%), die, and the orientation of check ways 1 and 3, and ``make test-floorplan-level`` expects the first two.
+- On run 38 the check first passed every other item but one: it reported the check column as overlapping half 0's ways 1 and 3, which abut at x 132.927 um, because 99.677 + 33.25 comes out above 132.927 in floating point. The overlap test now allows 1e-6 um, and the check passes run 40 (``make compact-ci-flow``).
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.1's (section Power grid): M9 straps 3.0 um wide at 8.0 um for each net, M8 spreading straps centred on the rails, the macro grids' M8 straps in the gaps between the M4 strips, and the links beside each macro. The bump array keeps its 50 um pitch from the die's origin (VDD at 25 + 50k um, VSS at 50k um), so only the counts change with the die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 26 26
+
+   * - Figure
+     - Release 1.1
+     - Run 40's floorplan
+   * - M9 straps, VDD / VSS
+     - 42 / 43
+     - 40 / 41
+   * - Bumps over a strap, VDD / VSS
+     - 35 / 42
+     - 35 / 35
+   * - Source points of the drop analysis, VDD / VSS
+     - 210 / 182
+     - 195 / 169
+   * - Current per bump at 194 mA a rail, VDD / VSS
+     - 5.5 / 4.6 mA
+     - 5.5 / 5.5 mA
+   * - M8 spreading straps, VDD / VSS
+     - 603 / 752
+     - 572 / 628
+   * - Their vias to M9, VDD / VSS
+     - 3,523 / 3,812
+     - 2,733 / 2,847
+   * - Macro links
+     - 228
+     - 230
+   * - Rail stack shapes removed under macro straps
+     - 6,714
+     - 32,886 (run 38: 32,910)
+   * - Grid's share of M3 to M7 tracks (floorplan check)
+     - 0.4 to 1.7%
+     - 0.4 to 1.7% (run 38)
+
+VSS loses release 1.1's bump row at y 250 um, which stood on that die's north edge. The last VSS row now lies at y 200 um, 32.5 um below the derivative's north edge, and the last VDD row at y 225 um.
+
+The grid script removed five times as many rail stack shapes under the macro straps as on release 1.1, and the spreading straps have 22 to 25% fewer vias to M9, against 19% fewer rows. ``flow/pdn_spread.tcl`` removes the stacks that the spreading straps' clearance rules reject, and why the derivative loses so many more has not been traced. The rail-stack guard did not stop the script, so every rail keeps a stack.
+
+Static drop (estimate, from release 1.3's sign-off figures of 1.20% on VDD and 1.48% on VSS, run 37):
+
+- The current is release 1.3's, 135.7 mW at TT on the workload, 194 mA on each rail, since the function and macros are the same.
+- Rails and stacks. The standard cells' 27.2 mW at 0.7 V is 0.75 uA/um2 over release 1.1's 52,000 um2, not the 0.5 uA/um2 of section Power grid, and 1.02 uA/um2 over the derivative's rows. At three times that, 3.06 uA/um2, a VDD rail carries 1.65 uA/um, and with a stack every 8 um the rail and its stack drop about 0.4 + 1.0 = 1.4 mV, against their share of 1 mV.
+- Removed stacks. Where a stack is missing, the rail's stacks stand 16 um apart. At 3.06 uA/um2 the rail then drops about 1.5 mV and each stack beside the gap, which carries 12 um of rail, another 1.5 mV, 1.6 mV more than with every stack in place.
+- VDD keeps 35 bumps at the same pitch, so the mesh between the bumps carries what it did. We expect about 1.3% (1.34% if the whole drop scales with the die's current density, x 1.117), and up to 1.6% (11 mV) where a stack is missing.
+- VSS spreads the same current over 35 bumps instead of 42, 20% more for each: 1.48 x 1.2 = 1.78%. The 32.5 um above the last VSS row drain south along the M9 straps (1.07 ohm a square), and at the 2.9 uA/um2 of a data macro they drop 2.9 uA/um2 x 1.07 ohm x (32.5 um)2 / 2 = 1.6 mV more. We expect about 2.0% (14 mV), and where a stack is missing about 15.7 mV (2.2%), 1.8 mV inside the limit.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as for release 1.1 (section Clocks and resets): a root buffer at the ``clk`` port, the tree builder balancing the whole clock from it with SLVT buffers, the seven root gates, all gates at drive 3 in SLVT, gated groups cut into parts of at most 12 um with a drive-4 buffer each, a BUFx6f at the middle of a gate's part buffers where they spread over 12 um, and the nets from the root buffer to the root gates held to M6 and M7.
+
+The level adds one grouping step (``CLOCK_PART_SPAN``). Where a gate's part buffers spread over more than 40 um, they are halved across their longer side until each group spans 40 um or less or holds two part buffers, and each group is driven from a BUFx6f at its middle. Run 39 grouped them without going down to pairs, so four part buffers 57 by 104 um apart formed no group, and the tree builder drove them from one BUFx16f over 232 um of wire (63.6 ps, runs record 20). A branch with a group gains one BUFx6f stage, about 36 ps at SS (43 ps in LVT), which the tree builder balances. Latency and skew in the table are the tree builder's, on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - Run 38
+     - Run 40
+   * - Part buffers (BUFx4) / group and middle buffers (BUFx6f)
+     - 2,676 / 344
+     - 3,227 / 497
+     - 2,406 / 642
+   * - Tree buffers, root buffer included
+     - 766
+     - 802
+     - 983
+   * - Trunk nets on M6 and M7
+     - 17
+     - 12
+     - 14
+   * - Latency (ps)
+     - 455 to 485
+     - 388 to 421
+     - 378 to 412
+   * - Skew of the tree builder (ps)
+     - 29.2
+     - 33.1
+     - 34.1
+   * - Farthest register from the root buffer (um)
+     - 413
+     - 374
+     - 370
+
+- Leaves. The leaf buffers depend on the placement, and so on the die. Run 38 had 3,724 against release 1.1's 3,020, which leak 0.12 mW more at the Liberty's default states. Run 40 has 3,048, 0.03 mW more than release 1.1, with more of them BUFx6f. Its latency includes the group stage.
+- Pin. ``flow/pins.tcl`` only assigns ``clk`` to the south edge, and the pin placement puts it at x 128.46 um in run 38 and 171.66 um in run 40 (release 1.1: 167.72 um, the derivative's middle: 162.78 um). The distances in the table follow from where it is. The unrepeated slew of a minimum-width trunk grows with the square of its length, so the 140 ps of a 285 um trunk (Design review, row R11) becomes about 112 ps over 255 um (x 370 / 413), still over 60 ps. The trunk keeps a repeater about every 100 um.
+- Skew. The derates make skew in proportion to the latency, and the tree builder's own skew adds to that. Release 1.3 reads 64.0 ps at SS (runs 22 and 24) on release 1.1's tree, about 470 ps by the tree builder. Scaled to run 40's 395 ps, that gives 64.0 x 395 / 470 = 54 ps. With the builder's own skew kept apart, (64.0 - 29.2) x 395 / 470 + 34.1 = 63 ps (run 38: 55 and 63 ps). We expect 54 to 63 ps at SS, against 80 ps.
+- Slew. Every part still spans at most 12 um, and the ECO stage takes each clock driver with a pin over 55 ps one size up. We expect a worst tree pin near release 1.3's 56.6 ps at SS. The tree builder reads 37.8 ps at the registers of run 40, and its ECO stage began with no clock net over 55 ps (run 38: 9).
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds what a metal-only change most often needs, judged by the changes of release 1.2's ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Cells
+     - Use
+   * - 2 INVx2, BUFx4
+     - A polarity fix, a complement of an existing net, a buffer on a long new connection
+   * - 2 NAND2x1, 2 NOR2x1
+     - An enable or a qualifier on an existing signal, the one gate that joins a changed register to its new term
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - A two-way select or an AND-OR term in one cell, such as the hold loop at a flop's input
+   * - SDFHx1
+     - A new state bit, or a register that takes a late flag to the next cycle
+   * - TIELOx1, TIEHIx1
+     - The group's own low tie for all its inputs, and a high constant for a later change
+
+The 14 cells are RVT (``_ASAP7_75t_R``) and take 1.5455 um2. After global placement ``flow/spare_cells.tcl`` stands a group on each point of a 20 um square grid over the core (16 by 12 points). A point under a macro moves to the nearest free point within one pitch, so that the channels and bands keep their groups, and a point closer than half a pitch to a group already taken is dropped. On a full grid every point lies within 20 / sqrt(2) = 14.1 um of a group. Run 40 has 166 groups (2,324 cells, 256.5 um2), and every free point lies within 14.9 um of one, sampled every 2 um (run 38: 164 groups, 253.5 um2, 14.2 um).
+
+- Every input is tied to the group's own TIELO (29 pins, about 27 fF), and the outputs are open. The TIEHI output is a net of its own.
+- The flop's CLK, D, SI and SE are tied low. It has no clock and joins no chain, so the chains keep their lengths, and the scan-shift check leaves ``spare_*`` flops out.
+- To the timer a tied CLK is a register clock pin without a clock. The CI flow's constraints check (``flow/checks.tcl``) accepts an unclocked pin from ``check_setup`` only where it is a spare flop's CLK on its own group's low net, and fails on any other. The sign-off's early run on run 38's placed database with its 164 groups (``signoff run --early``) passed lock, placement taps, constrained (19 of 19 items, no register clock pin without a clock), exceptions and sdc. On run 40's placed database ``check_setup`` listed exactly the 166 spare flops' clock pins, so the check passed (``make compact-ci-flow``, which failed on them before the spare flops were accepted), and run 41's constrained check reads 19 of 19 items passed (SIGNOFF PASS).
+- The gates and tie cells are dont_touch, so no repair removes or resizes them. The flop is not, because the tree builder stops on a dont_touch flop.
+- To use a spare flop, a metal-only change cuts its CLK from the tie net and joins it to the nearest leaf net of the branch that the new register belongs to, as release 1.2 joined its new registers. Its 0.45 fF and a few um of wire add about 1 ps there. Where that leaf net has no slew to spare, the group's BUFx4 drives the flop from it, which adds about 55 ps of latency at SS that the change must time as skew. D, SI and SE are cut from the tie net the same way.
+- The cells are named ``spare_NNN_*`` and count in every cell count, area and leakage figure: 2,324 of run 40's 113,474 placed standard cells (2.0%) and 256.5 of its 13,371 um2 (1.9%).
+
+The groups carry small changes. A group holds one flop and, as buffers, one BUFx4 and a pair of INVx2, so the largest change that the groups cover is a fix of a few gates and one or two flops at one point, or a buffer chain along a path of groups 20 um apart. A change the size of release 1.2's ECO (27 flops and 140 buffers on about 35 nets of 150 to 280 um) would take 27 groups, all within about 59 um of the point, and so needs a base-layer ECO, as release 1.2's was.
+
+Leakage at SS 100 C. The checks and the sign-off read the kit's SS Liberty, which is characterized at 100 C, and weight each state's leakage by the simulated states of the idle window, as in section Release 1.3 leakage ECO, so no temperature scaling is needed. A spare's inputs never change, so its leakage is that of the state with every input low, and for the flop, whose stored value is unknown, the mean of its two states. If the power session reads the never-clocked flop as unknown, it takes the Liberty's default state instead, which the last column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Implant of the spare cells
+     - A group, inputs low (nW)
+     - 166 groups (mW)
+     - At the default state (mW)
+   * - R, as built
+     - 14.9
+     - 0.0025
+     - 0.0038
+   * - L
+     - 107.6
+     - 0.018
+     - 0.026
+   * - SL
+     - 692.0
+     - 0.115
+     - 0.166
+   * - Release 1.3's mix (SL 8.0%, L about 8%, R the rest, estimated)
+     - 76.8
+     - 0.013
+     - 0.018
+
+As built the spares take 0.13% of the 1.926 mW limit. The Vt stage leaves them as they are, since R is the slowest implant and their outputs are constant.
+
+Leakage and Vt recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit equals release 1.3's 1.926 mW, which the clock tree (0.998 mW) and the data cells and registers after recovery (0.928 mW) make up. The derivative has the same function, so it should land near that figure, with no margin unless its tree leaks less.
+
+The Vt recovery stage (``make compact-layout``) runs after the ECO stage on the routed and extracted database, with release 1.3's margins and rounds: 25 ps of setup on each swapped cell's worst path at the aged SS corner in both modes, 85 ps of slew at SS and FF on the nets that a swap slows, rounds at 400, 250, 160 and 110 ps, two passes one cell at a time, and the SL variant tried on the ten worst setup paths. It reads the open timer's extraction of the derivative's own DEF. As in release 1.3 the clock tree, the registers and the cells with constant outputs keep their implant. On run 40 it changed 30,165 of 96,329 candidate cells (SL to R 11,837, L to R 9,912, SL to L 8,416, none to SL), against release 1.3's 27,826. The worst functional setup at SS went from +29.6 to +25.0 ps, hold at FF stayed at +14.6 ps, and no slew or capacitance miss was left.
+
+The clock tree is the other half of the leakage. Run 40's tree (1,077 ICGx3, 3,048 leaf buffers and 983 tree buffers, all SLVT) leaks 0.99 mW at the Liberty's default states, 0.50 mW of it in the leaf buffers (estimate). Counted the same way, release 1.2's tree gives 0.94 mW against the 0.998 mW measured on release 1.3 with the idle window's states, so run 40's may read about 1.05 mW in the check. With the spare cells' 0.0025 mW the budget stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Tree
+     - Tree (mW)
+     - Left for data cells and registers (mW)
+     - Against release 1.3's 0.928 mW
+   * - SLVT, as built in run 40
+     - 0.99 to 1.05
+     - 0.87 to 0.93
+     - 0.06 short to even
+   * - Run 40 with LVT leaf buffers
+     - 0.57 to 0.60
+     - 1.32 to 1.35
+     - 0.39 to 0.43 to spare
+   * - SLVT, run 38
+     - 1.07
+     - 0.85
+     - 0.08 short
+
+The kit's LVT clock cells at SS, input slew 40 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Cell
+     - Load (fF)
+     - SL delay / transition (ps)
+     - L delay / transition (ps)
+   * - BUFx4
+     - 5.76
+     - 37.3 / 23.7
+     - 45.1 / 26.0
+   * - BUFx4
+     - 23.04
+     - 53.9 / 64.8
+     - 64.5 / 74.3
+   * - BUFx6f
+     - 23.04
+     - 35.9 / 43.9
+     - 43.0 / 50.1
+   * - BUFx12f
+     - 23.04
+     - 29.4 / 27.2
+     - 35.4 / 30.2
+   * - ICGx3
+     - 11.52
+     - 35.1 / 43.5
+     - 43.2 / 49.9
+
+An LVT clock cell is 19 to 23% slower than its SLVT twin, its output transition is 4 to 15% longer, and it leaks 6.4 times less (BUFx4 22.6 against 143.7 nW, ICGx3 41.1 against 262.1 nW).
+
+- Leaf buffers. A part spans at most 12 um and loads its buffer with a few registers (0.46 fF each) and about 15 um of wire, about 6 fF, where an LVT BUFx4 gives 26 ps against 60. They are one level of the tree, so the tree builder balances the 8 ps that each adds. In LVT run 40's would save about 0.42 mW, 2,406 x (143.7 - 22.6) nW + 642 x (246.3 - 38.7) nW (estimate, 0.49 mW in run 38). Nothing builds them yet. The ECO stage sizes clock drivers among SL cells only, and with LVT transitions 4 to 15% longer release 1.3's worst tree pin of 56.6 ps would read 59 to 65 ps.
+- The rest of the tree. All in LVT, run 40's tree would leak 0.16 mW. Its latency would grow by about a fifth (about 475 ps), and the derated skew with it to about 65 to 76 ps, still inside 80 ps. The slew is the limit, since every tree net now over about 48 ps would need its driver one size up. The root gates also lose time: run 40's tree reaches its first gate 330 ps before its last register, and a fifth more cell delay below the gates takes about 66 ps from the enable paths into them, which an RVT tree already missed by up to 142 ps in runs record 01.
+
+The tree stays SLVT in this layout. The leakage check on run 41 (``make compact-own-checks``, 1.926 mW at 100%) decides. If it misses, the next step is a layout run with LVT leaf buffers and L sizes in the ECO stage's clock sizing. The tree builder, the 55 ps sizing and the clock-slew check must then see the tree again, and the skew at FF must be read again, because branches with and without a leaf buffer have different shares of LVT delay, which shift by corner. We keep the gates and the tree buffers SLVT in this release.
+
+Figures to measure
+~~~~~~~~~~~~~~~~~~
+
+Run 41, the sign-off run of run 40's layout, will be judged on these figures, with release 1.3's beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (run 37)
+     - Release 2.0
+   * - Global-route total congestion
+     - 352 (release 1.1)
+     - 231 (run 40)
+   * - Router markers after detailed routing
+     - 0
+     - 0 (run 40)
+   * - Setup at SS, hold at FF (sign-off)
+     - +16.0 / +8.7 ps
+     - +24.8 / +14.6 ps
+   * - Static drop VDD / VSS (estimate)
+     - 1.20 / 1.48%
+     - 1.76 / 1.81%, derived 1.3 to 1.6 / 2.0 to 2.2%
+   * - Clock skew SS / TT / FF
+     - 64.0 / 47.0 / 43.6 ps
+     - 73.1 / 55.4 / 47.7 ps, above the 54 to 63 ps derived at SS
+   * - Worst clock-tree pin at SS
+     - 56.6 ps
+     - 57.6 ps
+   * - SLVT share
+     - 8.0%
+     - 7.3%
+   * - Cells changed by the Vt stage
+     - 27,826
+     - 30,165 (run 40)
+   * - Standard-cell leakage at SS 100 C, idle window (estimate)
+     - 1.926 mW
+     - 1.870 mW (97.1%), spare cells 0.0025 mW
+   * - Idle ratio TT / SS (estimate)
+     - 6.2 / 13.1%
+     - 7.3 / 14.1%

@@ -471,6 +471,56 @@ described in ``tools/``.
      - 14,720
      - 5602892
      - 19_three_releases_run
+   * - 38
+     - release 2.0 (``l2_slice_compact``), first layout to the ECO stage; 27 slew misses left (log column closes the corridor)
+     - +45.5 (ECO stage)
+     - 0
+     - +13.9
+     - 321
+     - 0
+     - n/r
+     - f65cc3e, working tree
+     - 20_compact_layout
+   * - 39
+     - release 2.0, log column split at the corridor, far part buffers grouped; one clock pin at 63.6 ps left
+     - +16.2 (ECO stage)
+     - 0
+     - +13.6
+     - 246
+     - 0
+     - n/r
+     - f65cc3e, working tree
+     - 20_compact_layout
+   * - 40
+     - release 2.0, part groups down to pairs; ECO stage clean, Vt recovery stage (30,165 cells)
+     - +25.0 (Vt stage)
+     - 0
+     - +14.6 (FF)
+     - 231
+     - 0
+     - n/r
+     - b94ea27
+     - 20_compact_layout
+   * - 41
+     - release 2.0, sign-off run (recorded, SIGNOFF PASS) and own checks on run 40's database
+     - +24.8 (SS)
+     - 0
+     - +14.6 (FF)
+     - 231
+     - 0
+     - 14,642
+     - b94ea27
+     - 20_compact_layout
+   * - 42
+     - release 2.0 trial with LVT leaf buffers, to the Vt stage; not signed off
+     - +25.0 (Vt stage)
+     - 0
+     - +10.1 (FF)
+     - 312
+     - 0
+     - n/r
+     - 8d57b57, command line
+     - 20_compact_layout
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
@@ -480,4 +530,4 @@ whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that 
 on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off placement figures of run 15 are in its
 report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
 run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
-sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both. Run 36 is release 1.3's leakage ECO on run 35's release 1.2 database; its area is the same cells' area, since the implants share their footprint. Run 37 is one ``make signoff`` of all three releases from a fresh clone and an empty build folder (3 h 46 min); its DEFs and databases are run 35's and 36's byte for byte.
+sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both. Run 36 is release 1.3's leakage ECO on run 35's release 1.2 database; its area is the same cells' area, since the implants share their footprint. Run 37 is one ``make signoff`` of all three releases from a fresh clone and an empty build folder (3 h 46 min); its DEFs and databases are run 35's and 36's byte for byte. Runs 38 to 40 are the first layouts of release 2.0, the level ``l2_slice_compact``; their timing is the ECO stage's session on the open timer's extraction (run 40: the Vt recovery stage's), run 40's databases were rebuilt byte for byte from clean clones of commits b94ea27 and 8d57b57, run 41 is its sign-off run, and run 42 a trial at four threads in a scratch build folder.
