@@ -241,7 +241,7 @@ The pins stand on the edges that the floorplan plans for them. The table is writ
      - 63 straps
      - over the outline
 
-The slice routes signals on M1 to M7 and has its power mesh on M8 and M9. The abstract obstructs every layer from M1 to M9 over the whole outline, so no chip wire may cross the slice. Each rail has 63 straps on M9, 1.6 um wide at a pitch of 5.4 um, running the height of the slice, with the two rails' straps interleaved.
+The slice routes signals on M1 to M7 and has its power mesh on M8 and M9. The abstract obstructs every layer from M1 to M9 over the whole outline, so no chip wire may cross the slice. In release 1.3's final layout (run 37) VDD has 42 straps and VSS 43 on M9, each 3.0 um wide at a pitch of 8.0 um for its rail, running the height of the slice, with the two rails' straps interleaved 4 um apart. The strap counts in the pin map above are those of run 15's abstract.
 
 Supply feed points
 ------------------
@@ -408,3 +408,186 @@ From run 17 on, detailed routing ends with no marker, so ``make handoff`` extrac
 the closing run were built that way, from an empty build folder, in about 90 s at 4 threads, and passed every
 read-back. The comparison of the models with the flat timing above was made on the views of run 30's database. A layout that the extraction refuses can still be given the sign-off command's SPEF
 through ``HANDOFF_SPEF_DIR``.
+
+Release 2.0 (l2_slice_compact)
+------------------------------
+
+Release 2.0 is the level ``l2_slice_compact``, which lays out release 1.2's function and the same 19 macros anew in a smaller outline (Specification, section Release 2.0 compact derivative). The Verilog module is still ``l2_slice`` with the same ports, so the Interface document and the sections above on clocks, port budgets, resets, neighbours and the timing model hold for it unchanged. What changes for the chip is the outline, the place of the pins, the supply straps and feed points, the folder of the views, the scan chains' lengths and the spare cells. The layout is run 40 (runs record 20), and its sign-off run is run 41.
+
+Outline and pins
+""""""""""""""""
+
+The die is 325.566 x 232.470 um (75,684 um2, 89.5% of release 1.3's 84,529 um2), and the core is 322.542 x 230.310 um at (1.512, 1.080) um. The abstract has the same obstructions over the whole outline on every layer from M1 to M9.
+
+The pins keep their edges and layers, but their spans follow the shorter edges and the derivative's own pin placement. Of the 1,759 ports only ``cl_req_addr[4:0]`` keep their release 1.3 place, so the chip's routing to the slice must be planned from this table and the abstract. The table is written by ``scripts/pin_map.py`` from the derivative's abstract LEF, and ``make compact-handoff`` writes it again beside the views (``work/pin_map.rst``).
+
+.. Written by scripts/pin_map.py from build/l2_slice_compact/handoff/l2_slice.lef
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 12 28
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span (um)
+   * - West
+     - M4
+     - ``cl_*``
+     - 603
+     - y 0.8 to 231.7
+   * - East
+     - M4
+     - ``log_*``
+     - 366
+     - y 10.5 to 111.1
+   * - East
+     - M4
+     - ``mu_*``
+     - 597
+     - y 18.4 to 230.7
+   * - South
+     - M5
+     - ``scan_*``
+     - 38
+     - x 5.9 to 312.2
+   * - South
+     - M5
+     - ``ep_*``
+     - 20
+     - x 44.9 to 259.8
+   * - South
+     - M5
+     - ``rst_n``
+     - 1
+     - x 52.2
+   * - South
+     - M5
+     - ``scan_en``
+     - 1
+     - x 164.5
+   * - South
+     - M5
+     - ``clk``
+     - 1
+     - x 171.7
+   * - South
+     - M5
+     - ``ring_*``
+     - 130
+     - x 235.6 to 259.4
+   * - South
+     - M5
+     - ``ring_clk``
+     - 1
+     - x 243.8
+   * - South
+     - M5
+     - ``ring_rst_n``
+     - 1
+     - x 244.1
+   * - Top
+     - M9
+     - ``VDD``
+     - 40 straps
+     - over the outline
+   * - Top
+     - M9
+     - ``VSS``
+     - 41 straps
+     - over the outline
+
+The clock pin ``clk`` is placed at x 171.66 um on the south edge, 8.88 um east of the edge's middle (release 1.3: x 167.72 um). ``ring_clk`` is at x 243.76 um, among the ring pins. The chip brings ``clk`` in on M6 and M7 down to the pin's M5 stub, as the Grade note for l2_slice_compact requires.
+
+Supply straps and feed points
+"""""""""""""""""""""""""""""
+
+Signals are routed on M1 to M7 and the power mesh is on M8 and M9, as before. VDD has 40 straps on M9 and VSS 41, each 3.0 um wide at a pitch of 8.0 um, running the height of the core (y 1.04 to 231.43 um). The two rails' straps are interleaved 4 um apart, with the first VSS strap centred at x 3.012 um and the first VDD strap at x 7.012 um. The abstract and the special nets of the final DEF give the same counts.
+
+The drop is judged with the scheme of section Supply feed points, on the derivative's own straps. ``flow/power_sources.py`` writes the points from the derivative's floorplan DEF into its own sign-off configuration, and ``make compact-ci-flow`` fails when they no longer match its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Rail
+     - Bumps over the slice
+     - Straps fed
+     - Feed points
+   * - VDD
+     - 35, x 25 to 325 um and y 25 to 225 um
+     - 13
+     - 195
+   * - VSS
+     - 35, x 0 to 300 um and y 0 to 200 um
+     - 13
+     - 169
+
+Most pads cover two straps and feed six points. The VDD pads at x 325 um and the VSS pads at x 0 um each cover a single strap. The VSS row at y 0 um feeds each strap at one point (y 6 um), because the other two fall south of the straps' ends. The VSS bump row at y 250 um of release 1.3 lies off this die, so the last VSS row, at y 200 um, is 32.5 um below the north edge. The feed points of release 1.3 do not fit these straps, and the chip must feed both rails at these points or more densely. The limit is unchanged. In run 41 the sign-off command read a static drop of 1.76% on VDD and 1.81% on VSS (12.7 mV, an estimate).
+
+Hand-off views
+""""""""""""""
+
+``make compact-handoff`` runs ``make handoff`` on the derivative's final database, the one after the Vt recovery stage (``build/l2_slice_compact/vt/final/l2_slice.odb``), and writes the views into ``build/l2_slice_compact/handoff/``. It first runs ``make compact-layout``, which brings the layout up to date. The views keep their names (``l2_slice.*``), and the build, the read-backs and the manifest are as in section Hand-off views. The manifest of the views now in the folder gives the database's sha256 as 2cb2bff6 and the GDS's as b8212c31, the commit of the scripts as b94ea27 with uncommitted changes, and our own extraction as the source of the parasitics.
+
+What differs in the views:
+
+- ``l2_slice.lef`` has an outline of 325.566 x 232.47 um and the pins of the table above.
+- ``l2_slice.v`` holds the 19 scan chains below and the 2,324 spare cells.
+- The models give a ``cell_leakage_power`` of 3.800 mW at SS, 2.639 mW at TT and 2.567 mW at FF, spare cells included, with 2.449 mW of it in the macros (estimate). The FF late arcs carry the extra clock-tree derate over 12.43 ps from ``clk`` and 2.57 ps from ``ring_clk``. The cell's ``area`` (45,423.2 um2) is not the outline's, so the outline must be taken from the abstract.
+- The SDCs' port delays come from the derivative's database. The reference register of ``clk`` is reached between 350.1 and 425.2 ps at SS, 270.5 and 310.5 ps at TT and 227.0 and 269.4 ps at FF, so the late input delay of a cluster port is 925.2 ps at SS. In run 41 the mean arrival of the clocks at their registers is 386.8 ps at SS, 290.4 ps at TT and 248.4 ps at FF for ``clk``, and 78.7, 57.2 and 48.0 ps for ``ring_clk`` (``make check-skew``).
+
+Timed back on the netlist and SPEF of the views, the plain port delays give the inputs the same worst slacks as the committed SDC in every mode and corner. The outputs' worst slacks are worse by up to 29.4 ps at SS, 16.4 ps at TT and 14.2 ps at FF, for the reason given in section Constraints. The worst output setup at SS in the functional mode then reads -0.7 ps where the committed SDC reads +14.1 ps, and output hold at FF reads 15.4 ps against 29.6 ps (estimates).
+
+The model step compared each model with the flat timing of the same database as in section Timing model against the flat layout. The ranges are in ps, counted as in that section, over the 695 timed inputs, the 992 outputs with an arc and the latencies of both clocks at both edges (12 input and 128 output checks are untimed in both). No entry is above the 1 ps bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+     - Min latency
+     - Max latency
+   * - SS
+     - -0.26 to +0.01
+     - -0.01 to +0.11
+     - -7.22 to -0.29
+     - -0.79 to 0.00
+     - -0.01 to 0.00
+     - -3.15 to -0.14
+   * - TT
+     - -0.25 to +0.01
+     - -0.01 to +0.01
+     - -0.89 to +0.16
+     - -0.57 to 0.00
+     - -0.01 to 0.00
+     - -0.01 to 0.00
+   * - FF
+     - -0.16 to +0.01
+     - -0.01 to +0.01
+     - -5.07 to -0.90
+     - -0.47 to 0.00
+     - -0.01 to 0.00
+     - -2.89 to -0.11
+
+The rising edge of ``clk`` reaches the registers between 318.7 and 454.7 ps at SS, 246.9 and 334.2 ps at TT and 208.0 and 290.5 ps at FF in flat timing, and the models' max latencies are 457.9, 334.2 and 292.9 ps.
+
+Scan chains
+"""""""""""
+
+The 19 chains are stitched anew on the derivative's placement. Chains 0, 6 and 12 hold 656 flops and the other ``clk`` chains 657 each, 11,823 together, and chain 18 holds 136 ``ring_clk`` flops, so the totals are those of release 1.2. The order stands in the derivative's own chain report. The shift through all 19 chains of the final netlist in run 41's own checks gave passed through all 19 chains and 11,959 flops on run 40's final netlist (``make compact-own-checks``, run 41).
+
+Spare cells
+"""""""""""
+
+The derivative carries 166 groups of spare cells, named ``spare_NNN_*``, for the block's later metal-only changes. They are placed after global placement on a 20 um grid over the standard-cell area. A grid point under a macro moves to the nearest free point within one pitch, so every channel and band keeps its groups, and in run 40 every free point lies within 14.9 um of a group (sampled every 2 um). Each group holds 14 RVT cells (2 INVx2, BUFx4, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, SDFHx1, TIELOx1 and TIEHIx1), so the slice holds 2,324 spare cells of 256.55 um2.
+
+- The spare cells are in the netlist, the GDS, the SPEF and the models' leakage like any other cell.
+- Their outputs are unconnected. Every input is tied to the group's own TIELO (net ``spare_NNN_low``), and the TIEHI drives a net of its own (``spare_NNN_high``).
+- The spare flop's CLK, D, SI and SE are tied low, so it is never clocked and stands in no scan chain. A timing session on the netlist lists the 166 spare flops' clock pins as register clock pins without a clock. On run 40's placed database they were the only ones.
+- The cells are for the block owner's later metal-only changes to the slice, not for the chip. No chip net may be joined to them, and chip checks that report open outputs or unclocked registers will list them.
