@@ -93,6 +93,18 @@ at SS 100 C 1.870 mW (97.1% of release 1.3's 1.926 mW; the spare cells 0.0025 mW
 proof of the final netlist against the patched RTL (EQUIVALENT). The figures stand beside release 1.3's in the
 README. The static drop read 1.76% on VDD and 1.81% on VSS, above release 1.3's 1.20% and 1.48% but within 2.5%.
 
+``signoff run signoff/l2_slice_compact.toml --release -j 4`` on the same database, started beside the recorded run
+and finished after it had been written, passed the release bars in 1 h 44 min (02:44 to 04:27 UTC), its record check
+comparing 23 figures with run 41's:
+
+::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS l2_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A clean clone of commit 8d57b57 rebuilt run 40's final DEF and database and release 1.1's, 1.2's and 1.3's as run 37
+made them, all byte for byte, in 41 minutes.
+
 Run 42: LVT leaf buffers, a trial
 ---------------------------------
 
