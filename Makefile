@@ -47,6 +47,7 @@ signoff-ci-eco: eco-sources
 # run's own process holding 7 to 10 GB throughout and its tools up to 6 GB each. Two runs of two jobs need about 2/3
 # of that (37 GB) and at most 44 GB (two processes of 10 GB, four tools of 6 GB). Three jobs each would need about
 # 48 GB (two processes of 10 GB and run 37's 28 GB of tools, which also ran six jobs), more than the machine's 47 GB.
+# Run 43 measured a peak of 34.8 GB without swap over the first 65 minutes of the two sign-off runs.
 # Time, also an estimate: about 4 h (builds 30 min, sign-off runs 2.5 to 3 h as in run 37, checks and headroom 30 min).
 SIGNOFF_PAIR_JOBS := 2
 SIGNOFF_MEMORY_GB ?= 44

@@ -521,6 +521,16 @@ described in ``tools/``.
      - n/r
      - 8d57b57, command line
      - 20_compact_layout
+   * - 43
+     - ``make signoff`` of releases 1.3 and 2.0 without swap, stopped after 65 min of its sign-off runs (peak 34.8 GB)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 1fad3e6
+     - 21_make_signoff_memory
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
@@ -530,4 +540,4 @@ whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that 
 on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off placement figures of run 15 are in its
 report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
 run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
-sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both. Run 36 is release 1.3's leakage ECO on run 35's release 1.2 database; its area is the same cells' area, since the implants share their footprint. Run 37 is one ``make signoff`` of all three releases from a fresh clone and an empty build folder (3 h 46 min); its DEFs and databases are run 35's and 36's byte for byte. Runs 38 to 40 are the first layouts of release 2.0, the level ``l2_slice_compact``; their timing is the ECO stage's session on the open timer's extraction (run 40: the Vt recovery stage's), run 40's databases were rebuilt byte for byte from clean clones of commits b94ea27 and 8d57b57, run 41 is its sign-off run, and run 42 a trial at four threads in a scratch build folder.
+sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both. Run 36 is release 1.3's leakage ECO on run 35's release 1.2 database; its area is the same cells' area, since the implants share their footprint. Run 37 is one ``make signoff`` of all three releases from a fresh clone and an empty build folder (3 h 46 min); its DEFs and databases are run 35's and 36's byte for byte. Runs 38 to 40 are the first layouts of release 2.0, the level ``l2_slice_compact``; their timing is the ECO stage's session on the open timer's extraction (run 40: the Vt recovery stage's), run 40's databases were rebuilt byte for byte from clean clones of commits b94ea27 and 8d57b57, run 41 is its sign-off run, and run 42 a trial at four threads in a scratch build folder. Run 43 measured the memory of ``make signoff`` without swap and was stopped before its sign-off runs ended.
