@@ -98,12 +98,13 @@ Memory side:
 
 - Keep a copy of a line only at its first victim with ``mu_vict_written`` high in an epoch. A later flagged victim of that line in the same epoch neither replaces nor adds a copy.
 - Let a victim with ``mu_vict_written`` low simply replace the line.
-- Discard the kept copies at each close.
+- Discard the kept copies at each close. At a rollback they may be kept or discarded once the controller has restored them.
 
 Checkpoint controller:
 
 - Hold ``ep_req_valid``, with ``ep_req_rollback`` stable, until ``ep_req_ready``. The slice drains before it answers, and the wait depends on the traffic in flight.
 - At a rollback, first restore every copy that memory kept, then write back the slice's log entries of the rolled-back epoch in log order, and only then pulse ``ep_restore_done``. The rolled-back epoch is the value of ``ep_epoch``, which a rollback leaves unchanged, and each entry carries its epoch number in its third beat.
+- Take the rolled-back epoch's entries from the slice's log writes since the close that opened the epoch (or since the reset), as those that carry its number, and never scan the log region for the number alone. The region's 8,192 slots can still hold entries with that number from before a reset or from an earlier epoch of the same number, because the sequence restarts at 0 after a reset and wraps, and the 16-bit epoch number restarts at 0 and wraps after 65,536 closes.
 - All log bursts of the slice have their write responses before ``ep_req_ready`` answers a rollback. After a close, entries of the closed epoch may still be leaving.
 
 AXI4 interconnect:

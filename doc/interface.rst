@@ -140,7 +140,7 @@ Port                 Dir   Width Meaning
 Cluster requests
 ----------------
 
-A read returns the addressed half-line. A write stores the bytes whose strobes are set and returns a response with ``cl_rsp_write`` high; a write with no strobe set is legal and stores no byte, but is otherwise an ordinary write (it may set W and log the line's old value). Every request gets exactly one response, carrying its ``cl_req_id``. Ids need not be unique.
+A read returns the addressed half-line. A write stores the bytes whose strobes are set and returns a response with ``cl_rsp_write`` high; a write with no strobe set is legal and is answered as usual, but it stores no byte, sets no W, logs nothing and leaves an armed injection armed. Every request gets exactly one response, carrying its ``cl_req_id``. Ids need not be unique.
 
 Order of responses:
 
@@ -153,14 +153,15 @@ Latency and throughput:
 - A read hit accepted on edge E0 is answered with ``cl_rsp_valid`` high from edge E3, so with ``cl_rsp_ready`` held high it is taken on E4 (4 cycles). The slice guarantees at most 7 cycles from acceptance to the first response edge for every read hit, including a read behind writes to its own line, a read under a full log staging queue and a read that meets a correctable tag error.
 - Read hits are accepted and answered at one per cycle while ``cl_rsp_ready`` is high.
 - A write takes the data arrays for one more cycle. ``cl_req_ready`` is low in the third cycle after each accepted write (an accept on edge E0 blocks edge E3), whether the write then hits or misses. A write that must log the old line costs nothing more.
-- ``cl_req_ready`` is also low while a replay, fill install or tag scrub uses the arrays, while the response queue (4 entries) cannot take every request in flight, while free miss entries (8) or free log staging entries (64) do not cover the requests or writes in flight, while a close or rollback is pending, between a rollback and ``ep_restore_done``, and while ``rst_n`` is low.
+- ``cl_req_ready`` is also low while a replay, fill install or tag scrub uses the arrays, while the queued responses plus the lookups in the pipeline's A, L and C stages would exceed the 4 entries of the response queue, while free miss entries (8) or free log staging entries (64) do not cover the requests or writes in flight, while a close or rollback is pending, between a rollback and ``ep_restore_done``, and while ``rst_n`` is low.
+- A hit that finds the response queue full waits in a miss entry until a place frees, so with ``cl_rsp_ready`` held low up to 12 requests can be accepted.
 
 Misses
 ------
 
 A request that does not hit is parked in one of 8 miss entries and answered later. A parked request never blocks a later hit to another line.
 
-- The victim way is chosen in the missing lookup from the ways not reserved by another miss entry: the lowest-numbered invalid way, or else the first unreserved way at or after a 2-bit pointer that advances at each eviction. The victim is removed from the set at once, so nothing hits it while the fill is outstanding.
+- The victim way is chosen in the missing lookup from the ways not reserved by another miss entry: the lowest-numbered invalid way, or else the first unreserved way at or after the victim pointer. This is one 2-bit pointer for all sets, which advances by one at each eviction of a valid line (filling an invalid way does not move it). The victim is removed from the set at once, so nothing hits it while the fill is outstanding.
 - If all four ways of the set are reserved, or the line is in the victim buffer, or another entry already fetches the line, or the victim is dirty and the victim buffer is full, the entry waits and retries its lookup later.
 - ``mu_miss_addr`` carries the line address and ``mu_miss_id`` the entry. Each fill is two beats with that id, half 0 then half 1, and the two beats of one fill are not interleaved with another fill's. A fill beat with an id that awaits no fill is taken and dropped.
 - The filled line is installed with V=1, W=0, C=0. The entry's request is then replayed ahead of any new request and completes; the way stays reserved until that replay has looked up, so the line that was fetched always serves the request that fetched it.
@@ -197,7 +198,7 @@ A write hit to a line with C=1 and W=0 changes nothing until its old line is in 
 Close:
 
 1. ``ep_req_valid`` with ``ep_req_rollback`` low stops acceptance. A request can still be accepted on the edge that first samples ``ep_req_valid`` high, and it belongs to the closing epoch. None is accepted on later edges until the close is applied.
-2. The slice drains its pipeline and every miss entry (each parked request has been replayed and its response queued), the fill buffer and the victim buffer, and waits until every victim taken is done. Responses still in the response queue may be taken after the close.
+2. The slice drains its pipeline and every miss entry (each parked request has been replayed and its response queued), the fill buffer and the victim buffer, and waits until every victim taken is done. The close or rollback completes only once every parked request's response is in the queue, so with more than four responses owed it waits for the cluster to take some. Responses still in the response queue may be taken after the close.
 3. In one cycle it applies the close to every line and raises ``ep_req_ready``. ``ep_epoch`` shows the new number from the edge on which the close is taken. A write accepted before the close request was seen belongs to the closing epoch. The staging queue is not drained by a close.
 
 Rollback:
@@ -210,7 +211,7 @@ Rollback:
 Contract with the checkpoint controller and the memory side:
 
 - At a rollback the controller first restores every copy that memory kept, then writes back the log entries of the rolled-back epoch in log order, so that a line logged by the slice ends at its logged value, and only then pulses ``ep_restore_done``.
-- Memory keeps a copy of a line at the first victim of that line with ``mu_vict_written`` high in an epoch. A later flagged victim of the same line in the same epoch neither replaces nor adds a copy. Kept copies are discarded at each close.
+- Memory keeps a copy of a line at the first victim of that line with ``mu_vict_written`` high in an epoch. A later flagged victim of the same line in the same epoch neither replaces nor adds a copy. Kept copies are discarded at each close. At a rollback memory may keep or discard them once the controller has restored them.
 - A victim with ``mu_vict_written`` low simply replaces memory's line.
 
 Log
@@ -237,9 +238,9 @@ Errors
 Each 64-bit data word has 8 check bits, and each tag row protects its tag and state bit with 7 check bits, both as single-error-correcting, double-error-detecting (SEC-DED) codes.
 
 - Tag errors count only in ways with V=1. A correctable tag error is counted in TAG_CE, the tag is rewritten, and the request is replayed once; it is still answered within the read-hit latency limit. An uncorrectable tag error in a valid way invalidates that way, counts in TAG_UE, and answers the request with ``cl_rsp_err``. If the line was dirty it also counts in LOST_DIRTY, and the data is lost.
-- A read of a half-line with a correctable error returns corrected data and counts once in DATA_CE, at every such read. A read whose half-line has an uncorrectable word returns ``cl_rsp_err`` and counts once in DATA_UE. A write refused for an uncorrectable word is not counted.
+- A read of a half-line with a correctable error returns corrected data and counts once in DATA_CE, at every such read. A read whose half-line has an uncorrectable word returns ``cl_rsp_err`` and counts once in DATA_UE, and not in DATA_CE even if another word of the half is correctable. A write refused for an uncorrectable word is not counted.
 - A write stores new check bits only for the words that it changes. Words it leaves alone, and the check bytes of the other half, are written back exactly as read, so an uncorrectable word stays detectable. A write that covers part of a word with an uncorrectable error is refused with ``cl_rsp_err`` and changes nothing. A write that covers the whole word replaces it.
-- A victim is sent with its data corrected where possible. An uncorrectable word in a victim is sent as read and counts in DATA_UE.
+- A victim is sent with its data corrected where possible, and the corrected words are not counted in DATA_CE. An uncorrectable word in a victim is sent as read and counts in DATA_UE.
 
 Register ring
 -------------
@@ -255,10 +256,10 @@ Bits         Field
 55:48        register address
 47:40        status (responses): 0 done, 1 busy, 2 no such register, 3 slice in reset
 39:32        zero
-31:0         write data, or read data in a response
+31:0         write data, or read data in a response (no meaning in a response with status 1, 2 or 3)
 ============ =====================================================================
 
-A request with a hop count above zero is passed on with the count less one. A request with hop count zero is for this node, which takes it off the ring and later puts its response into the first empty slot. Responses are passed on unchanged. A response of this node carries the request's write bit and register address, hop count 0 and the status. A read returns the register's value, and a write returns the register's value from before the write. While the node is busy with one request, another addressed to it is answered at once with status busy. A register access takes at most 12 ``ring_clk`` cycles.
+A request with a hop count above zero is passed on with the count less one. A request with hop count zero is for this node, which takes it off the ring and later puts its response into the first empty slot. Responses are passed on unchanged. A response of this node carries the request's write bit and register address, hop count 0 and the status. A read returns the register's value, and a write returns the register's value from before the write. The node is busy with a request until its response has left. A request addressed to the node while it is busy, including while that response waits for an empty slot, is answered at once with status busy in its own slot. A register access takes at most 12 ``ring_clk`` cycles, from the edge that takes the request off the ring to the edge that puts its response into a slot, given an empty slot.
 
 Registers (all in the ``clk`` domain, 32 bits, unlisted bits read 0):
 
@@ -269,7 +270,7 @@ Address Name         Access Contents
 0x01    STATUS       RO     [0] close or rollback pending, [1] waiting for ``ep_restore_done``, [8:2] staging entries in use, [12:9] miss entries in use
 0x02    EPOCH        RO     [15:0] ``ep_epoch``
 0x03    LOG_BASE     RW     [19:0] bits 39:20 of the log region; reset 0
-0x04    INJECT       RW     [1:0] target (1 tag, 2 data, 3 check), [2] double, [3] armed, [15:8] bit; reset 0
+0x04    INJECT       RW     [1:0] target (1 tag, 2 data, 3 check), [2] double, [3] armed, [15:8] bit; reset 0. Target 0 injects nothing, and [3] then stays set.
 0x08    TAG_CE       RW     [15:0] count; any write clears it
 0x09    TAG_UE       RW     as TAG_CE
 0x0A    DATA_CE      RW     as TAG_CE
@@ -290,7 +291,7 @@ DATA_UE_LOC tells the chip's safety manager which line held the first uncorrecta
 
 DATA_UE_LOC follows DATA_UE by one ``clk`` cycle. An event that DATA_UE counts at one edge is in DATA_UE_LOC from the next edge on, and a write takes effect there one edge later as well, so a read in the cycle between the two edges still returns the earlier value. A write and a counted event in the same ``clk`` cycle leave the register valid with that event's location, in the same way as the counter is cleared and counts the event. At most one event counts in DATA_UE in a cycle, because both kinds come from the one operation in the pipeline's C stage, which is either a read hit or a miss that evicts a dirty line. DATA_UE and every other register behave as in release 1.1.
 
-Error injection: writing INJECT with [3] set arms it. The next write of the chosen macro kind (a tag row at a fill install or scrub, a data half-row at a write-back or fill install, a check row at either) is stored with bit ``[15:8]`` inverted, and with bit ``[15:8] xor 1`` inverted too when [2] is set, so a double error always falls in one 64-bit word. The bit counts within the 34-bit tag row (taken modulo 34), the 256-bit data half-row (half 0 at a fill install) or the 64-bit check row. Bit [3] then clears.
+Error injection: writing INJECT with [3] set arms it. The next write of the chosen macro kind (a tag row at a fill install or scrub, a data half-row at a write-back or fill install, a check row at either) is stored with bit ``[15:8]`` inverted, and with bit ``[15:8] xor 1`` inverted too when [2] is set, so a double error always falls in one 64-bit word. The bit counts within the 34-bit tag row (taken modulo 34), the 256-bit data half-row (half 0 at a fill install) or the 64-bit check row (taken modulo 64), in which byte ``k`` holds the check bits of word ``k`` of the line. Bit [3] then clears.
 
 Resets
 ------
@@ -304,7 +305,7 @@ Reset          Minimum length                    Effect
 ``ring_rst_n`` 4 ``ring_clk`` cycles             The ring node empties. Packets that arrive during the reset are dropped.
 ============== ================================= ===============================================
 
-Every output is driven by a register, so the reset acts at clock edges. From the first ``clk`` edge that samples ``rst_n`` low until the first edge that samples it high again, ``cl_req_ready``, ``cl_rsp_valid``, ``mu_miss_valid``, ``mu_fill_ready``, ``mu_vict_valid``, ``log_awvalid``, ``log_wvalid``, ``log_bready`` and ``ep_req_ready`` are low, and no transfer on those channels takes place. A handshake on the first edge that samples ``rst_n`` low is void for both sides, because the cluster, the miss unit, the memory side and the checkpoint controller share ``rst_n`` with the slice. Outstanding misses, victims and log bursts are forgotten. A register request that reaches the node while the ``clk`` domain is in reset, or within 4 ``ring_clk`` cycles after ``rst_n`` rises (the synchronizer's delay), is answered with status 3.
+Every output is driven by a register, so the reset acts at clock edges. From the first ``clk`` edge that samples ``rst_n`` low until the first edge that samples it high again, ``cl_req_ready``, ``cl_rsp_valid``, ``mu_miss_valid``, ``mu_fill_ready``, ``mu_vict_valid``, ``log_awvalid``, ``log_wvalid``, ``log_bready`` and ``ep_req_ready`` are low, and no transfer on those channels takes place. A handshake on the first edge that samples ``rst_n`` low is void for both sides, because the cluster, the miss unit, the memory side and the checkpoint controller share ``rst_n`` with the slice. Outstanding misses, victims and log bursts are forgotten. A register request that reaches the node while the ``clk`` domain is in reset is answered with status 3, and one that reaches it within 4 ``ring_clk`` cycles after ``rst_n`` rises (the synchronizer's delay) may still be answered with status 3.
 
 From the first ``ring_clk`` edge that samples ``ring_rst_n`` low until the first edge that samples it high, ``ring_out_valid`` is low and ``ring_in`` is ignored. A packet in the outgoing slot at the first such edge is void. A register access cut short by either reset has no effect, or the effect of one complete write.
 

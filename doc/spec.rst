@@ -137,7 +137,7 @@ The miss table has 8 entries, and the entry number is ``mu_miss_id``. Acceptance
      - staging entries in use plus writes in flight in the pipeline and the table stay below 64
    * - Response queue
      - 4
-     - free places cover all operations in flight that will respond
+     - queued responses plus lookups in A, L and C stay at most 4. A hit that then finds the queue full waits in a miss entry, so with ``cl_rsp_ready`` low up to 12 requests can be accepted.
 
 In the C stage an operation, new or replayed, first looks for older valid entries of the same line through an age matrix.
 
@@ -178,7 +178,7 @@ A fill with ``mu_fill_err`` installs nothing. Its request and the WAIT_LINE entr
 Victims
 -------
 
-The victim way is chosen in the L stage of the missing lookup, among ways that are not reserved by a miss entry or by a miss to the same set in the C stage. It is the lowest-numbered invalid way if there is one, otherwise the first unreserved way at or after a 2-bit pointer that advances at each eviction. The victim line is read in the same lookup through the way mux, corrected in the C stage and removed from the set at the W stage (V=W=C=0), so nothing hits it while the fill is outstanding.
+The victim way is chosen in the L stage of the missing lookup, among ways that are not reserved by a miss entry or by a miss to the same set in the C stage. It is the lowest-numbered invalid way if there is one, otherwise the first unreserved way at or after the victim pointer. This is one 2-bit pointer for all sets, which advances by one at each eviction of a valid line (filling an invalid way does not move it). The victim line is read in the same lookup through the way mux, corrected in the C stage and removed from the set at the W stage (V=W=C=0), so nothing hits it while the fill is outstanding.
 
 A victim is sent only if it is dirty (C or W). It goes out of the one-line victim buffer as two beats, with ``mu_vict_written`` set to W and not C. Words that cannot be corrected are sent as read and count in DATA_UE. A 4-bit counter holds the victims whose last beat was taken and for which ``mu_vict_done`` has not yet come. A miss with a dirty victim waits while the counter is at 15, and a close or rollback waits for it to reach zero.
 
@@ -557,14 +557,6 @@ Timing budgets:
    * - Ports in the ``shift`` mode
      - 10,000 - 4,000 (40%) outside - 40
      - 5,960 ps inside
-   * - ``rst_n`` to the cluster, miss unit and epoch handshake outputs
-     - 1,250 - 500 - 500 - 40
-     - 210 ps
-   * - ``rst_n`` to ``log_awvalid``, ``log_wvalid`` and ``log_bready``
-     - 1,250 - 500 - 680 - 40
-     - 30 ps, open
-
-The Interface document requires the nine handshake outputs to be low while ``rst_n`` is low, which makes ``rst_n`` a path to each of them. The last ``rst_n`` row cannot be met by a gate. It stays open until the reset rule for the log outputs is settled against the Interface document.
 
 Power:
 
