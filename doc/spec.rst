@@ -139,11 +139,11 @@ The miss table has 8 entries, and the entry number is ``mu_miss_id``. Acceptance
      - 4
      - queued responses plus lookups in A, L and C stay at most 4. A hit that then finds the queue full waits in a miss entry, so with ``cl_rsp_ready`` low up to 12 requests can be accepted.
 
-In the C stage an operation, new or replayed, first looks for older valid entries of the same line through an age matrix.
+In the C stage an operation, new or replayed, first looks for older valid entries of the same line through an age matrix. A replay whose fill failed is ordered in the same way before it answers.
 
 - If an older entry of the line is parked, the operation parks behind it.
 - If an older entry of the line has its replay in flight behind this operation (issued in this or the last cycle), the operation is re-injected at the next edge so that it falls in behind that replay.
-- Otherwise a hit completes and frees its entry if it was a replay. A miss either parks (next table) or takes an entry in state MISS, which reserves the victim way, evicts the victim and sends ``mu_miss``.
+- Otherwise a replay whose fill failed answers with ``cl_rsp_err``, a hit completes and frees its entry if it was a replay, and a miss either parks (next table) or takes an entry in state MISS, which reserves the victim way, evicts the victim and sends ``mu_miss``.
 
 .. list-table::
    :header-rows: 1
@@ -173,12 +173,12 @@ In the C stage an operation, new or replayed, first looks for older valid entrie
 
 Fill beats land in a one-line fill buffer, and their check bytes are encoded as they arrive. When both beats are in, the fill asks for an install at priority 3. The line is installed with V=1, W=0, C=0, and the entry's replay is eligible next. The way stays reserved until that replay has looked up. The fetched line thus serves the request that fetched it and cannot be evicted before.
 
-A fill with ``mu_fill_err`` installs nothing. Its request and the WAIT_LINE entries of the same line are answered with ``cl_rsp_err``, and FILL_ERR counts once.
+A fill with ``mu_fill_err`` installs nothing. Its request and the WAIT_LINE entries of the same line are answered with ``cl_rsp_err`` in acceptance order, and FILL_ERR counts once.
 
 Victims
 -------
 
-The victim way is chosen in the L stage of the missing lookup, among ways that are not reserved by a miss entry or by a miss to the same set in the C stage. It is the lowest-numbered invalid way if there is one, otherwise the first unreserved way at or after the victim pointer. This is one 2-bit pointer for all sets, which advances by one at each eviction of a valid line (filling an invalid way does not move it). The victim line is read in the same lookup through the way mux, corrected in the C stage and removed from the set at the W stage (V=W=C=0), so nothing hits it while the fill is outstanding.
+The victim way is chosen in the L stage of the missing lookup, among ways that are not reserved by a miss entry or by a miss to the same set in the C stage. Whether the operation in C takes its miss entry is known only late in the cycle, so the L stage chooses from registers both the victim that follows if it does (its way reserved, the pointer moved) and the one that follows if it does not, and the C-stage decision selects between them. A lookup therefore never finds its victim changed by the operation ahead of it. It is the lowest-numbered invalid way if there is one, otherwise the first unreserved way at or after the victim pointer. This is one 2-bit pointer for all sets, which advances by one at each eviction of a valid line (filling an invalid way does not move it). The victim line is read in the same lookup through the way mux, corrected in the C stage and removed from the set at the W stage (V=W=C=0), so nothing hits it while the fill is outstanding.
 
 A victim is sent only if it is dirty (C or W). It goes out of the one-line victim buffer as two beats, with ``mu_vict_written`` set to W and not C. Words that cannot be corrected are sent as read and count in DATA_UE. A 4-bit counter holds the victims whose last beat was taken and for which ``mu_vict_done`` has not yet come. A miss with a dirty victim waits while the counter is at 15, and a close or rollback waits for it to reach zero.
 
