@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # placed database with wire estimates instead.
 SIGNOFF_OUT      ?= build/signoff/l2_slice
 CHECK_NETLIST    ?= $(SIGNOFF_OUT)/layout/final.v
-CHECK_DEF        ?= build/l2_slice/final/l2_slice.def
+CHECK_DEF        ?= build/l2_slice/vt/final/l2_slice.def
 CHECK_CHAINS     ?= build/l2_slice/flow/reports/asap7/l2_slice/base/scan_chains.txt
 CHECK_PARASITICS ?= extracted
 CHECK_SPEF_slow    ?= $(SIGNOFF_OUT)/parasitics/SS.spef
@@ -17,7 +17,7 @@ CHECK_CORNERS    ?= slow typical fast
 CHECK_MODES      ?= func shift
 CHECK_JOBS       ?= 4
 CHECK_OUT        ?= build/checks
-CHECK_DESIGN     ?= design.json
+CHECK_DESIGN     ?= $(PATCHED_DESIGN)
 CHECK_SDC_EXTRA  ?=
 CHECK_XPROP_ARGS ?=
 CHECK_IDLE_ARGS  ?=
@@ -106,6 +106,13 @@ own-checks-selftest:
 	$(call expect-failure,check-layout CHECK_DEF=tests/cases/slvt_heavy.def,SLVT share)
 	$(call expect-failure,check-idle-power CHECK_IDLE_ARGS=tests/cases/idle_runs_workload.args CHECK_OUT=$(CHECK_OUT)/selftest,prints no FIGURE idle_start_ns)
 	$(MAKE) --no-print-directory test-leakage-check
+	$(MAKE) --no-print-directory test-clock-network
+
+# Only the traced clock network holds the first buffer's input and the macro clock pins.
+.PHONY: test-clock-network
+test-clock-network:
+	$(call expect-failure,check-clock-slew CHECK_SDC_EXTRA=tests/cases/slow_first_buffer.sdc CHECK_CORNERS=typical CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest,150.0 ps tree cell inputs)
+	$(call expect-failure,check-skew CHECK_SDC_EXTRA=tests/cases/late_macro_gate.sdc CHECK_CORNERS=typical CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest,latest   macro)
 
 # Release 1.2's own figures must fail the leakage target of release 1.3.
 .PHONY: test-leakage-check
@@ -114,12 +121,11 @@ test-leakage-check:
 
 # BENCH WITH ASSERTIONS
 # The sign-off builds the bench without --assert, so the RTL's own assertions only run here. The RTL is copied
-# first, and BENCH_ASSERT_EDIT names a sed script that a self-test applies to the copy. BENCH_ASSERT_DESIGN names
-# the design file, release 1.2's patched copy for bench-assert-eco.
+# first, and BENCH_ASSERT_EDIT names a sed script that a self-test applies to the copy.
 BENCH_ASSERT_OUT    ?= build/bench_assert
 BENCH_ASSERT_EDIT   ?=
 BENCH_ASSERT_JOBS   ?= 4
-BENCH_ASSERT_DESIGN ?= design.json
+BENCH_ASSERT_DESIGN ?= $(PATCHED_DESIGN)
 
 # Writes the copy of the RTL, the simulator's file list and one line of plusargs for each run of design.json.
 define BENCH_ASSERT_LISTS
@@ -139,11 +145,13 @@ open(out + "/runs.txt", "w").write("".join("%s +period_ns=%g\n" % (run, period) 
 endef
 export BENCH_ASSERT_LISTS
 
-bench-assert:
+bench-assert: sources
 	rm -rf $(BENCH_ASSERT_OUT) && mkdir -p $(BENCH_ASSERT_OUT)/rtl
 	FLOW_HOME=$(FLOW_HOME) python3 -c "$$BENCH_ASSERT_LISTS" $(BENCH_ASSERT_OUT) $(BENCH_ASSERT_DESIGN)
-	$(if $(BENCH_ASSERT_EDIT),sed -i -f $(BENCH_ASSERT_EDIT) $(BENCH_ASSERT_OUT)/rtl/*.sv && \
-	    if diff -rq rtl $(BENCH_ASSERT_OUT)/rtl > /dev/null; then echo "FAIL $(BENCH_ASSERT_EDIT) changed no RTL line"; exit 1; fi)
+	$(if $(BENCH_ASSERT_EDIT),cp -r $(BENCH_ASSERT_OUT)/rtl $(BENCH_ASSERT_OUT)/unedited && \
+	    sed -i -f $(BENCH_ASSERT_EDIT) $(BENCH_ASSERT_OUT)/rtl/*.sv && \
+	    if diff -rq $(BENCH_ASSERT_OUT)/unedited $(BENCH_ASSERT_OUT)/rtl > /dev/null; then \
+	        echo "FAIL $(BENCH_ASSERT_EDIT) changed no RTL line"; exit 1; fi)
 	verilator --binary --timing --assert -j $(BENCH_ASSERT_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 	    --Mdir $(BENCH_ASSERT_OUT)/obj -o bench -f $(BENCH_ASSERT_OUT)/files.f > $(BENCH_ASSERT_OUT)/build.log 2>&1 \

@@ -1,7 +1,6 @@
-# RELEASE 2.0
-# The cost-down derivative l2_slice_compact: release 1.2's function, synthesized from the patched copy of the sources,
-# laid out anew by the same flow in the outline and macro plan of its own level, with spare cells, and with the Vt
-# recovery of release 1.3 as its last stage.
+# RELEASE 2.1
+# The cost-down derivative l2_slice_compact from the patched sources, laid out by the same flow in the outline and
+# macro plan of its own level, with spare cells, and with the Vt recovery as its last stage.
 COMPACT_BUILD          := build/l2_slice_compact
 COMPACT_SIGNOFF_CONFIG := signoff/l2_slice_compact.toml
 COMPACT_SIGNOFF_OUT    := build/signoff/l2_slice_compact
@@ -12,24 +11,24 @@ COMPACT_HANDOFF        := $(COMPACT_BUILD)/handoff
 COMPACT_CHAINS         := $(COMPACT_BUILD)/flow/reports/asap7/l2_slice/base/scan_chains.txt
 
 # The level's settings for every stage of the flow
-COMPACT_LEVEL = LEVEL=l2_slice_compact L2_BUILD=$(COMPACT_BUILD) RTL_FILES="$(ECO_RTL)" \
+COMPACT_LEVEL = LEVEL=l2_slice_compact L2_BUILD=$(COMPACT_BUILD) \
 	LEVEL_SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) LEVEL_SOURCES=$(COMPACT_SOURCES) \
 	LEVEL_EARLY_OUT=build/signoff/l2_slice_compact.early
 
 .PHONY: compact-place compact-route compact-layout compact-ci-flow compact-handoff compact-signoff-run \
 	compact-own-checks compact-equivalence compact-pictures
 
-compact-place: eco-sources
+compact-place: sources
 	$(MAKE) $(COMPACT_LEVEL) place congestion
 
-compact-route: eco-sources
+compact-route: sources
 	$(MAKE) $(COMPACT_LEVEL) grt route
 
-compact-layout: eco-sources
+compact-layout: sources
 	$(MAKE) $(COMPACT_LEVEL) vt-stage
 
 # CI: the flow through placement with its checks, the early sign-off and equivalence of the placed netlist
-compact-ci-flow: eco-sources
+compact-ci-flow: sources
 	$(MAKE) $(COMPACT_LEVEL) ci-flow
 
 # HAND-OFF, SIGN-OFF AND OWN CHECKS
@@ -44,7 +43,7 @@ compact-signoff-run:
 COMPACT_LEAKAGE_REFERENCE_MW := 1.926
 
 COMPACT_CHECK_VARS = SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) $(call check-spefs,$(COMPACT_SIGNOFF_OUT)) \
-	CHECK_DEF=$(COMPACT_FINAL)/l2_slice.def CHECK_CHAINS=$(COMPACT_CHAINS) CHECK_DESIGN=$(ECO_DESIGN) \
+	CHECK_DEF=$(COMPACT_FINAL)/l2_slice.def CHECK_CHAINS=$(COMPACT_CHAINS) CHECK_DESIGN=$(PATCHED_DESIGN) \
 	CHECK_OUT=build/checks_compact
 
 compact-own-checks:
@@ -54,8 +53,7 @@ compact-own-checks:
 	$(MAKE) compact-equivalence || status=1; exit $$status
 
 compact-equivalence:
-	$(MAKE) eco-equivalence ECO_EQUIV=$(COMPACT_BUILD)/equivalence_final ECO_EQUIV_ODB=$(COMPACT_FINAL)/l2_slice.odb \
-	    ECO_EQUIV_NEEDS= ECO_EQUIV_HINTS=$(COMPACT_BUILD)/synth/hints ECO_LOGS=$(COMPACT_LOGS)
+	$(MAKE) $(COMPACT_LEVEL) final-equivalence
 
 # PICTURES
 # The derivative's final layout with its spare groups marked, and its global-route congestion

@@ -10,7 +10,17 @@ LOG_DIR      := $(L2_BUILD)/logs
 HASH_DIR     := $(L2_BUILD)/hash
 EQUIV_DIR    := $(L2_BUILD)/equivalence
 
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# SOURCES
+# The frozen RTL, testbench and design file with the patches of eco/ applied in order to a copy. Every level is built
+# from the copy.
+FROZEN_RTL     := $(sort $(wildcard rtl/*.sv))
+TB_FILES       := $(sort $(wildcard tb/*.sv))
+PATCHES        := eco/data_ue_loc.patch eco/replay_order.patch
+SOURCE_BUILD   := build/sources
+PATCHED_SRC    := $(SOURCE_BUILD)/src
+PATCHED_DESIGN := $(SOURCE_BUILD)/design.json
+PATCHED_RTL    := $(addprefix $(PATCHED_SRC)/,$(FROZEN_RTL))
+RTL_FILES      ?= $(PATCHED_RTL)
 FLOW_SDC  ?= constraints/func.sdc
 
 # LEVEL

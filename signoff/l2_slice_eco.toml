@@ -1,3 +1,4 @@
+# Release 1.2, as signed off up to commit 62093bd: main no longer builds the files it names.
 include = ["signoff/l2_slice.limits.toml", "signoff/l2_slice.common.toml", "signoff/l2_slice.sources.toml"]
 name = "l2_slice-eco"
 design = "build/l2_slice_eco/design.json"
