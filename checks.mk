@@ -108,7 +108,7 @@ own-checks-selftest:
 	$(MAKE) --no-print-directory test-leakage-check
 	$(MAKE) --no-print-directory test-clock-network
 
-# Only the traced clock network holds the first buffer's input and the macro clock pins.
+# A slow input at the first clk buffer and late macro clock pins must each fail a clock check.
 .PHONY: test-clock-network
 test-clock-network:
 	$(call expect-failure,check-clock-slew CHECK_SDC_EXTRA=tests/cases/slow_first_buffer.sdc CHECK_CORNERS=typical CHECK_MODES=func CHECK_OUT=$(CHECK_OUT)/selftest,150.0 ps tree cell inputs)
