@@ -387,9 +387,9 @@ Gating granularity and the gated branches:
 - In the layout every gate is taken at drive 3 (``ICGx3_ASAP7_75t_SL``), because a gate of drive 1 left up to 85 ps on its output net at the slow corner.
 - A gated group of eight registers can lie spread over 40 by 56 um, where the region plan keeps the fill and victim words. Before the tree is built, each group that spans more than 12 um is cut in halves across its longer side until every part spans 12 um or less, each part gets a buffer at its middle, and parts that still lie more than 12 um apart are driven through one buffer at their middle. A 12 um part with a buffer of drive 4 stays under 40 ps at the slow corner, which leaves the 60 ps limit for routing.
 - The tree builder then balances the gate outputs and these buffers to one latency target. The buffers add one or two stages, about 100 ps of insertion delay; under the grade that costs about 6 ps of setup at the slow corner.
-- The tree is built to 50 ps on estimated wires, and a few routed leaf nets still read up to 62 ps at the slow corner. The ECO stage therefore extracts the routed layout and takes the driver of every clock net with a pin over 55 ps one size up (a buffer of drive 4 to drive 6, a gate of drive 3 to drive 4), in up to two rounds, since a larger driver can be legalized further from its loads. The 5 ps below the limit cover the difference between our extraction and the sign-off's, which read 3.5 to 4.5 ps more on these nets in run 24.
+- The tree is built to 50 ps on estimated wires, and a few routed leaf nets still read up to 62 ps at the slow corner. The ECO stage therefore extracts the routed layout and takes the driver of every clock net with an input pin over 55 ps one size up (a buffer of drive 4 to drive 6, a gate of drive 3 to drive 4), in up to two rounds, since a larger driver can be legalized further from its loads. The clock nets are traced from the clock ports through the tree's buffers and gates, so the inputs of tree buffers are read as well as the sinks, and a load on a clock net never gets the buffer that the stage puts halfway along a long data net. The 5 ps below the limit cover the difference between our extraction and the sign-off's, which read 3.5 to 4.5 ps more on these nets in run 24.
 
-The hold time of the macro inputs (see Memories) costs hold buffers. The plan was to try an early clock branch for the macros. It was dropped for this pass: hold into the macros is met by the repairs after the tree and in the ECO stage, and the branch would add a second latency target beside the 80 ps skew target.
+The hold time of the macro inputs (see Memories) costs hold buffers. The plan was to try an early clock branch for the macros. It was dropped for this pass: hold into the macros is met by the repairs after the tree and in the ECO stage, and the branch would add a second latency target beside the 80 ps skew target. The macros are therefore sinks of the one tree like any register (the tag, data and check macros on ``u_cg_macro``, the log macros on ``u_cg_log``), and the 80 ps limit holds over their clock pins and the registers' together.
 
 ``ring_clk`` enters on the south edge and drives the ring side of the ring node only. It reaches the ``clk`` domain only through ``sync_cell`` wrappers and the handshake described under Register-ring node.
 

@@ -113,15 +113,53 @@ proc next_size {master} {
     }
     return ""
 }
-proc slow_clock_drivers {} {
-    set drivers {}
-    foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
-        if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $::clock_slew_limit} {
+# CLOCK NETS
+# The timer's is_clock property leaves out every buffer pin, so the clock nets are traced from the ports, through each
+# cell with a combinational arc from a clock net, down to the register clock pins.
+proc clock_nets {} {
+    set register_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set register_pins [get_full_name $pin] 1
+    }
+    set traced {}
+    set pending [lmap port {clk ring_clk} {[[sta::find_pin $port] term] net}]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $traced [get_full_name $net]]} {
             continue
         }
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            set cell [get_cells -of_objects $driver]
-            dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+        dict set traced [get_full_name $net] $net
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set name [get_full_name $pin]
+            if {[dict exists $register_pins $name]} {
+                continue
+            }
+            foreach edge [concat {*}[get_timing_edges -of_objects [get_cells -of_objects $pin]]] {
+                if {[$edge role] eq "combinational" && [get_full_name [$edge from_pin]] eq $name} {
+                    lappend pending [get_nets -of_objects [$edge to_pin]]
+                }
+            }
+        }
+    }
+    return $traced
+}
+
+# Every input pin on a clock net is read, tree buffers and gates included.
+proc slow_clock_drivers {} {
+    set drivers {}
+    dict for {name net} [clock_nets] {
+        set slow 0
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            if {[get_property $pin slew_max] > $::clock_slew_limit} {
+                set slow 1
+            }
+        }
+        if {$slow} {
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+            }
         }
     }
     return $drivers
@@ -157,8 +195,9 @@ proc clean {state} {
 
 # REPAIR
 # Only new and resized cells may move. The wires of every net whose pins changed or moved are removed, so that the
-# router lays them again in the incremental pass. A second round takes what the first left: a clock net whose upsized
-# driver was legalized further away read 60.4 ps after its new route (run 28).
+# router lays them again in the incremental pass. Later rounds take what the first left: a clock net whose upsized
+# driver was legalized further away read 60.4 ps after its new route (run 28), and a tree buffer's input can need its
+# driver two or three sizes up, one size a round.
 set state $before
 set electrical $reports/before_electrical.txt
 if {$parasitics_before ne "extracted"} {
@@ -166,7 +205,7 @@ if {$parasitics_before ne "extracted"} {
 } elseif {[clean $state]} {
     puts $summary "no miss: the routed database is taken as it stands"
 }
-for {set eco_round 1} {$eco_round <= 2 && $parasitics_before eq "extracted" && ![clean $state]} {incr eco_round} {
+for {set eco_round 1} {$eco_round <= 4 && $parasitics_before eq "extracted" && ![clean $state]} {incr eco_round} {
     set fillers {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -206,10 +245,20 @@ for {set eco_round 1} {$eco_round <= 2 && $parasitics_before eq "extracted" && !
 
     # A data load far from its driver whose routed wire leaves it over the limit gets a buffer halfway along. The slew
     # repair alone sized such a pair up, and the larger load read slower still (run 24: 91 to 105 ps over 51 um).
+    # A load on a clock net, tree buffers included, takes no such buffer: the driver sizing above mends it.
     set far_loads 0
+    set tree_nets [clock_nets]
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     foreach pin [slew_violators $electrical] {
         set load [get_pins -quiet $pin]
-        if {![llength $load] || [get_property $load direction] ne "input" || [get_property $load is_clock]} {
+        if {![llength $load] || [get_property $load direction] ne "input"
+            || [dict exists $tree_nets [get_full_name [get_nets -of_objects $load]]]} {
             continue
         }
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
@@ -227,9 +276,22 @@ for {set eco_round 1} {$eco_round <= 2 && $parasitics_before eq "extracted" && !
         if {$distance < 25.0} {
             continue
         }
+        # Halfway over a macro, the buffer would be legalized into whatever rows lie nearest, often the end of
+        # another channel, and the net would only grow.
+        set middle_x [expr {([lindex $from 0] + [lindex $to 0]) / 2}]
+        set middle_y [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
+        set over_macro 0
+        foreach macro $macro_boxes {
+            lassign $macro x0 y0 x1 y1
+            if {$middle_x > $x0 && $middle_x < $x1 && $middle_y > $y0 && $middle_y < $y1} {
+                set over_macro 1
+            }
+        }
+        if {$over_macro} {
+            continue
+        }
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load -buffer_name far_load -net_name far_load \
-            -location [list [expr {([lindex $from 0] + [lindex $to 0]) / 2000.0}] \
-            [expr {([lindex $from 1] + [lindex $to 1]) / 2000.0}]]
+            -location [list [expr {$middle_x / 1000.0}] [expr {$middle_y / 1000.0}]]
         incr far_loads
     }
     puts $summary "$far_loads loads over the slew limit buffered halfway from their drivers"
