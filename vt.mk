@@ -6,6 +6,7 @@ VT_INPUTS   := flow/vt_eco.tcl flow/vt_session.tcl flow/eco_timing.tcl flow/libr
 
 # Margins derived in the specification, section Release 1.3 leakage ECO
 VT_SETUP_MARGIN := 25
+VT_HOLD_MARGIN  := 5
 VT_SLEW_LIMIT   := 85
 VT_ROUNDS       := 400 250 160 110
 VT_SINGLE_PASSES := 2
@@ -27,7 +28,7 @@ define vt-recovery
 	@echo "leakage ECO"
 	FLOW_HOME=$(FLOW_HOME) START_ODB=$(1) VT_SPEF=$(2) REPORT_DIR=$(3) \
 	    ECO_ODB=$(ORFS_DIR)/results/asap7/l2_slice/$(4)/6_1_fill.odb VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) \
-	    VT_ROUNDS="$(VT_ROUNDS)" VT_SINGLE_PASSES=$(VT_SINGLE_PASSES) VT_UPSWAP_PATHS=$(VT_UPSWAP_PATHS) \
+	    VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_ROUNDS="$(VT_ROUNDS)" VT_SINGLE_PASSES=$(VT_SINGLE_PASSES) VT_UPSWAP_PATHS=$(VT_UPSWAP_PATHS) \
 	    $(call run-layout-script,flow/vt_eco.tcl) > $(6)/vt_eco.log 2>&1 || { tail -30 $(6)/vt_eco.log; exit 1; }
 	@cat $(3)/summary.txt
 	@! grep -q "^FAIL" $(3)/summary.txt

@@ -619,7 +619,8 @@ Release 1.2 reads 4.050 mW of standard-cell leakage at SS 100 C over the idle wi
 Margins:
 
 - A swapped cell keeps 25 ps of setup slack, 2% of the period, on its worst path at the aged SS corner, in both modes. The stage reads the sign-off's parasitics but times all four scenes in one session, which reads release 1.2's worst setup 0.2 ps off the sign-off's (6.2 against 6.4 ps), and the rest leaves a later functional ECO room on the same paths: release 1.2's cost 13 ps on the victim-flag path.
-- The nets that a swapped cell drives keep their slew within 85 ps at SS and FF, 5 ps inside the 90 ps limit, for the same reason. A net that no swap drives can still slow down, since its loads or its driver's input edge changed, so every net over 85 ps at the end that was within it at the start takes back the swapped cells around it.
+- The nets that a swapped cell drives keep their slew within 85 ps at SS and FF, 5 ps inside the 90 ps limit, for the same reason.
+- Hold is not a margin of the swaps, since a slower cell only adds hold slack, but the swapped cells' input loads move the worst hold by fractions of a ps either way. The stage fails if hold ends below its start and below 5 ps in any scene, the margin of the ECO stage's hold repair. A net that no swap drives can still slow down, since its loads or its driver's input edge changed, so every net over 85 ps at the end that was within it at the start takes back the swapped cells around it.
 - No scene's worst setup falls below the start's, nor its worst hold. Slower data cells only add hold slack, since no clock cell changes.
 
 Headroom on release 1.2. Each candidate alone was taken to its slower implant and retimed (``make vt-headroom``):

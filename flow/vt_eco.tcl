@@ -238,10 +238,11 @@ close $changes
 set end [scene_state]
 puts $summary "end (setup/hold ps): [state_line $end]"
 puts $summary "swaps: [join [lmap {kind count} $counts {format "%s %d" $kind $count}] {, }]"
+# The swapped cells' input loads move hold by fractions of a ps either way, so hold fails only below its margin.
 foreach scene $scenes {
     lassign [dict get $start $scene] setup_start hold_start
     lassign [dict get $end $scene] setup_end hold_end
-    if {$setup_end < min($setup_start, $setup_margin) || $hold_end < $hold_start} {
+    if {$setup_end < min($setup_start, $setup_margin) || $hold_end < min($hold_start, $hold_margin)} {
         puts $summary "FAIL $scene: setup $setup_start to $setup_end ps, hold $hold_start to $hold_end ps"
     }
 }

@@ -17,6 +17,7 @@ set scenes [eco_timing::session [dict create SS $::env(VT_SPEF) FF $::env(VT_SPE
 # A swapped cell keeps its worst setup path 25 ps above zero at SS, and the nets that it drives 5 ps inside the
 # 90 ps limit, at SS and FF. The worst setup and hold of each scene may not fall below the start's.
 set setup_margin $::env(VT_SETUP_MARGIN)
+set hold_margin $::env(VT_HOLD_MARGIN)
 set slew_limit $::env(VT_SLEW_LIMIT)
 
 # CANDIDATES
