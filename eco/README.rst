@@ -1,10 +1,24 @@
-Release 1.2 ECO
-===============
+Patches
+=======
 
-Release 1.2 adds the ring register DATA_UE_LOC to release 1.1's design. The RTL, bench and bench-run changes are one patch in this folder, and ``make eco-sources`` applies it to a copy of ``rtl/``, ``tb/`` and ``design.json`` in ``build/l2_slice_eco/src/``, so release 1.1 still builds from its own sources.
+The RTL, the bench and the design file stay as frozen at release 1.1, and every later change to them is a patch in this folder. ``make sources`` applies the patches in order to a copy of ``rtl/``, ``tb/`` and ``design.json`` in ``build/sources/src/``, and both levels are built and judged from that copy.
+
+=========================== ===================================================================================
+Patch                       Change
+=========================== ===================================================================================
+``data_ue_loc.patch``       Release 1.2: the ring register DATA_UE_LOC, its model and the bench run ``+test=ue_loc``
+``replay_order.patch``      Releases 1.4 and 2.1: the victim choice in L from the C stage's decision, the failed-fill answer behind the same-line order checks, and the bench run ``+test=replay``
+=========================== ===================================================================================
+
+The make rules of release 1.2's functional ECO on release 1.1's database, of release 1.3's leakage ECO and of the superseded releases' sign-off are kept in ``release_1_2.mk``, ``release_1_3.mk`` and ``superseded.mk``. Main does not include them, and they run at commit 62093bd, whose Makefile does.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the ring register DATA_UE_LOC to release 1.1's design.
 
 Bench
------
+~~~~~
 
 The reference model predicts DATA_UE and DATA_UE_LOC, and every ring read of either register in every run is compared with it. To give an event its way, the model follows each set from reset for as long as only one line of the set can be missing at a time, and takes the way of a miss from the lowest invalid way or from the victim that the miss sends. It also follows the words that a double error from INJECT leaves uncorrectable, so a read of such a half must fail and counts once, as does a dirty victim that holds such a word. The new run ``+test=ue_loc`` covers:
 
@@ -36,7 +50,7 @@ DATA_UE_LOC faults                  10 of 10 caught
 Sweep in ``+test=ue_loc``           after both 17, with the second 1, with or before the first 22 delays
 =================================== ===================================================================
 
-The six lines and two branches missed are in release 1.1's tag pipeline, none in the new logic. No drawn mutant fell in lines that the patch adds, so the faults below each damage one line of the new logic in ``build/l2_slice_eco/src/rtl/``. The failing runs are those whose logs in the same run end without ``BENCH PASS``.
+The six lines and two branches missed are in release 1.1's tag pipeline, none in the new logic. No drawn mutant fell in lines that the patch adds, so the faults below each damage one line of the new logic in release 1.2's patched copy. The failing runs are those whose logs in the same run end without ``BENCH PASS``.
 
 =================================== ============================================================ ==========================
 Fault                               Damage                                                       Failing runs
