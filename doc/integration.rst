@@ -14,7 +14,7 @@ Clocks
      - Entry
      - Frequency and source
    * - ``clk``
-     - Middle of the south edge
+     - South edge, x 130.0 um
      - 800 MHz in the functional mode and 100 MHz in scan shift. It must be the LPDDR5-6400 command clock, because the memory side crosses synchronously.
    * - ``ring_clk``
      - South edge, beside the ring pins
@@ -62,7 +62,7 @@ Every port budget counts from the mean clock arrival at the slice's registers, n
      - 4,000 ps
      - 0 ps
 
-The inside shares and the arithmetic behind them are in the Specification, section Sizes and margins. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF in both SDCs. In run 15 the mean arrival of ``clk`` at its registers was 441 ps at SS, 320 ps at TT and 263 ps at FF, and that of ``ring_clk`` 119, 83 and 66 ps (the sign-off command's figures).
+The inside shares and the arithmetic behind them are in the Specification, section Sizes and margins. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF in both SDCs. In run 15, a layout before release 1.0, the mean arrival of ``clk`` at its registers was 441 ps at SS, 320 ps at TT and 263 ps at FF, and that of ``ring_clk`` 119, 83 and 66 ps (the sign-off command's figures).
 
 Resets
 ------
@@ -121,49 +121,32 @@ The slice has full scan in 19 chains, stitched by location after global placemen
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 35 35
+   :widths: 30 20 50
 
    * - Chains
      - Clock
-     - Flops, release 1.1
-     - Flops, release 1.2
-   * - 0 to 4, 6 to 8, 10 to 14, 17
+     - Flops
+   * - 1 to 3, 5 to 8, 10 to 12, 14 to 17
      - ``clk``
-     - 655 or 656 each
-     - as in release 1.1
-   * - 5
+     - 657 each
+   * - 0, 4, 9, 13
      - ``clk``
-     - 656
-     - 667
-   * - 9
-     - ``clk``
-     - 655
-     - 661
-   * - 15
-     - ``clk``
-     - 655
-     - 656
-   * - 16
-     - ``clk``
-     - 655
-     - 664
+     - 656 each
    * - 0 to 17 together
      - ``clk``
-     - 11,796
-     - 11,823
+     - 11,822
    * - 18
      - ``ring_clk``
      - 136
-     - 136
 
-Release 1.2's 27 new registers each stand in a ``clk`` chain just ahead of the register whose clock leaf they share (Specification, section Release 1.2 ECO), so the chains keep their ends and only their lengths change.
+The lengths are those of release 1.4's chain report (run 48). Release 1.4 is stitched on its own placement, so a test program must take the order of its chains from that run, not from an earlier release.
 
-The kit's scan flop has only an inverted output, so every flop passes its value on inverted. The test program must count one inversion for each flop of a chain. The order of the flops in each chain stands in the flow's chain report (``scan_chains.txt`` among the flow's reports), which is not a hand-off view yet. A shift through all 19 chains of the final netlist passed in run 30 for release 1.1 and on the ECO's netlist for release 1.2 (``make check-scan``).
+The kit's scan flop has only an inverted output, so every flop passes its value on inverted. The test program must count one inversion for each flop of a chain. The order of the flops in each chain stands in the flow's chain report (``scan_chains.txt`` among the flow's reports), which is not a hand-off view yet. A shift through all 19 chains (``make check-scan``) passed on release 1.1's final netlist in run 30 and on release 1.2's ECO netlist. It has not been run on release 1.4's netlist of run 48.
 
 Pin map
 -------
 
-The pins stand on the edges that the floorplan plans for them. The table is written by ``scripts/pin_map.py`` from the abstract LEF of run 15, and ``make handoff`` writes it again beside the views (``work/pin_map.rst``), failing on a pin that is not on one edge. Within an edge the interfaces are listed in order along it, and the spans overlap where two interfaces share a stretch of the edge.
+The pins stand on the edges that the floorplan plans for them. The table is written by ``scripts/pin_map.py`` from the abstract LEF of release 1.4 (run 48), and the hand-off build writes it again beside the views (``work/pin_map.rst``), failing on a pin that is not on one edge. Within an edge the interfaces are listed in order along it, and the spans overlap where two interfaces share a stretch of the edge.
 
 .. Written by scripts/pin_map.py from build/l2_slice/handoff/l2_slice.lef
 
@@ -185,64 +168,64 @@ The pins stand on the edges that the floorplan plans for them. The table is writ
      - M4
      - ``log_*``
      - 366
-     - y 10.5 to 185.0
+     - y 10.3 to 170.7
    * - East
      - M4
      - ``mu_*``
      - 597
-     - y 22.3 to 244.9
+     - y 36.5 to 244.9
    * - South
      - M5
      - ``scan_*``
      - 38
-     - x 38.5 to 330.6
+     - x 35.6 to 330.7
    * - South
      - M5
      - ``ep_*``
      - 20
-     - x 123.8 to 296.2
+     - x 90.3 to 270.9
    * - South
      - M5
      - ``clk``
      - 1
-     - x 171.4
-   * - South
-     - M5
-     - ``scan_en``
-     - 1
-     - x 173.4
+     - x 130.0
    * - South
      - M5
      - ``rst_n``
      - 1
-     - x 214.8
+     - x 151.1
+   * - South
+     - M5
+     - ``scan_en``
+     - 1
+     - x 173.7
    * - South
      - M5
      - ``ring_*``
      - 130
-     - x 289.9 to 311.3
+     - x 217.0 to 238.7
    * - South
      - M5
      - ``ring_rst_n``
      - 1
-     - x 296.8
+     - x 223.5
    * - South
      - M5
      - ``ring_clk``
      - 1
-     - x 298.1
+     - x 225.7
    * - Top
      - M9
      - ``VDD``
-     - 63 straps
+     - 42 straps
      - over the outline
    * - Top
      - M9
      - ``VSS``
-     - 63 straps
+     - 43 straps
      - over the outline
 
-The slice routes signals on M1 to M7 and has its power mesh on M8 and M9. The abstract obstructs every layer from M1 to M9 over the whole outline, so no chip wire may cross the slice. In release 1.3's final layout (run 37) VDD has 42 straps and VSS 43 on M9, each 3.0 um wide at a pitch of 8.0 um for its rail, running the height of the slice, with the two rails' straps interleaved 4 um apart. The strap counts in the pin map above are those of run 15's abstract.
+The slice routes signals on M1 to M7 and has its power mesh on M8 and M9. The abstract obstructs every layer from M1 to M9 over the whole outline, so no chip wire may cross the slice. In release 1.4's final layout (run 48) VDD has 42 straps and VSS 43 on M9, each 3.0 um wide at a pitch of 8.0 um for its rail, running the height of the core (y 1.04 to 244.66 um), with the two rails' straps interleaved 4 um apart. The abstract and the special nets of the final DEF give the same counts.
 
 Supply feed points
 ------------------
@@ -252,11 +235,11 @@ The slice has no bump map of its own yet. Its static drop is judged with each ra
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final routed database into ``build/l2_slice/handoff/``, in sessions of one corner each, and fails when a view cannot be written or read back. No view is committed. Its inputs can be named on the command line, so that it runs on any layout::
+Release 1.4's views are built by ``make slice-handoff``, which runs ``make handoff`` on the database after the Vt recovery stage (``build/l2_slice/vt/final/l2_slice.odb``) and writes them into ``build/l2_slice/handoff/``. The build runs in sessions of one corner each and fails when a view cannot be written or read back. No view is committed. Its inputs can be named on the command line, so that it runs on any layout::
 
     make handoff FINAL_ODB=path/6_final.odb HANDOFF_SPEF_DIR=path/parasitics
 
-``FINAL_ODB`` is the routed database (default, the final database of the flow), ``FINAL_GDS`` the merged GDS (default, the file beside it with the ending ``.gds``), and ``HANDOFF_SPEF_DIR`` a folder with ``SS.spef``, ``TT.spef`` and ``FF.spef`` to take in place of our own extraction, as the sign-off command writes them. The build stops unless the three are the same file, because only one is delivered. ``manifest.txt`` lists the database with its checksum, the GDS with its checksum, the commit of the scripts, the source of the parasitics and the checksum of each view.
+``FINAL_ODB`` is the routed database (default, the ECO stage's database in ``build/l2_slice/final/``), ``FINAL_GDS`` the merged GDS (default, the file beside it with the ending ``.gds``), and ``HANDOFF_SPEF_DIR`` a folder with ``SS.spef``, ``TT.spef`` and ``FF.spef`` to take in place of our own extraction, as the sign-off command writes them. The build stops unless the three are the same file, because only one is delivered. ``manifest.txt`` lists the database with its checksum, the GDS with its checksum, the commit of the scripts, the source of the parasitics and the checksum of each view.
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +293,9 @@ The timer writes each output's clock-to-output arcs as a pair, an early one (mar
    * - fast (FF)
      - 0.95
      - 1.05
-     - 4% more on the clock tree, taken over the clock's longest tree path in the model (15.6 ps from ``clk`` and 2.2 ps from ``ring_clk`` in run 23's database)
+     - 4% more on the clock tree, taken over the clock's longest tree path in the model (13.01 ps from ``clk`` and 2.54 ps from ``ring_clk`` in run 48's database)
 
-The fast role's extra late derate acts on clock cells alone, which an arc cannot separate from its data path. We add it over the longest tree path of the related clock, which bounds the launch clock of every output, so the FF late arcs are a few ps pessimistic rather than kind. The min latency of a clock pin takes the early derate and is rounded down, and the max latency takes the late derate of clock cells (1.113, 1.05 and 1.092) and is rounded up. Flat timing puts the smaller net derate on the tree's wires, so the max latency is pessimistic by up to 3.5 ps. The macros' own derates are not applied, because no output of run 23's database is reached from a macro output. A fan-in walk from every output, run once in a session of its own and not part of the flow, found none, and an output that is reached from one would show up in the comparison below. The model as the timer writes it stays in ``work/l2_slice_*.written.lib`` of the hand-off folder. A model output without exactly one early and one late arc per clock, a clock pin with one latency arc but not the other, or anything else the script cannot read, stops the build.
+The fast role's extra late derate acts on clock cells alone, which an arc cannot separate from its data path. We add it over the longest tree path of the related clock, which bounds the launch clock of every output, so the FF late arcs are a few ps pessimistic rather than kind. The min latency of a clock pin takes the early derate and is rounded down, and the max latency takes the late derate of clock cells (1.113, 1.05 and 1.092) and is rounded up. Flat timing puts the smaller net derate on the tree's wires, so the max latency is pessimistic by up to 3.7 ps in run 48. The macros' own derates are not applied, because no output of run 23's database (release 1.0) is reached from a macro output. A fan-in walk from every output, run once in a session of its own and not part of the flow, found none, and an output that is reached from one would show up in the comparison below. The model as the timer writes it stays in ``work/l2_slice_*.written.lib`` of the hand-off folder. A model output without exactly one early and one late arc per clock, a clock pin with one latency arc but not the other, or anything else the script cannot read, stops the build.
 
 The model step then compares each model as written with the flat timing of the same database, SPEF, corner and mode, with the same port delays, loads and uncertainty. The flat session times the hand-off functional SDC without its driving cells. It writes the setup and hold slack of every input and output, as the timer keeps them at the port, and the min and max latency of each clock's rising and falling edge at the registers and macros. At eight sample ports the port slacks must equal those of a path search. The model session times the model in a top of its own with every port wired out, and reads its clock latencies from the timer with the model's own latency included. The step fails where the model is kinder than flat timing by more than 1 ps:
 
@@ -321,9 +304,9 @@ The model step then compares each model as written with the flat timing of the s
 - a check that the flat timing makes and the model does not, and, as a mismatch, one the other way
 - a pin of the model without a flat figure
 
-The 1 ps bound covers the model's interpolation between its index points and its values to 0.01 ps. In the run below each model session took under 1 s, and each views session, flat figures included, about 10 s.
+The 1 ps bound covers the model's interpolation between its index points and its values to 0.01 ps. In run 30 (release 1.1) each model session took under 1 s, and each views session, flat figures included, about 10 s.
 
-The views of release 1.1's database (run 30, sha256 5444539c), built with ``make handoff`` at 4 threads and commit 4d626f3 of the scripts, gave the ranges below, in ps. Each runs from the most pessimistic entry to the kindest, with kinder positive (model minus flat for slacks and the min latency, flat minus model for the max latency). The inputs are the 695 that are timed (``cl_req_addr[4:0]`` and ``scan_en`` are not, in both), the outputs the 992 with an arc, and the latencies those of ``clk`` and ``ring_clk`` at both edges. No entry is above the bound.
+The views of release 1.4's database (run 48, sha256 a75bb2ea), built with ``make slice-handoff`` at 4 threads within ``make signoff`` (the manifest names commit da0a1bc, whose scripts are those of commit 00c3a09), gave the ranges below, in ps. Each runs from the most pessimistic entry to the kindest, with kinder positive (model minus flat for slacks and the min latency, flat minus model for the max latency). The inputs are the 695 that are timed (``cl_req_addr[4:0]`` and ``scan_en`` are not, in both), the outputs the 992 with an arc, and the latencies those of ``clk`` and ``ring_clk`` at both edges. No entry is above the bound.
 
 .. list-table::
    :header-rows: 1
@@ -337,26 +320,26 @@ The views of release 1.1's database (run 30, sha256 5444539c), built with ``make
      - Min latency
      - Max latency
    * - SS
-     - -0.25 to +0.01
+     - -0.18 to +0.01
      - -0.01 to +0.01
-     - -8.12 to -0.43
-     - -0.85 to 0.00
+     - -9.42 to -0.39
+     - -0.92 to +0.01
      - -0.01 to 0.00
-     - -3.15 to -0.25
+     - -3.73 to -0.29
    * - TT
-     - -0.21 to +0.01
+     - -0.18 to +0.01
      - -0.01 to +0.01
-     - -0.75 to +0.02
-     - -0.58 to 0.00
+     - -1.23 to +0.13
+     - -0.63 to 0.00
      - -0.01 to 0.00
-     - -0.01 to -0.01
+     - -0.01 to 0.00
    * - FF
      - -0.14 to +0.01
      - -0.01 to +0.01
-     - -5.86 to -0.98
-     - -0.49 to 0.00
-     - -0.01 to 0.00
-     - -3.54 to -0.20
+     - -5.81 to -0.91
+     - -0.58 to 0.00
+     - -0.01 to -0.01
+     - -3.35 to -0.21
 
 The latency of ``clk``'s rising edge in the same run, flat and in the model:
 
@@ -370,27 +353,27 @@ The latency of ``clk``'s rising edge in the same run, flat and in the model:
      - Max, flat
      - Max, model
    * - SS
-     - 390.1
-     - 390.1
-     - 537.0
-     - 540.1
+     - 332.1
+     - 332.1
+     - 477.7
+     - 481.4
    * - TT
-     - 302.0
-     - 302.0
-     - 390.9
-     - 390.9
+     - 254.5
+     - 254.5
+     - 349.9
+     - 349.9
    * - FF
-     - 253.0
-     - 252.9
-     - 337.3
-     - 339.8
+     - 212.4
+     - 212.4
+     - 302.5
+     - 305.8
 
-The slacks and latencies rest in part on the macros' typical-only views and are estimates. Their differences compare two timings of the same views. The SS output arcs are up to 8.1 ps pessimistic for setup, because the 1.113 also falls on the wire delays inside the arcs, which the flat timing derates by 1.05 only. Before the latencies were derated (``make handoff`` at commit 9f1a73c, which stopped at the SS model step), the SS model of the same database gave ``clk`` a min latency 20.5 ps (rise) and 21.8 ps (fall) later and a max latency 51.7 and 55.1 ps earlier than flat timing, and the step failed. Written without the derates on its output arcs, the SS model of run 23's database had been kinder than the flat timing at four sample outputs by 22 to 95 ps for setup and 9 to 42 ps for hold. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder, with the sample ports, the latencies, the range of each kind and any miss, and the flat figures in ``work/flat_*.txt``.
+The slacks and latencies rest in part on the macros' typical-only views and are estimates. Their differences compare two timings of the same views. The SS output arcs are up to 9.4 ps pessimistic for setup, because the 1.113 also falls on the wire delays inside the arcs, which the flat timing derates by 1.05 only. Before the latencies were derated (``make handoff`` at commit 9f1a73c, which stopped at the SS model step), the SS model of run 30's database (release 1.1) gave ``clk`` a min latency 20.5 ps (rise) and 21.8 ps (fall) later and a max latency 51.7 and 55.1 ps earlier than flat timing, and the step failed. Written without the derates on its output arcs, the SS model of run 23's database (release 1.0) had been kinder than the flat timing at four sample outputs by 22 to 95 ps for setup and 9 to 42 ps for hold. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder, with the sample ports, the latencies, the range of each kind and any miss, and the flat figures in ``work/flat_*.txt``.
 
 Further points for the model:
 
-- Keep the chip's cell derates off the slice's instance, because its output arcs carry them already. A chip-wide ``set_timing_derate -cell_delay`` would derate them twice: with the SS derates on every cell, the setup slack of ``cl_req_ready`` fell from 147.9 to 34.8 ps in a session of its own on run 23's SS model. Setting the instance back with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_cells u_slice]`` restored 147.9 ps. The model's setup and hold arcs are cell checks, which a cell-delay derate leaves alone.
-- Time it with clocks propagated. Its clock pins carry the slice's clock tree as a latency, which the timer takes off an ideal clock, and every port slack then moves by that latency (390.1 to 540.1 ps for ``clk`` in run 30's SS model).
+- Keep the chip's cell derates off the slice's instance, because its output arcs carry them already. A chip-wide ``set_timing_derate -cell_delay`` would derate them twice: with the SS derates on every cell, the setup slack of ``cl_req_ready`` fell from 147.9 to 34.8 ps in a session of its own on run 23's SS model (release 1.0). Setting the instance back with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_cells u_slice]`` restored 147.9 ps. The model's setup and hold arcs are cell checks, which a cell-delay derate leaves alone.
+- Time it with clocks propagated. Its clock pins carry the slice's clock tree as a latency, which the timer takes off an ideal clock, and every port slack then moves by that latency (332.1 to 481.4 ps for ``clk`` in run 48's SS model).
 - The clock-crossing exceptions between ``clk`` and ``ring_clk`` are left out of the model, which only makes arcs between the two domains tighter.
 - The 64 constant AXI4 outputs (``log_awaddr[6:0]``, ``log_awid``, ``log_awlen``, ``log_awsize``, ``log_awburst``, ``log_awlock``, ``log_awcache``, ``log_awprot``, ``log_wstrb``) are driven by tie cells and have no arc.
 - Only the functional mode is modelled. Scan shift is timed on the netlist with ``l2_slice_shift.sdc``.
@@ -398,29 +381,29 @@ Further points for the model:
 Constraints
 """""""""""
 
-The hand-off SDCs are the committed ones with the port sections written out. Each mode is run in a session of each corner on the final database with propagated clocks, the port delays that result are read from the timer, and ``scripts/port_delays.py`` writes them as plain ``set_input_delay`` and ``set_output_delay`` lines for each corner role. They count from the clock edge at the slice's own clock port, with the slice's clocks propagated, so they include the slice's latency. In run 15 the reference register of ``clk`` was reached between 392.8 and 490.2 ps at SS, 293.5 and 345.9 ps at TT and 238.2 and 287.0 ps at FF, so the late input delay of a cluster port is 990.2 ps at SS.
+The hand-off SDCs are the committed ones with the port sections written out. Each mode is run in a session of each corner on the final database with propagated clocks, the port delays that result are read from the timer, and ``scripts/port_delays.py`` writes them as plain ``set_input_delay`` and ``set_output_delay`` lines for each corner role. They count from the clock edge at the slice's own clock port, with the slice's clocks propagated, so they include the slice's latency. In release 1.4 (run 48) the reference register of ``clk`` is reached between 367.4 and 446.3 ps at SS, 282.9 and 326.6 ps at TT and 238.0 and 282.4 ps at FF, so the late input delay of a cluster port is 946.3 ps at SS.
 
-The committed SDC counts each port from one register near the mean arrival, and the timer gives back the part of the tree that this register shares with the register at the other end of a path. Plain numbers cannot carry that credit. Timed back on the netlist and SPEF of run 15, the inputs' worst slacks equal those of the committed SDC in every mode and corner, and the outputs' are worse by up to 18.8 ps at SS, 9.9 ps at TT and 16.2 ps at FF. Output hold at FF then reads -7.3 ps where the committed SDC reads 8.9 ps.
+The committed SDC counts each port from one register near the mean arrival, and the timer gives back the part of the tree that this register shares with the register at the other end of a path. Plain numbers cannot carry that credit. Timed back on the netlist and SPEF of release 1.4's views, the inputs' worst slacks equal those of the committed SDC in every mode and corner, and the outputs' are worse by up to 22.3 ps at SS, 12.3 ps at TT and 12.8 ps at FF. The worst output setup at SS in the functional mode then reads -33.2 ps where the committed SDC reads -15.1 ps, and output hold at FF reads 1.7 ps against 14.5 ps (estimates).
 
 Building the views
 """"""""""""""""""
 
 From run 17 on, detailed routing ends with no marker, so ``make handoff`` extracts the final layout itself. The views of
-the closing run were built that way, from an empty build folder, in about 90 s at 4 threads, and passed every
-read-back. The comparison of the models with the flat timing above was made on the views of run 30's database. A layout that the extraction refuses can still be given the sign-off command's SPEF
+the closing run (run 23, release 1.0) were built that way, from an empty build folder, in about 90 s at 4 threads, and passed every
+read-back. The comparison of the models with the flat timing above was made on the views of run 48's database. A layout that the extraction refuses can still be given the sign-off command's SPEF
 through ``HANDOFF_SPEF_DIR``.
 
-Release 2.0 (l2_slice_compact)
+Release 2.1 (l2_slice_compact)
 ------------------------------
 
-Release 2.0 is the level ``l2_slice_compact``, which lays out release 1.2's function and the same 19 macros anew in a smaller outline (Specification, section Release 2.0 compact derivative). The Verilog module is still ``l2_slice`` with the same ports, so the Interface document and the sections above on clocks, port budgets, resets, neighbours and the timing model hold for it unchanged. What changes for the chip is the outline, the place of the pins, the supply straps and feed points, the folder of the views, the scan chains' lengths and the spare cells. The layout is run 40 (runs record 20), and its sign-off run is run 41.
+Release 2.1 is the level ``l2_slice_compact``, which lays out release 1.4's function and the same 19 macros anew in a smaller outline (Specification, sections Release 2.0 compact derivative and Releases 1.4 and 2.1). The Verilog module is still ``l2_slice`` with the same ports, so the Interface document and the sections above on clocks, port budgets, resets, neighbours and the timing model hold for it unchanged. What changes for the chip is the outline, the place of the pins, the supply straps and feed points, the folder of the views, the order of the scan chains and the spare cells. The layout is run 48, and no sign-off run of it is recorded yet.
 
 Outline and pins
 """"""""""""""""
 
-The die is 325.566 x 232.470 um (75,684 um2, 89.5% of release 1.3's 84,529 um2), and the core is 322.542 x 230.310 um at (1.512, 1.080) um. The abstract has the same obstructions over the whole outline on every layer from M1 to M9.
+The die is 325.566 x 232.470 um (75,684 um2, 89.5% of release 1.4's 84,529 um2), and the core is 322.542 x 230.310 um at (1.512, 1.080) um. The abstract has the same obstructions over the whole outline on every layer from M1 to M9.
 
-The pins keep their edges and layers, but their spans follow the shorter edges and the derivative's own pin placement. Of the 1,759 ports only ``cl_req_addr[4:0]`` keep their release 1.3 place, so the chip's routing to the slice must be planned from this table and the abstract. The table is written by ``scripts/pin_map.py`` from the derivative's abstract LEF, and ``make compact-handoff`` writes it again beside the views (``work/pin_map.rst``).
+The pins keep their edges and layers, but their spans follow the shorter edges and the derivative's own pin placement. Of the 1,759 ports only ``cl_req_addr[4:0]`` keep their release 1.4 place, so the chip's routing to the slice must be planned from this table and the abstract. The table is written by ``scripts/pin_map.py`` from the derivative's abstract LEF, and ``make compact-handoff`` writes it again beside the views (``work/pin_map.rst``).
 
 .. Written by scripts/pin_map.py from build/l2_slice_compact/handoff/l2_slice.lef
 
@@ -442,52 +425,52 @@ The pins keep their edges and layers, but their spans follow the shorter edges a
      - M4
      - ``log_*``
      - 366
-     - y 10.5 to 111.1
+     - y 9.7 to 130.4
    * - East
      - M4
      - ``mu_*``
      - 597
-     - y 18.4 to 230.7
+     - y 13.4 to 231.2
    * - South
      - M5
      - ``scan_*``
      - 38
-     - x 5.9 to 312.2
+     - x 11.2 to 313.2
    * - South
      - M5
      - ``ep_*``
      - 20
-     - x 44.9 to 259.8
+     - x 65.6 to 263.4
    * - South
      - M5
      - ``rst_n``
      - 1
-     - x 52.2
-   * - South
-     - M5
-     - ``scan_en``
-     - 1
-     - x 164.5
+     - x 78.6
    * - South
      - M5
      - ``clk``
      - 1
-     - x 171.7
+     - x 131.7
+   * - South
+     - M5
+     - ``scan_en``
+     - 1
+     - x 165.2
    * - South
      - M5
      - ``ring_*``
      - 130
-     - x 235.6 to 259.4
+     - x 219.8 to 247.0
    * - South
      - M5
      - ``ring_clk``
      - 1
-     - x 243.8
+     - x 233.8
    * - South
      - M5
      - ``ring_rst_n``
      - 1
-     - x 244.1
+     - x 233.9
    * - Top
      - M9
      - ``VDD``
@@ -499,14 +482,14 @@ The pins keep their edges and layers, but their spans follow the shorter edges a
      - 41 straps
      - over the outline
 
-The clock pin ``clk`` is placed at x 171.66 um on the south edge, 8.88 um east of the edge's middle (release 1.3: x 167.72 um). ``ring_clk`` is at x 243.76 um, among the ring pins. The chip brings ``clk`` in on M6 and M7 down to the pin's M5 stub, as the Grade note for l2_slice_compact requires.
+The clock pin ``clk`` is placed at x 131.72 um on the south edge, 31.06 um west of the edge's middle (release 1.4: x 130.00 um). ``ring_clk`` is at x 233.77 um, among the ring pins. The chip brings ``clk`` in on M6 and M7 down to the pin's M5 stub, as the Grade note for l2_slice_compact requires.
 
 Supply straps and feed points
 """""""""""""""""""""""""""""
 
 Signals are routed on M1 to M7 and the power mesh is on M8 and M9, as before. VDD has 40 straps on M9 and VSS 41, each 3.0 um wide at a pitch of 8.0 um, running the height of the core (y 1.04 to 231.43 um). The two rails' straps are interleaved 4 um apart, with the first VSS strap centred at x 3.012 um and the first VDD strap at x 7.012 um. The abstract and the special nets of the final DEF give the same counts.
 
-The drop is judged with the scheme of section Supply feed points, on the derivative's own straps. ``flow/power_sources.py`` writes the points from the derivative's floorplan DEF into its own sign-off configuration, and ``make compact-ci-flow`` fails when they no longer match its M9 straps.
+The drop is judged with the scheme of section Supply feed points, on the derivative's own straps. ``flow/power_sources.py`` writes the points below from the derivative's floorplan DEF into release 2.1's sign-off configuration, and ``make compact-ci-flow`` fails when they no longer match its M9 straps.
 
 .. list-table::
    :header-rows: 1
@@ -525,23 +508,23 @@ The drop is judged with the scheme of section Supply feed points, on the derivat
      - 13
      - 169
 
-Most pads cover two straps and feed six points. The VDD pads at x 325 um and the VSS pads at x 0 um each cover a single strap. The VSS row at y 0 um feeds each strap at one point (y 6 um), because the other two fall south of the straps' ends. The VSS bump row at y 250 um of release 1.3 lies off this die, so the last VSS row, at y 200 um, is 32.5 um below the north edge. The feed points of release 1.3 do not fit these straps, and the chip must feed both rails at these points or more densely. The limit is unchanged. In run 41 the sign-off command read a static drop of 1.76% on VDD and 1.81% on VSS (12.7 mV, an estimate).
+Most pads cover two straps and feed six points. The VDD pads at x 325 um and the VSS pads at x 0 um each cover a single strap. The VSS row at y 0 um feeds each strap at one point (y 6 um), because the other two fall south of the straps' ends. The VSS bump row at y 250 um of release 1.4 lies off this die, so the last VSS row, at y 200 um, is 32.5 um below the north edge. The feed points of release 1.4 do not fit these straps, and the chip must feed both rails at these points or more densely. The limit is unchanged. On release 2.0's layout (run 41) the sign-off command read a static drop of 1.76% on VDD and 1.81% on VSS (12.7 mV, an estimate), and release 2.1's drop has not been read yet.
 
 Hand-off views
 """"""""""""""
 
-``make compact-handoff`` runs ``make handoff`` on the derivative's final database, the one after the Vt recovery stage (``build/l2_slice_compact/vt/final/l2_slice.odb``), and writes the views into ``build/l2_slice_compact/handoff/``. It first runs ``make compact-layout``, which brings the layout up to date. The views keep their names (``l2_slice.*``), and the build, the read-backs and the manifest are as in section Hand-off views. The manifest of the views now in the folder gives the database's sha256 as 2cb2bff6 and the GDS's as b8212c31, the commit of the scripts as b94ea27 with uncommitted changes, and our own extraction as the source of the parasitics.
+``make compact-handoff`` runs ``make handoff`` on the derivative's final database, the one after the Vt recovery stage (``build/l2_slice_compact/vt/final/l2_slice.odb``), and writes the views into ``build/l2_slice_compact/handoff/``. It first runs ``make compact-layout``, which brings the layout up to date. The views keep their names (``l2_slice.*``), and the build, the read-backs and the manifest are as in section Hand-off views. The manifest of run 48's views gives the database's sha256 as 63ca56d7 and the GDS's as c340f32f, the commit of the scripts as da0a1bc (whose scripts are those of commit 00c3a09, which built them within ``make signoff``), and our own extraction as the source of the parasitics.
 
 What differs in the views:
 
 - ``l2_slice.lef`` has an outline of 325.566 x 232.47 um and the pins of the table above.
 - ``l2_slice.v`` holds the 19 scan chains below and the 2,324 spare cells.
-- The models give a ``cell_leakage_power`` of 3.800 mW at SS, 2.639 mW at TT and 2.567 mW at FF, spare cells included, with 2.449 mW of it in the macros (estimate). The FF late arcs carry the extra clock-tree derate over 12.43 ps from ``clk`` and 2.57 ps from ``ring_clk``. The cell's ``area`` (45,423.2 um2) is not the outline's, so the outline must be taken from the abstract.
-- The SDCs' port delays come from the derivative's database. The reference register of ``clk`` is reached between 350.1 and 425.2 ps at SS, 270.5 and 310.5 ps at TT and 227.0 and 269.4 ps at FF, so the late input delay of a cluster port is 925.2 ps at SS. In run 41 the mean arrival of the clocks at their registers is 386.8 ps at SS, 290.4 ps at TT and 248.4 ps at FF for ``clk``, and 78.7, 57.2 and 48.0 ps for ``ring_clk`` (``make check-skew``).
+- The models give a ``cell_leakage_power`` of 3.915 mW at SS, 2.658 mW at TT and 2.579 mW at FF, spare cells included, with 2.449 mW of it in the macros (estimate). The FF late arcs carry the extra clock-tree derate over 14.65 ps from ``clk`` and 3.04 ps from ``ring_clk``. The cell's ``area`` (45,729.0 um2) is not the outline's, so the outline must be taken from the abstract.
+- The SDCs' port delays come from the derivative's database. The reference register of ``clk`` is reached between 400.9 and 488.2 ps at SS, 309.4 and 355.2 ps at TT and 260.4 and 306.6 ps at FF, so the late input delay of a cluster port is 988.2 ps at SS. In run 41, on release 2.0's layout, the mean arrival of the clocks at their registers was 386.8 ps at SS, 290.4 ps at TT and 248.4 ps at FF for ``clk``, and 78.7, 57.2 and 48.0 ps for ``ring_clk`` (``make check-skew``).
 
-Timed back on the netlist and SPEF of the views, the plain port delays give the inputs the same worst slacks as the committed SDC in every mode and corner. The outputs' worst slacks are worse by up to 29.4 ps at SS, 16.4 ps at TT and 14.2 ps at FF, for the reason given in section Constraints. The worst output setup at SS in the functional mode then reads -0.7 ps where the committed SDC reads +14.1 ps, and output hold at FF reads 15.4 ps against 29.6 ps (estimates).
+Timed back on the netlist and SPEF of the views, the plain port delays give the inputs the same worst slacks as the committed SDC in every mode and corner. The outputs' worst slacks are worse by up to 35.1 ps at SS, 23.2 ps at TT and 10.1 ps at FF, for the reason given in section Constraints. The worst output setup at SS in the functional mode then reads -80.7 ps where the committed SDC reads -54.4 ps, and output hold at FF reads 20.1 ps against 30.2 ps (estimates).
 
-The model step compared each model with the flat timing of the same database as in section Timing model against the flat layout. The ranges are in ps, counted as in that section, over the 695 timed inputs, the 992 outputs with an arc and the latencies of both clocks at both edges (12 input and 128 output checks are untimed in both). No entry is above the 1 ps bound.
+The model step compared each model of run 48 with the flat timing of the same database as in section Timing model against the flat layout. The ranges are in ps, counted as in that section, over the 695 timed inputs, the 992 outputs with an arc and the latencies of both clocks at both edges (12 input and 128 output checks are untimed in both). No entry is above the 1 ps bound.
 
 .. list-table::
    :header-rows: 1
@@ -555,40 +538,40 @@ The model step compared each model with the flat timing of the same database as 
      - Min latency
      - Max latency
    * - SS
-     - -0.26 to +0.01
-     - -0.01 to +0.11
-     - -7.22 to -0.29
-     - -0.79 to 0.00
-     - -0.01 to 0.00
-     - -3.15 to -0.14
-   * - TT
-     - -0.25 to +0.01
+     - -0.23 to +0.10
      - -0.01 to +0.01
-     - -0.89 to +0.16
-     - -0.57 to 0.00
+     - -8.40 to -0.24
+     - -0.84 to 0.00
+     - -0.01 to 0.00
+     - -4.44 to -0.19
+   * - TT
+     - -0.21 to +0.01
+     - -0.01 to +0.01
+     - -1.20 to -0.02
+     - -0.67 to 0.00
      - -0.01 to 0.00
      - -0.01 to 0.00
    * - FF
-     - -0.16 to +0.01
+     - -0.19 to +0.01
      - -0.01 to +0.01
-     - -5.07 to -0.90
-     - -0.47 to 0.00
+     - -6.37 to -0.78
+     - -0.52 to 0.00
      - -0.01 to 0.00
-     - -2.89 to -0.11
+     - -3.63 to -0.21
 
-The rising edge of ``clk`` reaches the registers between 318.7 and 454.7 ps at SS, 246.9 and 334.2 ps at TT and 208.0 and 290.5 ps at FF in flat timing, and the models' max latencies are 457.9, 334.2 and 292.9 ps.
+The rising edge of ``clk`` reaches the registers between 373.1 and 533.3 ps at SS, 287.7 and 394.8 ps at TT and 240.9 and 343.7 ps at FF in flat timing, and the models' max latencies are 537.7, 394.8 and 346.6 ps.
 
 Scan chains
 """""""""""
 
-The 19 chains are stitched anew on the derivative's placement. Chains 0, 6 and 12 hold 656 flops and the other ``clk`` chains 657 each, 11,823 together, and chain 18 holds 136 ``ring_clk`` flops, so the totals are those of release 1.2. The order stands in the derivative's own chain report. The shift through all 19 chains of the final netlist in run 41's own checks gave passed through all 19 chains and 11,959 flops on run 40's final netlist (``make compact-own-checks``, run 41).
+The 19 chains are stitched anew on the derivative's placement. Chains 0, 4, 9 and 13 hold 656 flops and the other ``clk`` chains 657 each, 11,822 together, and chain 18 holds 136 ``ring_clk`` flops, so each chain's length is that of release 1.4 (run 48). The order stands in the derivative's own chain report. The shift passed through all 19 chains and 11,959 flops of release 2.0's final netlist in run 41 (``make compact-own-checks``), and it has not been run on release 2.1's netlist of run 48.
 
 Spare cells
 """""""""""
 
-The derivative carries 166 groups of spare cells, named ``spare_NNN_*``, for the block's later metal-only changes. They are placed after global placement on a 20 um grid over the standard-cell area. A grid point under a macro moves to the nearest free point within one pitch, so every channel and band keeps its groups, and in run 40 every free point lies within 14.9 um of a group (sampled every 2 um). Each group holds 14 RVT cells (2 INVx2, BUFx4, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, SDFHx1, TIELOx1 and TIEHIx1), so the slice holds 2,324 spare cells of 256.55 um2.
+The derivative carries 166 groups of spare cells, named ``spare_NNN_*``, for the block's later metal-only changes. They are placed after global placement on a 20 um grid over the standard-cell area. A grid point under a macro moves to the nearest free point within one pitch, so every channel and band keeps its groups, and in run 40 (release 2.0) every free point lies within 14.9 um of a group (sampled every 2 um). Each group holds 14 RVT cells (2 INVx2, BUFx4, 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, SDFHx1, TIELOx1 and TIEHIx1), so the slice holds 2,324 spare cells of 256.55 um2.
 
 - The spare cells are in the netlist, the GDS, the SPEF and the models' leakage like any other cell.
 - Their outputs are unconnected. Every input is tied to the group's own TIELO (net ``spare_NNN_low``), and the TIEHI drives a net of its own (``spare_NNN_high``).
-- The spare flop's CLK, D, SI and SE are tied low, so it is never clocked and stands in no scan chain. A timing session on the netlist lists the 166 spare flops' clock pins as register clock pins without a clock. On run 40's placed database they were the only ones.
+- The spare flop's CLK, D, SI and SE are tied low, so it is never clocked and stands in no scan chain. A timing session on the netlist lists the 166 spare flops' clock pins as register clock pins without a clock. On run 40's placed database (release 2.0) they were the only ones.
 - The cells are for the block owner's later metal-only changes to the slice, not for the chip. No chip net may be joined to them, and chip checks that report open outputs or unclocked registers will list them.

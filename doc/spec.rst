@@ -1242,3 +1242,14 @@ Run 41, the sign-off run of run 40's layout, will be judged on these figures, wi
    * - Idle ratio TT / SS (estimate)
      - 6.2 / 13.1%
      - 7.3 / 14.1%
+
+Releases 1.4 and 2.1
+--------------------
+
+Both levels are built from one copy of the sources, the frozen RTL, bench and design file with the patches of ``eco/`` applied in order: release 1.2's DATA_UE_LOC, and the mend of the victim choice and of the failed-fill order (sections Misses and replays and Victims). The mend changes the miss table's logic and the L stage's way select, so no layout before it can take it as a metal change. The derivative's spare groups hold a few gates each, and release 1.3's database would need a base-layer ECO of the way-mux select and the miss table.
+
+- ``l2_slice`` (release 1.4) is laid out anew in its frozen outline and macro plan, by the flow that lays out the derivative, and gains the Vt recovery stage with the margins of section Release 1.3 leakage ECO. Its leakage must not exceed release 1.3's 1.926 mW at SS 100 C over the idle window, so that the recovery is not given back.
+- ``l2_slice_compact`` (release 2.1) is laid out anew in its own outline, macro plan and spare groups, as in section Release 2.0 compact derivative, with the same leakage bound.
+- Every other target of the requirements and the locked limits stands for both. The ECO stage reads the whole clock network, as section Clocks and resets says, and the skew limit holds over the macros' clock pins with the registers'.
+
+The frozen tables and size bounds of releases 1.2 and 1.3 do not apply to layouts made anew, and their sign-off configurations stay as they were at commit 62093bd.
