@@ -479,8 +479,8 @@ test-checks-unclocked: place
 	    tail -5 $(LOG_DIR)/checks_unclocked.log; echo "layout checks did not fail as expected (exit $$status)"; exit 1; \
 	fi
 
-# The derivative's level must fail release 1.1's floorplan on its utilization and die, and the outline script must
-# refuse release 1.1's core under the derivative's utilization band.
+# The derivative's level must fail l2_slice's floorplan on its utilization and die, and the outline script must
+# refuse l2_slice's core under the derivative's utilization band.
 COMPACT_LEVEL_SETTINGS := flow/levels/l2_slice_compact.mk
 COMPACT_BAND           := $(shell sed -n 's/^export FLOORPLAN_UTILIZATION *= *//p' $(COMPACT_LEVEL_SETTINGS))
 
@@ -491,7 +491,7 @@ test-floorplan-level: place
 	status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "^MISS utilization .* at the floorplan (limits $(word 1,$(COMPACT_BAND)) to" \
 	        $(LOG_DIR)/floorplan_level.log && grep -q "^MISS die " $(LOG_DIR)/floorplan_level.log; then \
-	    echo "floorplan check fails on release 1.1's floorplan under the derivative's level, as it must"; \
+	    echo "floorplan check fails on l2_slice's floorplan under the derivative's level, as it must"; \
 	else \
 	    cat $(LOG_DIR)/floorplan_level.log; echo "floorplan check did not fail as expected (exit $$status)"; exit 1; \
 	fi
@@ -500,7 +500,7 @@ test-floorplan-level: place
 	status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "outline: utilization .* lies outside $(word 1,$(COMPACT_BAND)) to" \
 	        $(LOG_DIR)/outline_level.log; then \
-	    echo "outline script refuses release 1.1's core under the derivative's band, as it must"; \
+	    echo "outline script refuses l2_slice's core under the derivative's band, as it must"; \
 	else \
 	    cat $(LOG_DIR)/outline_level.log; echo "outline script did not fail as expected (exit $$status)"; exit 1; \
 	fi
