@@ -29,7 +29,7 @@ Grade changes
 Figures
 -------
 
-This note ships with release 1.3. Its figures come from run 36: the sign-off command's run on release 1.3's database, which gave SIGNOFF PASS (29 checks passed, the others not applicable), and ``make check-grade``, ``make check-clock-slew`` and ``make check-layout`` on the same database and parasitics.
+The figures below are release 1.3's, superseded by release 1.4, whose figures are in the README and in runs record 22. They come from run 36: the sign-off command's run on release 1.3's database, which gave SIGNOFF PASS (29 checks passed, the others not applicable), and ``make check-grade``, ``make check-clock-slew`` and ``make check-layout`` on the same database and parasitics.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ Grade note for l2_slice_compact
 Figures
 -------
 
-This note ships with release 2.0. Its figures come from run 41: the sign-off command's run on run 40's database, which gave SIGNOFF PASS (28 checks passed, the others not applicable), and ``make compact-own-checks`` on the same database and parasitics.
+The figures below are release 2.0's, superseded by release 2.1, whose figures are in the README and in runs record 22. They come from run 41: the sign-off command's run on run 40's database, which gave SIGNOFF PASS (28 checks passed, the others not applicable), and ``make compact-own-checks`` on the same database and parasitics.
 
 .. list-table::
    :header-rows: 1

@@ -531,6 +531,66 @@ described in ``tools/``.
      - n/r
      - 1fad3e6
      - 21_make_signoff_memory
+   * - 44
+     - release 2.1 trial of the derivative from the mended RTL, to the Vt stage; ECO stage with 11 halfway buffers in the clock tree (skew 268.9 ps at SS)
+     - -7.7 (Vt stage)
+     - n/r
+     - +14.6 (FF)
+     - 312
+     - 0
+     - n/r
+     - 0cc6e6f, scratch clone
+     - 22_replay_and_clock_network
+   * - 45
+     - releases 1.4 and 2.1, first layouts; ECO stage with the clock nets traced, two rounds
+     - -51.9 and -0.3 (ECO stage)
+     - n/r
+     - +6.9 and +14.6 (FF)
+     - 407 and 312
+     - 0
+     - n/r
+     - 0cc6e6f, working tree
+     - 22_replay_and_clock_network
+   * - 46
+     - the same with four ECO rounds
+     - -47.3 and 0.0 (ECO stage)
+     - n/r
+     - +6.9 and +14.6 (FF)
+     - 407 and 312
+     - 0
+     - n/r
+     - 0cc6e6f, working tree
+     - 22_replay_and_clock_network
+   * - 47
+     - no halfway buffer over a macro; clock drivers of the largest size cloned (dropped)
+     - -58.0 and +4.6 (ECO stage)
+     - n/r
+     - +4.1 and +4.7 (FF)
+     - 407 and 312
+     - 0
+     - n/r
+     - 0cc6e6f, working tree
+     - 22_replay_and_clock_network
+   * - 48
+     - releases 1.4 and 2.1, final layouts to the Vt stage (6 data and 4 clock slew misses after the ECO stage)
+     - +17.7 and +25.0 (Vt stage)
+     - n/r
+     - +12.4 and +14.7 (FF)
+     - 407 and 312
+     - 0
+     - n/r
+     - c6829f9, 00c3a09
+     - 22_replay_and_clock_network
+   * - 49
+     - ``make signoff`` of releases 1.4 and 2.1: views built, sign-off runs not ended when the work landed; own checks in part
+     - n/r
+     - n/r
+     - n/r
+     - 407 and 312
+     - n/r
+     - n/r
+     - 00c3a09
+     - 22_replay_and_clock_network
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
@@ -540,4 +600,4 @@ whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that 
 on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off placement figures of run 15 are in its
 report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
 run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
-sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both. Run 36 is release 1.3's leakage ECO on run 35's release 1.2 database; its area is the same cells' area, since the implants share their footprint. Run 37 is one ``make signoff`` of all three releases from a fresh clone and an empty build folder (3 h 46 min); its DEFs and databases are run 35's and 36's byte for byte. Runs 38 to 40 are the first layouts of release 2.0, the level ``l2_slice_compact``; their timing is the ECO stage's session on the open timer's extraction (run 40: the Vt recovery stage's), run 40's databases were rebuilt byte for byte from clean clones of commits b94ea27 and 8d57b57, run 41 is its sign-off run, and run 42 a trial at four threads in a scratch build folder. Run 43 measured the memory of ``make signoff`` without swap and was stopped before its sign-off runs ended.
+sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both. Run 36 is release 1.3's leakage ECO on run 35's release 1.2 database; its area is the same cells' area, since the implants share their footprint. Run 37 is one ``make signoff`` of all three releases from a fresh clone and an empty build folder (3 h 46 min); its DEFs and databases are run 35's and 36's byte for byte. Runs 38 to 40 are the first layouts of release 2.0, the level ``l2_slice_compact``; their timing is the ECO stage's session on the open timer's extraction (run 40: the Vt recovery stage's), run 40's databases were rebuilt byte for byte from clean clones of commits b94ea27 and 8d57b57, run 41 is its sign-off run, and run 42 a trial at four threads in a scratch build folder. Run 43 measured the memory of ``make signoff`` without swap and was stopped before its sign-off runs ended. Runs 44 to 49 are releases 1.4 and 2.1 from the patched sources, with two figures where both levels ran (``l2_slice`` first); the timing of runs 45 to 47 is the ECO stage's session, with its 5 ps margin kept in hand, that of run 48 the Vt recovery stage's. Run 44 was made in a scratch clone with the mended RTL in place.
