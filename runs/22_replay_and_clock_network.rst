@@ -46,7 +46,7 @@ Clock checks
 
 The skew check dropped the macros' clock pins, and the clock-transition check read only the pins that the timer
 marks as clock pins: the sinks and the gates' clock inputs, none of a tree buffer. Both now read the network traced
-from the clock ports (commit 28ed0b3). On run 44's layout (below) the timer's own clock-network query returned exactly
+from the clock ports (commit 67766bf). On run 44's layout (below) the timer's own clock-network query returned exactly
 the traced pins:
 
 =============================== =========================== ===========================
