@@ -15,7 +15,8 @@ set scenes [eco_timing::session [dict create SS $::env(VT_SPEF) FF $::env(VT_SPE
 
 # MARGINS
 # A swapped cell keeps its worst setup path 25 ps above zero at SS, and the nets that it drives 5 ps inside the
-# 90 ps limit, at SS and FF. The worst setup and hold of each scene may not fall below the start's.
+# 90 ps limit, at SS and FF. The worst setup of each scene may not fall below both the start's and that margin,
+# and the worst hold not below both the start's and 5 ps.
 set setup_margin $::env(VT_SETUP_MARGIN)
 set hold_margin $::env(VT_HOLD_MARGIN)
 set slew_limit $::env(VT_SLEW_LIMIT)
