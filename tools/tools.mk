@@ -13,7 +13,9 @@ run-synthesis = SYNTH_OUT=$(1) SYNTH_SDC=$(2) SYNTH_RTL="$(3)" FLOW_HOME=$(FLOW_
 # The flow takes the synthesized netlist as it stands: the -o options keep it from synthesizing again.
 # The tree is built in the flow's hook, so the stock step only keeps it. The layout tool bounds the tree's slew and
 # skew by options of its own, and holds the trunk's layers by its own command.
-LAYOUT_TREE_OPTIONS = -max_slew 50 -max_sink_slew 50 -max_skew 40 -no_gate_clones
+# The slew bound is the level's CLOCK_TREE_SLEW in ps, 50 unless the level sets it.
+CLOCK_TREE_SLEW    ?= 50
+LAYOUT_TREE_OPTIONS = -max_slew $(CLOCK_TREE_SLEW) -max_sink_slew $(CLOCK_TREE_SLEW) -max_skew 40 -no_gate_clones
 LAYOUT_CTS_ARGS     = -keep_tree -apply_ndr root_only
 LAYOUT_NET_LAYERS   = $(CURDIR)/tools/net_layers.tcl
 
