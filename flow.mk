@@ -29,16 +29,19 @@ export LEVEL     ?= l2_slice
 export BUILD_DIR := $(CURDIR)/$(L2_BUILD)
 LEVEL_SETTINGS   := flow/levels/$(LEVEL).mk
 include $(LEVEL_SETTINGS)
+# The ECO stage takes the driver of a clock net with an input over this many ps one size up, unless the level says
+# otherwise.
+ECO_CLOCK_SLEW ?= 55.0
 LEVEL_SIGNOFF_CONFIG ?= signoff/l2_slice.toml
 LEVEL_SOURCES        ?= $(SIGNOFF_SOURCES)
 LEVEL_EARLY_OUT      ?= build/signoff/early
 
 FLOORPLAN_INPUTS = flow/config.mk $(LEVEL_SETTINGS) flow/libraries.tcl flow/liberty_copies.tcl flow/outline.py flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_spread.tcl flow/scan_swap.tcl
 PLACE_INPUTS     = flow/config.mk $(LEVEL_SETTINGS) flow/scan_stitch.tcl flow/release_regions.tcl flow/spare_cells.tcl flow/port_buffers.tcl flow/place_repair.tcl
-CTS_INPUTS       = flow/config.mk $(LEVEL_SETTINGS) flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_SDC)
+CTS_INPUTS       = flow/config.mk $(LEVEL_SETTINGS) flow/clock_tree.tcl flow/post_cts.tcl $(FLOW_SDC) tools/tools.mk
 ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/route_repair.tcl
 FINAL_INPUTS     = flow/config.mk flow/final_report.tcl
-ECO_INPUTS       = flow/config.mk flow/eco.tcl flow/extraction.tcl flow/port_buffers.tcl flow/route_repair.tcl $(SYNTH_DIR)/l2_slice.sdc
+ECO_INPUTS       = flow/config.mk $(LEVEL_SETTINGS) flow/eco.tcl flow/extraction.tcl flow/port_buffers.tcl flow/route_repair.tcl $(SYNTH_DIR)/l2_slice.sdc
 FLOORPLAN_STEPS  = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STEPS      = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 CTS_STEPS        = 4_1_cts
@@ -181,7 +184,7 @@ $(FINAL_DIR)/l2_slice.def: $(call hash,$(DEF_DIR)/6_final.def $(ECO_INPUTS))
 	@mkdir -p $(FINAL_DIR) $(REPORT_DIR)/eco $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ROUTING_LAYERS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow REPORT_DIR=$(REPORT_DIR)/eco \
-	    ROUTED_ODB=$(ORFS_RESULTS)/6_final.odb TIMING_SDC=$(SYNTH_DIR)/l2_slice.sdc ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ROUTED_ODB=$(ORFS_RESULTS)/6_final.odb TIMING_SDC=$(SYNTH_DIR)/l2_slice.sdc ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	    $(call run-layout-script,flow/eco.tcl) > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	@for step in 6_final.sdc 6_report gds; do \

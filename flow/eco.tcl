@@ -94,10 +94,11 @@ proc report_state {name} {
 }
 
 # CLOCK TREE PINS
-# The tree is built to 50 ps on estimated wires, and its routed nets read up to 62 ps at the slow corner against the
-# 60 ps limit. The buffer or gate that drives a clock net with a pin over 55 ps is taken one size up, or an LVT leaf
-# buffer to SLVT, which leaves the sign-off's own extraction a few ps.
-set clock_slew_limit 55.0
+# The tree is built to its slew bound on estimated wires, and its routed nets read up to 62 ps at the slow corner
+# against the 60 ps limit. The buffer or gate that drives a clock net with a pin over a threshold below the limit
+# (the level's ECO_CLOCK_SLEW, 55 ps unless it sets one) is taken one size up, or an LVT leaf buffer to SLVT, which
+# leaves the sign-off's own extraction a few ps.
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
 set clock_sizes {
     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
     {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
@@ -167,6 +168,58 @@ proc slow_clock_drivers {} {
 
 source $::env(FLOW_DIR)/port_buffers.tcl
 
+# The point of a net's routed wire, in database units, that lies clear of every macro by 1 um and furthest from both
+# its driver and its load, at least 20 um from each; empty where there is none. The ends of each wire segment are
+# the points looked at.
+proc route_point_off_macros {net from to macros dbu} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set best ""
+    set best_distance [expr {20 * $dbu}]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isSegment]} {
+            continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        if {$x1 - $x0 >= $y1 - $y0} {
+            set y [expr {($y0 + $y1) / 2}]
+            set ends [list [list $x0 $y] [list $x1 $y]]
+        } else {
+            set x [expr {($x0 + $x1) / 2}]
+            set ends [list [list $x $y0] [list $x $y1]]
+        }
+        foreach end $ends {
+            lassign $end x y
+            set inside 0
+            foreach macro $macros {
+                lassign $macro mx0 my0 mx1 my1
+                if {$x > $mx0 - $dbu && $x < $mx1 + $dbu && $y > $my0 - $dbu && $y < $my1 + $dbu} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} {
+                continue
+            }
+            set distance [expr {min(abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]),
+                abs($x - [lindex $to 0]) + abs($y - [lindex $to 1]))}]
+            if {$distance > $best_distance} {
+                set best_distance $distance
+                set best [list $x $y]
+            }
+        }
+    }
+    return $best
+}
+
 # Every miss that the repairs take, with the clock drivers to size up
 proc measure {block} {
     set state [misses]
@@ -229,10 +282,12 @@ for {set eco_round 1} {$eco_round <= 4 && $parasitics_before eq "extracted" && !
     if {[llength $restored]} {
         puts $summary "port buffers restored: $restored"
     }
+    set largest {}
     dict for {name master} [dict get $state drivers] {
         set larger [next_size $master]
         if {$larger eq ""} {
             puts $summary "clock driver $name ($master) has no larger size"
+            lappend largest $name
             continue
         }
         set inst [$block findInst $name]
@@ -243,11 +298,6 @@ for {set eco_round 1} {$eco_round <= 4 && $parasitics_before eq "extracted" && !
         puts $summary "clock driver $name: $master to $larger"
     }
 
-    # A data load far from its driver whose routed wire leaves it over the limit gets a buffer halfway along. The slew
-    # repair alone sized such a pair up, and the larger load read slower still (run 24: 91 to 105 ps over 51 um).
-    # A load on a clock net, tree buffers included, takes no such buffer: the driver sizing above mends it.
-    set far_loads 0
-    set tree_nets [clock_nets]
     set macro_boxes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -255,6 +305,62 @@ for {set eco_round 1} {$eco_round <= 4 && $parasitics_before eq "extracted" && !
             lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+
+    # Behind a clock driver of the largest size, the wire itself is too long: run 49's four tree pins over 60 ps
+    # each sat 69 to 118 um from such a driver. Each of its loads over the threshold gets an SLVT buffer halfway
+    # along, which the sizing above takes further up in the next round if its own net is still slow.
+    set clock_halfway 0
+    foreach name $largest {
+        set driver_inst [$block findInst $name]
+        set from [$driver_inst getLocation]
+        set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            if {[get_property $load slew_max] <= $clock_slew_limit} {
+                continue
+            }
+            set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+            set to [$load_inst getLocation]
+            set middle_x [expr {([lindex $from 0] + [lindex $to 0]) / 2}]
+            set middle_y [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
+            set over_macro 0
+            foreach macro $macro_boxes {
+                lassign $macro x0 y0 x1 y1
+                if {$middle_x > $x0 && $middle_x < $x1 && $middle_y > $y0 && $middle_y < $y1} {
+                    set over_macro 1
+                }
+            }
+            # The wire of a single load whose halfway point is over a macro goes round it, and the buffer goes to the
+            # point of that wire that lies clear of the macros and furthest from both ends.
+            if {$over_macro && [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+                set point [route_point_off_macros [$block findNet [get_full_name $net]] $from $to $macro_boxes \
+                    [$block getDbUnitsPerMicron]]
+                if {$point ne ""} {
+                    lassign $point middle_x middle_y
+                    set over_macro 0
+                }
+            }
+            if {$over_macro} {
+                puts $summary "clock load [get_full_name $load] of $name takes no buffer: its halfway point is over a macro"
+                continue
+            }
+            set kept [$load_inst isDoNotTouch]
+            $load_inst setDoNotTouch 0
+            set driver_kept [$driver_inst isDoNotTouch]
+            $driver_inst setDoNotTouch 0
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $load -buffer_name clock_halfway \
+                -net_name clock_halfway -location [list [expr {$middle_x / 1000.0}] [expr {$middle_y / 1000.0}]]
+            $load_inst setDoNotTouch $kept
+            $driver_inst setDoNotTouch $driver_kept
+            puts $summary "clock load [get_full_name $load] of $name: buffer halfway"
+            incr clock_halfway
+        }
+    }
+
+    # A data load far from its driver whose routed wire leaves it over the limit gets a buffer halfway along. The slew
+    # repair alone sized such a pair up, and the larger load read slower still (run 24: 91 to 105 ps over 51 um).
+    # A load on a clock net, tree buffers included, takes no such buffer here: the clock repairs above mend it.
+    set far_loads 0
+    set tree_nets [clock_nets]
     foreach pin [slew_violators $electrical] {
         set load [get_pins -quiet $pin]
         if {![llength $load] || [get_property $load direction] ne "input"
