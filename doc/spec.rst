@@ -387,7 +387,7 @@ Gating granularity and the gated branches:
 - In the layout every gate is taken at drive 3 (``ICGx3_ASAP7_75t_SL``), because a gate of drive 1 left up to 85 ps on its output net at the slow corner.
 - A gated group of eight registers can lie spread over 40 by 56 um, where the region plan keeps the fill and victim words. Before the tree is built, each group that spans more than 12 um is cut in halves across its longer side until every part spans 12 um or less, each part gets a buffer at its middle, and parts that still lie more than 12 um apart are driven through one buffer at their middle. A 12 um part with a buffer of drive 4 stays under 40 ps at the slow corner, which leaves the 60 ps limit for routing.
 - The tree builder then balances the gate outputs and these buffers to one latency target. The buffers add one or two stages, about 100 ps of insertion delay; under the grade that costs about 6 ps of setup at the slow corner.
-- The tree is built to 50 ps on estimated wires, and a few routed leaf nets still read up to 62 ps at the slow corner. The ECO stage therefore extracts the routed layout and takes the driver of every clock net with an input pin over 55 ps one size up (a buffer of drive 4 to drive 6, a gate of drive 3 to drive 4), in up to two rounds, since a larger driver can be legalized further from its loads. The clock nets are traced from the clock ports through the tree's buffers and gates, so the inputs of tree buffers are read as well as the sinks, and a load on a clock net never gets the buffer that the stage puts halfway along a long data net. The 5 ps below the limit cover the difference between our extraction and the sign-off's, which read 3.5 to 4.5 ps more on these nets in run 24.
+- The tree is built to 50 ps on estimated wires (40 ps on the derivative), and a few routed leaf nets still read up to 62 ps at the slow corner. The ECO stage therefore extracts the routed layout and takes the driver of every clock net with an input pin over 55 ps (50 ps on the derivative) one size up (a buffer of drive 4 to drive 6, a gate of drive 3 to drive 4), in up to four rounds, since a larger driver can be legalized further from its loads. A driver that is already of the largest size (BUFx16f) gets an SLVT BUFx12f halfway to each of its loads over that threshold; where the halfway point of a net with one load lies over a macro, the buffer goes to the point of its routed wire that lies clear of the macros and furthest from both ends. The clock nets are traced from the clock ports through the tree's buffers and gates, so the inputs of tree buffers are read as well as the sinks, and a load on a clock net never gets the buffer that the stage puts halfway along a long data net. The 5 ps below the limit cover the difference between our extraction and the sign-off's, which read 3.5 to 4.5 ps more on these nets in run 24, and up to 6.7 ps more on the derivative in run 52, hence its 10 ps.
 
 The hold time of the macro inputs (see Memories) costs hold buffers. The plan was to try an early clock branch for the macros. It was dropped for this pass: hold into the macros is met by the repairs after the tree and in the ECO stage, and the branch would add a second latency target beside the 80 ps skew target. The macros are therefore sinks of the one tree like any register (the tag, data and check macros on ``u_cg_macro``, the log macros on ``u_cg_log``), and the 80 ps limit holds over their clock pins and the registers' together.
 
@@ -708,6 +708,12 @@ Each level has its own settings file under flow/levels/:
    * - Spread bound of part buffers (``CLOCK_PART_SPAN``)
      - none
      - 40 um
+   * - Tree builder's slew bound (``CLOCK_TREE_SLEW``)
+     - 50 ps
+     - 40 ps
+   * - ECO stage's clock threshold (``ECO_CLOCK_SLEW``)
+     - 55 ps
+     - 50 ps
 
 Macro plan
 ~~~~~~~~~~
@@ -1251,5 +1257,6 @@ Both levels are built from one copy of the sources, the frozen RTL, bench and de
 - ``l2_slice`` (release 1.4) is laid out anew in its frozen outline and macro plan, by the flow that lays out the derivative, and gains the Vt recovery stage with the margins of section Release 1.3 leakage ECO. Its leakage must not exceed release 1.3's 1.926 mW at SS 100 C over the idle window, so that the recovery is not given back.
 - ``l2_slice_compact`` (release 2.1) is laid out anew in its own outline, macro plan and spare groups, as in section Release 2.0 compact derivative, with the same leakage bound.
 - Every other target of the requirements and the locked limits stands for both. The ECO stage reads the whole clock network, as section Clocks and resets says, and the skew limit holds over the macros' clock pins with the registers'.
+- The derivative's tree is built to a slew bound of 40 ps, and its ECO stage works to 50 ps on the clock (section Clocks and resets). At 50 and 55 ps its first layout left four tree inputs over 60 ps behind drivers of the largest size, 69 to 118 um from them, and 82.4 ps of skew at SS (runs records 22 and 23).
 
 The frozen tables and size bounds of releases 1.2 and 1.3 do not apply to layouts made anew, and their sign-off configurations stay as they were at commit 62093bd.
