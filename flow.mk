@@ -32,6 +32,8 @@ include $(LEVEL_SETTINGS)
 # The ECO stage takes the driver of a clock net with an input over this many ps one size up, unless the level says
 # otherwise.
 ECO_CLOCK_SLEW ?= 55.0
+# Halfway buffers behind clock drivers of the largest size, where the level sets 1
+ECO_CLOCK_HALFWAY ?= 0
 LEVEL_SIGNOFF_CONFIG ?= signoff/l2_slice.toml
 LEVEL_SOURCES        ?= $(SIGNOFF_SOURCES)
 LEVEL_EARLY_OUT      ?= build/signoff/early
@@ -184,7 +186,7 @@ $(FINAL_DIR)/l2_slice.def: $(call hash,$(DEF_DIR)/6_final.def $(ECO_INPUTS))
 	@mkdir -p $(FINAL_DIR) $(REPORT_DIR)/eco $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ROUTING_LAYERS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FLOW_HOME=$(FLOW_HOME) FLOW_DIR=flow REPORT_DIR=$(REPORT_DIR)/eco \
-	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ROUTED_ODB=$(ORFS_RESULTS)/6_final.odb TIMING_SDC=$(SYNTH_DIR)/l2_slice.sdc ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_HALFWAY=$(ECO_CLOCK_HALFWAY) ROUTED_ODB=$(ORFS_RESULTS)/6_final.odb TIMING_SDC=$(SYNTH_DIR)/l2_slice.sdc ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	    $(call run-layout-script,flow/eco.tcl) > $(LOG_DIR)/eco.log 2>&1 || { tail -30 $(LOG_DIR)/eco.log; exit 1; }
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	@for step in 6_final.sdc 6_report gds; do \

@@ -307,10 +307,11 @@ for {set eco_round 1} {$eco_round <= 4 && $parasitics_before eq "extracted" && !
     }
 
     # Behind a clock driver of the largest size, the wire itself is too long: run 49's four tree pins over 60 ps
-    # each sat 69 to 118 um from such a driver. Each of its loads over the threshold gets an SLVT buffer halfway
-    # along, which the sizing above takes further up in the next round if its own net is still slow.
+    # each sat 69 to 118 um from such a driver. Where the level asks for it (ECO_CLOCK_HALFWAY), each of its loads
+    # over the threshold gets an SLVT buffer halfway along, which the sizing above takes further up in the next round
+    # if its own net is still slow. The buffer delays its branch, which the skew must have room for.
     set clock_halfway 0
-    foreach name $largest {
+    foreach name [expr {$::env(ECO_CLOCK_HALFWAY) ? $largest : {}}] {
         set driver_inst [$block findInst $name]
         set from [$driver_inst getLocation]
         set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
