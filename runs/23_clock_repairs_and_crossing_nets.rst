@@ -1,4 +1,4 @@
-Clock repairs of the derivative and the nets that cross the upper macros (runs 50 to 54)
+Clock repairs of the derivative and the nets that cross the upper macros (runs 50 to 55)
 =========================================================================================
 
 Run 49 left two kinds of miss on the layouts of run 48 (runs record 22): 8 data pins over 90 ps on ``l2_slice``
@@ -99,3 +99,12 @@ Vt stage, end: slew misses          8                       0
 On the derivative's database before the Vt stage, with the open timer's extraction, ``make check-skew`` and
 ``make check-clock-slew`` at SS in the functional mode read 71.1 ps of skew (registers 421.6 to 492.7 ps, macros 433.6
 to 461.0 ps) and a worst tree pin of 54.6 ps, both passing.
+
+The ECO stage's halfway rule also placed one buffer on ``l2_slice``, ``clock_halfway120757`` behind
+``clkbuf_0__015169_``, whose load had read over the stage's 55 ps threshold, under the 60 ps limit. It sits on the branch of the
+log macros under ``u_cg_log``. On run 53's database the own skew check, on the sign-off command's parasitics, read
+84.6 ps at SS (registers 371.6 to 448.8 ps, macros 415.8 to 456.2 ps, the log macros last), against 77.2 ps with the
+macros inside the registers' range in run 49. Commit 81dddbd therefore makes the rule a level setting
+(``ECO_CLOCK_HALFWAY``), on for the derivative only. Run 54 redid ``l2_slice``'s ECO and Vt stages at that commit, and
+its final database is run 48's byte for byte (sha256 a75bb2ea). The derivative's ECO stage, redone at the same commit
+in a scratch clone at eight threads, wrote the same final DEF as run 53's.
