@@ -108,3 +108,62 @@ macros inside the registers' range in run 49. Commit 81dddbd therefore makes the
 (``ECO_CLOCK_HALFWAY``), on for the derivative only. Run 54 redid ``l2_slice``'s ECO and Vt stages at that commit, and
 its final database is run 48's byte for byte (sha256 a75bb2ea). The derivative's ECO stage, redone at the same commit
 in a scratch clone at eight threads, wrote the same final DEF as run 53's.
+
+Sign-off and own checks (run 55)
+--------------------------------
+
+Release 2.1's sign-off run started at 21:43 UTC within ``make signoff`` at commit 13a10d6, two jobs, on run 53's
+database. Release 1.4's first run, started beside it on run 53's database, was stopped once the skew miss above was
+found; its second run started at 23:43 UTC with ``make signoff-release-1.4`` at commit 81dddbd on run 54's database.
+Each prints its checks as they end. The table holds those that had ended when this record was written, with the own
+checks on each run's parasitics (release 1.4's grade timing, layout figures, equivalence, idle power and leakage were
+run by hand with the variables that ``make slice-own-checks`` sets, beside the sign-off runs):
+
+=================================== ================================ ================================
+Check                               l2_slice (release 1.4)           l2_slice_compact (release 2.1)
+=================================== ================================ ================================
+sign-off: lock, size, structure,    passed                           passed
+design, equiv, rtl, crossings
+sign-off: placement, grid, lvs,     passed                           passed
+routing, macros, power, ir
+sign-off: bench, coverage, gatesim  bench and coverage passed        passed
+sign-off: drc, mutants              not ended                        passed (drc on 159 of 792
+                                                                     windows)
+sign-off: parasitics, corners,      passed                           passed
+slack
+sign-off: electrical                open: 8, 6 and 5 data pins over  passed (13 of 13)
+                                    90 ps at SS, TT and FF, worst
+                                    124.9 ps
+static drop, VDD and VSS            1.23% and 1.57%                  1.76% and 1.62%
+grade timing, SS setup / FF hold    +17.4 / +12.5 ps; transition     +24.9 / +13.7 ps, passed
+                                    misses 8, 6, 5 (the same pins)
+skew SS / TT / FF                   77.2 / 60.4 / 54.2 ps (run 49)   71.1 / 54.2 / 46.5 ps
+worst clock transition SS           58.2 ps (run 49)                 54.6 ps
+SLVT share; trunk nets              8.7%; 9                          8.5%; 18
+scan shift; four-state reset        passed (run 49)                  passed
+idle ratio TT / SS                  6.1% / 13.3%                     7.3% / 14.7%
+standard-cell leakage, SS idle      2.182 mW, 113.3% of 1.926 mW     2.135 mW, 110.9% of 1.926 mW
+final netlist against the RTL       EQUIVALENT                       EQUIVALENT
+=================================== ================================ ================================
+
+Both releases miss the leakage bound. On release 2.1 the clock tree leaks 1.130 mW of the 2.135 mW at SS 100 C over
+the idle window, and the other cells 1.005 mW; on release 1.4 the tree leaks 1.081 mW of 2.182 mW and the other cells
+1.101 mW (release 1.3: 0.998 and 0.928 mW). Release 2.1's tree grew with the 40 ps bound and the 50 ps threshold,
+which add and enlarge SLVT buffers. Why the other cells of both layouts leak more than release 1.3's after the same
+Vt recovery was not traced. The hand-off build of release 2.1 stopped at its model step (Integration notes,
+section Timing model against the flat layout), and its read-backs were finished by hand in a scratch clone.
+
+When the work landed, release 2.1's run had passed all 23 checks that had ended (3 more N/A), and was auditing the ports
+of the scan-shift mode after 2 h 40 min on the functional mode's. The clocks, sdc, constrained, exceptions, goals,
+levels, faults and record checks had not ended. Release 1.4's run had passed 19 and was open on electrical, with
+gatesim, DRC (43 of 175 windows), mutants and the audits still running. No verdict is recorded, and
+``runs/signoff.csv`` is unchanged.
+
+Memory in use, sampled every 15 s, peaked at 42.0 GB without swap at 00:17 UTC, with release 1.4's second sign-off
+run in its first hour, release 2.1's in its DRC deck and release 2.1's idle-power sessions beside them. The DRC deck
+runs on a fifth of the die's 10 um windows (175 of 875 on ``l2_slice``, 159 of 792 on the derivative), densest first,
+one window at a time on each job; the densest took 10 to 19 minutes and the sparse ones about one, and the deck
+took most of each run. A CI rehearsal from a clean clone of commit 13a10d6 under an empty environment passed (CI_RC=0)
+in 50 minutes beside these runs. The flows through placement and the layout checks' failing cases passed again
+(``make sources ci-layouts`` and four failing-case targets, 21 minutes) on a clean clone of commit a53976b, after the
+ECO stage's rule became a level setting.

@@ -641,6 +641,16 @@ described in ``tools/``.
      - n/r
      - 81dddbd
      - 23_clock_repairs_and_crossing_nets
+   * - 55
+     - sign-off runs of release 2.1 (run 53) and 1.4 (run 54), with own checks; not ended when the work landed (release 1.4 open on electrical, release 2.1 passing so far)
+     - +17.4 and +24.9 (grade, SS)
+     - 0
+     - +12.5 and +13.7 (grade, FF)
+     - 407 and 294
+     - none beyond a stock block's (2.1, 159 windows); 1.4 not ended
+     - n/r
+     - 13a10d6 and 81dddbd
+     - 23_clock_repairs_and_crossing_nets
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
