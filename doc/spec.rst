@@ -387,7 +387,7 @@ Gating granularity and the gated branches:
 - In the layout every gate is taken at drive 3 (``ICGx3_ASAP7_75t_SL``), because a gate of drive 1 left up to 85 ps on its output net at the slow corner.
 - A gated group of eight registers can lie spread over 40 by 56 um, where the region plan keeps the fill and victim words. Before the tree is built, each group that spans more than 12 um is cut in halves across its longer side until every part spans 12 um or less, each part gets a buffer at its middle, and parts that still lie more than 12 um apart are driven through one buffer at their middle. A 12 um part with a buffer of drive 4 stays under 40 ps at the slow corner, which leaves the 60 ps limit for routing.
 - The tree builder then balances the gate outputs and these buffers to one latency target. The buffers add one or two stages, about 100 ps of insertion delay; under the grade that costs about 6 ps of setup at the slow corner.
-- The tree is built to 50 ps on estimated wires (40 ps on the derivative), and a few routed leaf nets still read up to 62 ps at the slow corner. The ECO stage therefore extracts the routed layout and takes the driver of every clock net with an input pin over 55 ps (50 ps on the derivative) one size up (a buffer of drive 4 to drive 6, a gate of drive 3 to drive 4), in up to four rounds, since a larger driver can be legalized further from its loads. A driver that is already of the largest size (BUFx16f) gets an SLVT BUFx12f halfway to each of its loads over that threshold; where the halfway point of a net with one load lies over a macro, the buffer goes to the point of its routed wire that lies clear of the macros and furthest from both ends. The clock nets are traced from the clock ports through the tree's buffers and gates, so the inputs of tree buffers are read as well as the sinks, and a load on a clock net never gets the buffer that the stage puts halfway along a long data net. The 5 ps below the limit cover the difference between our extraction and the sign-off's, which read 3.5 to 4.5 ps more on these nets in run 24, and up to 6.7 ps more on the derivative in run 52, hence its 10 ps.
+- The tree is built to 50 ps on estimated wires (40 ps on the derivative), and a few routed leaf nets still read up to 62 ps at the slow corner. The ECO stage therefore extracts the routed layout and takes the driver of every clock net with an input pin over 55 ps (50 ps on the derivative) one size up (a buffer of drive 4 to drive 6, a gate of drive 3 to drive 4), in up to four rounds, since a larger driver can be legalized further from its loads. On the derivative, a driver that is already of the largest size (BUFx16f) gets an SLVT BUFx12f halfway to each of its loads over that threshold; where the halfway point of a net with one load lies over a macro, the buffer goes to the point of its routed wire that lies clear of the macros and furthest from both ends. On ``l2_slice`` the one such buffer delayed the log macros' branch and took the skew at SS to 84.6 ps, so that level has none. The clock nets are traced from the clock ports through the tree's buffers and gates, so the inputs of tree buffers are read as well as the sinks, and a load on a clock net never gets the buffer that the stage puts halfway along a long data net. The 5 ps below the limit cover the difference between our extraction and the sign-off's, which read 3.5 to 4.5 ps more on these nets in run 24, and up to 6.7 ps more on the derivative in run 52, hence its 10 ps.
 
 The hold time of the macro inputs (see Memories) costs hold buffers. The plan was to try an early clock branch for the macros. It was dropped for this pass: hold into the macros is met by the repairs after the tree and in the ECO stage, and the branch would add a second latency target beside the 80 ps skew target. The macros are therefore sinks of the one tree like any register (the tag, data and check macros on ``u_cg_macro``, the log macros on ``u_cg_log``), and the 80 ps limit holds over their clock pins and the registers' together.
 
@@ -714,6 +714,9 @@ Each level has its own settings file under flow/levels/:
    * - ECO stage's clock threshold (``ECO_CLOCK_SLEW``)
      - 55 ps
      - 50 ps
+   * - Halfway buffers behind the largest clock drivers (``ECO_CLOCK_HALFWAY``)
+     - none
+     - one for each load over the threshold
 
 Macro plan
 ~~~~~~~~~~
