@@ -126,7 +126,7 @@ sign-off: lock, size, structure,    passed                           passed
 design, equiv, rtl, crossings
 sign-off: placement, grid, lvs,     passed                           passed
 routing, macros, power, ir
-sign-off: bench, coverage, gatesim  bench and coverage passed        passed
+sign-off: bench, coverage, gatesim  passed                           passed
 sign-off: drc, mutants              not ended                        passed (drc on 159 of 792
                                                                      windows)
 sign-off: parasitics, corners,      passed                           passed
@@ -155,8 +155,8 @@ section Timing model against the flat layout), and its read-backs were finished 
 
 When the work landed, release 2.1's run had passed all 23 checks that had ended (3 more N/A), and was auditing the ports
 of the scan-shift mode after 2 h 40 min on the functional mode's. The clocks, sdc, constrained, exceptions, goals,
-levels, faults and record checks had not ended. Release 1.4's run had passed 19 and was open on electrical, with
-gatesim, DRC (43 of 175 windows), mutants and the audits still running. No verdict is recorded, and
+levels, faults and record checks had not ended. Release 1.4's run had passed 20, gatesim among them, and was open on
+electrical, with DRC (60 of 175 windows), mutants and the audits still running. No verdict is recorded, and
 ``runs/signoff.csv`` is unchanged.
 
 Memory in use, sampled every 15 s, peaked at 42.0 GB without swap at 00:17 UTC, with release 1.4's second sign-off
