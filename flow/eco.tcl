@@ -168,6 +168,17 @@ proc slow_clock_drivers {} {
 
 source $::env(FLOW_DIR)/port_buffers.tcl
 
+# True where the point (x, y), in database units, lies inside a macro box grown by the clearance
+proc over_macro {x y macros {clearance 0}} {
+    foreach macro $macros {
+        lassign $macro x0 y0 x1 y1
+        if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The point of a net's routed wire, in database units, that lies clear of every macro by 1 um and furthest from both
 # its driver and its load, at least 20 um from each; empty where there is none. The ends of each wire segment are
 # the points looked at.
@@ -198,15 +209,7 @@ proc route_point_off_macros {net from to macros dbu} {
         }
         foreach end $ends {
             lassign $end x y
-            set inside 0
-            foreach macro $macros {
-                lassign $macro mx0 my0 mx1 my1
-                if {$x > $mx0 - $dbu && $x < $mx1 + $dbu && $y > $my0 - $dbu && $y < $my1 + $dbu} {
-                    set inside 1
-                    break
-                }
-            }
-            if {$inside} {
+            if {[over_macro $x $y $macros $dbu]} {
                 continue
             }
             set distance [expr {min(abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]),
@@ -323,13 +326,7 @@ for {set eco_round 1} {$eco_round <= 4 && $parasitics_before eq "extracted" && !
             set to [$load_inst getLocation]
             set middle_x [expr {([lindex $from 0] + [lindex $to 0]) / 2}]
             set middle_y [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
-            set over_macro 0
-            foreach macro $macro_boxes {
-                lassign $macro x0 y0 x1 y1
-                if {$middle_x > $x0 && $middle_x < $x1 && $middle_y > $y0 && $middle_y < $y1} {
-                    set over_macro 1
-                }
-            }
+            set over_macro [over_macro $middle_x $middle_y $macro_boxes]
             # The wire of a single load whose halfway point is over a macro goes round it, and the buffer goes to the
             # point of that wire that lies clear of the macros and furthest from both ends.
             if {$over_macro && [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
@@ -356,6 +353,7 @@ for {set eco_round 1} {$eco_round <= 4 && $parasitics_before eq "extracted" && !
             incr clock_halfway
         }
     }
+    puts $summary "$clock_halfway clock loads buffered halfway behind drivers of the largest size"
 
     # A data load far from its driver whose routed wire leaves it over the limit gets a buffer halfway along. The slew
     # repair alone sized such a pair up, and the larger load read slower still (run 24: 91 to 105 ps over 51 um).
@@ -387,14 +385,7 @@ for {set eco_round 1} {$eco_round <= 4 && $parasitics_before eq "extracted" && !
         # another channel, and the net would only grow.
         set middle_x [expr {([lindex $from 0] + [lindex $to 0]) / 2}]
         set middle_y [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
-        set over_macro 0
-        foreach macro $macro_boxes {
-            lassign $macro x0 y0 x1 y1
-            if {$middle_x > $x0 && $middle_x < $x1 && $middle_y > $y0 && $middle_y < $y1} {
-                set over_macro 1
-            }
-        }
-        if {$over_macro} {
+        if {[over_macro $middle_x $middle_y $macro_boxes]} {
             continue
         }
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load -buffer_name far_load -net_name far_load \
