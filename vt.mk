@@ -1,7 +1,7 @@
 # VT RECOVERY
 # Data cells taken to a higher Vt implant where their slack covers it. The R, L and SL cells of one name differ only
 # in their implant layers, so no cell moves and no wire changes.
-VT_INPUTS   := flow/vt_eco.tcl flow/vt_session.tcl flow/eco_timing.tcl flow/libraries.tcl constraints/func.sdc \
+VT_INPUTS   := vt.mk flow/vt_eco.tcl flow/vt_session.tcl flow/eco_timing.tcl flow/libraries.tcl constraints/func.sdc \
 	constraints/shift.sdc
 
 # Margins derived in the specification, section Release 1.3 leakage ECO
@@ -11,6 +11,10 @@ VT_SLEW_LIMIT   := 85
 VT_ROUNDS       := 400 250 160 110
 VT_SINGLE_PASSES := 2
 VT_UPSWAP_PATHS := 10
+# A part buffer taken to LVT keeps its registers this many ps before their clock's latest sink, and its net 5 ps inside
+# the 60 ps clock slew limit, as the data nets keep 5 ps inside theirs.
+VT_LEAF_GUARD   := 10
+VT_CLOCK_SLEW   := 55
 
 # $(call vt-parasitics,routed DEF,parasitics,logs): the open timer's extraction, which every session of the stage reads
 define vt-parasitics
@@ -29,6 +33,7 @@ define vt-recovery
 	FLOW_HOME=$(FLOW_HOME) START_ODB=$(1) VT_SPEF=$(2) REPORT_DIR=$(3) \
 	    ECO_ODB=$(ORFS_DIR)/results/asap7/l2_slice/$(4)/6_1_fill.odb VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) \
 	    VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_ROUNDS="$(VT_ROUNDS)" VT_SINGLE_PASSES=$(VT_SINGLE_PASSES) VT_UPSWAP_PATHS=$(VT_UPSWAP_PATHS) \
+	    VT_LEAF_GUARD=$(VT_LEAF_GUARD) VT_CLOCK_SLEW=$(VT_CLOCK_SLEW) \
 	    $(call run-layout-script,flow/vt_eco.tcl) > $(6)/vt_eco.log 2>&1 || { tail -30 $(6)/vt_eco.log; exit 1; }
 	@cat $(3)/summary.txt
 	@! grep -q "^FAIL" $(3)/summary.txt

@@ -32,6 +32,133 @@ foreach {net slew} [net_slews] {
     dict set start_slews [get_full_name $net] $slew
 }
 
+# LEAF BUFFERS
+# The part buffers of the gated groups (gated_leaf, BUFx4 or BUFx6f in SLVT, each driving a few registers) carry about
+# half of the tree's leakage, and one in LVT leaks about a sixth as much. Built in LVT throughout, they spread the
+# registers' latencies to 98.8 ps at SS on the derivative (runs record 24), since the slower buffers sit on some
+# branches and not on others. Here a part buffer goes to LVT only where its registers then still reach their clock's
+# latest sink at least the guard earlier, so that the latest arrival never grows and the earliest can only rise. Its
+# net stays within the clock slew bound, and its registers' outputs keep the setup margin and their inputs the hold
+# margin, or their start where that was less. Arrivals are the late ones of the slowest scene.
+set leaf_guard $::env(VT_LEAF_GUARD)
+set clock_slew_limit $::env(VT_CLOCK_SLEW)
+set leaves {}
+set sink_clock {}
+foreach clock [all_clocks] {
+    set latest -1e30
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ni {INF -INF} && $arrival > $latest} {
+            set latest $arrival
+        }
+        dict set sink_clock [get_full_name $pin] [get_property $clock full_name]
+    }
+    dict set clock_latest [get_property $clock full_name] $latest
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match gated_leaf* [$inst getName]] || $master ni {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}} {
+        continue
+    }
+    set output [get_pins [$inst getName]/Y]
+    set clock_pins [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set registers {}
+    foreach pin $clock_pins {
+        if {![dict exists $sink_clock [get_full_name $pin]]} {
+            set registers {}
+            break
+        }
+        lappend registers [get_cells -of_objects $pin]
+    }
+    if {![llength $registers]} {
+        continue
+    }
+    set data_outputs [get_pins -quiet -of_objects $registers -filter "direction == output"]
+    set data_inputs {}
+    foreach pin [get_pins -quiet -of_objects $registers -filter "direction == input"] {
+        if {$pin ni $clock_pins} {
+            lappend data_inputs $pin
+        }
+    }
+    dict set leaves [$inst getName] [list $inst $clock_pins $data_outputs $data_inputs]
+}
+
+# Latest clock arrival, worst setup at the registers' outputs and worst hold at their inputs, in ps, and the worst
+# slew on the part buffer's net
+proc leaf_state {name} {
+    lassign [dict get $::leaves $name] inst clock_pins data_outputs data_inputs
+    set arrival -1e30
+    set slew 0.0
+    foreach pin $clock_pins {
+        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set setup 1e30
+    foreach pin $data_outputs {
+        set slack [get_property $pin slack_max]
+        if {$slack ni {"" INF}} {
+            set setup [expr {min($setup, $slack)}]
+        }
+    }
+    set hold 1e30
+    foreach pin $data_inputs {
+        set slack [get_property $pin slack_min]
+        if {$slack ni {"" INF}} {
+            set hold [expr {min($hold, $slack)}]
+        }
+    }
+    list $arrival $setup $hold $slew
+}
+
+proc leaf_swap {name vt} {
+    set inst [lindex [dict get $::leaves $name] 0]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells $name] [with_vt [[$inst getMaster] getName] $vt]
+    $inst setDoNotTouch $kept
+}
+
+proc leaf_fits {name start} {
+    lassign [leaf_state $name] arrival setup hold slew
+    lassign $start - setup_start hold_start
+    set clock [dict get $::sink_clock [get_full_name [lindex [dict get $::leaves $name] 1 0]]]
+    expr {$arrival <= [dict get $::clock_latest $clock] - $::leaf_guard && $slew <= $::clock_slew_limit
+        && $setup >= min($::setup_margin, $setup_start) && $hold >= min($::hold_margin, $hold_start)}
+}
+
+set leaf_start {}
+set batch {}
+dict for {name leaf} $leaves {
+    dict set leaf_start $name [leaf_state $name]
+    set clock [dict get $sink_clock [get_full_name [lindex $leaf 1 0]]]
+    if {[lindex [dict get $leaf_start $name] 0] <= [dict get $clock_latest $clock] - $leaf_guard} {
+        lappend batch $name
+    }
+}
+foreach name $batch {
+    leaf_swap $name L
+}
+set taken_back 0
+for {set pass 1} {$pass <= 20} {incr pass} {
+    set misses {}
+    foreach name $batch {
+        if {![leaf_fits $name [dict get $leaf_start $name]]} {
+            lappend misses $name
+        }
+    }
+    if {![llength $misses]} {
+        break
+    }
+    foreach name $misses {
+        leaf_swap $name SL
+    }
+    set batch [lmap name $batch {expr {$name in $misses ? [continue] : $name}}]
+    incr taken_back [llength $misses]
+}
+puts $summary [format "leaf buffers: %d of %d taken to LVT, %d taken back; %s" [llength $batch] [dict size $leaves] \
+    $taken_back [state_line [scene_state]]]
+flush $summary
+
 # RECOVERY ROUNDS
 # Each round takes every candidate whose worst path has at least its threshold to the next slower implant, retimes,
 # and takes back the cells of the round whose path fell below the margin or whose nets went over the slew limit,
