@@ -141,7 +141,7 @@ The slice has full scan in 19 chains, stitched by location after global placemen
 
 The lengths are those of release 1.4's chain report (run 48). Release 1.4 is stitched on its own placement, so a test program must take the order of its chains from that run, not from an earlier release.
 
-The kit's scan flop has only an inverted output, so every flop passes its value on inverted. The test program must count one inversion for each flop of a chain. The order of the flops in each chain stands in the flow's chain report (``scan_chains.txt`` among the flow's reports), which is not a hand-off view yet. A shift through all 19 chains (``make check-scan``) passed on release 1.1's final netlist in run 30 and on release 1.2's ECO netlist. It has not been run on release 1.4's netlist of run 48.
+The kit's scan flop has only an inverted output, so every flop passes its value on inverted. The test program must count one inversion for each flop of a chain. The order of the flops in each chain stands in the flow's chain report (``scan_chains.txt`` among the flow's reports), which is not a hand-off view yet. A shift through all 19 chains (``make check-scan``) passed on release 1.1's final netlist in run 30, on release 1.2's ECO netlist, on release 1.4's netlist of run 48 (run 49) and on that of run 58, whose chains are run 48's.
 
 Pin map
 -------
@@ -370,7 +370,7 @@ The latency of ``clk``'s rising edge in the same run, flat and in the model:
 
 The slacks and latencies rest in part on the macros' typical-only views and are estimates. Their differences compare two timings of the same views. The SS output arcs are up to 9.4 ps pessimistic for setup, because the 1.113 also falls on the wire delays inside the arcs, which the flat timing derates by 1.05 only. Before the latencies were derated (``make handoff`` at commit 9f1a73c, which stopped at the SS model step), the SS model of run 30's database (release 1.1) gave ``clk`` a min latency 20.5 ps (rise) and 21.8 ps (fall) later and a max latency 51.7 and 55.1 ps earlier than flat timing, and the step failed. Written without the derates on its output arcs, the SS model of run 23's database (release 1.0) had been kinder than the flat timing at four sample outputs by 22 to 95 ps for setup and 9 to 42 ps for hold. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder, with the sample ports, the latencies, the range of each kind and any miss, and the flat figures in ``work/flat_*.txt``.
 
-The models miss one arc. The layout tool's model writer leaves out the full adder's (``FAx1``) arc from CON to SN, so an input whose shortest path runs through it has a kinder hold check in the model than in flat timing. At SS, 61 of release 2.1's 1,390 input hold checks (695 inputs, each edge) pass through the arc, all at ``mu_fill_data`` bits, and the model is 0.68 to 12.2 ps kinder on them, while every other check agrees within 0.005 ps. Release 1.4 has 15 such checks, also at ``mu_fill_data``, 0.54 to 7.27 ps kinder. The model step compares the worse edge of each port, which hides all of release 1.4's and all but two of release 2.1's, so release 2.1's SS step fails on ``mu_fill_data[2]`` and ``mu_fill_data[172]``. In release 2.1 the arc also lies on the longest path of ``log_bvalid``'s falling edge, whose setup the model gives 1.1 ps kinder at TT, which fails the TT step, and 0.4 ps kinder at FF, where the step passes. A chip must time the ``mu_fill_data`` inputs and ``log_bvalid`` on the slice's netlist and SPEF, or keep the largest gap as extra margin on them in the model: 12.2 ps of hold at ``mu_fill_data`` for release 2.1 and 7.27 ps for release 1.4 (SS), and 1.1 ps of setup at ``log_bvalid`` for release 2.1 (TT).
+The models miss one arc. The layout tool's model writer leaves out the full adder's (``FAx1``) arc from CON to SN, so an input whose shortest path runs through it has a kinder hold check in the model than in flat timing. At SS, 61 of release 2.1's 1,390 input hold checks (695 inputs, each edge) pass through the arc, all at ``mu_fill_data`` bits, and the model is 0.68 to 12.2 ps kinder on them, while every other check agrees within 0.005 ps. Release 1.4 has 15 such checks, also at ``mu_fill_data``, 0.54 to 7.27 ps kinder. The model step compares the worse edge of each port, which hides all of release 1.4's and all but two of release 2.1's, so release 2.1's SS step fails on ``mu_fill_data[2]`` and ``mu_fill_data[172]``. In release 2.1 the arc also lies on the longest path of ``log_bvalid``'s falling edge, whose setup the model gives 1.1 ps kinder at TT, which fails the TT step, and 0.4 ps kinder at FF, where the step passes. A chip must time the ``mu_fill_data`` inputs and ``log_bvalid`` on the slice's netlist and SPEF, or keep the largest gap as extra margin on them in the model: 12.2 ps of hold at ``mu_fill_data`` for release 2.1 and 7.27 ps for release 1.4 (SS), and 1.1 ps of setup at ``log_bvalid`` for release 2.1 (TT). These figures are those of the views of runs 48 and 53. Run 58's databases have the same cells and wires with some part buffers of the clock tree and data cells in other implants (Specification, section Releases 1.4 and 2.1), and on their views the SS model step fails for both releases: release 1.4 at the hold of ``mu_fill_data[126]`` (1.6 ps kinder) and release 2.1 at ``mu_fill_data[2]`` (3.2 ps) and ``mu_fill_data[172]`` (2.5 ps). Those builds stop at that step, so their TT and FF steps and read-backs were not run, and the other hand-off figures in this document stay those of runs 48 and 53. A synthesis without the full adder removes the arc but cost 38 ps of setup on the derivative (runs record 24), and is not used.
 
 Further points for the model:
 
@@ -398,7 +398,7 @@ through ``HANDOFF_SPEF_DIR``.
 Release 2.1 (l2_slice_compact)
 ------------------------------
 
-Release 2.1 is the level ``l2_slice_compact``, which lays out release 1.4's function and the same 19 macros anew in a smaller outline (Specification, sections Release 2.0 compact derivative and Releases 1.4 and 2.1). The Verilog module is still ``l2_slice`` with the same ports, so the Interface document and the sections above on clocks, port budgets, resets, neighbours and the timing model hold for it unchanged. What changes for the chip is the outline, the place of the pins, the supply straps and feed points, the folder of the views, the order of the scan chains and the spare cells. The layout is run 53, and no sign-off run of it is recorded yet.
+Release 2.1 is the level ``l2_slice_compact``, which lays out release 1.4's function and the same 19 macros anew in a smaller outline (Specification, sections Release 2.0 compact derivative and Releases 1.4 and 2.1). The Verilog module is still ``l2_slice`` with the same ports, so the Interface document and the sections above on clocks, port budgets, resets, neighbours and the timing model hold for it unchanged. What changes for the chip is the outline, the place of the pins, the supply straps and feed points, the folder of the views, the order of the scan chains and the spare cells. The layout is run 58, which is run 53's cells and wires with some part buffers and data cells in other implants.
 
 Outline and pins
 """"""""""""""""
@@ -566,7 +566,7 @@ The rising edge of ``clk`` reaches the registers between 376.0 and 524.5 ps at S
 Scan chains
 """""""""""
 
-The 19 chains are stitched anew on the derivative's placement. Chains 0, 4, 9 and 13 hold 656 flops and the other ``clk`` chains 657 each, 11,822 together, and chain 18 holds 136 ``ring_clk`` flops, so each chain's length is that of release 1.4 (run 53). The order stands in the derivative's own chain report. The shift passed through all 19 chains and 11,959 flops of release 2.0's final netlist in run 41 (``make compact-own-checks``), and it has not been run on release 2.1's netlist of run 53.
+The 19 chains are stitched anew on the derivative's placement. Chains 0, 4, 9 and 13 hold 656 flops and the other ``clk`` chains 657 each, 11,822 together, and chain 18 holds 136 ``ring_clk`` flops, so each chain's length is that of release 1.4 (run 53). The order stands in the derivative's own chain report. The shift passed through all 19 chains and 11,959 flops of release 2.0's final netlist in run 41 (``make compact-own-checks``), and through all 19 chains and 11,958 flops of release 2.1's netlists of runs 53 (run 55) and 58, whose chains are run 53's.
 
 Spare cells
 """""""""""

@@ -1146,7 +1146,7 @@ Leakage and Vt recovery
 
 The limit equals release 1.3's 1.926 mW, which the clock tree (0.998 mW) and the data cells and registers after recovery (0.928 mW) make up. The derivative has the same function, so it should land near that figure, with no margin unless its tree leaks less.
 
-The Vt recovery stage (``make compact-layout``) runs after the ECO stage on the routed and extracted database, with release 1.3's margins and rounds: 25 ps of setup on each swapped cell's worst path at the aged SS corner in both modes, 85 ps of slew at SS and FF on the nets that a swap slows, rounds at 400, 250, 160 and 110 ps, two passes one cell at a time, and the SL variant tried on the ten worst setup paths. It reads the open timer's extraction of the derivative's own DEF. As in release 1.3 the clock tree, the registers and the cells with constant outputs keep their implant. On run 40 it changed 30,165 of 96,329 candidate cells (SL to R 11,837, L to R 9,912, SL to L 8,416, none to SL), against release 1.3's 27,826. The worst functional setup at SS went from +29.6 to +25.0 ps, hold at FF stayed at +14.6 ps, and no slew or capacitance miss was left.
+The Vt recovery stage (``make compact-layout``) runs after the ECO stage on the routed and extracted database, with release 1.3's margins and rounds: 25 ps of setup on each swapped cell's worst path at the aged SS corner in both modes, 85 ps of slew at SS and FF on the nets that a swap slows, rounds at 400, 250, 160 and 110 ps, two passes one cell at a time, and the SL variant tried on the ten worst setup paths. It reads the open timer's extraction of the derivative's own DEF. In release 2.0, as in release 1.3, the clock tree, the registers and the cells with constant outputs keep their implant; from releases 1.4 and 2.1 the stage first takes part buffers to LVT where the skew allows (section Releases 1.4 and 2.1). On run 40 it changed 30,165 of 96,329 candidate cells (SL to R 11,837, L to R 9,912, SL to L 8,416, none to SL), against release 1.3's 27,826. The worst functional setup at SS went from +29.6 to +25.0 ps, hold at FF stayed at +14.6 ps, and no slew or capacitance miss was left.
 
 The clock tree is the other half of the leakage. Run 40's tree (1,077 ICGx3, 3,048 leaf buffers and 983 tree buffers, all SLVT) leaks 0.99 mW at the Liberty's default states, 0.50 mW of it in the leaf buffers (estimate). Counted the same way, release 1.2's tree gives 0.94 mW against the 0.998 mW measured on release 1.3 with the idle window's states, so run 40's may read about 1.05 mW in the check. With the spare cells' 0.0025 mW the budget stands:
 
@@ -1204,10 +1204,10 @@ The kit's LVT clock cells at SS, input slew 40 ps:
 
 An LVT clock cell is 19 to 23% slower than its SLVT twin, its output transition is 4 to 15% longer, and it leaks 6.4 times less (BUFx4 22.6 against 143.7 nW, ICGx3 41.1 against 262.1 nW).
 
-- Leaf buffers. A part spans at most 12 um and loads its buffer with a few registers (0.46 fF each) and about 15 um of wire, about 6 fF, where an LVT BUFx4 gives 26 ps against 60. They are one level of the tree, so the tree builder balances the 8 ps that each adds. In LVT run 40's would save about 0.42 mW, 2,406 x (143.7 - 22.6) nW + 642 x (246.3 - 38.7) nW (estimate, 0.49 mW in run 38). Nothing builds them yet. The ECO stage sizes clock drivers among SL cells only, and with LVT transitions 4 to 15% longer release 1.3's worst tree pin of 56.6 ps would read 59 to 65 ps.
+- Leaf buffers. A part spans at most 12 um and loads its buffer with a few registers (0.46 fF each) and about 15 um of wire, about 6 fF, where an LVT BUFx4 gives 26 ps against 60. They are one level of the tree, so the tree builder balances the 8 ps that each adds. In LVT run 40's would save about 0.42 mW, 2,406 x (143.7 - 22.6) nW + 642 x (246.3 - 38.7) nW (estimate, 0.49 mW in run 38). Release 2.0 builds none. The ECO stage sizes clock drivers among SL cells only, and with LVT transitions 4 to 15% longer release 1.3's worst tree pin of 56.6 ps would read 59 to 65 ps.
 - The rest of the tree. All in LVT, run 40's tree would leak 0.16 mW. Its latency would grow by about a fifth (about 475 ps), and the derated skew with it to about 65 to 76 ps, still inside 80 ps. The slew is the limit, since every tree net now over about 48 ps would need its driver one size up. The root gates also lose time: run 40's tree reaches its first gate 330 ps before its last register, and a fifth more cell delay below the gates takes about 66 ps from the enable paths into them, which an RVT tree already missed by up to 142 ps in runs record 01.
 
-The tree stays SLVT in this layout. The leakage check on run 41 (``make compact-own-checks``, 1.926 mW at 100%) decides. If it misses, the next step is a layout run with LVT leaf buffers and L sizes in the ECO stage's clock sizing. The tree builder, the 55 ps sizing and the clock-slew check must then see the tree again, and the skew at FF must be read again, because branches with and without a leaf buffer have different shares of LVT delay, which shift by corner. We keep the gates and the tree buffers SLVT in this release.
+The tree stays SLVT in release 2.0, whose leakage check on run 41 passed at 97.1%. Built in LVT throughout, the part buffers spread the latencies too far (section Releases 1.4 and 2.1), so releases 1.4 and 2.1 take them to LVT one by one in the Vt stage, where the skew allows. The gates and the tree buffers stay SLVT.
 
 Figures to measure
 ~~~~~~~~~~~~~~~~~~
@@ -1261,5 +1261,6 @@ Both levels are built from one copy of the sources, the frozen RTL, bench and de
 - ``l2_slice_compact`` (release 2.1) is laid out anew in its own outline, macro plan and spare groups, as in section Release 2.0 compact derivative, with the same leakage bound.
 - Every other target of the requirements and the locked limits stands for both. The ECO stage reads the whole clock network, as section Clocks and resets says, and the skew limit holds over the macros' clock pins with the registers'.
 - The derivative's tree is built to a slew bound of 40 ps, and its ECO stage works to 50 ps on the clock (section Clocks and resets). At 50 and 55 ps its first layout left four tree inputs over 60 ps behind drivers of the largest size, 69 to 118 um from them, and 82.4 ps of skew at SS (runs records 22 and 23).
+- Part buffers in the Vt stage. With the tree in SLVT both levels leaked 11 to 13% over the bound (runs record 23), and the part buffers of the gated groups carry about half of the tree's leakage: an LVT BUFx4 leaks about a sixth of its SLVT twin at SS and delays its few registers by about 10 ps. Built in LVT throughout by the tree step, they spread the derivative's latencies to 98.8 ps at SS, since some branches have one and others none. So the Vt stage (``flow/vt_eco.tcl``, section LEAF BUFFERS) takes them to LVT after routing, before the data cells, each on its own merits. A part buffer qualifies when it drives only registers' clock pins. It goes to LVT where afterwards its registers still reach their clock 10 ps (``VT_LEAF_GUARD``) before that clock's latest sink, macros included, in late arrival at SS, so that the latest arrival never grows and the earliest can only rise; where its net stays within 55 ps (``VT_CLOCK_SLEW``), 5 ps inside the clock slew limit as the data nets keep 5 ps inside theirs; and where its registers' outputs keep the 25 ps setup margin and their inputs the 5 ps hold margin, or their start where that was less. The data rounds follow on the new arrivals, and the stage's end is judged against its start before the part buffers, as for the data cells. Part buffers that drive clock gates or other buffers stay SLVT.
 
 The frozen tables and size bounds of releases 1.2 and 1.3 do not apply to layouts made anew, and their sign-off configurations stay as they were at commit 62093bd.
