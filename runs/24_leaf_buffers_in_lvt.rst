@@ -102,10 +102,12 @@ Run 59: sign-off runs of run 58's databases
 Both runs started at 04:48 UTC at commit 87a0f23 with four jobs each (``make compact-signoff-run`` and ``make
 slice-signoff-run`` with ``SIGNOFF_JOBS=4``), the own checks above beside them at two sessions at a time.
 
-When this record was written, release 2.1's run had passed all 23 checks that had ended (3 more N/A), DRC on 159
-windows and mutants among them, and release 1.4's had passed 22 and was open on electrical with the 8, 6 and 5 data
-pins of ``signoff/pending``. Both were in their port audits, after which the clocks, sdc, constrained, exceptions,
-goals, levels, faults and record checks run.
+Release 1.4's run ended at 07:47 UTC after 2 h 59 min with SIGNOFF OPEN: 27 checks passed, 6 N/A, and electrical open
+on the 8, 6 and 5 data pins of ``signoff/pending`` (worst ``load_slew120735/A`` at 124.9 ps, as in run 55). Its static
+drop read 1.23% on VDD and 1.54% on VSS, its mutant check caught 30 of 30 and 20 of 20 control mutants, and DRC on 175
+windows found nothing beyond a stock block's markers. When this record was written, release 2.1's run had passed all
+23 checks that had ended (3 more N/A), DRC on 159 windows and mutants among them, and was in its port audit of the
+functional mode, after which the clocks, sdc, constrained, exceptions, goals, levels, faults and record checks run.
 
 Memory available, sampled every 5 s, fell to 3 GB of 47 twice while own checks ran beside the two runs; a watch on it
 stopped the own checks both times, and the sign-off runs went on. The sign-off command's own process held 7.4 to
