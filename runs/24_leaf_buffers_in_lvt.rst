@@ -105,9 +105,28 @@ slice-signoff-run`` with ``SIGNOFF_JOBS=4``), the own checks above beside them a
 Release 1.4's run ended at 07:47 UTC after 2 h 59 min with SIGNOFF OPEN: 27 checks passed, 6 N/A, and electrical open
 on the 8, 6 and 5 data pins of ``signoff/pending`` (worst ``load_slew120735/A`` at 124.9 ps, as in run 55). Its static
 drop read 1.23% on VDD and 1.54% on VSS, its mutant check caught 30 of 30 and 20 of 20 control mutants, and DRC on 175
-windows found nothing beyond a stock block's markers. When this record was written, release 2.1's run had passed all
-23 checks that had ended (3 more N/A), DRC on 159 windows and mutants among them, and was in its port audit of the
-functional mode, after which the clocks, sdc, constrained, exceptions, goals, levels, faults and record checks run.
+windows found nothing beyond a stock block's markers. Release 2.1's run ended at 08:09 UTC after 3 h 20 min with SIGNOFF PASS: 28 checks passed and 6 not
+applicable. Its worst data transition read 84.6 ps at SS (limit 90 ps), its static drop 1.76% on VDD and 1.61% on
+VSS, its mutant check caught 30 of 30 and 20 of 20 control mutants, and DRC on 159 windows found nothing beyond a
+stock block's markers. ``runs/signoff.csv`` holds both runs' figures.
+
+From the output of release 1.4's run, some lines, with the open item's reason cut short::
+
+    OPEN  electrical   7 of 13 items passed, 2565 s
+            fail slew/func/SS: 8 pins over; worst load_slew120735/A 0.1249 ns (at most 0.09), load_slew120748/A 0.1223 ns (at most 0.09) [open: ...]
+    PASS  slack        36 of 36 items passed, 2568 s
+    PASS  drc          3 of 3 items passed, 6844 s
+    PASS  mutants      2 of 2 items passed, 6996 s
+    PASS  constrained  19 of 19 items passed, 10728 s
+    PASS  clocks       16 of 16 items passed, 10728 s
+    PASS  sdc          23 of 23 items passed, 10730 s
+    SIGNOFF OPEN l2_slice (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict of release 2.1's run::
+
+    PASS  sdc          23 of 23 items passed, 12008 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS l2_slice_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Memory available, sampled every 5 s, fell to 3 GB of 47 twice while own checks ran beside the two runs; a watch on it
 stopped the own checks both times, and the sign-off runs went on. The sign-off command's own process held 7.4 to

@@ -682,7 +682,7 @@ described in ``tools/``.
      - 87a0f23, scratch clones
      - 24_leaf_buffers_in_lvt
    * - 59
-     - sign-off runs of run 58's databases: release 1.4 SIGNOFF OPEN (electrical, pending); release 2.1 not ended at this commit
+     - sign-off runs of run 58's databases: release 1.4 SIGNOFF OPEN (electrical, pending), release 2.1 SIGNOFF PASS
      - +17.0 and +21.8 (grade, SS)
      - 0
      - +12.0 and +12.8 (grade, FF)

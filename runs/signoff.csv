@@ -69,17 +69,17 @@ l2_slice_compact,bench_read_beats_per_kcycle,1000
 l2_slice_compact,bench_read_latency_cycles,4
 l2_slice_compact,bench_workload_end_ns,5004
 l2_slice_compact,bench_workload_start_ns,909
-l2_slice_compact,cell_area_um2,14642.1
+l2_slice_compact,cell_area_um2,14917.3
 l2_slice_compact,core_area_um2,74284.6
 l2_slice_compact,die_area_um2,75684.3
 l2_slice_compact,die_aspect,1.40046
 l2_slice_compact,excepted_endpoints,832
 l2_slice_compact,exceptions,10
-l2_slice_compact,hold_slack_ns,0.014632
+l2_slice_compact,hold_slack_ns,0.012822
 l2_slice_compact,max_delays_ns,1.25
 l2_slice_compact,period_ns,1.25
-l2_slice_compact,power_mw,135.207
-l2_slice_compact,setup_slack_ns,0.024822
-l2_slice_compact,synth_cells,55846
-l2_slice_compact,timed_endpoints,58460
-l2_slice_compact,wire_length_um,1.36315e+06
+l2_slice_compact,power_mw,135.904
+l2_slice_compact,setup_slack_ns,0.02178
+l2_slice_compact,synth_cells,57803
+l2_slice_compact,timed_endpoints,58456
+l2_slice_compact,wire_length_um,1.41271e+06
