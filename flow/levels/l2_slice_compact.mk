@@ -30,8 +30,7 @@ export CLOCK_TREE_SLEW = 40
 # 6.7 ps slower than the ECO stage's own extraction of the same wires (54.3 against 61.0 ps at clockgate$_97/CLK in a
 # trial at 40 ps), so the stage works to 50 against the limit of 60.
 export ECO_CLOCK_SLEW = 50.0
-# Halfway buffers behind the largest clock drivers. On l2_slice the one such buffer (run 53) came behind the log
-# macros' branch and took its skew at SS from 77.2 to 84.6 ps, so that level does without them.
+# Halfway buffers behind the largest clock drivers
 export ECO_CLOCK_HALFWAY = 1
 # Buffers of the gated groups' parts and of groups of parts
 export CLOCK_PART_BUFFER  = BUFx4_ASAP7_75t_SL
