@@ -52,9 +52,21 @@ session; the paths were not traced. The Vt stage took 2,829 of 2,843 part buffer
 (3 taken back) and ended at +25.0 ps of setup at SS and +14.0 ps of hold at FF in the functional mode, with no slew or
 capacitance miss, in its own session.
 
-The own skew check (``make check-skew``, pointed at the open timer's extraction of the final DEF as in runs record 24)
-read 76.1 ps at SS in the functional mode over registers and macros (424.3 to 500.4 ps), against 76.9 ps on run 58,
-and passed at SS and TT in both modes. The FF sessions, the clock-transition check and the grade check were started
-on the same database and had not ended when these settings were committed; their figures, the other own checks and the
-sign-off command's run on this layout are still to be made. Until then release 1.4's signed-off figures are run 58's
-(commit 87a0f23) and its sign-off run 59's, and ``signoff/pending`` keeps its electrical row.
+Own checks on run 60d's final database, pointed at the open timer's extraction of the final DEF as in runs record 24,
+with the variables that ``make slice-own-checks`` sets, in the scratch clone (four jobs each, side by side):
+
+=================================== ================================ ================================
+Own check                           run 60d                          run 58
+=================================== ================================ ================================
+skew SS / TT / FF, functional       76.1 / 63.9 / 58.8 ps, passed    76.9 / 60.1 / 53.6 ps
+  earliest to latest at SS          424.3 to 500.4 ps                371.9 to 448.8 ps
+worst clock transition SS           58.0 ps over 25,007 pins, passed 58.2 ps
+grade, setup SS / hold FF           +24.9 / +14.0 ps, no transition  +17.0 / +12.0 ps, transition
+                                    miss at any corner, passed       misses 8, 6, 5
+grade, setup TT / hold SS           +198.0 / +38.3 ps                +189.4 / +38.5 ps
+=================================== ================================ ================================
+
+Both modes passed at every corner in all three checks. The scan shift, four-state reset, idle power, leakage and
+equivalence checks, the hand-off views and the sign-off command's run on this layout are still to be made. Until then
+release 1.4's signed-off figures are run 58's (commit 87a0f23) and its sign-off run 59's, and ``signoff/pending``
+keeps its electrical row.
