@@ -15,6 +15,10 @@ VT_UPSWAP_PATHS := 10
 # the 60 ps clock slew limit, as the data nets keep 5 ps inside theirs.
 VT_LEAF_GUARD   := 10
 VT_CLOCK_SLEW   := 55
+# Levels whose group drivers (the SLVT buffers that drive only part buffers) go to LVT under the same rules. Release
+# 1.4, with its part groups over 40 um driven on their own, has 1,051 of them, and they took its leakage over release
+# 1.3's (runs record 26). Release 2.1 meets its bound without and keeps its signed-off database.
+VT_GROUP_DRIVER_LEVELS := l2_slice
 
 # $(call vt-parasitics,routed DEF,parasitics,logs): the open timer's extraction, which every session of the stage reads
 define vt-parasitics
@@ -34,6 +38,7 @@ define vt-recovery
 	    ECO_ODB=$(ORFS_DIR)/results/asap7/l2_slice/$(4)/6_1_fill.odb VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLEW_LIMIT=$(VT_SLEW_LIMIT) \
 	    VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_ROUNDS="$(VT_ROUNDS)" VT_SINGLE_PASSES=$(VT_SINGLE_PASSES) VT_UPSWAP_PATHS=$(VT_UPSWAP_PATHS) \
 	    VT_LEAF_GUARD=$(VT_LEAF_GUARD) VT_CLOCK_SLEW=$(VT_CLOCK_SLEW) \
+	    VT_GROUP_DRIVERS=$(if $(filter $(LEVEL),$(VT_GROUP_DRIVER_LEVELS)),1,0) \
 	    $(call run-layout-script,flow/vt_eco.tcl) > $(6)/vt_eco.log 2>&1 || { tail -30 $(6)/vt_eco.log; exit 1; }
 	@cat $(3)/summary.txt
 	@! grep -q "^FAIL" $(3)/summary.txt

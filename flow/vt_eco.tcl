@@ -84,13 +84,19 @@ foreach inst [$block getInsts] {
 }
 
 # Latest clock arrival, worst setup at the registers' outputs and worst hold at their inputs, in ps, and the worst
-# slew on the part buffer's net
-proc leaf_state {name} {
-    lassign [dict get $::leaves $name] inst clock_pins data_outputs data_inputs
+# slew on the part buffer's net. A group driver's entry carries a fifth list, the pins whose slew it answers for.
+proc leaf_state {name {set leaves}} {
+    upvar #0 $set entries
+    lassign [dict get $entries $name] inst clock_pins data_outputs data_inputs slew_pins
+    if {![llength $slew_pins]} {
+        set slew_pins $clock_pins
+    }
     set arrival -1e30
     set slew 0.0
     foreach pin $clock_pins {
         set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+    }
+    foreach pin $slew_pins {
         set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
     set setup 1e30
@@ -110,54 +116,104 @@ proc leaf_state {name} {
     list $arrival $setup $hold $slew
 }
 
-proc leaf_swap {name vt} {
-    set inst [lindex [dict get $::leaves $name] 0]
+proc leaf_swap {name vt {set leaves}} {
+    upvar #0 $set entries
+    set inst [lindex [dict get $entries $name] 0]
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     replace_cell [get_cells $name] [with_vt [[$inst getMaster] getName] $vt]
     $inst setDoNotTouch $kept
 }
 
-proc leaf_fits {name start} {
-    lassign [leaf_state $name] arrival setup hold slew
+proc leaf_fits {name start {set leaves}} {
+    upvar #0 $set entries
+    lassign [leaf_state $name $set] arrival setup hold slew
     lassign $start - setup_start hold_start
-    set clock [dict get $::sink_clock [get_full_name [lindex [dict get $::leaves $name] 1 0]]]
+    set clock [dict get $::sink_clock [get_full_name [lindex [dict get $entries $name] 1 0]]]
     expr {$arrival <= [dict get $::clock_latest $clock] - $::leaf_guard && $slew <= $::clock_slew_limit
         && $setup >= min($::setup_margin, $setup_start) && $hold >= min($::hold_margin, $hold_start)}
 }
 
-set leaf_start {}
-set batch {}
-dict for {name leaf} $leaves {
-    dict set leaf_start $name [leaf_state $name]
-    set clock [dict get $sink_clock [get_full_name [lindex $leaf 1 0]]]
-    if {[lindex [dict get $leaf_start $name] 0] <= [dict get $clock_latest $clock] - $leaf_guard} {
-        lappend batch $name
-    }
-}
-foreach name $batch {
-    leaf_swap $name L
-}
-set taken_back 0
-for {set pass 1} {$pass <= 20} {incr pass} {
-    set misses {}
-    foreach name $batch {
-        if {![leaf_fits $name [dict get $leaf_start $name]]} {
-            lappend misses $name
+# Takes the entries of one set to LVT where they fit, and back one pass at a time where they then miss
+proc leaves_to_lvt {set label} {
+    upvar #0 $set entries
+    set start {}
+    set batch {}
+    dict for {name entry} $entries {
+        dict set start $name [leaf_state $name $set]
+        set clock [dict get $::sink_clock [get_full_name [lindex $entry 1 0]]]
+        if {[lindex [dict get $start $name] 0] <= [dict get $::clock_latest $clock] - $::leaf_guard} {
+            lappend batch $name
         }
     }
-    if {![llength $misses]} {
-        break
+    foreach name $batch {
+        leaf_swap $name L $set
     }
-    foreach name $misses {
-        leaf_swap $name SL
+    set taken_back 0
+    for {set pass 1} {$pass <= 20} {incr pass} {
+        set misses {}
+        foreach name $batch {
+            if {![leaf_fits $name [dict get $start $name] $set]} {
+                lappend misses $name
+            }
+        }
+        if {![llength $misses]} {
+            break
+        }
+        foreach name $misses {
+            leaf_swap $name SL $set
+        }
+        set batch [lmap name $batch {expr {$name in $misses ? [continue] : $name}}]
+        incr taken_back [llength $misses]
     }
-    set batch [lmap name $batch {expr {$name in $misses ? [continue] : $name}}]
-    incr taken_back [llength $misses]
+    puts $::summary [format "%s: %d of %d taken to LVT, %d taken back; %s" $label [llength $batch] [dict size $entries] \
+        $taken_back [state_line [scene_state]]]
+    flush $::summary
 }
-puts $summary [format "leaf buffers: %d of %d taken to LVT, %d taken back; %s" [llength $batch] [dict size $leaves] \
-    $taken_back [state_line [scene_state]]]
-flush $summary
+leaves_to_lvt leaves "leaf buffers"
+
+# GROUP DRIVERS
+# Where a gated group's parts are spread, the tree drives them in groups of their own, each from a BUFx6f or BUFx4 in
+# SLVT that drives only part buffers. On a level with many such groups these drivers leak as much as the part buffers
+# that stayed in SLVT (runs record 26), so where the level asks for it they go to LVT under the same rules, over all
+# the registers of their part buffers, after the part buffers. The slew they answer for is that of their own net and
+# of their part buffers' nets.
+if {[info exists ::env(VT_GROUP_DRIVERS)] && $::env(VT_GROUP_DRIVERS) eq "1"} {
+    set part_of {}
+    dict for {name leaf} $leaves {
+        dict set part_of [get_full_name [get_pins $name/A]] $name
+    }
+    set drivers {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match gated_leaf* [$inst getName]] || $master ni {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+                || [dict exists $leaves [$inst getName]]} {
+            continue
+        }
+        set output [get_pins [$inst getName]/Y]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        set parts {}
+        foreach pin $loads {
+            if {![dict exists $part_of [get_full_name $pin]]} {
+                set parts {}
+                break
+            }
+            lappend parts [dict get $part_of [get_full_name $pin]]
+        }
+        if {![llength $parts]} {
+            continue
+        }
+        set entry [list $inst {} {} {} $loads]
+        foreach part $parts {
+            lassign [dict get $leaves $part] - clock_pins data_outputs data_inputs
+            foreach index {1 2 3 4} list [list $clock_pins $data_outputs $data_inputs $clock_pins] {
+                lset entry $index [concat [lindex $entry $index] $list]
+            }
+        }
+        dict set drivers [$inst getName] $entry
+    }
+    leaves_to_lvt drivers "group drivers"
+}
 
 # RECOVERY ROUNDS
 # Each round takes every candidate whose worst path has at least its threshold to the next slower implant, retimes,
