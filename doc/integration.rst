@@ -14,7 +14,7 @@ Clocks
      - Entry
      - Frequency and source
    * - ``clk``
-     - South edge, x 130.0 um
+     - South edge, x 111.3 um
      - 800 MHz in the functional mode and 100 MHz in scan shift. It must be the LPDDR5-6400 command clock, because the memory side crosses synchronously.
    * - ``ring_clk``
      - South edge, beside the ring pins
@@ -139,14 +139,14 @@ The slice has full scan in 19 chains, stitched by location after global placemen
      - ``ring_clk``
      - 136
 
-The lengths are those of release 1.4's chain report (run 48). Release 1.4 is stitched on its own placement, so a test program must take the order of its chains from that run, not from an earlier release.
+The lengths are those of release 1.4's chain report (run 60, whose placement run 61 keeps). Release 1.4 is stitched on its own placement, so a test program must take the order of its chains from that run, not from an earlier release.
 
-The kit's scan flop has only an inverted output, so every flop passes its value on inverted. The test program must count one inversion for each flop of a chain. The order of the flops in each chain stands in the flow's chain report (``scan_chains.txt`` among the flow's reports), which is not a hand-off view yet. A shift through all 19 chains (``make check-scan``) passed on release 1.1's final netlist in run 30, on release 1.2's ECO netlist, on release 1.4's netlist of run 48 (run 49) and on that of run 58, whose chains are run 48's.
+The kit's scan flop has only an inverted output, so every flop passes its value on inverted. The test program must count one inversion for each flop of a chain. The order of the flops in each chain stands in the flow's chain report (``scan_chains.txt`` among the flow's reports), which is not a hand-off view yet. A shift through all 19 chains (``make check-scan``) passed on release 1.1's final netlist in run 30, on release 1.2's ECO netlist, on release 1.4's netlist of run 48 (run 49), on that of run 58, whose chains are run 48's, and on those of runs 60d and 61, which are stitched anew on run 60's placement.
 
 Pin map
 -------
 
-The pins stand on the edges that the floorplan plans for them. The table is written by ``scripts/pin_map.py`` from the abstract LEF of release 1.4 (run 48), and the hand-off build writes it again beside the views (``work/pin_map.rst``), failing on a pin that is not on one edge. Within an edge the interfaces are listed in order along it, and the spans overlap where two interfaces share a stretch of the edge.
+The pins stand on the edges that the floorplan plans for them. The table is written by ``scripts/pin_map.py`` from the abstract LEF of release 1.4 (run 61), and the hand-off build writes it again beside the views (``work/pin_map.rst``), failing on a pin that is not on one edge. Within an edge the interfaces are listed in order along it, and the spans overlap where two interfaces share a stretch of the edge.
 
 .. Written by scripts/pin_map.py from build/l2_slice/handoff/l2_slice.lef
 
@@ -168,52 +168,52 @@ The pins stand on the edges that the floorplan plans for them. The table is writ
      - M4
      - ``log_*``
      - 366
-     - y 10.3 to 170.7
+     - y 13.0 to 145.2
    * - East
      - M4
      - ``mu_*``
      - 597
-     - y 36.5 to 244.9
+     - y 30.3 to 243.9
    * - South
      - M5
      - ``scan_*``
      - 38
-     - x 35.6 to 330.7
+     - x 30.1 to 330.5
    * - South
      - M5
      - ``ep_*``
      - 20
-     - x 90.3 to 270.9
+     - x 59.2 to 277.5
    * - South
      - M5
      - ``clk``
      - 1
-     - x 130.0
+     - x 111.3
    * - South
      - M5
      - ``rst_n``
      - 1
-     - x 151.1
+     - x 142.6
    * - South
      - M5
      - ``scan_en``
      - 1
-     - x 173.7
+     - x 173.8
    * - South
      - M5
      - ``ring_*``
      - 130
-     - x 217.0 to 238.7
+     - x 216.0 to 239.8
    * - South
      - M5
      - ``ring_rst_n``
      - 1
-     - x 223.5
+     - x 224.6
    * - South
      - M5
      - ``ring_clk``
      - 1
-     - x 225.7
+     - x 226.7
    * - Top
      - M9
      - ``VDD``
@@ -225,7 +225,7 @@ The pins stand on the edges that the floorplan plans for them. The table is writ
      - 43 straps
      - over the outline
 
-The slice routes signals on M1 to M7 and has its power mesh on M8 and M9. The abstract obstructs every layer from M1 to M9 over the whole outline, so no chip wire may cross the slice. In release 1.4's final layout (run 48) VDD has 42 straps and VSS 43 on M9, each 3.0 um wide at a pitch of 8.0 um for its rail, running the height of the core (y 1.04 to 244.66 um), with the two rails' straps interleaved 4 um apart. The abstract and the special nets of the final DEF give the same counts.
+The slice routes signals on M1 to M7 and has its power mesh on M8 and M9. The abstract obstructs every layer from M1 to M9 over the whole outline, so no chip wire may cross the slice. In release 1.4's final layout (run 61) VDD has 42 straps and VSS 43 on M9, each 3.0 um wide at a pitch of 8.0 um for its rail, running the height of the core (y 1.04 to 244.66 um), with the two rails' straps interleaved 4 um apart. The abstract and the special nets of the final DEF give the same counts.
 
 Supply feed points
 ------------------
@@ -293,9 +293,9 @@ The timer writes each output's clock-to-output arcs as a pair, an early one (mar
    * - fast (FF)
      - 0.95
      - 1.05
-     - 4% more on the clock tree, taken over the clock's longest tree path in the model (13.01 ps from ``clk`` and 2.54 ps from ``ring_clk`` in run 48's database)
+     - 4% more on the clock tree, taken over the clock's longest tree path in the model (14.65 ps from ``clk`` and 2.60 ps from ``ring_clk`` in run 61's database)
 
-The fast role's extra late derate acts on clock cells alone, which an arc cannot separate from its data path. We add it over the longest tree path of the related clock, which bounds the launch clock of every output, so the FF late arcs are a few ps pessimistic rather than kind. The min latency of a clock pin takes the early derate and is rounded down, and the max latency takes the late derate of clock cells (1.113, 1.05 and 1.092) and is rounded up. Flat timing puts the smaller net derate on the tree's wires, so the max latency is pessimistic by up to 3.7 ps in run 48. The macros' own derates are not applied, because no output of run 23's database (release 1.0) is reached from a macro output. A fan-in walk from every output, run once in a session of its own and not part of the flow, found none, and an output that is reached from one would show up in the comparison below. The model as the timer writes it stays in ``work/l2_slice_*.written.lib`` of the hand-off folder. A model output without exactly one early and one late arc per clock, a clock pin with one latency arc but not the other, or anything else the script cannot read, stops the build.
+The fast role's extra late derate acts on clock cells alone, which an arc cannot separate from its data path. We add it over the longest tree path of the related clock, which bounds the launch clock of every output, so the FF late arcs are a few ps pessimistic rather than kind. The min latency of a clock pin takes the early derate and is rounded down, and the max latency takes the late derate of clock cells (1.113, 1.05 and 1.092) and is rounded up. Flat timing puts the smaller net derate on the tree's wires, so the max latency is pessimistic by up to 4.7 ps in run 61 (3.7 ps in run 48). The macros' own derates are not applied, because no output of run 23's database (release 1.0) is reached from a macro output. A fan-in walk from every output, run once in a session of its own and not part of the flow, found none, and an output that is reached from one would show up in the comparison below. The model as the timer writes it stays in ``work/l2_slice_*.written.lib`` of the hand-off folder. A model output without exactly one early and one late arc per clock, a clock pin with one latency arc but not the other, or anything else the script cannot read, stops the build.
 
 The model step then compares each model as written with the flat timing of the same database, SPEF, corner and mode, with the same port delays, loads and uncertainty. The flat session times the hand-off functional SDC without its driving cells. It writes the setup and hold slack of every input and output, as the timer keeps them at the port, and the min and max latency of each clock's rising and falling edge at the registers and macros. At eight sample ports the port slacks must equal those of a path search. The model session times the model in a top of its own with every port wired out, and reads its clock latencies from the timer with the model's own latency included. The step fails where the model is kinder than flat timing by more than 1 ps:
 
@@ -306,7 +306,7 @@ The model step then compares each model as written with the flat timing of the s
 
 The 1 ps bound covers the model's interpolation between its index points and its values to 0.01 ps. In run 30 (release 1.1) each model session took under 1 s, and each views session, flat figures included, about 10 s.
 
-The views of release 1.4's database (run 48, sha256 a75bb2ea), built with ``make slice-handoff`` at 4 threads within ``make signoff`` (the manifest names commit da0a1bc, whose scripts are those of commit 00c3a09), gave the ranges below, and so did the views of run 54, which rebuilt that database byte for byte at commit 81dddbd, in ps. Each runs from the most pessimistic entry to the kindest, with kinder positive (model minus flat for slacks and the min latency, flat minus model for the max latency). The inputs are the 695 that are timed (``cl_req_addr[4:0]`` and ``scan_en`` are not, in both), the outputs the 992 with an arc, and the latencies those of ``clk`` and ``ring_clk`` at both edges. No entry is above the bound.
+The views of release 1.4's database (run 61, sha256 4bc3687c), built with ``make slice-handoff`` at 4 threads in a scratch clone of commit 2a3c04e (named in the manifest), gave the ranges below, in ps. Each runs from the most pessimistic entry to the kindest, with kinder positive (model minus flat for slacks and the min latency, flat minus model for the max latency). The inputs are the 695 that are timed (``cl_req_addr[4:0]`` and ``scan_en`` are not, in both), the outputs the 992 with an arc, and the latencies those of ``clk`` and ``ring_clk`` at both edges. No entry is above the bound.
 
 .. list-table::
    :header-rows: 1
@@ -320,26 +320,26 @@ The views of release 1.4's database (run 48, sha256 a75bb2ea), built with ``make
      - Min latency
      - Max latency
    * - SS
-     - -0.18 to +0.01
-     - -0.01 to +0.01
-     - -9.42 to -0.39
-     - -0.92 to +0.01
-     - -0.01 to 0.00
-     - -3.73 to -0.29
+     - -0.48 to +0.01
+     - -0.01 to +0.66
+     - -8.47 to -0.29
+     - -0.82 to +0.01
+     - 0.00 to 0.00
+     - -4.68 to -0.15
    * - TT
-     - -0.18 to +0.01
+     - -0.35 to +0.01
      - -0.01 to +0.01
-     - -1.23 to +0.13
-     - -0.63 to 0.00
+     - -1.32 to +0.06
+     - -0.64 to 0.00
      - -0.01 to 0.00
      - -0.01 to 0.00
    * - FF
-     - -0.14 to +0.01
+     - -0.26 to +0.01
      - -0.01 to +0.01
-     - -5.81 to -0.91
-     - -0.58 to 0.00
-     - -0.01 to -0.01
-     - -3.35 to -0.21
+     - -6.16 to -0.73
+     - -0.57 to 0.00
+     - -0.01 to 0.00
+     - -3.53 to -0.12
 
 The latency of ``clk``'s rising edge in the same run, flat and in the model:
 
@@ -353,29 +353,29 @@ The latency of ``clk``'s rising edge in the same run, flat and in the model:
      - Max, flat
      - Max, model
    * - SS
-     - 332.1
-     - 332.1
-     - 477.7
-     - 481.4
+     - 374.3
+     - 374.3
+     - 530.3
+     - 535.0
    * - TT
-     - 254.5
-     - 254.5
-     - 349.9
-     - 349.9
+     - 289.7
+     - 289.7
+     - 395.1
+     - 395.1
    * - FF
-     - 212.4
-     - 212.4
-     - 302.5
-     - 305.8
+     - 244.1
+     - 244.1
+     - 346.4
+     - 349.5
 
-The slacks and latencies rest in part on the macros' typical-only views and are estimates. Their differences compare two timings of the same views. The SS output arcs are up to 9.4 ps pessimistic for setup, because the 1.113 also falls on the wire delays inside the arcs, which the flat timing derates by 1.05 only. Before the latencies were derated (``make handoff`` at commit 9f1a73c, which stopped at the SS model step), the SS model of run 30's database (release 1.1) gave ``clk`` a min latency 20.5 ps (rise) and 21.8 ps (fall) later and a max latency 51.7 and 55.1 ps earlier than flat timing, and the step failed. Written without the derates on its output arcs, the SS model of run 23's database (release 1.0) had been kinder than the flat timing at four sample outputs by 22 to 95 ps for setup and 9 to 42 ps for hold. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder, with the sample ports, the latencies, the range of each kind and any miss, and the flat figures in ``work/flat_*.txt``.
+The slacks and latencies rest in part on the macros' typical-only views and are estimates. Their differences compare two timings of the same views. The SS output arcs are up to 8.5 ps pessimistic for setup (9.4 ps in run 48), because the 1.113 also falls on the wire delays inside the arcs, which the flat timing derates by 1.05 only. Before the latencies were derated (``make handoff`` at commit 9f1a73c, which stopped at the SS model step), the SS model of run 30's database (release 1.1) gave ``clk`` a min latency 20.5 ps (rise) and 21.8 ps (fall) later and a max latency 51.7 and 55.1 ps earlier than flat timing, and the step failed. Written without the derates on its output arcs, the SS model of run 23's database (release 1.0) had been kinder than the flat timing at four sample outputs by 22 to 95 ps for setup and 9 to 42 ps for hold. The comparison of every corner stands in ``work/model_*.txt`` of the hand-off folder, with the sample ports, the latencies, the range of each kind and any miss, and the flat figures in ``work/flat_*.txt``.
 
-The models miss one arc. The layout tool's model writer leaves out the full adder's (``FAx1``) arc from CON to SN, so an input whose shortest path runs through it has a kinder hold check in the model than in flat timing. At SS, 61 of release 2.1's 1,390 input hold checks (695 inputs, each edge) pass through the arc, all at ``mu_fill_data`` bits, and the model is 0.68 to 12.2 ps kinder on them, while every other check agrees within 0.005 ps. Release 1.4 has 15 such checks, also at ``mu_fill_data``, 0.54 to 7.27 ps kinder. The model step compares the worse edge of each port, which hides all of release 1.4's and all but two of release 2.1's, so release 2.1's SS step fails on ``mu_fill_data[2]`` and ``mu_fill_data[172]``. In release 2.1 the arc also lies on the longest path of ``log_bvalid``'s falling edge, whose setup the model gives 1.1 ps kinder at TT, which fails the TT step, and 0.4 ps kinder at FF, where the step passes. A chip must time the ``mu_fill_data`` inputs and ``log_bvalid`` on the slice's netlist and SPEF, or keep the largest gap as extra margin on them in the model: 12.2 ps of hold at ``mu_fill_data`` for release 2.1 and 7.27 ps for release 1.4 (SS), and 1.1 ps of setup at ``log_bvalid`` for release 2.1 (TT). These figures are those of the views of runs 48 and 53. Run 58's databases have the same cells and wires with some part buffers of the clock tree and data cells in other implants (Specification, section Releases 1.4 and 2.1), and on their views the SS model step fails for both releases: release 1.4 at the hold of ``mu_fill_data[126]`` (1.6 ps kinder) and release 2.1 at ``mu_fill_data[2]`` (3.2 ps) and ``mu_fill_data[172]`` (2.5 ps). Those builds stop at that step, so their TT and FF steps and read-backs were not run, and the other hand-off figures in this document stay those of runs 48 and 53. A synthesis without the full adder removes the arc but cost 38 ps of setup on the derivative (runs record 24), and is not used.
+The models miss one arc. The layout tool's model writer leaves out the full adder's (``FAx1``) arc from CON to SN, so an input whose shortest path runs through it has a kinder hold check in the model than in flat timing. At SS, 61 of release 2.1's 1,390 input hold checks (695 inputs, each edge) pass through the arc, all at ``mu_fill_data`` bits, and the model is 0.68 to 12.2 ps kinder on them, while every other check agrees within 0.005 ps. Release 1.4 had 15 such checks in run 48, also at ``mu_fill_data``, 0.54 to 7.27 ps kinder; they were not counted again on run 61's views. The model step compares the worse edge of each port, which hides all of release 1.4's and all but two of release 2.1's, so release 2.1's SS step fails on ``mu_fill_data[2]`` and ``mu_fill_data[172]``. In release 2.1 the arc also lies on the longest path of ``log_bvalid``'s falling edge, whose setup the model gives 1.1 ps kinder at TT, which fails the TT step, and 0.4 ps kinder at FF, where the step passes. A chip must time the ``mu_fill_data`` inputs and ``log_bvalid`` on the slice's netlist and SPEF, or keep the largest gap as extra margin on them in the model: 12.2 ps of hold at ``mu_fill_data`` for release 2.1 and 7.27 ps for release 1.4 (SS), and 1.1 ps of setup at ``log_bvalid`` for release 2.1 (TT). These figures are those of the views of runs 48 and 53; release 1.4's was not measured again on run 61, whose model step reads the kindest hold at ``mu_fill_data[254]``, 0.66 ps kinder than flat timing, within the bound. Run 58's databases have the same cells and wires with some part buffers of the clock tree and data cells in other implants (Specification, section Releases 1.4 and 2.1), and on their views the SS model step fails for both releases: release 1.4 at the hold of ``mu_fill_data[126]`` (1.6 ps kinder) and release 2.1 at ``mu_fill_data[2]`` (3.2 ps) and ``mu_fill_data[172]`` (2.5 ps). Those builds stop at that step, so their TT and FF steps and read-backs were not run. Release 2.1's hand-off figures in this document stay those of run 53. Release 1.4's run 61, laid out anew, passes the step at every corner, and its views are read back in full. A synthesis without the full adder removes the arc but cost 38 ps of setup on the derivative (runs record 24), and is not used.
 
 Further points for the model:
 
 - Keep the chip's cell derates off the slice's instance, because its output arcs carry them already. A chip-wide ``set_timing_derate -cell_delay`` would derate them twice: with the SS derates on every cell, the setup slack of ``cl_req_ready`` fell from 147.9 to 34.8 ps in a session of its own on run 23's SS model (release 1.0). Setting the instance back with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_cells u_slice]`` restored 147.9 ps. The model's setup and hold arcs are cell checks, which a cell-delay derate leaves alone.
-- Time it with clocks propagated. Its clock pins carry the slice's clock tree as a latency, which the timer takes off an ideal clock, and every port slack then moves by that latency (332.1 to 481.4 ps for ``clk`` in run 48's SS model).
+- Time it with clocks propagated. Its clock pins carry the slice's clock tree as a latency, which the timer takes off an ideal clock, and every port slack then moves by that latency (374.3 to 535.0 ps for ``clk`` in run 61's SS model).
 - The clock-crossing exceptions between ``clk`` and ``ring_clk`` are left out of the model, which only makes arcs between the two domains tighter.
 - The 64 constant AXI4 outputs (``log_awaddr[6:0]``, ``log_awid``, ``log_awlen``, ``log_awsize``, ``log_awburst``, ``log_awlock``, ``log_awcache``, ``log_awprot``, ``log_wstrb``) are driven by tie cells and have no arc.
 - Only the functional mode is modelled. Scan shift is timed on the netlist with ``l2_slice_shift.sdc``.
@@ -383,16 +383,16 @@ Further points for the model:
 Constraints
 """""""""""
 
-The hand-off SDCs are the committed ones with the port sections written out. Each mode is run in a session of each corner on the final database with propagated clocks, the port delays that result are read from the timer, and ``scripts/port_delays.py`` writes them as plain ``set_input_delay`` and ``set_output_delay`` lines for each corner role. They count from the clock edge at the slice's own clock port, with the slice's clocks propagated, so they include the slice's latency. In release 1.4 (run 48) the reference register of ``clk`` is reached between 367.4 and 446.3 ps at SS, 282.9 and 326.6 ps at TT and 238.0 and 282.4 ps at FF, so the late input delay of a cluster port is 946.3 ps at SS.
+The hand-off SDCs are the committed ones with the port sections written out. Each mode is run in a session of each corner on the final database with propagated clocks, the port delays that result are read from the timer, and ``scripts/port_delays.py`` writes them as plain ``set_input_delay`` and ``set_output_delay`` lines for each corner role. They count from the clock edge at the slice's own clock port, with the slice's clocks propagated, so they include the slice's latency. In release 1.4 (run 61) the reference register of ``clk`` is reached between 411.2 and 497.0 ps at SS, 317.9 and 364.8 ps at TT and 267.8 and 316.9 ps at FF, so the late input delay of a cluster port is 997.0 ps at SS.
 
-The committed SDC counts each port from one register near the mean arrival, and the timer gives back the part of the tree that this register shares with the register at the other end of a path. Plain numbers cannot carry that credit. Timed back on the netlist and SPEF of release 1.4's views, the inputs' worst slacks equal those of the committed SDC in every mode and corner, and the outputs' are worse by up to 22.3 ps at SS, 12.3 ps at TT and 12.8 ps at FF. The worst output setup at SS in the functional mode then reads -33.2 ps where the committed SDC reads -15.1 ps, and output hold at FF reads 1.7 ps against 14.5 ps (estimates).
+The committed SDC counts each port from one register near the mean arrival, and the timer gives back the part of the tree that this register shares with the register at the other end of a path. Plain numbers cannot carry that credit. Timed back on the netlist and SPEF of release 1.4's views (run 61), the inputs' worst slacks equal those of the committed SDC in every mode and corner, and the outputs' worst slacks are lower. In the functional mode the worst output setup reads -20.3 ps at SS where the committed SDC reads -0.0 ps, 243.0 against 257.0 ps at TT and 309.1 against 323.8 ps at FF, and the worst output hold at FF reads 35.7 ps against 40.9 ps (estimates). On run 48's views the SS figures were -33.2 and -15.1 ps.
 
 Building the views
 """"""""""""""""""
 
 From run 17 on, detailed routing ends with no marker, so ``make handoff`` extracts the final layout itself. The views of
 the closing run (run 23, release 1.0) were built that way, from an empty build folder, in about 90 s at 4 threads, and passed every
-read-back. The comparison of the models with the flat timing above was made on the views of run 48's database. A layout that the extraction refuses can still be given the sign-off command's SPEF
+read-back. The comparison of the models with the flat timing above was made on the views of run 61's database. A layout that the extraction refuses can still be given the sign-off command's SPEF
 through ``HANDOFF_SPEF_DIR``.
 
 Release 2.1 (l2_slice_compact)
