@@ -484,7 +484,7 @@ The pins keep their edges and layers, but their spans follow the shorter edges a
      - 41 straps
      - over the outline
 
-The clock pin ``clk`` is placed at x 131.72 um on the south edge, 31.06 um west of the edge's middle (release 1.4: x 130.00 um). ``ring_clk`` is at x 233.77 um, among the ring pins. The chip brings ``clk`` in on M6 and M7 down to the pin's M5 stub, as the Grade note for l2_slice_compact requires.
+The clock pin ``clk`` is placed at x 131.72 um on the south edge, 31.06 um west of the edge's middle (release 1.4: x 111.28 um). ``ring_clk`` is at x 233.77 um, among the ring pins. The chip brings ``clk`` in on M6 and M7 down to the pin's M5 stub, as the Grade note for l2_slice_compact requires.
 
 Supply straps and feed points
 """""""""""""""""""""""""""""

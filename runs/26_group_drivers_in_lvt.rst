@@ -66,3 +66,10 @@ manifest written. The figures are in the Integration notes.
 
 Run 62 is the sign-off command's run on run 61's database, from main at commit 5c15a21 with the build folder of run
 61, four jobs, with ``--record``.
+
+``make slice-layout`` in a clean clone of commit 51b31d1 with an empty build folder, eight threads, beside runs 62 and
+63, rebuilt run 61's final DEF, database and netlist and the ECO stage's DEF byte for byte (sha256) in 31 min 53 s.
+Release 2.1's ``make compact-layout`` at commit 2a3c04e, on a copy of run 58's build folder, redid every stage from
+synthesis, since the level's settings are an input of each, and wrote every stage's DEF, the final database and the
+final netlist as run 58 had; its GDS differs from run 58's only in the date stamps of its library and structure
+records.
