@@ -65,7 +65,19 @@ the 1 ps bound, where run 58's views failed at ``mu_fill_data[126]`` by 1.6 ps. 
 manifest written. The figures are in the Integration notes.
 
 Run 62 is the sign-off command's run on run 61's database, from main at commit 5c15a21 with the build folder of run
-61, four jobs, with ``--record``.
+61, four jobs, with ``--record`` (17:35 to 20:53 UTC, most of it in the port audits of both modes):
+
+::
+
+   PASS  electrical   13 of 13 items passed      worst data slew 84.6 ps at SS, 74.7 at TT, 73.6 at FF
+   PASS  slack        36 of 36 items passed      setup +24.8 ps at SS func, hold +14.0 ps at FF
+   PASS  ir           2 of 2 items passed        1.57% on VDD, 1.61% on VSS
+   PASS  drc          3 of 3 items passed        82,679 markers in the 15 rules that stock blocks break too (175 windows)
+   PASS  mutants      2 of 2 items passed        30 of 30 and 20 of 20 caught
+   SIGNOFF PASS l2_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 21 figures are in ``runs/signoff.csv``. Run 63, a release run on the same database (``signoff run
+signoff/l2_slice.toml -j 4 --release --out build/signoff/release_1_4``), started at 18:17 UTC beside it.
 
 ``make slice-layout`` in a clean clone of commit 51b31d1 with an empty build folder, eight threads, beside runs 62 and
 63, rebuilt run 61's final DEF, database and netlist and the ECO stage's DEF byte for byte (sha256) in 31 min 53 s.

@@ -701,6 +701,26 @@ described in ``tools/``.
      - n/r
      - 502bb26, scratch clone
      - 25_split_log_column
+   * - 61
+     - release 1.4, run 60d's ECO database with the group drivers in LVT in the Vt stage; release 2.1 laid out again, run 58's byte for byte
+     - +24.8 (grade, SS)
+     - 0
+     - +14.0 (grade, FF)
+     - 172
+     - n/r
+     - n/r
+     - 2a3c04e, scratch clone
+     - 26_group_drivers_in_lvt
+   * - 62
+     - sign-off run of run 61's release 1.4 database: SIGNOFF PASS (28 passed)
+     - +24.8 (sign-off, SS)
+     - 0
+     - +14.0 (sign-off, FF)
+     - 172
+     - none beyond a stock block's (175 windows)
+     - 15,389
+     - 5c15a21
+     - 26_group_drivers_in_lvt
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
@@ -710,4 +730,4 @@ whole sign-off command. Timing of runs 10 to 14 is the post-tree estimate; that 
 on extracted parasitics. Area was not recorded for runs 1 to 22 (the sign-off placement figures of run 15 are in its
 report); that of run 23 is the sign-off command's cell area. Runs 16 to 23 were made in worktrees of the commit named,
 run 20 and later from an empty build folder. The second row of run 15 is our own timing checks on the same layout and parasitics, run again once their
-sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both. Run 36 is release 1.3's leakage ECO on run 35's release 1.2 database; its area is the same cells' area, since the implants share their footprint. Run 37 is one ``make signoff`` of all three releases from a fresh clone and an empty build folder (3 h 46 min); its DEFs and databases are run 35's and 36's byte for byte. Runs 38 to 40 are the first layouts of release 2.0, the level ``l2_slice_compact``; their timing is the ECO stage's session on the open timer's extraction (run 40: the Vt recovery stage's), run 40's databases were rebuilt byte for byte from clean clones of commits b94ea27 and 8d57b57, run 41 is its sign-off run, and run 42 a trial at four threads in a scratch build folder. Run 43 measured the memory of ``make signoff`` without swap and was stopped before its sign-off runs ended. Runs 44 to 49 are releases 1.4 and 2.1 from the patched sources, with two figures where both levels ran (``l2_slice`` first); the timing of runs 45 to 47 is the ECO stage's session, with its 5 ps margin kept in hand, that of run 48 the Vt recovery stage's. Run 44 was made in a scratch clone with the mended RTL in place. Runs 50 to 52 were trials in scratch clones at four threads, runs 51 and 52 judged on the clock checks at SS (runs record 23); the timing of runs 53 and 54 is the Vt recovery stage's session. Run 56's sign-off runs were stopped; run 57 was made of trials in scratch clones, and its timing is the ECO stage's session; run 58's timing is that of the grade check (``make check-grade``) on the open timer's extraction of each final DEF. Run 60's timing is the ECO and Vt stages' sessions on the open timer's extraction.
+sessions were built as the sign-off builds its own. Runs 31 to 33 are the functional ECO of release 1.2 on run 30's database, and runs 34 and 35 are release runs of both releases; run 35 rebuilt run 34's databases byte for byte and signed off both. Run 36 is release 1.3's leakage ECO on run 35's release 1.2 database; its area is the same cells' area, since the implants share their footprint. Run 37 is one ``make signoff`` of all three releases from a fresh clone and an empty build folder (3 h 46 min); its DEFs and databases are run 35's and 36's byte for byte. Runs 38 to 40 are the first layouts of release 2.0, the level ``l2_slice_compact``; their timing is the ECO stage's session on the open timer's extraction (run 40: the Vt recovery stage's), run 40's databases were rebuilt byte for byte from clean clones of commits b94ea27 and 8d57b57, run 41 is its sign-off run, and run 42 a trial at four threads in a scratch build folder. Run 43 measured the memory of ``make signoff`` without swap and was stopped before its sign-off runs ended. Runs 44 to 49 are releases 1.4 and 2.1 from the patched sources, with two figures where both levels ran (``l2_slice`` first); the timing of runs 45 to 47 is the ECO stage's session, with its 5 ps margin kept in hand, that of run 48 the Vt recovery stage's. Run 44 was made in a scratch clone with the mended RTL in place. Runs 50 to 52 were trials in scratch clones at four threads, runs 51 and 52 judged on the clock checks at SS (runs record 23); the timing of runs 53 and 54 is the Vt recovery stage's session. Run 56's sign-off runs were stopped; run 57 was made of trials in scratch clones, and its timing is the ECO stage's session; run 58's timing is that of the grade check (``make check-grade``) on the open timer's extraction of each final DEF. Run 60's timing is the ECO and Vt stages' sessions on the open timer's extraction. Run 61's timing is that of the grade check on the open timer's extraction of its final DEF, and run 62's the sign-off command's.

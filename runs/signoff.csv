@@ -6,20 +6,20 @@ l2_slice,bench_read_beats_per_kcycle,1000
 l2_slice,bench_read_latency_cycles,4
 l2_slice,bench_workload_end_ns,5004
 l2_slice,bench_workload_start_ns,909
-l2_slice,cell_area_um2,15212.7
+l2_slice,cell_area_um2,15388.6
 l2_slice,core_area_um2,83049.6
 l2_slice,die_area_um2,84529.2
 l2_slice,die_aspect,1.40022
 l2_slice,excepted_endpoints,832
 l2_slice,exceptions,10
-l2_slice,hold_slack_ns,0.011951
+l2_slice,hold_slack_ns,0.013955
 l2_slice,max_delays_ns,1.25
 l2_slice,period_ns,1.25
-l2_slice,power_mw,137.373
-l2_slice,setup_slack_ns,0.017017
+l2_slice,power_mw,138.303
+l2_slice,setup_slack_ns,0.024846
 l2_slice,synth_cells,57803
 l2_slice,timed_endpoints,58456
-l2_slice,wire_length_um,1.58714e+06
+l2_slice,wire_length_um,1.54078e+06
 l2_slice-eco,bench_idle_end_ns,2614
 l2_slice-eco,bench_idle_start_ns,413
 l2_slice-eco,bench_logged_write_extra_cycles,0
