@@ -29,38 +29,42 @@ Grade changes
 Figures
 -------
 
-The figures below are release 1.3's, superseded by release 1.4, whose figures are in the README and in runs record 22. They come from run 36: the sign-off command's run on release 1.3's database, which gave SIGNOFF PASS (29 checks passed, the others not applicable), and ``make check-grade``, ``make check-clock-slew`` and ``make check-layout`` on the same database and parasitics.
+The figures below are release 1.4's. They come from run 62, the sign-off command's run on run 61's database, which gave SIGNOFF PASS (28 checks passed, the others not applicable), and from the own checks of run 61 (``make slice-own-checks``'s variables, pointed at the open timer's extraction of the same final DEF, whose resistances and capacitances equal those of the sign-off parasitics).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (release 1.3, run 36)
+   * - Figure (release 1.4, runs 61 and 62)
      - SS
      - TT
      - FF
-   * - Setup slack, functional mode (estimate)
-     - +16.0 ps
-     - +185.4 ps
-     - +239.9 ps
-   * - Hold slack, both modes (estimate)
-     - +41.5 ps
-     - +27.3 ps
-     - +8.7 ps
+   * - Setup slack, functional mode, aged at SS (estimate)
+     - +24.8 ps
+     - +200.2 ps
+     - +257.8 ps
+   * - Hold slack, both modes, derated at FF (estimate)
+     - +33.5 ps
+     - +25.1 ps
+     - +14.0 ps
+   * - Clock skew over registers and macros, both modes
+     - 76.1 ps
+     - 63.9 ps
+     - 58.8 ps
    * - Data pins over 90 ps, worst transition
-     - 0, 84.8 ps
-     - 0, 80.2 ps
-     - 0, 78.2 ps
+     - 0, 84.6 ps
+     - 0, 74.7 ps
+     - 0, 73.6 ps
    * - Clock tree pins over 60 ps, worst transition
-     - 0, 56.6 ps
-     - 0, 53.5 ps
-     - 0, 53.0 ps
+     - 0 of 25,007, 58.0 ps
+     - 0, 53.4 ps
+     - 0, 52.0 ps
    * - Trunk nets off M6 and M7
-     - 0 of 18
-     - 0 of 18
-     - 0 of 18
+     - 0 of 15
+     - 0 of 15
+     - 0 of 15
 
-Release 1.3 differs from release 1.2 only in the Vt implants of data cells, which the leakage ECO took higher where their slack allowed (Specification, section Release 1.3 leakage ECO). The earlier releases' figures are these:
+Release 1.4 is release 1.3's function with the mend of the miss table, laid out anew (Specification, section Releases 1.4 and 2.1). Release 1.3 differed from release 1.2 only in the Vt implants of data cells, which the leakage ECO took higher where their slack allowed (Specification, section Release 1.3 leakage ECO). Release 1.3's figures (run 36) were +16.0, +185.4 and +239.9 ps of setup and +41.5, +27.3 and +8.7 ps of hold at SS, TT and FF, worst data transitions of 84.8, 80.2 and 78.2 ps, worst clock tree pins (the sinks alone) of 56.6, 53.5 and 53.0 ps, and 18 trunk nets on M6 and M7. The earlier releases' figures are these:
 
 .. list-table::
    :header-rows: 1
