@@ -76,8 +76,17 @@ Run 62 is the sign-off command's run on run 61's database, from main at commit 5
    PASS  mutants      2 of 2 items passed        30 of 30 and 20 of 20 caught
    SIGNOFF PASS l2_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its 21 figures are in ``runs/signoff.csv``. Run 63, a release run on the same database (``signoff run
-signoff/l2_slice.toml -j 4 --release --out build/signoff/release_1_4``), started at 18:17 UTC beside it.
+Its 21 figures are in ``runs/signoff.csv``. Run 63 is the release run on the same database (``signoff run
+signoff/l2_slice.toml -j 4 --release --out build/signoff/release_1_4``), from main at commit 5c15a21 beside run 62,
+18:17 to 21:32 UTC. Its record check compared 23 figures with the record that run 62 had written at 20:53:
+
+::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS l2_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The CI command ``.ci/run`` passed from a clean clone of commit 5c15a21 under an empty environment and home folder in
+50 minutes, beside runs 62 and 63.
 
 ``make slice-layout`` in a clean clone of commit 51b31d1 with an empty build folder, eight threads, beside runs 62 and
 63, rebuilt run 61's final DEF, database and netlist and the ECO stage's DEF byte for byte (sha256) in 31 min 53 s.

@@ -721,6 +721,16 @@ described in ``tools/``.
      - 15,389
      - 5c15a21
      - 26_group_drivers_in_lvt
+   * - 63
+     - release run of run 61's release 1.4 database: SIGNOFF PASS (29 passed, record 23 of 23)
+     - +24.8 (sign-off, SS)
+     - 0
+     - +14.0 (sign-off, FF)
+     - 172
+     - none beyond a stock block's (175 windows)
+     - 15,389
+     - 5c15a21
+     - 26_group_drivers_in_lvt
 
 Synthesis and placement of run 0 took 77 s together (``make place``), and ``make ci-flow`` 3 min 55 s. The tree and
 its repair take about 50 s, and a global route about 25 s.
